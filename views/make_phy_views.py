@@ -28,6 +28,8 @@ SPEC = {
     "output_delay": 12.0,
     "setup": 12.0,
     "hold": 1.0,
+    "async_setup": 1.0,
+    "async_hold": 0.5,
 }
 
 CORNERS = {
@@ -220,9 +222,18 @@ def write_lib(path, corner, settings):
             lines += ["      }"]
         lines += ["    }"]
 
-    # Suspend and reset are asynchronous to CLKOUT, which stops in suspend, so they carry no check
+    # Suspend and reset are taken asynchronously by the PHY's own synchronizer; the short checks stand for its
+    # first stage, so that the core-side crossing bound ends at these pins
+    setup = [[SPEC["async_setup"]] * len(SLEW_INDEX) for _ in SLEW_INDEX]
+    hold = [[SPEC["async_hold"]] * len(SLEW_INDEX) for _ in SLEW_INDEX]
     for name in ASYNC_INPUTS:
-        lines += pin_head(name, 1, "input") + ["      capacitance : %.4f;" % settings["input_pf"], "      max_transition : 1.0;", "    }"]
+        lines += pin_head(name, 1, "input") + ["      capacitance : %.4f;" % settings["input_pf"], "      max_transition : 1.0;"]
+        for kind, values in (("setup_rising", setup), ("hold_rising", hold)):
+            lines += ["      timing () {", "        related_pin : \"%s\";" % CLOCK, "        timing_type : %s;" % kind]
+            lines += table(("rise_constraint", "phy_check"), values, 8)
+            lines += table(("fall_constraint", "phy_check"), values, 8)
+            lines += ["      }"]
+        lines += ["    }"]
 
     # Analog pins, untimed
     for name in ANALOG:
