@@ -48,6 +48,9 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The analog pads' Liberty has the same tables at every corner, so they take the wider derate of a typical-only view.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sg13g2_IOPadAnalog]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sg13g2_IOPadAnalog]
 
 # Network receive lanes, stable from 2.5 ns before to 2.5 ns after each rising edge at the pads
 set rx_lanes [get_ports {net_rxd[*] net_rx_dv net_rx_er}]

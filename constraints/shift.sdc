@@ -38,6 +38,9 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The analog pads' Liberty has the same tables at every corner, so they take the wider derate of a typical-only view.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sg13g2_IOPadAnalog]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sg13g2_IOPadAnalog]
 
 # Scan chains, two in core and one in each other domain
 set chain_clocks {0 core 1 core 2 utmi 3 net_rx 4 net_tx}

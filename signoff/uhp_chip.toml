@@ -65,6 +65,17 @@ reason = "USB lines, crystal and bias resistor pass through analog pads straight
 name = ["u_pad_spi_miso/pad", "u_pad_mcu_irq_n/pad", "u_pad_scan_out_*/pad", "u_pad_net_tx*/pad"]
 reason = "the specification's 5 pF board load is above the output pad's own 2.1 pF table limit, so the pad pin is held to its table range instead"
 
+# Scan ports while shifting, against their chain's test clock at the pads
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
