@@ -87,6 +87,12 @@ set_false_path -hold -from [get_clocks core] -to [get_clocks net_tx]
 set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks net_tx] -to [get_clocks core]
 set_false_path -hold -from [get_clocks net_tx] -to [get_clocks core]
 
+# PHY line state
+# LINESTATE and HOSTDISC follow the bus even while CLKOUT is stopped, and port control samples them through synchronizers in core.
+set phy_async_outputs [get_pins {u_phy/LINESTATE[*] u_phy/HOSTDISC}]
+set_max_delay $max_crossing -ignore_clock_latency -from $phy_async_outputs
+set_false_path -hold -from $phy_async_outputs
+
 # Asynchronous inputs
 # Resets assert asynchronously and release through a synchronizer in each domain, and the SPI pins are oversampled through synchronizers, so they have no clock.
 set async_inputs [get_ports {rst_core_n rst_utmi_n rst_rx_n rst_tx_n spi_sclk spi_cs_n spi_mosi}]

@@ -11,7 +11,7 @@ set_clock_uncertainty -setup 1.2 [get_clocks {core utmi net_rx net_tx}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core utmi net_rx net_tx}]
 
 # PHY clock
-# CLKOUT keeps running in shift and still times the PHY's UTMI pins, but no register of the chip takes it.
+# CLKOUT keeps running in shift and still times the PHY's suspend and reset pins, but no register of the chip takes it.
 create_clock -name utmi_phy -period 33.333 [get_pins u_phy/CLKOUT]
 set_clock_uncertainty -setup 1.2 [get_clocks utmi_phy]
 set_clock_uncertainty -hold 0.05 [get_clocks utmi_phy]
@@ -71,19 +71,19 @@ set_false_path -hold -from [get_clocks core] -to [get_clocks net_tx]
 set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks net_tx] -to [get_clocks core]
 set_false_path -hold -from [get_clocks net_tx] -to [get_clocks core]
 
-# Link to PHY
-# The link runs on its test clock while the PHY's pins are timed against CLKOUT, so the link-to-PHY paths are bounded like crossings.
-set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks utmi] -to [get_clocks utmi_phy]
-set_false_path -hold -from [get_clocks utmi] -to [get_clocks utmi_phy]
-# PHY outputs into the link's test clock, bounded the same way.
-set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks utmi_phy] -to [get_clocks utmi]
-set_false_path -hold -from [get_clocks utmi_phy] -to [get_clocks utmi]
-# Line state and host disconnect reach the core's synchronizers from CLKOUT.
-set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks utmi_phy] -to [get_clocks core]
-set_false_path -hold -from [get_clocks utmi_phy] -to [get_clocks core]
+# Link and PHY
+# While shifting, every link flop loads its scan input and the PHY carries no data, and its 12 ns output delay and setup
+# exceed any crossing bound, so the UTMI data arcs are cut. SUSPENDM and RESET stay timed against CLKOUT.
+foreach pin {DATAOUT RXVALID RXVALIDH RXACTIVE RXERROR TXREADY DATAIN TXVALID TXVALIDH XCVRSELECT TERMSELECT OPMODE DPPULLDOWN DMPULLDOWN} {
+    set_disable_timing -from CLKOUT -to $pin [get_lib_cells */usb_phy]
+}
 # Port control drives SUSPENDM and RESET from the core clock, and the PHY takes them asynchronously.
 set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks core] -to [get_clocks utmi_phy]
 set_false_path -hold -from [get_clocks core] -to [get_clocks utmi_phy]
+# LINESTATE and HOSTDISC follow the bus, and port control samples them through synchronizers in core.
+set phy_async_outputs [get_pins {u_phy/LINESTATE[*] u_phy/HOSTDISC}]
+set_max_delay $max_crossing -ignore_clock_latency -from $phy_async_outputs
+set_false_path -hold -from $phy_async_outputs
 
 # Asynchronous inputs
 # Resets and the SPI pins have no clock in either mode.

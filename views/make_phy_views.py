@@ -15,8 +15,8 @@ OBS_GAP = 0.30          # clear Metal3 around each pin, above the 0.21 um spacin
 
 CLOCK = "CLKOUT"
 OUTPUTS = ["DATAOUT[%d]" % bit for bit in range(16)] + [
-    "RXVALID", "RXVALIDH", "RXACTIVE", "RXERROR", "TXREADY",
-    "LINESTATE[0]", "LINESTATE[1]", "HOSTDISC"]
+    "RXVALID", "RXVALIDH", "RXACTIVE", "RXERROR", "TXREADY"]
+ASYNC_OUTPUTS = ["LINESTATE[0]", "LINESTATE[1]", "HOSTDISC"]
 INPUTS = ["DATAIN[%d]" % bit for bit in range(16)] + [
     "TXVALID", "TXVALIDH", "XCVRSELECT[0]", "XCVRSELECT[1]", "TERMSELECT",
     "OPMODE[0]", "OPMODE[1]", "DPPULLDOWN", "DMPULLDOWN"]
@@ -48,7 +48,7 @@ def snap(value, pitch):
 
 def east_pins():
     """UTMI pins on the east edge, outputs north of the clock, inputs south of it, centred on the edge."""
-    order = list(reversed(INPUTS)) + ASYNC_INPUTS + [CLOCK] + OUTPUTS
+    order = list(reversed(INPUTS)) + ASYNC_INPUTS + [CLOCK] + OUTPUTS + ASYNC_OUTPUTS
     count = len(order)
     first = round(HEIGHT / 2 / TRACK_Y) - (count // 2) * PIN_PITCH
     return [(name, round((first + index * PIN_PITCH) * TRACK_Y, 3)) for index, name in enumerate(order)]
@@ -74,7 +74,7 @@ def write_lef(path):
         for name, y in pins:
             if name in ANALOG:
                 direction, use, half = "INOUT", "ANALOG", 0.5
-            elif name in OUTPUTS or name == CLOCK:
+            elif name in OUTPUTS or name in ASYNC_OUTPUTS or name == CLOCK:
                 direction, use, half = "OUTPUT", "CLOCK" if name == CLOCK else "SIGNAL", PIN_WIDTH / 2
             else:
                 direction, use, half = "INPUT", "SIGNAL", PIN_WIDTH / 2
@@ -209,6 +209,10 @@ def write_lib(path, corner, settings):
         for kind, values in (("cell_rise", delay), ("rise_transition", slew), ("cell_fall", delay), ("fall_transition", slew)):
             lines += table((kind, "phy_delay"), values, 8)
         lines += ["      }", "    }"]
+
+    # Line state and host disconnect follow the bus, also while CLKOUT is stopped, so they have no arc
+    for name, width in groups(ASYNC_OUTPUTS):
+        lines += pin_head(name, width, "output") + ["      max_capacitance : 0.3;", "    }"]
 
     # Inputs checked against CLKOUT
     setup = [[SPEC["setup"]] * len(SLEW_INDEX) for _ in SLEW_INDEX]
