@@ -1,0 +1,907 @@
+uhp_chip interface
+==================
+
+The chip is the device end of a USB 2.0 KVM extender. It runs a high-speed USB host on its west side
+through a UTMI+ Level 3 PHY and talks to a remote virtual root hub on its east side over an 8-bit
+forwarded-clock Ethernet port, one proxy message per frame. A board microcontroller configures it and
+reads its status through an SPI port on the north side. This page gives what you can see at those ports
+and in the registers, which is enough to verify the chip from outside. The plan behind it, with the
+internal units, memories, latency path and layout, is in the specification.
+
+Byte order is little-endian wherever a multi-byte field sits in a frame, unless a field says otherwise.
+Sequence numbers and credit counts are 16 bits wide and wrap. A number ``a`` is *after* ``b`` when
+``(a - b) mod 65536`` lies in 1 to 32767.
+
+Chip ports
+----------
+
+Every signal passes through a pad cell. Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA``,
+and the USB lines ``sg13g2_IOPadAnalog``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 14 50
+
+   * - Port
+     - Dir
+     - Side
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - north
+     - core
+     - Core clock, 128 MHz (7.8125 ns)
+   * - ``net_ref_clk``
+     - in
+     - north
+     - net_tx
+     - Transmit reference clock, 100 MHz
+   * - ``test_clk_core``, ``test_clk_utmi``, ``test_clk_rx``, ``test_clk_tx``
+     - in
+     - north
+     - test
+     - Replace the four functional clocks while ``test_mode`` is 1 (scan shift at 25 MHz)
+   * - ``rst_core_n``, ``rst_utmi_n``, ``rst_rx_n``, ``rst_tx_n``
+     - in
+     - north
+     - async
+     - Active-low resets of the four domains (see `Resets`_)
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - north
+     - async
+     - SPI port, mode 0, up to 10 MHz, oversampled by the core clock
+   * - ``spi_miso``
+     - out
+     - north
+     - core
+     - SPI read data, driven at all times, 0 while ``spi_cs_n`` is high
+   * - ``mcu_irq_n``
+     - out
+     - north
+     - core
+     - Interrupt to the microcontroller, active low, push-pull
+   * - ``test_mode``
+     - in
+     - north
+     - static
+     - 1 selects the test clocks and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - north
+     - static
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``
+     - in, out
+     - north
+     - test
+     - Scan chains: bits 0 and 1 in core, 2 in utmi, 3 in net_rx, 4 in net_tx
+   * - ``net_rx_clk``
+     - in
+     - east
+     - net_rx
+     - Receive clock forwarded by the Ethernet controller, 100 MHz
+   * - ``net_rxd[7:0]``, ``net_rx_dv``, ``net_rx_er``
+     - in
+     - east
+     - net_rx
+     - Receive byte, data valid and receive error
+   * - ``net_tx_clk``
+     - out
+     - east
+     - net_tx_fwd
+     - Forwarded transmit clock, ``net_ref_clk`` inverted
+   * - ``net_txd[7:0]``, ``net_tx_en``, ``net_tx_er``
+     - out
+     - east
+     - net_tx
+     - Transmit byte, enable and error
+   * - ``usb_dp``, ``usb_dm``
+     - analog
+     - west
+     -
+     - USB data lines of the PHY
+   * - ``usb_xi``, ``usb_xo``, ``usb_rref``
+     - analog
+     - west
+     -
+     - PHY crystal and reference resistor
+
+The supply pads (``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``) have no ports. The south side carries the main
+set and every other side one pad of each kind.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source (functional)
+     - Period
+     - Source in scan shift
+   * - core
+     - ``core_clk``
+     - 7.8125 ns
+     - ``test_clk_core``
+   * - utmi
+     - PHY ``CLKOUT``
+     - 33.333 ns
+     - ``test_clk_utmi``
+   * - net_rx
+     - ``net_rx_clk``
+     - 10 ns
+     - ``test_clk_rx``
+   * - net_tx
+     - ``net_ref_clk``
+     - 10 ns
+     - ``test_clk_tx``
+
+The four clocks are asynchronous to each other. ``test_mode`` and ``scan_en`` must be 0 in normal
+operation and may change only while every reset is asserted.
+
+Resets
+------
+
+Each domain has its own reset pad. A reset is asserted asynchronously and released through a two-flop
+synchronizer of its own domain. The domain runs from the third rising edge of its clock after the pad
+rises (the synchronizer may add one cycle). Every reset pad must be held low for at least **1 us**. That
+is far longer than four cycles of the slowest clock (``CLKOUT``, 33.3 ns), so every partner domain sees
+each reset, and it covers the PHY's clock start-up of at most 1 us.
+
+At power-up, hold all four resets low for at least 1 us after ``core_clk``, ``net_ref_clk`` and
+``net_rx_clk`` run. ``CLKOUT`` starts once the PHY runs. A utmi domain whose ``CLKOUT`` is stopped stays
+in reset after its pad rises, until ``CLKOUT`` runs again.
+
+When one domain is reset, each partner domain clears its own side of every crossing to that domain on its
+own clock and starts no new hand-over until the reset has ended. No port accepts a transfer while the logic
+behind it is in reset. The table gives what each reset alone does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Its own domain
+     - The other domains
+   * - ``rst_core_n``
+     - Clears every register of the core: configuration and counters, requests, channels, sequence numbers,
+       credits, replay records, slot free lists and the port state. SRAM contents (descriptor mirror, slot
+       table, data rings) are kept but are not valid after power-up. ``spi_miso`` is 0 and
+       ``mcu_irq_n`` is high. ``CONFIG.enable`` is 0 afterwards, so no frame is executed or sent until you
+       set it.
+     - utmi: the link finishes the packet on the bus, drops its queued commands, and stops sending SOFs
+       because the port is no longer enabled. net_tx: a frame being sent ends with ``net_tx_er`` high on
+       the last byte sent, then ``net_tx_en`` falls. Frames committed but not yet started are dropped.
+       net_rx: the frame being received and frames waiting in the receive buffers are dropped uncounted.
+   * - ``rst_utmi_n``
+     - Stops the link at once. A packet being sent is cut (the device sees a bad packet) and SOFs stop.
+       The microframe count restarts at 0.
+     - core: every request that had a command in the link ends with status ERROR. Other requests wait.
+       The port reports the link ready again only after the link has re-initialized. Upstream and
+       downstream frames go on.
+   * - ``rst_rx_n``
+     - Drops the frame being received and ignores ``net_rxd``, ``net_rx_dv`` and ``net_rx_er``.
+     - core: frames waiting in the receive buffers and not yet executed are dropped, unacknowledged. A frame
+       is either executed completely and acknowledged, or has no effect. Nothing else changes.
+   * - ``rst_tx_n``
+     - Drives ``net_tx_en``, ``net_tx_er`` and ``net_txd`` low at once. A frame being sent is cut and has
+       a bad CRC.
+     - core: frames committed but not yet sent are dropped. Their replay records are kept, so the remote
+       recovers them (see `Replay`_). New upstream frames wait until net_tx runs.
+
+After a reset ends, each port accepts an access in its first cycle:
+
+* SPI: an access whose ``spi_cs_n`` falls at or after the rise of ``rst_core_n`` is carried out. The port
+  treats ``spi_cs_n`` as high while the core is in reset.
+* Network receive: a frame is received if ``net_rx_dv`` rises on or after the third rising edge of
+  ``net_rx_clk`` after the later of ``rst_rx_n`` and ``rst_core_n`` rises. A frame that starts earlier is
+  dropped without being counted.
+* USB: the link issues no transaction until the port reports the link ready, which needs the core and
+  the utmi domain out of reset and the link re-initialized.
+
+SPI port
+--------
+
+The SPI port is a mode 0 slave (data sampled on the rising edge of ``spi_sclk``, changed on the falling
+edge), most significant bit first. Each access is framed by ``spi_cs_n`` low and has 40 clock cycles:
+
+#. A command byte: bit 7 is 1 for a read and 0 for a write, bits 6 to 0 are the register address.
+#. Four data bytes, bit 31 first.
+
+A read returns the register value captured when the eighth rising edge (the last address bit) is seen.
+``spi_miso`` carries bit 31 from the eighth falling edge on and changes after each later falling edge.
+A write takes effect within 6 core cycles after the fortieth rising edge. An access that ends with fewer
+than 40 rising edges writes nothing. Clock cycles after the fortieth are ignored and ``spi_miso`` is 0
+during them. Reading a register has no side effect.
+
+.. list-table:: SPI timing at the pins
+   :header-rows: 1
+
+   * - Parameter
+     - Min
+     - Max
+   * - ``spi_sclk`` frequency
+     -
+     - 10 MHz
+   * - ``spi_sclk`` high time, low time
+     - 45 ns
+     -
+   * - ``spi_cs_n`` falling to first ``spi_sclk`` rising
+     - 50 ns
+     -
+   * - last ``spi_sclk`` falling to ``spi_cs_n`` rising
+     - 50 ns
+     -
+   * - ``spi_cs_n`` high between accesses
+     - 100 ns
+     -
+   * - ``spi_mosi`` setup and hold around ``spi_sclk`` rising
+     - 20 ns
+     -
+   * - ``spi_sclk`` falling to ``spi_miso`` valid
+     -
+     - 40 ns
+
+All three inputs pass two-flop synchronizers in the core clock, so the port adds about 3 core cycles
+(23.4 ns) before it sees an edge. The 40 ns output delay includes that.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are register (word) addresses. Reserved bits read 0 and ignore writes. An address not in the
+table reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 14 52
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ID
+     - RO
+     - 0x55485001
+     - Chip identity
+   * - 0x01
+     - CONFIG
+     - RW
+     - 0x00000000
+     - [0] enable: messages are executed and frames are sent
+   * - 0x02
+     - LOCAL_MAC_LO
+     - RW
+     - 0x00000000
+     - Local MAC address bytes 2 to 5 ([31:24] byte 2, [7:0] byte 5)
+   * - 0x03
+     - LOCAL_MAC_HI
+     - RW
+     - 0x00000000
+     - [15:8] byte 0, [7:0] byte 1 of the local MAC address
+   * - 0x04
+     - REMOTE_MAC_LO
+     - RW
+     - 0x00000000
+     - Remote MAC address bytes 2 to 5, as LOCAL_MAC_LO
+   * - 0x05
+     - REMOTE_MAC_HI
+     - RW
+     - 0x00000000
+     - Remote MAC address bytes 0 and 1, as LOCAL_MAC_HI
+   * - 0x06
+     - ETHERTYPE
+     - RW
+     - 0x000088B5
+     - [15:0] Ethernet type of every frame sent and accepted
+   * - 0x07
+     - STATUS
+     - RO
+     - see below
+     - [3:0] domains in reset, [31:8] port status
+   * - 0x08
+     - IRQ_STATUS
+     - RW1C
+     - 0x00000000
+     - [15:0] event bits, set by their event, cleared by writing 1
+   * - 0x09
+     - IRQ_MASK
+     - RW
+     - 0x00000000
+     - [15:0] 1 enables the event bit onto ``mcu_irq_n``
+   * - 0x0A
+     - PORT_COMMAND
+     - WO
+     - reads 0
+     - [0] bus reset, [1] suspend, [2] resume (a 1 starts the command)
+   * - 0x0B
+     - CHANNELS
+     - RO
+     - 0x00000010
+     - [7:0] number of host channels (16)
+   * - 0x0C
+     - PORT_TIMING
+     - RW
+     - 0x4E202710
+     - [15:0] bus reset length in us (10000), [31:16] resume K length in us (20000)
+   * - 0x10
+     - RX_FRAMES
+     - RO
+     - 0x00000000
+     - Frames received and handed to the core
+   * - 0x11
+     - RX_CRC_ERRORS
+     - RO
+     - 0x00000000
+     - Frames of legal length dropped for a bad CRC
+   * - 0x12
+     - RX_DROPPED
+     - RO
+     - 0x00000000
+     - Other frames dropped: length, ``net_rx_er``, address, type, or no free buffer
+   * - 0x13
+     - TX_FRAMES
+     - RO
+     - 0x00000000
+     - Frames sent completely
+   * - 0x14
+     - USB_ERRORS
+     - RO
+     - 0x00000000
+     - USB transactions that ended in ERROR (timeout, bad CRC, bad PID, babble)
+   * - 0x15
+     - REPLAYS
+     - RO
+     - 0x00000000
+     - REPLAY messages executed
+   * - 0x16
+     - NO_CREDIT_DROPS
+     - RO
+     - 0x00000000
+     - OUT_DATA messages dropped and reported DROPPED_NO_CREDIT
+
+The MAC address byte 0 is the first byte on the wire, so the address 02:00:5E:10:20:30 is written as
+LOCAL_MAC_HI = 0x0200 and LOCAL_MAC_LO = 0x5E102030. The type is sent high byte first, as Ethernet
+requires. Change the addresses and the type only while ``CONFIG.enable`` is 0. A change while enabled may
+reach a frame in flight or not (the order is free).
+
+Counters count up by one per event, wrap at 2\ :sup:`32`, and are cleared only by ``rst_core_n``.
+
+``STATUS[3:0]`` shows the domains seen in reset, one bit each: [3] net_tx, [2] net_rx, [1] utmi, [0] core
+(always 0 when read). A bit is 1 from a few core cycles after its pad falls until a few core cycles after
+it rises.
+
+.. list-table:: STATUS port bits
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 8
+     - connected
+     - A device is attached (line not SE0 while no bus reset runs, or high-speed operation)
+   * - 9
+     - high_speed
+     - The device completed the high-speed chirp at the last bus reset
+   * - 10
+     - enabled
+     - The port sends SOFs
+   * - 11
+     - suspended
+     - The port is suspended (``SUSPENDM`` low)
+   * - 12
+     - resetting
+     - A bus reset is running
+   * - 13
+     - resuming
+     - Resume signalling is running
+   * - 14
+     - link_ready
+     - The link is out of reset, re-initialized and can take transactions
+
+.. list-table:: IRQ_STATUS and IRQ_MASK bits
+   :header-rows: 1
+
+   * - Bit
+     - Event
+   * - 0
+     - Device connected
+   * - 1
+     - Device disconnected
+   * - 2
+     - Device remote wakeup seen
+   * - 3
+     - Bus reset done
+   * - 4
+     - Receive frame dropped for a bad CRC
+   * - 5
+     - Receive frame dropped for another reason
+   * - 8
+     - A message was refused and reported with status PROTOCOL
+   * - 9
+     - An OUT_DATA message was dropped and reported DROPPED_NO_CREDIT
+   * - 10
+     - A transfer ended with status ERROR (three strikes)
+   * - 11
+     - A transfer ended with status STALL
+   * - 12
+     - A REPLAY message was executed
+
+``mcu_irq_n`` is low while ``IRQ_STATUS & IRQ_MASK`` is not 0.
+
+Network port
+------------
+
+The port carries raw Ethernet frames without preamble or start delimiter, one byte per clock cycle,
+``net_txd[0]`` and ``net_rxd[0]`` being the least significant bit of the byte. The frame format and the
+CRC-32 follow the references: *Memory-mapped I/O aprovechando las Memorias Dual Port BRAM de una FPGA*,
+section III-B, and *Projeto de um Circuito Controlador de Rede com Tolerância a Falhas Baseado em
+Computação Reconfigurável*, chapter 2.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 5
+     - Destination address
+   * - 6 to 11
+     - Source address
+   * - 12, 13
+     - Type (ETHERTYPE, high byte first)
+   * - 14 to 29
+     - Proxy header (16 bytes)
+   * - 30 on
+     - Message body, then zero padding up to byte 59
+   * - last 4
+     - CRC-32 of every byte before it
+
+A frame has 64 to 1,518 bytes including the CRC, so the body holds at most 1,484 bytes.
+
+Receive
+~~~~~~~
+
+``net_rxd``, ``net_rx_dv`` and ``net_rx_er`` are sampled at each rising edge of ``net_rx_clk``. They must
+be stable from 2.5 ns before to 2.5 ns after that edge at the pads. ``net_rx_dv`` is high from the first
+destination byte to the last CRC byte, and must stay low for at least 12 cycles between frames.
+
+A frame is handed to the core only if its length is 64 to 1,518 bytes, its CRC is good, ``net_rx_er``
+stayed low, its destination is the local MAC address (broadcast is not accepted), its type equals
+ETHERTYPE, and one of the two receive buffers is free. Otherwise it is dropped and counted (RX_CRC_ERRORS
+or RX_DROPPED). A frame that is handed over counts in RX_FRAMES. While ``CONFIG.enable`` is 0 the core
+releases every frame without acting on it.
+
+The core releases each receive buffer at most 4 us after the last byte of its frame. Two frames back to
+back therefore always fit. A third short frame that arrives while a long frame is still being executed can
+find both buffers full and is dropped, and the remote recovers it by resending (see `Sequence numbers and
+acknowledgements`_).
+
+Transmit
+~~~~~~~~
+
+``net_txd``, ``net_tx_en`` and ``net_tx_er`` change on the rising edge of ``net_ref_clk``.
+``net_tx_clk`` is ``net_ref_clk`` inverted, so its rising edge falls in the middle of each byte. At the
+pads the data is valid at least 3.0 ns before and 3.0 ns after each rising edge of ``net_tx_clk``.
+``net_tx_en`` is high from the first destination byte to the last CRC byte, and low for at least 12 cycles
+between frames. ``net_tx_er`` is 0 except in the core reset case above. Frames are sent in the order the
+core commits them. The destination is REMOTE_MAC, the source LOCAL_MAC, and the type ETHERTYPE.
+
+Proxy protocol
+--------------
+
+Every frame carries one message. The remote sends messages downstream, the chip sends them upstream.
+
+Header
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Byte
+     - Downstream (remote to chip)
+     - Upstream (chip to remote)
+   * - 0
+     - Message type
+     - Message type
+   * - 1
+     - Flags: [0] LAST, for OUT_DATA the last packet of the transfer
+     - Flags: [0] LAST, the transfer is complete
+   * - 2, 3
+     - Body length in bytes
+     - Body length in bytes
+   * - 4, 5
+     - Downstream sequence number
+     - Upstream sequence number
+   * - 6, 7
+     - Upstream sequence acknowledged (cumulative)
+     - Downstream sequence acknowledged (cumulative)
+   * - 8
+     - Request tag
+     - Request tag
+   * - 9
+     - Descriptor index
+     - Descriptor index
+   * - 10
+     - 0
+     - Status
+   * - 11
+     - 0
+     - 0
+   * - 12, 13
+     - REQUEST: transfer length. SLOT_WRITE: slot index. OUT_DATA: credit sequence. REPLAY: first upstream
+       sequence to resend. PORT_COMMAND: byte 12 command.
+     - Bulk OUT credit limit
+   * - 14, 15
+     - REQUEST: flags, [0] SETUP packet in body, [1] end with a zero-length packet. SLOT_WRITE: entry.
+     - Interrupt OUT credit limit
+
+Fields that a message does not use are sent as 0 and ignored on receipt. The chip ignores the padding
+after the body.
+
+.. list-table:: Upstream status (byte 10)
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - OK
+     - Success
+   * - 1
+     - STALL
+     - The device answered STALL. The transfer ends.
+   * - 2
+     - ERROR
+     - Three consecutive transaction errors, or a utmi reset. The transfer ends.
+   * - 3
+     - SHORT
+     - An IN transfer ended with a short packet before its length was reached
+   * - 4
+     - DROPPED_NO_CREDIT
+     - An OUT_DATA message was dropped. Its data must be sent again.
+   * - 5
+     - PROTOCOL
+     - A message was refused because the chip did not expect it
+
+Messages
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 66
+
+   * - Type
+     - Name
+     - Sequenced
+     - Use
+   * - 0x01
+     - DESC_WRITE
+     - yes
+     - Writes the 8-byte body (the descriptor, byte 0 holding bits 7:0) to the descriptor index in byte 9
+   * - 0x02
+     - SLOT_WRITE
+     - yes
+     - Writes the entry in bytes 14, 15 to the slot table at the index in bytes 12, 13. No body.
+   * - 0x03
+     - REQUEST
+     - yes
+     - Queues a transfer on the descriptor in byte 9 with the tag in byte 8. Body: the 8-byte SETUP packet
+       if flag [0] is set, else none.
+   * - 0x04
+     - OUT_DATA
+     - yes
+     - One OUT packet (body of 0 up to the descriptor's maximum packet size) of the request with this tag
+       and descriptor, against the credit in bytes 12, 13
+   * - 0x05
+     - ACK
+     - no
+     - Carries only the upstream acknowledgement. No body.
+   * - 0x06
+     - REPLAY
+     - no
+     - Asks the chip to resend upstream frames from the sequence in bytes 12, 13. No body.
+   * - 0x07
+     - PORT_COMMAND
+     - yes
+     - Byte 12: 1 bus reset, 2 suspend, 3 resume. No body.
+   * - 0x81
+     - IN_DATA
+     - yes
+     - The payload of one IN packet (0 to 512 bytes) with its request's tag and descriptor. LAST is set on
+       the last packet of a bulk or interrupt transfer, with status OK or SHORT.
+   * - 0x82
+     - COMPLETE
+     - yes
+     - Ends a transfer that does not end with an IN_DATA (OUT, control, STALL, ERROR), with LAST set and a
+       4-byte body giving the bytes transferred. Also reports a refused message (status PROTOCOL or
+       DROPPED_NO_CREDIT) with LAST clear, which ends no transfer.
+   * - 0x83
+     - CREDIT
+     - yes
+     - Carries only the acknowledgement and the credit limits. No body, tag and index 0.
+   * - 0x84
+     - PORT_EVENT
+     - yes
+     - Byte 12: 1 connect, 2 disconnect, 3 remote wakeup, 4 bus reset done. Byte 13: 1 if the device is
+       high speed. No body.
+
+The descriptor has this layout (64 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6:0
+     - Device address
+   * - 10:7
+     - Endpoint number
+   * - 11
+     - Direction, 1 for IN (ignored for control endpoints)
+   * - 13:12
+     - Type: 0 control, 1 isochronous, 2 bulk, 3 interrupt
+   * - 24:14
+     - Maximum packet size, 1 to 512
+   * - 25
+     - Data toggle, kept here while no transfer holds it
+   * - 26
+     - Split transactions through a high-speed hub
+   * - 33:27
+     - Hub address
+   * - 40:34
+     - Hub port
+   * - 48:41
+     - Interval in microframes (periodic endpoints, for the remote's own use)
+   * - 63:49
+     - 0
+
+A slot-table entry is 16 bits: [15] valid, [7:0] descriptor index, [14:8] 0. Its index is
+``{microframe mod 64, entry}``, with 8 entries (3 bits) per microframe. At the start of each microframe the
+chip polls, in entry order, every valid entry's descriptor that has a transfer waiting, then serves bulk and
+control transfers round robin for the rest of the microframe. An interrupt endpoint with interval 8 is
+entered in 8 of the 64 microframe rows, for example.
+
+Transfers
+~~~~~~~~~
+
+The remote queues a transfer with REQUEST. Requests of one descriptor run one at a time, oldest first. A
+request starts when the one before it on that descriptor has ended, and requests on different
+descriptors never wait for each other. The chip holds up to 32 requests. A REQUEST that finds them all in
+use is not accepted: the chip does not advance its downstream sequence, so the remote resends it.
+
+* Bulk and interrupt IN: the chip issues IN transactions with the maximum packet size until the transfer
+  length is reached or a short packet arrives. Each packet with data goes up as an IN_DATA message. The last
+  one has LAST set, with status OK when the length was reached or SHORT after a short packet. A
+  zero-length packet ends the transfer the same way with an empty body.
+* Bulk and interrupt OUT: the remote sends each packet as an OUT_DATA message with the request's tag, LAST
+  on the last one. A packet shorter than the maximum ends the transfer on the device. With flag [1] the chip
+  adds a zero-length packet after the last one. The chip sends COMPLETE after the device has acknowledged
+  the last packet.
+* Control: the REQUEST carries the SETUP packet and flag [0]. The transfer length is the data stage
+  length, and the direction comes from bit 7 of the SETUP packet's first byte. The chip sends SETUP with
+  DATA0, the data stage from DATA1 (IN packets go up as IN_DATA without LAST, OUT packets come down as
+  OUT_DATA), and the status stage with DATA1 in the other direction. It sends COMPLETE with the data stage
+  byte count after the status stage. A short IN packet ends the data stage normally.
+* A device STALL ends the transfer with a COMPLETE, status STALL. It does not block the descriptor, and
+  the next request (a new SETUP on endpoint 0, for example) starts normally.
+* A NAK is retried without limit, in the next round for bulk and control, at the next slot-table poll for
+  interrupt endpoints. A transaction error (timeout, bad CRC, bad PID, babble) is retried at once. Three
+  consecutive errors end the transfer with a COMPLETE, status ERROR, and the bytes transferred so far. A
+  successful transaction clears the error count, a NAK leaves it.
+* A good IN packet whose data toggle repeats the last one accepted is acknowledged on the bus and its data
+  is dropped, so each payload reaches the remote once.
+* The chip keeps the data toggle of bulk and interrupt descriptors in bit 25 between transfers.
+* Isochronous endpoints are polled from the slot table like interrupt endpoints, with no handshake and no
+  retry. A packet with an error is reported with status ERROR. One packet per microframe is the most an
+  endpoint gets, so high-bandwidth periodic endpoints are not supported.
+
+Credits and slots
+~~~~~~~~~~~~~~~~~
+
+The chip has two data rings, bulk and interrupt, of eight 512-byte slots each. Control and bulk endpoints
+use the bulk ring, interrupt and isochronous ones the interrupt ring. An IN transaction is issued only when
+its ring has a free slot, which holds the packet until the remote acknowledges its IN_DATA frame. An
+OUT_DATA packet is kept in a slot until the device acknowledges it or its transfer ends.
+
+The remote may send OUT_DATA only against a credit. It numbers its OUT_DATA messages per ring with a credit
+sequence that starts at 0 and grows by one per message. Every upstream header carries the credit limit of
+each ring, and the remote may send a message whose credit sequence is before that limit. After a core
+reset the limit of each ring is 4. The limit rises as OUT slots are freed and when a message is dropped,
+and never runs more than 4 ahead of the credit sequences used.
+
+An OUT_DATA message that is in sequence and has a credit is still dropped when its descriptor already holds
+4 OUT slots or its ring has no free slot. The chip then answers with a COMPLETE, status
+DROPPED_NO_CREDIT, that carries the tag, the descriptor index and, in the body, the dropped message's credit
+sequence in bytes 0 and 1. Its credit is granted again, and the remote sends the packet again later with a
+new credit sequence. This keeps one OUT endpoint that keeps NAKing from taking every slot of a ring.
+
+An OUT_DATA message whose credit sequence is not the next one expected, whose tag and descriptor match no
+waiting request, or whose body is longer than the maximum packet size is refused with status PROTOCOL and
+its credit returned.
+
+Sequence numbers and acknowledgements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every sequenced frame gets the next sequence number of its direction. After a core reset the chip
+expects downstream sequence 0, numbers its own frames from 0, and acknowledges 0xFFFF (nothing received).
+When you set ``CONFIG.enable`` after a reset, the chip's first frame is a CREDIT with upstream sequence 0.
+The remote takes that frame as the sign of a restarted chip and restarts its own numbering at 0.
+
+* The chip executes a sequenced downstream frame only if its sequence is the next one expected. A
+  duplicate (before the expected number) or a frame after a gap is dropped. The acknowledgement in bytes 6
+  and 7 of every good frame, in sequence or not, is used when it is after the last one received.
+* ACK and REPLAY are not sequenced. Bytes 4 and 5 carry the remote's next sequence number, which the chip
+  ignores, and the chip never acknowledges them.
+* Every upstream header carries the chip's cumulative downstream acknowledgement and both credit limits.
+* When the acknowledgement or a credit limit has changed and no upstream frame has carried the new value
+  within 16 us, the chip sends a CREDIT frame. It sends that frame again, with the same sequence and the
+  values of the moment, every 100 us until the remote acknowledges it. The chip therefore acknowledges every
+  accepted downstream frame within 45 us, also when it has nothing else to send, and reports credits freed
+  by an acknowledgement.
+
+The remote must keep these rules:
+
+* Acknowledge every upstream frame within **50 us** of its last byte, in bytes 6 and 7 of any downstream
+  frame, or with an ACK message when it has nothing else to send.
+* Resend its sequenced frames from the oldest unacknowledged one when no acknowledgement for it has arrived
+  within 100 us.
+* Send REPLAY with the first missing sequence when it sees a gap in the upstream sequence, and REPLAY with
+  its next expected sequence when a request is waiting and no upstream frame has arrived for 200 us.
+
+When the remote takes longer than 50 us, nothing is lost but the chip slows down. IN slots stay held, and
+when a ring has no free slot its IN transactions wait. The chip keeps a replay record of up to 256
+unacknowledged upstream frames. When all are in use it sends no new frame, but repeats of a waiting CREDIT
+go on. The sustained rate in the specification assumes a remote that acknowledges within 10 us.
+
+Replay
+~~~~~~
+
+On REPLAY(first), the chip resends, in sequence order, every upstream frame it still holds from ``first``
+to the newest one sent, then goes on with new frames. A resent frame keeps its sequence number, type,
+flags, tag, index, status and body, and carries the acknowledgement and credit limits of the moment. If
+``first`` is before the oldest frame held, the replay starts at the oldest held. If it is after the newest
+sent, nothing is resent. New frames wait while a replay runs.
+
+USB port
+--------
+
+The chip is a USB 2.0 high-speed host. A full-speed or low-speed device is reached only through a
+high-speed hub with split transactions. It uses the PHY's UTMI+ Level 3 interface with a 16-bit data bus
+and the PHY's ``CLKOUT`` at 30 MHz.
+
+.. list-table:: PHY pins (``u_phy``)
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Pin
+     - Dir
+     - Use
+   * - ``CLKOUT``
+     - out
+     - 30 MHz clock of the utmi domain. Stops while ``SUSPENDM`` is 0, starts within 1 us after it rises.
+   * - ``DATAOUT[15:0]``
+     - out
+     - Receive data, low byte first on the bus
+   * - ``RXVALID``, ``RXVALIDH``
+     - out
+     - Low byte valid, high byte valid
+   * - ``RXACTIVE``
+     - out
+     - A receive packet is in progress
+   * - ``RXERROR``
+     - out
+     - Receive error
+   * - ``TXREADY``
+     - out
+     - The PHY takes ``DATAIN`` at this edge
+   * - ``LINESTATE[1:0]``
+     - out
+     - Line state (J, K, SE0), valid also while ``CLKOUT`` is stopped
+   * - ``HOSTDISC``
+     - out
+     - Host disconnect detected
+   * - ``DATAIN[15:0]``
+     - in
+     - Transmit data
+   * - ``TXVALID``, ``TXVALIDH``
+     - in
+     - Transmit low byte valid, high byte valid
+   * - ``XCVRSELECT[1:0]``, ``TERMSELECT``, ``OPMODE[1:0]``
+     - in
+     - Speed, termination and operating mode
+   * - ``SUSPENDM``
+     - in
+     - 0 suspends the PHY and stops ``CLKOUT``. 1 after a core reset.
+   * - ``RESET``
+     - in
+     - PHY reset, active high
+   * - ``DPPULLDOWN``, ``DMPULLDOWN``
+     - in
+     - Host pull-downs, always 1
+   * - ``DP``, ``DM``, ``XI``, ``XO``, ``RREF``
+     - analog
+     - To the west pads
+
+The PHY outputs change at most 12 ns after the rising edge of ``CLKOUT``. The PHY inputs need 12 ns of
+setup and 1 ns of hold to that edge. ``SUSPENDM`` and ``RESET`` come from the core domain, asynchronous to
+``CLKOUT``, and ``LINESTATE`` and ``HOSTDISC`` are read through synchronizers in the core domain.
+
+Port operation
+~~~~~~~~~~~~~~
+
+Port commands come from the PORT_COMMAND register and from PORT_COMMAND messages, and both act the same.
+
+* Bus reset: the chip drives SE0 (``XCVRSELECT`` 00, ``TERMSELECT`` 0, ``OPMODE`` 10, ``TXVALID`` low)
+  for PORT_TIMING[15:0] microseconds. It answers a device chirp K with alternating K and J chirps
+  (``OPMODE`` 10, ``DATAIN`` 0x00 for K and 0xFF for J). It then enables the port, sends SOFs and reports
+  *bus reset done* with the speed.
+* SOF: one SOF every microframe, 3,750 ``CLKOUT`` cycles (125 us), while the port is enabled. The frame
+  number advances every 8 microframes.
+* Suspend: the chip stops SOFs, then drives ``SUSPENDM`` low.
+* Resume: the chip raises ``SUSPENDM``, waits for ``CLKOUT``, re-initializes the link, drives K for
+  PORT_TIMING[31:16] microseconds, ends with the high-speed end of resume and sends SOFs again.
+* Remote wakeup: a K on ``LINESTATE`` while suspended is reported as *remote wakeup*, and the chip then
+  resumes as above on its own.
+* Connect and disconnect are reported from ``LINESTATE`` and ``HOSTDISC``.
+
+A bus reset does not end waiting requests. A request to a device that no longer answers ends with status
+ERROR after three strikes.
+
+Transactions
+~~~~~~~~~~~~
+
+The link leaves at least 88 bit times (6 ``CLKOUT`` cycles) between the end of one packet and the start of
+the next. It waits up to 46 cycles (736 bit times) after its token for a device response, and counts a
+missing response as an error. It issues a transaction only if the transaction can end before the next
+SOF, reckoned with its maximum packet size and a device turnaround of 192 bit times. It keeps at least two
+transactions queued so that the next token follows a handshake at the minimum gap.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - SPI write to a counter, and the counter's increment
+     - Counters are read-only, so the write is ignored and no increment is lost. A read in the same cycle
+       as an increment returns the value before or after it (the order is free), never a mix.
+   * - SPI write of 1 to an IRQ_STATUS bit, and that bit's event, in one cycle
+     - The bit stays 1.
+   * - PORT_COMMAND from the register and from a message in one cycle
+     - Bus reset wins over resume, and resume over suspend. Otherwise commands act in arrival order.
+   * - A port command while another runs
+     - A bus reset is taken in any state and restarts the reset. Suspend is taken only while the port is
+       enabled, resume only while it is suspended. Other commands are ignored.
+   * - Two requests for one descriptor
+     - The older runs first. The newer starts after the older has ended.
+   * - Requests for different descriptors
+     - Independent. Their upstream frames may interleave in any order.
+   * - DESC_WRITE on a descriptor that has a waiting or running request
+     - Refused with a COMPLETE, status PROTOCOL. The descriptor is unchanged.
+   * - SLOT_WRITE on an entry the scheduler is reading in that microframe
+     - The order is free. The new entry is used from the next time that row comes round.
+   * - OUT_DATA for a transfer that has just ended (STALL or three strikes)
+     - Slots still held for that transfer are freed and their credits granted again. A later OUT_DATA with
+       that tag is refused with status PROTOCOL.
+   * - An acknowledgement that arrives while a replay runs
+     - Frames it acknowledges that have not yet been resent are skipped.
+   * - REPLAY while a replay runs
+     - The frame being sent is finished, then the replay starts again from the new ``first``.
+   * - An acknowledgement and a repeat of the CREDIT frame it acknowledges
+     - The order is free. The repeats stop once the acknowledgement is seen.
+   * - A slot freed by an acknowledgement and an IN transaction waiting for a slot
+     - The IN may take the slot in the same cycle or later. The order is free.
+   * - Upstream frames ready at once (replay, IN_DATA, COMPLETE, PORT_EVENT, CREDIT)
+     - A replay goes first. The others go in the order they became ready, and a CREDIT is dropped when
+       another frame carried its values.
+   * - A frame arriving while both receive buffers are full
+     - Dropped and counted in RX_DROPPED. The remote resends it.
+   * - A reset of one domain during a transfer between two domains
+     - As in `Resets`_. A frame with a good CRC is never corrupted and no completion is lost or repeated.
