@@ -1,0 +1,114 @@
+# Build of uhp_chip from RTL to GDS
+
+include tools/tools.mk
+
+TOP    := uhp_chip
+BUILD  := build/flow
+PYTHON ?= python3
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+STAMP := $(PYTHON) flow/stamp.py
+KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Sources and constraints
+SOURCES   := $(shell $(PYTHON) flow/sources.py)
+SDC       ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+
+# Macros of the design
+SRAMS := 1P_256x64 1P_512x16 1P_512x32 1P_512x64 2P_512x32
+SRAM_LEFS  := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/RM_IHPSG13_$(m)_c2_bm_bist.lef)
+SRAM_SLOW  := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
+SRAM_FAST  := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_fast_1p32V_m55C.lib)
+SRAM_GDS   := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/RM_IHPSG13_$(m)_c2_bm_bist.gds)
+PHY_LEF    := views/usb_phy.lef
+PHY_SLOW   := views/usb_phy_slow_1p08V_125C.lib
+PHY_FAST   := views/usb_phy_fast_1p32V_m40C.lib
+
+# Settings that every stage sees
+export FLOW_TOP        := $(TOP)
+export FLOW_BUILD      := $(BUILD)
+export FLOW_THREADS    := $(THREADS)
+export FLOW_SDC        := $(SDC)
+export FLOW_SHIFT_SDC  := $(SHIFT_SDC)
+export FLOW_SOURCES    := $(SOURCES)
+export FLOW_SYNTH_DIR  := $(BUILD)/synth
+export FLOW_NETLIST    := $(BUILD)/synth/$(TOP).v
+export FLOW_MACRO_LEFS := $(SRAM_LEFS) $(PHY_LEF)
+export FLOW_SLOW_MACRO_LIBS := $(SRAM_SLOW) $(PHY_SLOW)
+export FLOW_FAST_MACRO_LIBS := $(SRAM_FAST) $(PHY_FAST)
+export FLOW_PLATFORM   := $(PLATFORM)
+export FLOW_HOOKS      := $(PNR_HOOKS)
+export FLOW_PYTHON     := $(PYTHON)
+
+COMMON := flow/common.tcl $(PNR_HOOKS) tools/tools.mk $(FLOW_MACRO_LEFS) $(FLOW_SLOW_MACRO_LIBS) $(FLOW_FAST_MACRO_LIBS)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn place cts route finish signoff model ci clean FORCE
+all: finish
+
+# Synthesis
+$(BUILD)/synth.key: FORCE
+	@$(STAMP) $@ $(SOURCES) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(FLOW_SLOW_MACRO_LIBS) $(FLOW_MACRO_LEFS) -- $(THREADS)
+
+$(FLOW_NETLIST): $(BUILD)/synth.key
+	@mkdir -p $(BUILD)/synth $(BUILD)/logs
+	@echo "synthesis: $(words $(SOURCES)) sources, $(SDC)"
+	$(SYNTH_RUN) > $(BUILD)/logs/synth.log 2>&1 || (tail -20 $(BUILD)/logs/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|worst slack)" $(BUILD)/logs/synth.log
+
+synth: $(FLOW_NETLIST)
+
+# Layout stages, each from the database of the one before
+define stage
+$(BUILD)/$(1).key: $(2) FORCE
+	@$$(STAMP) $$@ $(2) $(3) $(COMMON) -- $(THREADS)
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).key
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "$(1): started $$$$(date -u +%H:%M:%S)"
+	$$(PNR_RUN) -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1 || (tail -30 $(BUILD)/logs/$(1).log; exit 1)
+	@echo "$(1): done $$$$(date -u +%H:%M:%S)"
+
+$(1): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call stage,floorplan,$(FLOW_NETLIST),flow/floorplan.tcl flow/floorplan.py flow/scan.tcl $(SDC)))
+$(eval $(call stage,pdn,$(BUILD)/floorplan.odb,flow/pdn.tcl))
+$(eval $(call stage,place,$(BUILD)/pdn.odb,flow/place.tcl flow/chains.py flow/report.tcl $(SDC)))
+$(eval $(call stage,cts,$(BUILD)/place.odb,flow/cts.tcl flow/report.tcl $(SDC)))
+$(eval $(call stage,route,$(BUILD)/cts.odb,flow/route.tcl flow/report.tcl $(SDC)))
+
+# Fill and the merged GDS
+finish: $(BUILD)/$(TOP).gds
+
+$(BUILD)/finish.key: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route.odb flow/finish.tcl flow/merge.py $(COMMON)
+
+$(BUILD)/$(TOP).gds: $(BUILD)/finish.key
+	$(PNR_RUN) -log $(BUILD)/logs/finish.log flow/finish.tcl > /dev/null 2>&1 || (tail -30 $(BUILD)/logs/finish.log; exit 1)
+	$(PYTHON_EXE) flow/merge.py $(BUILD)/$(TOP).def $@ $(SRAM_GDS)
+
+# Sign-off and the project's own checks
+signoff: finish
+	signoff run signoff/$(TOP).toml
+	$(PYTHON) checks/floorplan_check.py $(BUILD)/$(TOP).def
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C models
+
+clean:
+	rm -rf $(BUILD)
+
+# Pictures of a stage, for the records
+picture-%: $(BUILD)/%.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$(BUILD)/reports/$*.png \
+	PICTURE_WIRES=$${PICTURE_WIRES:-false} PICTURE_RESOLUTION=$${PICTURE_RESOLUTION:-4} \
+	openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture-$*.log 2>&1
+
+# Run a script of your own in the layout tool with the flow's settings
+tcl:
+	$(PNR_RUN) $(SCRIPT)

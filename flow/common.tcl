@@ -1,0 +1,96 @@
+# Set-up shared by the layout stages
+
+set top      $::env(FLOW_TOP)
+set build    $::env(FLOW_BUILD)
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_PLATFORM)
+set python   $::env(FLOW_PYTHON)
+
+set_thread_count $::env(FLOW_THREADS)
+source $::env(FLOW_HOOKS)
+
+set stdcell_slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set stdcell_fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set io_slow      $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+set io_fast      $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+
+proc read_corners {} {
+  global stdcell_slow stdcell_fast io_slow io_fast
+  define_corners slow fast
+  read_liberty -corner slow $stdcell_slow
+  read_liberty -corner slow $io_slow
+  foreach lib $::env(FLOW_SLOW_MACRO_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  read_liberty -corner fast $stdcell_fast
+  read_liberty -corner fast $io_fast
+  foreach lib $::env(FLOW_FAST_MACRO_LIBS) {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Open the synthesized netlist with every view
+proc open_netlist {} {
+  global kit platform top
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+  read_lef $platform/lef/bondpad_70x70.lef
+  foreach lef $::env(FLOW_MACRO_LEFS) {
+    read_lef $lef
+  }
+  read_corners
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $top
+}
+
+# Open the database of an earlier stage
+proc open_stage {name} {
+  global build
+  read_db $build/$name.odb
+  read_corners
+}
+
+# Read constraints and wire values
+proc read_constraints {} {
+  global platform
+  read_sdc $::env(FLOW_SDC)
+  source $platform/setRC.tcl
+  flow_hook_constraints
+  set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dllr* sg13g2_dlh*}
+}
+
+# Connect supply pins of cells, memories, the PHY and the pads
+proc supply_connections {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+  add_global_connection -net VDD -pin_pattern {^vdd$} -power
+  add_global_connection -net VSS -pin_pattern {^vss$} -ground
+  add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+  add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+  global_connect
+}
+
+# Write the database and a DEF beside it
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb.tmp
+  write_def $build/$name.def
+  file rename -force $build/$name.odb.tmp $build/$name.odb
+}
+
+# Report setup and hold per clock at both corners
+proc report_stage {name} {
+  global build
+  set report $build/reports/$name.timing.rpt
+  report_worst_slack -max -digits 3 > $report
+  report_worst_slack -min -digits 3 >> $report
+  report_tns -digits 3 >> $report
+  foreach clock [get_clocks *] {
+    set clock_name [get_name $clock]
+    puts "$name: clock $clock_name"
+  }
+}

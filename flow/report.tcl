@@ -1,0 +1,90 @@
+# Timing and size reports of a stage
+
+proc clock_slacks {clock corner} {
+  set worst ""
+  set total 0.0
+  set paths [find_timing_paths -path_group $clock -corner $corner -path_delay max \
+               -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set total [expr {$total + $slack}]
+  }
+  set first [find_timing_paths -path_group $clock -corner $corner -path_delay max -group_path_count 1]
+  if {[llength $first] > 0} {
+    set worst [get_property [lindex $first 0] slack]
+  }
+  return [list $worst $total [llength $paths]]
+}
+
+proc hold_slack {corner} {
+  set first [find_timing_paths -corner $corner -path_delay min -group_path_count 1]
+  if {[llength $first] == 0} {
+    return ""
+  }
+  return [get_property [lindex $first 0] slack]
+}
+
+proc format_ns {value} {
+  if {$value eq ""} {
+    return "none"
+  }
+  return [format %.3f $value]
+}
+
+# Write the stage's timing and size figures
+proc report_stage {name} {
+  global build
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  file mkdir $build/reports
+  set summary [open $build/reports/$name.summary.txt w]
+
+  # Report setup per clock at the slow corner
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    lassign [clock_slacks $clock_name slow] worst total count
+    set line "$name: setup slow $clock_name wns [format_ns $worst] tns [format_ns $total] failing $count"
+    puts $line
+    puts $summary $line
+  }
+
+  # Report hold at both corners
+  foreach corner {slow fast} {
+    set line "$name: hold $corner wns [format_ns [hold_slack $corner]]"
+    puts $line
+    puts $summary $line
+  }
+
+  # Count cells and their area
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] && ![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+      incr cells
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+  }
+  set line "$name: cells $cells area [format %.0f $area]"
+  puts $line
+  puts $summary $line
+  close $summary
+
+  # Write the worst paths of each clock, memory reads and channel selects
+  set report $build/reports/$name.timing.rpt
+  report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report
+  report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $report
+  set dout [get_pins -quiet *u_macro/*_DOUT*]
+  if {[llength $dout] > 0} {
+    puts "$name: memory read paths"
+    report_checks -path_delay max -corner slow -through $dout -group_path_count 12 -endpoint_path_count 1 \
+      -format end -digits 3 >> $report
+    report_checks -path_delay max -corner slow -through $dout -digits 3 >> $report
+  }
+  set select [get_cells -quiet *host_channels*]
+  if {[llength $select] > 0} {
+    report_checks -path_delay max -corner slow -through [get_pins -of_objects $select] -digits 3 >> $report
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $report
+}
