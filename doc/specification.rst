@@ -1,0 +1,744 @@
+uhp_chip specification
+======================
+
+``uhp_chip`` is the device end of a USB 2.0 KVM extender, built in IHP SG13G2 with a 128 MHz core. It
+runs a local high-speed USB host behind the extender's downstream port through a UTMI+ Level 3 PHY, and
+ships every transaction result to a remote virtual root hub as a raw Ethernet frame on an 8-bit
+forwarded-clock port. The remote's requests come back the same way. A board microcontroller configures the
+chip over SPI. The design is about 95,000 cells with 12 SRAMs and one PHY macro, signed off as one flat
+level.
+
+This page is the plan: what the units do, how data moves through them, how the clocks and resets behave,
+where the time goes on the latency path, the workload that sets the sustained rate, and the layout. The
+ports, registers and proxy protocol are given in the interface document, and the model checking of the
+protocol in the protocol models document. Those figures are not repeated here.
+
+Units and data flow
+-------------------
+
+The top module ``uhp_chip`` holds the pad ring, the PHY black box ``u_phy`` (module ``usb_phy``) and the
+core ``u_core`` (module ``uhp_core``). The core holds the units below. The number of host channels is set
+once by ``CHANNELS`` in ``uhp_pkg`` (16, accepted from 4 to 20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Unit
+     - Domain
+     - Function
+   * - ``utmi_link``
+     - utmi
+     - UTMI+ link and packet engine: tokens with CRC5, data with CRC16, handshakes, SOF timing, bus reset
+       and chirp. Answers each data packet on the bus. Keeps a queue of at least two commands so that it
+       can issue back to back, and refuses a transaction that cannot end before the next SOF.
+   * - ``port_control``
+     - core
+     - Drives ``SUSPENDM`` and the PHY ``RESET``, reads ``LINESTATE`` and ``HOSTDISC`` through
+       synchronizers, times bus reset and resume, detects connect, disconnect and remote wakeup. It runs in
+       the core because ``CLKOUT`` stops during suspend.
+   * - ``uframe_scheduler``
+     - core
+     - At each microframe start it walks the 8 slot-table entries of the microframe, then serves bulk and
+       control transfers round robin, and keeps the link's command queue full.
+   * - ``host_channels``
+     - core
+     - ``CHANNELS`` context register sets (endpoint, toggle, split state, error count, retry state, byte
+       count, ring slots) feeding one shared 32-bit datapath. One channel is kept for control transfers.
+       A periodic transfer that NAKs returns its channel between polls, with its toggle kept in the
+       descriptor mirror.
+   * - ``order_tracker``
+     - core
+     - Holds the request table (32 entries), lets only the oldest request of each descriptor issue,
+       numbers upstream frames and keeps their replay records, runs the slot free lists and the OUT
+       credits, and tracks the downstream sequence and the acknowledgement timers.
+   * - ``msg_*`` (parser and builder)
+     - core
+     - Execute received messages from the receive frame buffers. Build the 16-byte header of every
+       upstream frame.
+   * - ``eth_deframer``
+     - net_rx, core
+     - Captures the receive lanes next to the pads, checks length, CRC-32, address and type, strips the
+       Ethernet header and CRC, and hands whole buffers to the core.
+   * - ``eth_framer``
+     - core, net_tx
+     - The core fills a transmit buffer and commits it with its header. The net_tx side sends addresses,
+       type, header, payload, padding and CRC-32, and forwards the clock.
+   * - ``spi_regs``
+     - core
+     - SPI slave oversampled in the core clock, the register file, counters and interrupt.
+
+Upstream data flows west to east. A received IN packet goes from the PHY through ``utmi_link`` into the
+UTMI receive buffer, then along the channel datapath into a transmit frame buffer and a ring slot at the
+same time, 32 bits per core cycle, and leaves through ``eth_framer`` at the east pads. The core copies the
+payload while the packet is still arriving, so at the end of a good packet only the header and the
+ownership hand-over remain. Downstream requests and OUT data flow east to west: a received frame is parsed
+from its receive buffer, OUT data lands in a ring slot, and the core copies it into the UTMI transmit
+buffer before it pushes the OUT command.
+
+The two-port buffers between domains are handed over whole, by ownership toggles, as in the two-port
+buffer scheme of *Memory-mapped I/O aprovechando las Memorias Dual Port BRAM de una FPGA*, section II-B.
+The side that owns a buffer is the only one that touches it, so the two ports never meet on one address.
+
+Commands and results
+~~~~~~~~~~~~~~~~~~~~
+
+The core drives the link through two small asynchronous queues. Each command (64 bits) names the channel,
+token, device, endpoint, data PID or expected toggle, length, the OUT data's word address in the UTMI
+transmit buffer, endpoint type, split fields and a *chained* flag. Each result (32 bits) names the channel,
+a code, the IN byte count, the IN payload's start address in the UTMI receive buffer and the received
+toggle. Every command gives exactly one result, in order.
+
+When a transaction ends in anything but full success (NAK, NYET, STALL, error, a short IN packet or a
+repeated toggle), the link returns every queued command of the same endpoint unissued (NOT_ISSUED), and
+the core re-queues them from the channel's updated state. The core marks a command *chained* when its
+channel already has commands in the link. The link keeps one flag per channel that is set by any result
+short of full success, and returns a chained command of a flagged channel unissued. A channel sends its
+first command after a failure unchained, and only after all its earlier commands have come back. This
+closes the case where a command still in the queue between the domains would overtake the failed one.
+
+The link writes IN payload bytes only (no PID, no CRC) into the UTMI receive buffer, used as a 512-word
+ring. Each packet starts at the word after the previous packet's last word and takes ``ceil(bytes / 4)``
+words. The link publishes its write pointer in Gray code, one word at a time, and the core returns its
+read pointer the same way. The link issues an IN only when the ring has room for the maximum packet size.
+
+Channel pipeline
+~~~~~~~~~~~~~~~~
+
+Each result passes a five-stage pipeline in the core:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - C0
+     - Result register (pop from the result queue)
+   * - C1
+     - Registered select of the channel context, so the 16 to 20 contexts fan into the datapath through one
+       register stage before any arithmetic
+   * - C2
+     - Update: toggle, strike count, packet count, slot hold or free, status. The context is written back
+       at the end of C2, and completion or park goes to ``order_tracker``.
+   * - C3
+     - Header fields and upstream sequence number
+   * - C4
+     - Commit to the framer (or discard of the transmit buffer for a bad or repeated packet)
+
+The pipeline has these stalls and no bypass:
+
+* C0 holds a result while C1 holds the same channel, so a context is never read while it is being written.
+  This costs one cycle per back-to-back pair, which only happens on NOT_ISSUED returns.
+* The scheduler never issues for a channel that has a result in C0 to C2, nor for a channel that has
+  commands still in the link after a failure.
+* ``order_tracker`` computes its offers from registered state, so an endpoint released in C2 offers its
+  next request one cycle later.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper (``sram_sp``, ``sram_tp``) with its output registered in a flop beside the
+macro, so a read takes exactly two cycles. ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 12 38
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Ports
+     - Role
+   * - ``u_desc_mirror``
+     - 1P 256x64
+     - 784 x 119
+     - core
+     - Endpoint descriptors, written by DESC_WRITE, toggles of parked transfers
+   * - ``u_slot_table``
+     - 1P 512x16
+     - 237 x 191
+     - core
+     - Periodic schedule, 64 microframes of 8 entries
+   * - ``u_bulk_ring``, ``u_intr_ring``
+     - 1P 512x64
+     - 784 x 191
+     - core
+     - Eight 512-byte packet slots each, held for replay (IN) or until the device ACKs (OUT)
+   * - ``u_completion_rec``, ``u_replay_rec``
+     - 1P 512x32
+     - 417 x 191
+     - core
+     - Inside ``order_tracker``: completion records and the upstream replay records (two words each, 256
+       records)
+   * - ``u_utmi_rx_buf``, ``u_utmi_tx_buf``
+     - 2P 512x32
+     - 685 x 220
+     - utmi, core
+     - IN payload ring (written by utmi), OUT packets and SETUP packets (written by core)
+   * - ``u_frame_rx0``, ``u_frame_rx1``
+     - 2P 512x32
+     - 685 x 220
+     - net_rx, core
+     - Receive frame buffers, ping-pong
+   * - ``u_frame_tx0``, ``u_frame_tx1``
+     - 2P 512x32
+     - 685 x 220
+     - core, net_tx
+     - Transmit frame buffers, ping-pong
+
+The macros take 1.50 mm\ :sup:`2` and the PHY 0.24 mm\ :sup:`2`.
+
+Slot pools, credits and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two data rings are pools of slots with a free list each, not first-in first-out rings, so an endpoint
+that keeps NAKing never blocks the others. An IN transaction takes a slot before its command is pushed.
+The slot is freed when the remote acknowledges the IN_DATA frame that carried the packet, or at once when
+the command brings no data that is kept (NAK, error, repeat, unissued, guard, STALL). An OUT_DATA message
+takes a slot when it is accepted, and the slot is freed when the device ACKs the packet or when the
+transfer ends.
+
+OUT credits stop the remote from sending data that cannot be stored, and the two receive buffers are never
+held waiting for a slot: acknowledgements and requests are always parsed, and an OUT_DATA that finds no
+room is dropped and reported. At most 4 unused credits are outstanding per ring, and one descriptor holds
+at most 4 OUT slots, so one OUT endpoint that keeps NAKing takes at most half a ring.
+
+Each upstream frame is kept as a replay record (type, flags, tag, descriptor, status, length or byte count,
+and the ring slot of its payload) until the remote acknowledges it. A replayed IN_DATA frame reads its
+payload again from the slot, which is why IN slots are held until acknowledged.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source in func
+     - Period
+     - Source in shift (40 ns)
+     - Region
+   * - ``core``
+     - pad ``core_clk``
+     - 7.8125 ns
+     - pad ``test_clk_core``
+     - whole core
+   * - ``utmi``
+     - pin ``u_phy/CLKOUT``
+     - 33.333 ns
+     - pad ``test_clk_utmi``
+     - west
+   * - ``net_rx``
+     - pad ``net_rx_clk``
+     - 10 ns
+     - pad ``test_clk_rx``
+     - east, north half
+   * - ``net_tx``
+     - pad ``net_ref_clk``
+     - 10 ns
+     - pad ``test_clk_tx``
+     - east, south half
+   * - ``net_tx_fwd``
+     - generated on port ``net_tx_clk``
+     - 10 ns
+     - not defined
+     - east pads
+   * - ``utmi_phy``
+     - not defined
+     -
+     - pin ``u_phy/CLKOUT``, 33.333 ns
+     - PHY pins
+
+The modes are ``func`` and ``shift``. Each functional clock passes a static mux (``clock_mux``) selected by
+``test_mode``, so in ``shift`` the same clock names come from the test clock pads. The PHY keeps its own
+``CLKOUT`` in shift as ``utmi_phy``, asynchronous to the test clocks, so its pin checks stay timed. The
+link-to-PHY paths are bounded there like crossings, and the network transmit outputs by a maximum delay,
+since ``net_tx_fwd`` is not defined in shift. The forwarded clock ``net_tx_clk`` is ``clk_tx`` inverted
+(``clock_inv`` instance ``u_tx_clk_fwd``), so data launched on the rising edge of ``clk_tx`` is centred on
+the rising edge of ``net_tx_clk``.
+
+The four functional clocks are asynchronous. Every crossing uses one of three schemes: a two-flop
+synchronizer (``sync_bit``) on a level or a Gray-coded pointer bit, a toggle that qualifies data held
+stable in the sending domain (buffer ownership, frame status, commit header), or the asynchronous queue
+``async_fifo``. Each crossing is bounded by one core period (7.8125 ns) and its synchronizers are placed in
+the receiving domain's region.
+
+Resets
+------
+
+Each domain has its own reset pad, asserted asynchronously and released through ``reset_sync`` (two flops)
+in its own domain. In ``test_mode`` the synchronizer is bypassed so the pad drives the reset directly.
+
+Every crossing's handshake state (ownership toggles, Gray pointers, queue pointers) must be cleared on
+both sides when either side is reset, but never asynchronously while the other side's logic runs, because
+that logic reads those flops every cycle. Each side therefore receives a synchronized level that says *my
+partner is in reset* (``core_sees_utmi_rst``, ``utmi_sees_core_rst`` and so on). It is the partner's raw
+pad level passed through ``sync_bit`` into the local clock, and the local reset sets it to 1. While its own
+reset or that level is asserted, a side clears its handshake state synchronously, and it starts no new
+hand-over until the level is 0. The asynchronous queues take the same level on their clear inputs.
+
+Each reset pad must be held low for at least 1 us. The longest thing a reset must clear is a partner
+synchronizer in the utmi domain: two ``CLKOUT`` cycles to see the assertion and two to clear, 133 ns. The
+1 us figure is more than seven times that. A utmi reset while ``CLKOUT`` is stopped holds the utmi domain
+in reset until the clock runs, and the core keeps treating utmi as in reset until ``port_control`` has
+finished the link re-initialization.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+   :widths: 13 29 29 29
+
+   * - Reset
+     - core
+     - utmi
+     - net_rx / net_tx
+   * - ``rst_core_n``
+     - Everything cleared, ``CONFIG.enable`` 0. SRAM contents kept but not trusted: the remote rewrites
+       descriptors and slot entries.
+     - Finishes the packet on the bus, drops queued commands, SOFs stop because the port is disabled.
+     - rx: frame in progress and waiting frames dropped uncounted. tx: frame in progress ends with
+       ``net_tx_er`` on its last byte. Committed frames dropped.
+   * - ``rst_utmi_n``
+     - Requests with commands in the link end with ERROR. Port reports the link ready only after
+       re-initialization.
+     - Link stopped, packet cut, SOFs stop, microframe count restarts.
+     - Unaffected.
+   * - ``rst_rx_n``
+     - Frames not yet executed are dropped unacknowledged. Execution of a frame is all or nothing.
+     - Unaffected.
+     - rx: frame in progress dropped. tx: unaffected.
+   * - ``rst_tx_n``
+     - Committed frames dropped, replay records kept. New frames wait.
+     - Unaffected.
+     - tx: outputs low at once, frame cut with a bad CRC. rx: unaffected.
+
+A frame cut by a reset never reaches the remote with a good CRC, and a frame dropped on either side is
+either resent by the remote (downstream) or recovered by REPLAY (upstream), so no completion is lost or
+repeated. The testbench checks each reset alone in mid-traffic and all four together, at the 1 us minimum,
+from a random start state and in each cycle of a hand-over, with an access in the first cycle after each
+reset ends.
+
+Suspend stops ``CLKOUT``. ``port_control`` in the core keeps the utmi side stale meanwhile and, after
+resume and before any new command, raises ``link_reinit``. The link treats it as a synchronous reset of its
+crossing state and answers ``link_reinit_ack``. Only then does ``port_control`` report the link ready.
+
+Latency path
+------------
+
+The latency runs from the end of a good USB data packet at the PHY pins (the ``CLKOUT`` edge after which
+the PHY lowers ``RXACTIVE``) to ``net_tx_en`` rising at the east pads, without contention: the transmit
+buffer is free, the channel's request is at the head of its endpoint, and no other frame is being sent.
+The budget is 5 utmi, 12 core and 7 net_tx cycles, 5 x 33.333 + 12 x 7.8125 + 7 x 10 = 330.415 ns.
+
+Each crossing adds up to one period of the receiving clock before its first synchronizer stage captures.
+That wait is inside the two synchronizer cycles counted for the receiving domain, so the cycle sum is the
+bound.
+
+.. list-table:: utmi (5 cycles)
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 1
+     - Register ``RXACTIVE`` low (end of packet) with the last word and the CRC16 residue
+   * - 2
+     - Check the CRC16 residue, write the last payload word into the UTMI receive buffer
+   * - 3
+     - Form the result (code DATA_OK, byte count, start address, toggle) in a register
+   * - 4
+     - Write the result into the result queue
+   * - 5
+     - Register the queue's Gray write pointer, now visible to the core synchronizer
+
+.. list-table:: core (12 cycles)
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 1, 2
+     - Synchronize the queue's write pointer
+   * - 3
+     - C0: compare pointers and register the result
+   * - 4
+     - C1: select the channel context
+   * - 5
+     - C2: update the channel, release the order (``order_tracker`` state is in flops)
+   * - 6
+     - C3: header fields and upstream sequence number
+   * - 7
+     - C4: ``txf_commit`` with header and length
+   * - 8
+     - Register the buffer's ownership toggle in ``eth_framer``
+   * - 9 to 12
+     - Spare
+
+The payload has already been copied into the transmit buffer while it arrived. No SRAM read sits on this
+path: the descriptor fields a channel needs are in its context, and the order state is in flops.
+
+.. list-table:: net_tx (7 cycles)
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 1, 2
+     - Synchronize the ownership toggle
+   * - 3
+     - Detect the toggle, register header and length
+   * - 4
+     - Select the first destination byte (from REMOTE_MAC, held in registers)
+   * - 5
+     - Output register: ``net_tx_en`` and ``net_txd`` at the pads
+   * - 6, 7
+     - Spare
+
+The testbench measures this path over many packets and clock phases and prints the largest value as
+``FIGURE latency_ns`` (the goal is at most 330.415).
+
+Sustained workload
+------------------
+
+The sustained rate is set by the USB bus, not by the core. The workload that measures it is one bulk IN
+endpoint with a 512-byte maximum packet, streamed without pause:
+
+* The remote keeps two REQUESTs of 65,024 bytes (127 packets) queued on the endpoint and queues the next
+  as each one ends, so the endpoint never waits for a request.
+* Payload: byte ``i`` of packet ``n`` is ``((i + 3n) mod 256) AND 0x77``. These bytes never hold six ones
+  in a row on the wire, so the PHY model inserts no stuffed bits and the count does not depend on the data.
+  A second phase sends random payload and its count is recorded beside the first.
+* The device answers every IN with data 96 bit times after the end of the token (the PHY model's
+  turnaround), with no NAK.
+* The remote acknowledges each IN_DATA frame within 10 us.
+* The figure ``FIGURE bulk_per_microframe`` is the smallest number of complete bulk transactions in one
+  microframe, over 8 consecutive microframes after the stream is running. The goal is at least 13. The run
+  also gives the switching activity for the power analysis.
+
+The PHY model counts line time in bit times, 16 to a ``CLKOUT`` cycle (60,000 per microframe). Its
+outputs change 12 ns after ``CLKOUT`` rises. Its transmit side starts SYNC (32 bits) at the edge that first
+sees ``TXVALID``, raises ``TXREADY`` after SYNC, takes one word per cycle, drops ``TXREADY`` for a cycle per
+16 stuffed bits, and ends with an 8-bit EOP. Its receive side raises ``RXACTIVE`` the cycle after SYNC,
+gives a word the cycle after its 16 bits are complete, and lowers ``RXACTIVE`` the cycle after EOP. It
+refuses a packet that starts less than 88 bit times after the previous one ended, in either direction.
+
+.. list-table:: Bit times of one bulk IN transaction
+   :header-rows: 1
+
+   * - Part
+     - Bit times
+   * - IN token: SYNC 32, PID 8, address, endpoint and CRC5 16, EOP 8
+     - 64
+   * - Device turnaround
+     - 96
+   * - Data packet: SYNC 32, PID 8, payload 4,096, CRC16 16, EOP 8
+     - 4,160
+   * - Gap before the host's ACK (88 minimum, 6 cycles)
+     - 96
+   * - ACK: SYNC 32, PID 8, EOP 8
+     - 48
+   * - Gap before the next token (6 cycles)
+     - 96
+   * - Total
+     - 4,560
+
+A microframe also carries one SOF (SYNC 32, PID 8, frame number and CRC5 16, EOP 40) and its gap, 192 bit
+times. Thirteen transactions take 59,280 bit times and the SOF 192, 59,472 of the 60,000. The 528 bit
+times left (33 cycles) cover the link's own timing steps, the end guard and a turnaround up to 15 bit times
+longer. A fourteenth transaction would need 63,840. Random payload adds about one stuffed bit per 126 bits
+sent (about 33 per packet, 430 per microframe), which still fits on average but can push the thirteenth
+transaction past the guard in some microframes.
+
+The rest of the chip has room to spare at this rate. The datapath spends 128 core cycles on each packet,
+1,664 of the 16,000 cycles in a microframe. Each IN_DATA frame is 546 bytes plus a 12-cycle gap on the
+network, 5.58 us, so 13 of them take 72.5 us of each 125 us. An IN slot is held from the command push to
+the remote's acknowledgement, about 45 us with a 10 us remote, so about 5 of the 8 bulk slots are in use. A
+remote that takes the full 50 us holds about 9 slots' worth and cuts the rate to about 11 per microframe.
+
+The link issues a transaction only if it ends by the next SOF, reckoned with the maximum packet size, the
+gaps above and a device turnaround of 192 bit times (the USB 2.0 high-speed limit). The thirteenth
+transaction of the workload starts at about 54,910 bit times and, so reckoned, ends by about 59,570, inside
+the microframe.
+
+Protocol decisions
+------------------
+
+The ordering, credit and replay rules were model-checked in Murphi before ``order_tracker`` and
+``host_channels`` were written. The protocol models document gives each model's size, what it covers and
+leaves out, and the counterexamples found. These decisions came out of that work and the second review of
+the plan, and the interface document states them as rules:
+
+* After a NAK, NYET, STALL, error, short packet or repeated toggle, every queued command of the same
+  endpoint comes back unissued and is re-queued from the updated state. Otherwise the next queued OUT
+  packet would go out after a NAKed one, and its data would be lost or reordered.
+* A good-CRC data packet with a repeated toggle is ACKed and only its data is dropped. Withholding the ACK
+  would make the device resend the same packet for ever. Only a bad CRC withholds the ACK.
+* When the acknowledgement or a credit limit changes and no frame carries it within 16 us, a CREDIT frame
+  goes out, repeated every 100 us until acknowledged. Without it, credits freed by a device ACK would never
+  reach a remote that is waiting for them, and both sides would wait.
+* Downstream frames are numbered and acknowledged cumulatively in every upstream frame, also when the chip
+  is idle. The remote resends what is not acknowledged and the chip drops duplicates, so a frame lost to
+  full receive buffers is recovered.
+* ACK and REPLAY are not numbered, so acknowledging them cannot start an endless exchange.
+* A descriptor with a waiting or running request cannot be rewritten, so a transfer never changes its
+  endpoint, packet size or toggle in the middle.
+
+Floorplan
+---------
+
+The die is square with a pad ring on four sides. The sizes below are derived in ``flow/floorplan.py`` from
+the synthesized cell area and the macro sizes each time the floorplan runs. The plan's estimate is shown
+here.
+
+.. list-table:: Die and core
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Derivation
+   * - Cells
+     - about 2.0 mm\ :sup:`2` (95,000 cells, re-derived from synthesis)
+   * - Macros
+     - 1.50 mm\ :sup:`2` of SRAM and 0.24 mm\ :sup:`2` of PHY, 1.74 mm\ :sup:`2`
+   * - Core at 62% utilization
+     - (2.0 + 1.74) / 0.62 = 6.03 mm\ :sup:`2`, 2,456 um square
+   * - Margin from die edge to core
+     - bond pad 70 + seal ring 25 + pad 180 + ring zone 45 = 320 um
+   * - Die from the core
+     - 2,456 + 2 x 320 = 3,096 um
+   * - North pad row
+     - 27 signal and 4 supply pads of 80 um, plus 5 um fillers on each side of the supply pads:
+       31 x 80 + 40 = 2,520 um
+   * - Die from the north row
+     - the row lies between the corner cells, which sit inside the bond pads and seal margin:
+       2,520 + 2 x (70 + 25 + 180) = 3,070 um
+   * - Die
+     - the larger, rounded up to 10 um: 3,100 um
+
+Utilization here counts cells and macros over the core area. The north row is the tighter constraint on
+the pads: at 3,100 um the row has 2,550 um for 2,520 um of pads and fillers. The north side holds the
+clocks, resets, SPI and test pads, the east side the network port (receive in the north half, transmit in
+the south half), the west side the PHY's analog pads, and the south side the main supply set (two pads of
+each kind). Every other side has one pad of each supply kind.
+
+SRAM pins lie on Metal2 along one long edge, and the macros block Metal1 to Metal4. No macro is rotated:
+each is placed in R0 or MX so that its long edge runs west to east, along the data flow. Most macros are
+placed as facing pairs along the north and south core edges. The outer macro's pins face the centre and
+the inner macro's pins face the edge, so both open onto one logic shelf of 200 um (two 20 um halos and
+160 um of rows) that holds their interface flops and hold cells.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - Place
+     - Outer macro (at the core edge)
+     - Inner macro
+   * - north-west
+     - ``u_utmi_rx_buf``
+     - none
+   * - north-middle
+     - ``u_bulk_ring``
+     - ``u_desc_mirror``
+   * - north-east
+     - ``u_frame_rx0``
+     - ``u_frame_rx1``
+   * - south-west
+     - ``u_utmi_tx_buf``
+     - ``u_slot_table``, at its east end
+   * - south-middle
+     - ``u_intr_ring``
+     - ``u_completion_rec``, ``u_replay_rec`` side by side
+   * - south-east
+     - ``u_frame_tx0``
+     - ``u_frame_tx1``
+
+Each pair stack is 20 (edge strip) + 220 (outer) + 200 (shelf) + 220 (inner) + 20 (halo) = 680 um tall, so
+the centre band keeps 2,456 - 2 x 680, about 1,100 um, for the host channels, the datapath, the scheduler
+and the order tracker. The west and east columns are 685 um wide, each 20 um from the core edge, and the
+middle pairs are centred between them. The north-middle pair is 784 um wide, which leaves two gaps of about
+130 um. The south-middle inner row (two 417 um macros 20 um apart) is 854 um wide, which leaves two gaps of
+about 95 um. The UTMI buffers stand alone at the west, so
+each pair's shelf has an open side and the gaps carry the north pads' nets and the clock trunks.
+``core_clk`` and ``net_ref_clk`` are placed over the gap between the north-middle and north-east pairs.
+
+``u_phy`` sits in the middle of the west edge with its analog pins towards the west pads and its UTMI pins
+facing east to ``utmi_link``. Its origin lies on the 0.48 um by 0.42 um track grid, so its Metal3 pins sit
+on routing tracks. The network capture and launch flops sit within 100 um of their pads.
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Plan
+   * - ``core``
+     - insertion at most 3.5 ns from its pad, skew 0.6 ns over every sink, SRAM clock pins included
+     - trunk from the pad through the north gap to the core centre, then a balanced tree to the quadrants
+       and shelves at fanout 8 or less
+   * - ``net_rx``, ``net_tx``
+     - skew 0.5 ns
+     - local trees on the east side
+   * - network lanes
+     - each lane's data delay minus its clock insertion within 0.6 ns of every other lane, at both corners
+     - same pad cell for clock and data, capture and launch flops next to their pads, matched routing
+   * - ``utmi``
+     - setup and hold at the PHY pins
+     - local tree at the west, hold buffers on the link's outputs
+
+The core tree has about 25,000 flop sinks and 12 SRAM clock pins. At fanout 8 that is five levels
+(8\ :sup:`5` = 32,768) below the trunk. The trunk runs about 1,300 um from the north pad to the core
+centre. The insertion budget is spent roughly as 0.8 ns in the input pad, 0.2 ns in the clock mux, 0.6 ns
+on the repeated trunk, 1.0 ns in the distribution to the shelves and 0.8 ns in the local levels, 3.4 ns at
+the slow corner. The SRAM clock pins are taken from a tap 0.3 to 0.4 ns earlier than their shelf flops,
+inside the 0.6 ns skew. That buys read time on the two-port macros and input hold on every SRAM.
+
+The network trees are small (a few hundred sinks each). Each receive lane's capture flop and each transmit
+lane's launch flop sits within 100 um of its pad, so the lane skew is set by routing, which is matched.
+The project's own scripts measure core insertion, skew over every sink and lane skew at both corners, and
+fail the sign-off run when one is over.
+
+Power grid
+----------
+
+The grid has Metal1 rails along every row, TopMetal1 and TopMetal2 straps over the whole core, and a core
+ring on both top metals fed from the supply pads on all four sides. Signals use Metal1 to Metal5 only.
+Each SRAM's Metal4 supply pins are crossed by Metal5 straps of 2 um at 10 um pitch, tied to TopMetal1. The
+PHY's TopMetal1 supply pins are tied to the TopMetal2 straps above them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width and pitch
+     - DC limit (technology LEF)
+   * - Metal1
+     - rails
+     - 0.44 um, every row (3.78 um)
+     - 1 mA/um
+   * - Metal5
+     - macro straps
+     - 2.0 um at 10 um
+     - 2 mA/um
+   * - TopMetal1
+     - core straps, ring
+     - 4.0 um at 60 um, ring 5 um
+     - 15 mA/um
+   * - TopMetal2
+     - core straps, ring
+     - 4.5 um at 60 um, ring 5 um
+     - 16 mA/um
+
+No TopMetal2 line is wider than 5 um, so the kit's wide-line spacing rule (5 um between lines wider than
+5 um that run side by side for over 50 um) never applies. The flow still measures it on the final layout.
+
+The grid is sized from an estimate of 100 mW for the core at 1.2 V, which holds about 2.5 times the
+expected switching power (clock tree about 15 mW with gating, logic about 9 mW, SRAMs a few mW). That is
+83 mA, or 13.8 mA/mm\ :sup:`2` over the core.
+
+* A TopMetal1 strap feeds a 60 um column of 2,456 um, 2.0 mA, from both ends. Its resistance is
+  0.021 x 2,456 / 4.0 = 12.9 ohm, and the drop at its middle is I R / 8 = 3.3 mV. The TopMetal2 straps
+  across it roughly halve that.
+* A Metal1 rail segment between straps (60 um) carries 3.1 uA at 18.4 ohm, a drop of 7 uV.
+* The ring of 5 um on each top metal carries at most about 35 mA, next to the two south VDD pads, against
+  75 mA allowed. Each strap carries at most 1.0 mA at each end against 60 mA allowed.
+* Five VDD pads and five VSS pads feed the ring, about 17 mA each.
+
+The static drop is therefore about 5 mV on each rail, against the limit of 3% (36 mV). The chip is one
+flat level, so it gets the whole limit. These figures are estimates until the IR run on the routed chip at
+the workload's power replaces them. The chip is filled to the kit's density rules.
+
+Scan
+----
+
+Every flop is a scan flop and every clock gate (``clock_gate``, ``sg13g2_slgcp_1``) takes ``scan_en`` on its
+test enable. Shift runs at 25 MHz from the test clock pads. The RTL carries no scan logic beyond the ports
+(``scan_out`` tied low). The flow swaps the flops after the floorplan and stitches five chains by location
+after a first global placement, each inside one domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Ports
+     - Flops (estimate)
+   * - 0
+     - core, north half
+     - ``scan_in[0]``, ``scan_out[0]``
+     - about 12,000
+   * - 1
+     - core, south half
+     - ``scan_in[1]``, ``scan_out[1]``
+     - about 12,000
+   * - 2
+     - utmi
+     - ``scan_in[2]``, ``scan_out[2]``
+     - about 1,500
+   * - 3
+     - net_rx
+     - ``scan_in[3]``, ``scan_out[3]``
+     - about 600
+   * - 4
+     - net_tx
+     - ``scan_in[4]``, ``scan_out[4]``
+     - about 500
+
+Keeping each chain inside one domain needs no lock-up latch between clocks and lets each chain shift on
+its own test clock. The two core chains are split by place so that neither crosses the centre band twice.
+A full load of the longest chain takes about 0.5 ms at 25 MHz. Five chains instead of six keep the north
+row at 31 pads. A scan shift simulation sends a pattern through every chain.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Path
+     - Figure at the slow corner
+     - Plan
+   * - Two-port SRAM read to flop
+     - 6.62 ns access at real slew and load, 6.95 ns with 5% OCV, plus 0.32 ns scan-flop setup, against
+       7.58 ns after uncertainty: about 0.3 ns left
+     - output straight into a shelf flop, SRAM clock 0.3 to 0.4 ns early
+   * - SRAM input hold
+     - address 0.85 ns, data and mask 1.03 ns (0.34 and 0.40 ns fast), against about 0.35 ns from a flop
+     - early SRAM clock and one hold cell on each SRAM input, in the shelf
+   * - Channel context fan-in
+     - 16 to 20 contexts into one 32-bit datapath
+     - registered select stage (C1) before any arithmetic
+   * - PHY input hold
+     - 1 ns at the PHY pin, against about 0.7 ns of launch insertion at the fast corner
+     - hold buffers on the link's outputs
+   * - Network lanes
+     - pad delay spread of about 2.5 ns between corners
+     - same pad cell for clock and data, lane-matched routing
+   * - Crossings
+     - bound of one core period (7.8125 ns)
+     - synchronizers placed in the receiving domain's region
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5% OCV, at the slow corner (1.08 V,
+125 C) for setup and at both corners for hold.
+
+Known limitations
+-----------------
+
+* The maximum packet size is 512 bytes. A request moves at most 65,535 bytes.
+* The chip is a high-speed host only. Full-speed and low-speed devices work only behind a high-speed hub,
+  through split transactions.
+* An endpoint gets at most one packet per microframe, so high-bandwidth interrupt and isochronous endpoints
+  are not supported. Isochronous packets get no retry.
+* The chip holds at most 32 requests and 256 unacknowledged upstream frames.
+* Broadcast frames are not accepted, and the network port carries no preamble in either direction.
+* SRAM contents survive a core reset but are not trusted. The remote must rewrite every descriptor and
+  slot-table entry it uses after each core reset.
+* The 13 transactions per microframe are measured on a payload that needs no bit stuffing. Random payload
+  can lose one transaction in some microframes.
+* A utmi reset ends every request that had a command in the link with status ERROR, so an IN packet
+  already acknowledged on the bus when the reset came can be lost.
+* Power and IR drop figures on this page are estimates until the sign-off run measures them.
