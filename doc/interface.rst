@@ -854,8 +854,13 @@ ERROR after three strikes.
 Transactions
 ~~~~~~~~~~~~
 
-The link leaves at least 88 bit times (6 ``CLKOUT`` cycles) between the end of one packet and the start of
-the next. It waits up to 46 cycles (736 bit times) after its token for a device response, and counts a
+Between two packets that the chip sends in a row (a token and its OUT data, an ACK and the next token, a
+SOF and a token) the link leaves at least 88 bit times: ``TXVALID`` stays low for at least 6 cycles, 8
+after a SOF, whose high-speed EOP is 40 bits long. A packet sent in answer to a received one needs only 8
+bit times: the link raises ``TXVALID`` for its ACK on the second edge after it samples ``RXACTIVE`` low,
+24 to 40 bit times after the device's EOP, and starts the next token at least one cycle after
+``RXACTIVE`` falls. A device must answer within 8 to 192 bit times, as USB 2.0 section 7.1.18.2 requires.
+The link waits up to 46 cycles (736 bit times) after its token for a device response, and counts a
 missing response as an error. It issues a transaction only if the transaction can end before the next
 SOF, reckoned with its maximum packet size and a device turnaround of 192 bit times. It keeps at least two
 transactions queued so that the next token follows a handshake at the minimum gap.

@@ -420,7 +420,8 @@ outputs change 12 ns after ``CLKOUT`` rises. Its transmit side starts SYNC (32 b
 sees ``TXVALID``, raises ``TXREADY`` after SYNC, takes one word per cycle, drops ``TXREADY`` for a cycle per
 16 stuffed bits, and ends with an 8-bit EOP. Its receive side raises ``RXACTIVE`` the cycle after SYNC,
 gives a word the cycle after its 16 bits are complete, and lowers ``RXACTIVE`` the cycle after EOP. It
-refuses a packet that starts less than 88 bit times after the previous one ended, in either direction.
+refuses a packet that starts less than 88 bit times after the previous host packet, or less than 8 bit
+times after a device packet.
 
 .. list-table:: Bit times of one bulk IN transaction
    :header-rows: 1
@@ -433,21 +434,20 @@ refuses a packet that starts less than 88 bit times after the previous one ended
      - 96
    * - Data packet: SYNC 32, PID 8, payload 4,096, CRC16 16, EOP 8
      - 4,160
-   * - Gap before the host's ACK (88 minimum, 6 cycles)
-     - 96
+   * - Gap before the host's ACK (an answer: the link's ACK starts 2 cycles after ``RXACTIVE`` falls)
+     - 40
    * - ACK: SYNC 32, PID 8, EOP 8
      - 48
-   * - Gap before the next token (6 cycles)
+   * - Gap before the next token (two host packets in a row: 88 minimum, 6 cycles)
      - 96
    * - Total
-     - 4,560
+     - 4,504
 
-A microframe also carries one SOF (SYNC 32, PID 8, frame number and CRC5 16, EOP 40) and its gap, 192 bit
-times. Thirteen transactions take 59,280 bit times and the SOF 192, 59,472 of the 60,000. The 528 bit
-times left (33 cycles) cover the link's own timing steps, the end guard and a turnaround up to 15 bit times
-longer. A fourteenth transaction would need 63,840. Random payload adds about one stuffed bit per 126 bits
-sent (about 33 per packet, 430 per microframe), which still fits on average but can push the thirteenth
-transaction past the guard in some microframes.
+A microframe also carries one SOF (SYNC 32, PID 8, frame number and CRC5 16, EOP 40) and its gap of 8
+cycles, 224 bit times. Thirteen transactions take 58,552 bit times and the SOF 224, 58,776 of the 60,000.
+The 1,224 bit times left (76 cycles) cover the rounding of each step to whole cycles, the end guard and a
+turnaround up to 15 bit times longer. A fourteenth transaction would need 63,056. Random payload adds about
+one stuffed bit per 126 bits sent (about 33 per packet, 430 per microframe), which also fits.
 
 The rest of the chip has room to spare at this rate. The datapath spends 128 core cycles on each packet,
 1,664 of the 16,000 cycles in a microframe. Each IN_DATA frame is 546 bytes plus a 12-cycle gap on the
@@ -457,7 +457,7 @@ remote that takes the full 50 us holds about 9 slots' worth and cuts the rate to
 
 The link issues a transaction only if it ends by the next SOF, reckoned with the maximum packet size, the
 gaps above and a device turnaround of 192 bit times (the USB 2.0 high-speed limit). The thirteenth
-transaction of the workload starts at about 54,910 bit times and, so reckoned, ends by about 59,570, inside
+transaction of the workload starts at about 54,270 bit times and, so reckoned, ends by about 58,870, inside
 the microframe.
 
 Protocol decisions
@@ -737,8 +737,8 @@ Known limitations
 * Broadcast frames are not accepted, and the network port carries no preamble in either direction.
 * SRAM contents survive a core reset but are not trusted. The remote must rewrite every descriptor and
   slot-table entry it uses after each core reset.
-* The 13 transactions per microframe are measured on a payload that needs no bit stuffing. Random payload
-  can lose one transaction in some microframes.
+* The 13 transactions per microframe are measured on a payload that needs no bit stuffing, with a device
+  that answers in 96 to 111 bit times. A slower device or heavy stuffing leaves fewer.
 * A utmi reset ends every request that had a command in the link with status ERROR, so an IN packet
   already acknowledged on the bus when the reset came can be lost.
 * Power and IR drop figures on this page are estimates until the sign-off run measures them.
