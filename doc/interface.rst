@@ -168,9 +168,10 @@ behind it is in reset. The table gives what each reset alone does.
    * - ``rst_core_n``
      - Clears every register of the core: configuration and counters, requests, channels, sequence numbers,
        credits, replay records, slot free lists and the port state. SRAM contents (descriptor mirror, slot
-       table, data rings) are kept but are not valid after power-up. ``spi_miso`` is 0 and
-       ``mcu_irq_n`` is high. ``CONFIG.enable`` is 0 afterwards, so no frame is executed or sent until you
-       set it.
+       table, data rings) are kept but are not valid after power-up. ``spi_miso`` is 0,
+       ``mcu_irq_n`` is high and the PHY ``RESET`` is high. ``CONFIG.enable`` is 0 afterwards, so no frame
+       is executed or sent until you set it. The port starts again by re-initializing the link and waiting
+       for a device.
      - utmi: the link finishes the packet on the bus, drops its queued commands, and stops sending SOFs
        because the port is no longer enabled. net_tx: a frame being sent ends with ``net_tx_er`` high on
        the last byte sent, then ``net_tx_en`` falls. Frames committed but not yet started are dropped.
@@ -178,13 +179,16 @@ behind it is in reset. The table gives what each reset alone does.
    * - ``rst_utmi_n``
      - Stops the link at once. A packet being sent is cut (the device sees a bad packet) and SOFs stop.
        The microframe count restarts at 0.
-     - core: every request that had a command in the link ends with status ERROR. Other requests wait.
-       The port reports the link ready again only after the link has re-initialized. Upstream and
-       downstream frames go on.
+     - core: the PHY ``RESET`` is high while the core sees the utmi reset. Every request that had a command
+       in the link, or one waiting to be pushed, ends with a COMPLETE, status ERROR. Other requests wait.
+       The port loses the bus state: it reports *disconnected* if a device was connected, re-initializes
+       the link once utmi runs, and reports *connected* again when the line shows a device. You must then
+       reset the port before new transfers. Upstream and downstream frames go on.
    * - ``rst_rx_n``
      - Drops the frame being received and ignores ``net_rxd``, ``net_rx_dv`` and ``net_rx_er``.
-     - core: frames waiting in the receive buffers and not yet executed are dropped, unacknowledged. A frame
-       is either executed completely and acknowledged, or has no effect. Nothing else changes.
+     - core: frames waiting in the receive buffers and not yet executed are dropped, unacknowledged. An
+       OUT_DATA whose body was still being copied is reported DROPPED_NO_CREDIT, so the remote sends it
+       again. Every other frame is either executed completely and acknowledged, or has no effect.
    * - ``rst_tx_n``
      - Drives ``net_tx_en``, ``net_tx_er`` and ``net_txd`` low at once. A frame being sent is cut and has
        a bad CRC.
@@ -214,7 +218,8 @@ A read returns the register value captured when the eighth rising edge (the last
 ``spi_miso`` carries bit 31 from the eighth falling edge on and changes after each later falling edge.
 A write takes effect within 6 core cycles after the fortieth rising edge. An access that ends with fewer
 than 40 rising edges writes nothing. Clock cycles after the fortieth are ignored and ``spi_miso`` is 0
-during them. Reading a register has no side effect.
+from the fortieth falling edge on. ``spi_miso`` returns to 0 within 4 core cycles after ``spi_cs_n``
+rises. Reading a register has no side effect.
 
 .. list-table:: SPI timing at the pins
    :header-rows: 1
@@ -382,13 +387,13 @@ it rises.
      - Meaning
    * - 8
      - connected
-     - A device is attached (line not SE0 while no bus reset runs, or high-speed operation)
+     - A device is attached (see `Port operation`_)
    * - 9
      - high_speed
      - The device completed the high-speed chirp at the last bus reset
    * - 10
      - enabled
-     - The port sends SOFs
+     - The port sends SOFs (enabled, and no suspend or bus reset running)
    * - 11
      - suspended
      - The port is suspended (``SUSPENDM`` low)
@@ -420,15 +425,23 @@ it rises.
    * - 5
      - Receive frame dropped for another reason
    * - 8
-     - A message was refused and reported with status PROTOCOL
+     - A message was refused and reported with status PROTOCOL, or a frame was too short for its body
+       length
    * - 9
      - An OUT_DATA message was dropped and reported DROPPED_NO_CREDIT
    * - 10
-     - A transfer ended with status ERROR (three strikes)
+     - A transfer ended with status ERROR (three strikes, an isochronous error or a utmi reset)
    * - 11
      - A transfer ended with status STALL
    * - 12
      - A REPLAY message was executed
+   * - 13
+     - A sequenced downstream frame was not executed (duplicate, gap, or request table full)
+   * - 14
+     - A slot-table poll found a waiting request but no free channel
+   * - 15
+     - Internal check: a report was lost, or the IN stream was realigned to the link's start address.
+       It never fires in correct operation.
 
 ``mcu_irq_n`` is low while ``IRQ_STATUS & IRQ_MASK`` is not 0.
 
@@ -468,11 +481,16 @@ Receive
 be stable from 2.5 ns before to 2.5 ns after that edge at the pads. ``net_rx_dv`` is high from the first
 destination byte to the last CRC byte, and must stay low for at least 12 cycles between frames.
 
-A frame is handed to the core only if its length is 64 to 1,518 bytes, its CRC is good, ``net_rx_er``
-stayed low, its destination is the local MAC address (broadcast is not accepted), its type equals
-ETHERTYPE, and one of the two receive buffers is free. Otherwise it is dropped and counted (RX_CRC_ERRORS
-or RX_DROPPED). A frame that is handed over counts in RX_FRAMES. While ``CONFIG.enable`` is 0 the core
-releases every frame without acting on it.
+A frame is judged at its end, in this order, and counts in exactly one counter:
+
+#. A length outside 64 to 1,518 bytes (CRC included) counts in RX_DROPPED.
+#. A bad CRC counts in RX_CRC_ERRORS, also when no buffer was free or ``net_rx_er`` was high.
+#. ``net_rx_er`` high in any byte, or no free receive buffer at the first byte, counts in RX_DROPPED.
+#. A destination other than the local MAC address (broadcast is not accepted) or a type other than
+   ETHERTYPE counts in RX_DROPPED.
+#. Any other frame is handed to the core and counts in RX_FRAMES.
+
+While ``CONFIG.enable`` is 0 the core releases every frame without acting on it.
 
 The core releases each receive buffer at most 4 us after the last byte of its frame. Two frames back to
 back therefore always fit. A third short frame that arrives while a long frame is still being executed can
@@ -539,8 +557,10 @@ Header
      - REQUEST: flags, [0] SETUP packet in body, [1] end with a zero-length packet. SLOT_WRITE: entry.
      - Interrupt OUT credit limit
 
-Fields that a message does not use are sent as 0 and ignored on receipt. The chip ignores the padding
-after the body.
+Fields that a message does not use are sent as 0 and ignored on receipt. PORT_EVENT carries its event in
+bytes 12 and 13 in place of the bulk credit limit. The chip ignores the padding after the body. A frame
+that ends before its stated body does (fewer than 16 + body length bytes after the type) has no effect
+and is not acknowledged.
 
 .. list-table:: Upstream status (byte 10)
    :header-rows: 1
@@ -607,7 +627,7 @@ Messages
    * - 0x07
      - PORT_COMMAND
      - yes
-     - Byte 12: 1 bus reset, 2 suspend, 3 resume. No body.
+     - Byte 12: 1 bus reset, 2 suspend, 3 resume, other values nothing. No body.
    * - 0x81
      - IN_DATA
      - yes
@@ -691,13 +711,21 @@ use is not accepted: the chip does not advance its downstream sequence, so the r
 * A NAK is retried without limit, in the next round for bulk and control, at the next slot-table poll for
   interrupt endpoints. A transaction error (timeout, bad CRC, bad PID, babble) is retried at once. Three
   consecutive errors end the transfer with a COMPLETE, status ERROR, and the bytes transferred so far. A
-  successful transaction clears the error count, a NAK leaves it.
+  successful transaction clears the error count, a NAK leaves it. A repeated toggle, or a transaction the
+  link did not issue, is retried without counting.
+* A periodic (interrupt or isochronous) transfer moves one packet per slot-table poll. Between polls it
+  gives its channel back and keeps its toggle in the descriptor. Channel 0 takes control transfers only,
+  so a control transfer always finds a channel.
+* The chip does not send PING. A NYET after a high-speed OUT packet is taken as an ACK, and the next packet
+  is sent normally.
+* With split enabled, each transaction is a start-split followed by complete-splits to the hub. A NYET
+  on a complete-split repeats the complete-split, and a NAK starts again with a start-split.
 * A good IN packet whose data toggle repeats the last one accepted is acknowledged on the bus and its data
   is dropped, so each payload reaches the remote once.
 * The chip keeps the data toggle of bulk and interrupt descriptors in bit 25 between transfers.
 * Isochronous endpoints are polled from the slot table like interrupt endpoints, with no handshake and no
-  retry. A packet with an error is reported with status ERROR. One packet per microframe is the most an
-  endpoint gets, so high-bandwidth periodic endpoints are not supported.
+  retry. A packet with an error ends the transfer at once with a COMPLETE, status ERROR. One packet per
+  microframe is the most an endpoint gets, so high-bandwidth periodic endpoints are not supported.
 
 Credits and slots
 ~~~~~~~~~~~~~~~~~
@@ -723,6 +751,9 @@ An OUT_DATA message whose credit sequence is not the next one expected, whose ta
 waiting request, or whose body is longer than the maximum packet size is refused with status PROTOCOL and
 its credit returned.
 
+Up to 4 such reports (PROTOCOL or DROPPED_NO_CREDIT) wait to be sent. A message that would need a fifth is
+not accepted in sequence, so the remote sends it again.
+
 Sequence numbers and acknowledgements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -736,7 +767,8 @@ The remote takes that frame as the sign of a restarted chip and restarts its own
   and 7 of every good frame, in sequence or not, is used when it is after the last one received.
 * ACK and REPLAY are not sequenced. Bytes 4 and 5 carry the remote's next sequence number, which the chip
   ignores, and the chip never acknowledges them.
-* Every upstream header carries the chip's cumulative downstream acknowledgement and both credit limits.
+* Every upstream header carries the chip's cumulative downstream acknowledgement and both credit limits
+  (PORT_EVENT only the interrupt one).
 * When the acknowledgement or a credit limit has changed and no upstream frame has carried the new value
   within 16 us, the chip sends a CREDIT frame. It sends that frame again, with the same sequence and the
   values of the moment, every 100 us until the remote acknowledges it. The chip therefore acknowledges every
@@ -834,36 +866,49 @@ Port operation
 ~~~~~~~~~~~~~~
 
 Port commands come from the PORT_COMMAND register and from PORT_COMMAND messages, and both act the same.
+Line conditions count only once they have lasted 2.5 us.
 
-* Bus reset: the chip drives SE0 (``XCVRSELECT`` 00, ``TERMSELECT`` 0, ``OPMODE`` 10, ``TXVALID`` low)
-  for PORT_TIMING[15:0] microseconds. It answers a device chirp K with alternating K and J chirps
-  (``OPMODE`` 10, ``DATAIN`` 0x00 for K and 0xFF for J). It then enables the port, sends SOFs and reports
-  *bus reset done* with the speed.
+* Connect: while no device is attached, a full-speed J on ``LINESTATE`` reports *connected*.
+* Disconnect: SE0 reports *disconnected* while the port is connected but not running high speed, and
+  ``HOSTDISC`` does so while it runs high speed. While suspended, SE0 after a J does the same.
+* Bus reset, taken while a device is connected, enabled or suspended: the chip drives SE0
+  (``XCVRSELECT`` 00, ``TERMSELECT`` 0, ``OPMODE`` 10, ``TXVALID`` low) for PORT_TIMING[15:0]
+  microseconds and until the link has finished the chirp handshake. It answers a device chirp K with
+  alternating K and J chirps (``OPMODE`` 10, ``DATAIN`` 0x00 for K and 0xFF for J). The first SOF follows at
+  once, and the chip reports *bus reset done* with the speed. From a suspended port the chip first raises
+  ``SUSPENDM`` and re-initializes the link.
 * SOF: one SOF every microframe, 3,750 ``CLKOUT`` cycles (125 us), while the port is enabled. The frame
   number advances every 8 microframes.
-* Suspend: the chip stops SOFs, then drives ``SUSPENDM`` low.
-* Resume: the chip raises ``SUSPENDM``, waits for ``CLKOUT``, re-initializes the link, drives K for
-  PORT_TIMING[31:16] microseconds, ends with the high-speed end of resume and sends SOFs again.
-* Remote wakeup: a K on ``LINESTATE`` while suspended is reported as *remote wakeup*, and the chip then
-  resumes as above on its own.
-* Connect and disconnect are reported from ``LINESTATE`` and ``HOSTDISC``.
+* Suspend, taken only while the port is enabled: the chip stops SOFs, then drives ``SUSPENDM`` low once the
+  link is idle.
+* Resume, taken only while suspended: the chip raises ``SUSPENDM``, waits for ``CLKOUT``, re-initializes
+  the link, drives K for PORT_TIMING[31:16] microseconds, ends with the end of resume and sends SOFs again.
+* Remote wakeup: while suspended, a K after a J has been seen is reported as *remote wakeup*, and the chip
+  then resumes as above on its own.
 
-A bus reset does not end waiting requests. A request to a device that no longer answers ends with status
-ERROR after three strikes.
+A command that the port's state does not take is ignored, a bus reset during a bus reset or a resume
+included. Events set their IRQ_STATUS bits and are sent as PORT_EVENT messages. While ``CONFIG.enable`` is 0
+no PORT_EVENT is sent. A bus reset does not end waiting requests. A request to a device that no longer
+answers ends with status ERROR after three strikes.
 
 Transactions
 ~~~~~~~~~~~~
 
 Between two packets that the chip sends in a row (a token and its OUT data, an ACK and the next token, a
-SOF and a token) the link leaves at least 88 bit times: ``TXVALID`` stays low for at least 6 cycles, 8
-after a SOF, whose high-speed EOP is 40 bits long. A packet sent in answer to a received one needs only 8
-bit times: the link raises ``TXVALID`` for its ACK on the second edge after it samples ``RXACTIVE`` low,
-24 to 40 bit times after the device's EOP, and starts the next token at least one cycle after
-``RXACTIVE`` falls. A device must answer within 8 to 192 bit times, as USB 2.0 section 7.1.18.2 requires.
-The link waits up to 46 cycles (736 bit times) after its token for a device response, and counts a
-missing response as an error. It issues a transaction only if the transaction can end before the next
-SOF, reckoned with its maximum packet size and a device turnaround of 192 bit times. It keeps at least two
-transactions queued so that the next token follows a handshake at the minimum gap.
+SOF and a token) the link leaves at least 88 bit times. ``TXVALID`` stays low for at least 6 cycles after a
+handshake, 7 after a token or data packet (up to 15 stuffed bits can still be on the line when
+``TXVALID`` falls), and 8 after a SOF, whose high-speed EOP is 40 bits long. A packet sent in answer to a
+received one needs only 8 bit times: the link raises ``TXVALID`` for its ACK on the second edge after it
+samples ``RXACTIVE`` low, 24 to 40 bit times after the device's EOP. A device must answer within 8 to 192
+bit times, as USB 2.0 section 7.1.18.2 requires. The link waits 50 cycles (800 bit times) after its token
+for a response and counts a missing one as an error.
+
+The link keeps two transactions queued, so the next token follows a handshake at the minimum gap. It
+issues a transaction only if its estimated length fits in the cycles left before the next SOF. The
+estimate, in ``CLKOUT`` cycles, is 32 + ceil(length / 2) + length / 64 (length / 8 for periodic
+transactions, which allows more bit stuffing) + 16 for a split transaction, with the length in bytes
+(the maximum packet size for an IN). A transaction refused this way is tried again in the next
+microframe. The link issues an IN only when its receive ring has room for the maximum packet size.
 
 Where requests meet
 -------------------
@@ -879,11 +924,11 @@ Where requests meet
        as an increment returns the value before or after it (the order is free), never a mix.
    * - SPI write of 1 to an IRQ_STATUS bit, and that bit's event, in one cycle
      - The bit stays 1.
-   * - PORT_COMMAND from the register and from a message in one cycle
-     - Bus reset wins over resume, and resume over suspend. Otherwise commands act in arrival order.
+   * - Port commands from the register and from a message in one cycle
+     - Both are seen. While enabled, bus reset wins over suspend. While suspended, resume wins over bus
+       reset. A command the state does not take is ignored.
    * - A port command while another runs
-     - A bus reset is taken in any state and restarts the reset. Suspend is taken only while the port is
-       enabled, resume only while it is suspended. Other commands are ignored.
+     - Ignored until the port is enabled or suspended again (see `Port operation`_).
    * - Two requests for one descriptor
      - The older runs first. The newer starts after the older has ended.
    * - Requests for different descriptors
@@ -903,10 +948,15 @@ Where requests meet
      - The order is free. The repeats stop once the acknowledgement is seen.
    * - A slot freed by an acknowledgement and an IN transaction waiting for a slot
      - The IN may take the slot in the same cycle or later. The order is free.
-   * - Upstream frames ready at once (replay, IN_DATA, COMPLETE, PORT_EVENT, CREDIT)
-     - A replay goes first. The others go in the order they became ready, and a CREDIT is dropped when
-       another frame carried its values.
+   * - Upstream frames ready at once (replay, IN_DATA, COMPLETE, PORT_EVENT, reports, CREDIT)
+     - A replay goes first. After an IN_DATA any other waiting frame goes next. Among the others COMPLETE
+       goes before PORT_EVENT, PORT_EVENT before reports, and reports before CREDIT. A CREDIT is not sent
+       when another frame has carried its values. Frames of one descriptor keep their order.
    * - A frame arriving while both receive buffers are full
      - Dropped and counted in RX_DROPPED. The remote resends it.
+   * - An address or type rejection and another receive drop in one core cycle
+     - RX_DROPPED rises by 2 and IRQ_STATUS bit 5 is set once.
+   * - A refused message while 4 reports already wait
+     - Not accepted in sequence. The remote sends it again.
    * - A reset of one domain during a transfer between two domains
      - As in `Resets`_. A frame with a good CRC is never corrupted and no completion is lost or repeated.

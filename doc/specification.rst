@@ -366,11 +366,11 @@ bound.
    * - 5
      - C2: update the channel, release the order (``order_tracker`` state is in flops)
    * - 6
-     - C3: header fields and upstream sequence number
+     - C3: finish the payload stream, header fields and upstream sequence number
    * - 7
-     - C4: ``txf_commit`` with header and length
+     - C4: ``txf_commit`` from a flop, with header and length
    * - 8
-     - Register the buffer's ownership toggle in ``eth_framer``
+     - ``eth_framer`` holds header, length and addresses and flips the buffer's ownership toggle
    * - 9 to 12
      - Spare
 
@@ -386,13 +386,14 @@ path: the descriptor fields a channel needs are in its context, and the order st
    * - 1, 2
      - Synchronize the ownership toggle
    * - 3
-     - Detect the toggle, register header and length
+     - See the toggle, load the 30 header bytes (addresses, type, proxy header) into a shift register
    * - 4
-     - Select the first destination byte (from REMOTE_MAC, held in registers)
-   * - 5
-     - Output register: ``net_tx_en`` and ``net_txd`` at the pads
-   * - 6, 7
+     - See the toggle a second time, output flops take the first destination byte, ``net_tx_en`` rises
+   * - 5 to 7
      - Spare
+
+The transmit side starts a frame only after it has seen the toggle in two cycles, so a core reset that
+clears the toggle one cycle before the reset level itself arrives can never start a frame.
 
 The testbench measures this path over many packets and clock phases and prints the largest value as
 ``FIGURE latency_ns`` (the goal is at most 330.415).
