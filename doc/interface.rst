@@ -526,7 +526,8 @@ Header
      - Message type
      - Message type
    * - 1
-     - Flags: [0] LAST, for OUT_DATA the last packet of the transfer
+     - Flags: [0] LAST, for OUT_DATA the last packet of the transfer. [1] RESEND, for OUT_DATA the first
+       packet sent again after a DROPPED_NO_CREDIT report.
      - Flags: [0] LAST, the transfer is complete
    * - 2, 3
      - Body length in bytes
@@ -736,23 +737,33 @@ its ring has a free slot, which holds the packet until the remote acknowledges i
 OUT_DATA packet is kept in a slot until the device acknowledges it or its transfer ends.
 
 The remote may send OUT_DATA only against a credit. It numbers its OUT_DATA messages per ring with a credit
-sequence that starts at 0 and grows by one per message. Every upstream header carries the credit limit of
-each ring, and the remote may send a message whose credit sequence is before that limit. After a core
-reset the limit of each ring is 4. The limit rises as OUT slots are freed and when a message is dropped,
-and never runs more than 4 ahead of the credit sequences used.
+sequence that starts at 0 after a core reset and grows by one per message, resent messages included. Every
+upstream header carries the credit limit of each ring, and the remote may send a message whose credit
+sequence is before that limit.
 
-An OUT_DATA message that is in sequence and has a credit is still dropped when its descriptor already holds
-4 OUT slots or its ring has no free slot. The chip then answers with a COMPLETE, status
-DROPPED_NO_CREDIT, that carries the tag, the descriptor index and, in the body, the dropped message's credit
-sequence in bytes 0 and 1. Its credit is granted again, and the remote sends the packet again later with a
-new credit sequence. This keeps one OUT endpoint that keeps NAKing from taking every slot of a ring.
+Each credit is backed by a free slot that the chip sets aside when it grants the credit, so an OUT_DATA
+with a credit always finds room. The chip grants a credit (raises the limit by one) whenever a slot is free,
+fewer than 4 credits are unused, and the unused credits and the slots holding OUT data together number
+fewer than 7. At least one slot of each ring therefore stays for IN data. Right after a core reset each
+ring gets 4 credits, and the first frame carries them.
+
+One descriptor holds at most 4 OUT slots. An OUT_DATA in sequence for a descriptor that already holds 4 is
+dropped, its credit is granted again, and the chip answers with a COMPLETE, status DROPPED_NO_CREDIT, that
+carries the tag, the descriptor index and, in body bytes 0 and 1, the dropped message's credit sequence.
+From then on the chip drops every OUT_DATA of that descriptor, without a report but with its credit granted
+again, until one arrives with flag [1] (RESEND) set. The remote must answer the report by sending that
+descriptor's packets again from the dropped one on, with RESEND set on the first of them. This keeps the
+packets of one endpoint in order and keeps one OUT endpoint that keeps NAKing from taking every slot of a
+ring.
 
 An OUT_DATA message whose credit sequence is not the next one expected, whose tag and descriptor match no
 waiting request, or whose body is longer than the maximum packet size is refused with status PROTOCOL and
 its credit returned.
 
-Up to 4 such reports (PROTOCOL or DROPPED_NO_CREDIT) wait to be sent. A message that would need a fifth is
-not accepted in sequence, so the remote sends it again.
+A refused or dropped message still takes its downstream sequence number and is acknowledged, so the remote
+must not send it again unchanged. A message of an unknown type is refused with status PROTOCOL. Up to 4
+reports (PROTOCOL or DROPPED_NO_CREDIT) wait to be sent. A message that would need a fifth is not accepted
+in sequence, so the remote sends it again.
 
 Sequence numbers and acknowledgements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -794,9 +805,9 @@ Replay
 
 On REPLAY(first), the chip resends, in sequence order, every upstream frame it still holds from ``first``
 to the newest one sent, then goes on with new frames. A resent frame keeps its sequence number, type,
-flags, tag, index, status and body, and carries the acknowledgement and credit limits of the moment. If
-``first`` is before the oldest frame held, the replay starts at the oldest held. If it is after the newest
-sent, nothing is resent. New frames wait while a replay runs.
+flags, tag, index, status and body, and carries the acknowledgement and credit limits of the moment. A
+REPLAY whose ``first`` is neither a frame held nor the next one to be sent is ignored (a remote only asks
+for frames it has not acknowledged). New frames wait while a replay runs.
 
 USB port
 --------
