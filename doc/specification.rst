@@ -201,8 +201,12 @@ transfer ends.
 
 OUT credits stop the remote from sending data that cannot be stored, and the two receive buffers are never
 held waiting for a slot: acknowledgements and requests are always parsed, and an OUT_DATA that finds no
-room is dropped and reported. At most 4 unused credits are outstanding per ring, and one descriptor holds
-at most 4 OUT slots, so one OUT endpoint that keeps NAKing takes at most half a ring.
+room is dropped and reported. Every credit is backed by a slot set aside when it is granted. At most 4
+credits are unused per ring, unused credits and OUT data together hold at most 7 of the 8 slots, and one
+descriptor holds at most 4 OUT slots. One OUT endpoint that keeps NAKing therefore takes at most half a
+ring, and IN data always keeps a slot. A dropped OUT packet starts a go-back on its descriptor: later
+packets of that descriptor are dropped until the remote resends from the dropped one, so the packets of an
+endpoint reach the device in order.
 
 Each upstream frame is kept as a replay record (type, flags, tag, descriptor, status, length or byte count,
 and the ring slot of its payload) until the remote acknowledges it. A replayed IN_DATA frame reads its
