@@ -3,9 +3,13 @@ include = "signoff/uhp_chip.limits.toml"
 design = "design.json"
 patience = 3
 
+# A partial run can judge an earlier layout with -D layout=build/flow/place.def
+[vars]
+layout = "build/flow/uhp_chip.def"
+
 [files]
 synth = "build/flow/synth/uhp_chip.v"
-def = "build/flow/uhp_chip.def"
+def = "$layout"
 gds = "build/flow/uhp_chip.gds"
 
 # Modes
@@ -32,6 +36,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Views the layout is built from: the kit's technology, cells and IO pads, and the platform's bond pad
+[platform]
+lef = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
 
 # SRAM macros of the kit
 [[macro]]
@@ -64,6 +77,33 @@ reason = "USB lines, crystal and bias resistor pass through analog pads straight
 [[timing.macro_pin]]
 name = ["u_pad_spi_miso/pad", "u_pad_mcu_irq_n/pad", "u_pad_scan_out_*/pad", "u_pad_net_tx*/pad"]
 reason = "the specification's 5 pF board load is above the output pad's own 2.1 pF table limit, so the pad pin is held to its table range instead"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_utmi_n", "rst_rx_n", "rst_tx_n"]
+modes = ["func"]
+reason = "each reset pad asserts asynchronously and is released by a two-flop synchronizer in its own domain; the partner-reset levels pass two-flop synchronizers of the other domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_cmd_fifo.wr_gray_reg", "u_core.u_cmd_fifo.rd_gray_reg", "u_core.u_result_fifo.wr_gray_reg", "u_core.u_result_fifo.rd_gray_reg"]
+reason = "Gray-coded queue pointers, one bit changing at a time, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cmd_fifo.storage_reg", "u_core.u_result_fifo.storage_reg"]
+reason = "queue words are written before the write pointer that shows them passes its synchronizer, and are not rewritten until the read pointer has come back"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_phy.LINESTATE", "u_phy.HOSTDISC"]
+reason = "line state and host disconnect follow the USB lines, also while CLKOUT is stopped, and are sampled in core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sclk", "spi_cs_n", "spi_mosi"]
+reason = "the SPI pins are oversampled in core, each through a two-flop synchronizer"
 
 # Scan ports while shifting, against their chain's test clock at the pads
 [[timing.port]]
