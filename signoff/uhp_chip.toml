@@ -67,7 +67,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "usb_phy"
 lef = "views/usb_phy.lef"
 lib = { slow = "views/usb_phy_slow_1p08V_125C.lib", typical = "views/usb_phy_typ_1p20V_25C.lib", fast = "views/usb_phy_fast_1p32V_m40C.lib" }
-model = ["tb/usb_phy_model.sv"]
+model = ["tb/usb_phy_pkg.sv", "tb/usb_phy_model.sv"]
 
 # Pads
 [[timing.analog_port]]
