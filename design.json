@@ -6,8 +6,19 @@
     "rtl/clock_gate.sv",
     "rtl/clock_inv.sv",
     "rtl/clock_mux.sv",
+    "rtl/crc16.sv",
+    "rtl/crc32_byte.sv",
+    "rtl/crc5.sv",
+    "rtl/engine_fifo.sv",
+    "rtl/engine_in_stream.sv",
+    "rtl/engine_out_copy.sv",
+    "rtl/engine_out_slots.sv",
+    "rtl/engine_port_arbiter.sv",
     "rtl/eth_deframer.sv",
     "rtl/eth_framer.sv",
+    "rtl/host_channels.sv",
+    "rtl/msg_builder.sv",
+    "rtl/msg_parser.sv",
     "rtl/port_control.sv",
     "rtl/proxy_engine.sv",
     "rtl/reset_sync.sv",
@@ -15,10 +26,14 @@
     "rtl/sram_sp.sv",
     "rtl/sram_tp.sv",
     "rtl/sync_bit.sv",
+    "rtl/uframe_scheduler.sv",
     "rtl/uhp_chip.sv",
     "rtl/uhp_core.sv",
     "rtl/usb_phy.sv",
-    "rtl/utmi_link.sv"
+    "rtl/utmi_link.sv",
+    "rtl/utmi_port.sv",
+    "rtl/utmi_rx.sv",
+    "rtl/utmi_tx.sv"
   ],
   "inc": [],
   "clocks": [
@@ -60,7 +75,30 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "uhp_tb",
+    "files": [
+      "tb/uhp_tb_pkg.sv",
+      "tb/uhp_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=spi",
+      "+test=workload",
+      "+test=latency",
+      "+test=usb_errors",
+      "+test=eth_errors",
+      "+test=control",
+      "+test=ordering",
+      "+test=suspend",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": null,
   "macros": [
