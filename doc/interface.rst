@@ -725,7 +725,7 @@ use is not accepted: the chip does not advance its downstream sequence, so the r
   is dropped, so each payload reaches the remote once.
 * The chip keeps the data toggle of bulk and interrupt descriptors in bit 25 between transfers.
 * Isochronous endpoints are polled from the slot table like interrupt endpoints, with no handshake and no
-  retry. A packet with an error ends the transfer at once with a COMPLETE, status ERROR. One packet per
+  retry. An isochronous IN packet is taken with any data PID and gets no ACK. A packet with an error ends the transfer at once with a COMPLETE, status ERROR. One packet per
   microframe is the most an endpoint gets, so high-bandwidth periodic endpoints are not supported.
 
 Credits and slots
@@ -812,8 +812,8 @@ for frames it has not acknowledged). New frames wait while a replay runs.
 USB port
 --------
 
-The chip is a USB 2.0 high-speed host. A full-speed or low-speed device is reached only through a
-high-speed hub with split transactions. It uses the PHY's UTMI+ Level 3 interface with a 16-bit data bus
+The chip is a USB 2.0 high-speed host. A full-speed device is reached only through a high-speed hub with
+split transactions. Low-speed devices are not supported. It uses the PHY's UTMI+ Level 3 interface with a 16-bit data bus
 and the PHY's ``CLKOUT`` at 30 MHz.
 
 .. list-table:: PHY pins (``u_phy``)
@@ -879,21 +879,27 @@ Port operation
 Port commands come from the PORT_COMMAND register and from PORT_COMMAND messages, and both act the same.
 Line conditions count only once they have lasted 2.5 us.
 
-* Connect: while no device is attached, a full-speed J on ``LINESTATE`` reports *connected*.
+* Connect: while no device is attached, a full-speed J on ``LINESTATE`` reports *connected*. After a utmi
+  reset a high-speed device shows J only once it has suspended for want of SOFs (3 ms).
 * Disconnect: SE0 reports *disconnected* while the port is connected but not running high speed, and
   ``HOSTDISC`` does so while it runs high speed. While suspended, SE0 after a J does the same.
 * Bus reset, taken while a device is connected, enabled or suspended: the chip drives SE0
-  (``XCVRSELECT`` 00, ``TERMSELECT`` 0, ``OPMODE`` 10, ``TXVALID`` low) for PORT_TIMING[15:0]
-  microseconds and until the link has finished the chirp handshake. It answers a device chirp K with
-  alternating K and J chirps (``OPMODE`` 10, ``DATAIN`` 0x00 for K and 0xFF for J). The first SOF follows at
-  once, and the chip reports *bus reset done* with the speed. From a suspended port the chip first raises
-  ``SUSPENDM`` and re-initializes the link.
+  (``XCVRSELECT`` 00, ``TERMSELECT`` 0, ``OPMODE`` 10, ``TXVALID`` low). A device chirp K that lasts
+  2.5 us is answered, once the line is back at SE0, with alternating K and J chirps (``OPMODE`` 10,
+  ``TXVALID`` high, ``DATAIN`` 0x0000 for K and 0xFFFF for J), 45 us each, at least three pairs and on in
+  pairs while the reset lasts. The reset lasts PORT_TIMING[15:0] microseconds and at least until the
+  chirps have ended after a J, so never less than about 280 us. The first SOF follows at once, and the chip
+  reports *bus reset done* with the speed. From a suspended port the chip first raises ``SUSPENDM`` and
+  re-initializes the link.
+* A device that does not chirp is left in full-speed idle and reported with speed 0. The port then sends
+  no SOF and refuses every transaction, because full-speed operation is not supported.
 * SOF: one SOF every microframe, 3,750 ``CLKOUT`` cycles (125 us), while the port is enabled. The frame
   number advances every 8 microframes.
 * Suspend, taken only while the port is enabled: the chip stops SOFs, then drives ``SUSPENDM`` low once the
   link is idle.
 * Resume, taken only while suspended: the chip raises ``SUSPENDM``, waits for ``CLKOUT``, re-initializes
-  the link, drives K for PORT_TIMING[31:16] microseconds, ends with the end of resume and sends SOFs again.
+  the link, drives K (``OPMODE`` 10, ``DATAIN`` 0x0000, ``TXVALID`` high) for PORT_TIMING[31:16]
+  microseconds, returns to high-speed idle and sends the first SOF at once.
 * Remote wakeup: while suspended, a K after a J has been seen is reported as *remote wakeup*, and the chip
   then resumes as above on its own.
 
@@ -910,7 +916,7 @@ SOF and a token) the link leaves at least 88 bit times. ``TXVALID`` stays low fo
 handshake, 7 after a token or data packet (up to 15 stuffed bits can still be on the line when
 ``TXVALID`` falls), and 8 after a SOF, whose high-speed EOP is 40 bits long. A packet sent in answer to a
 received one needs only 8 bit times: the link raises ``TXVALID`` for its ACK on the second edge after it
-samples ``RXACTIVE`` low, 24 to 40 bit times after the device's EOP. A device must answer within 8 to 192
+samples ``RXACTIVE`` low, 64 to 80 bit times after the device's EOP with the PHY's pipeline. A device must answer within 8 to 192
 bit times, as USB 2.0 section 7.1.18.2 requires. The link waits 50 cycles (800 bit times) after its token
 for a response and counts a missing one as an error.
 

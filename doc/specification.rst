@@ -345,15 +345,16 @@ bound.
    * - Cycle
      - Work
    * - 1
-     - Register ``RXACTIVE`` low (end of packet) with the last word and the CRC16 residue
+     - Input flop takes ``RXACTIVE`` low. The CRC16 register already holds the last word.
    * - 2
-     - Check the CRC16 residue, write the last payload word into the UTMI receive buffer
+     - Check the CRC16 residue, PID, toggle and length, write the last payload word into the UTMI receive
+       buffer and advance its Gray pointer, load the result register (DATA_OK, byte count, start address,
+       toggle), and raise ``TXVALID`` for the ACK
    * - 3
-     - Form the result (code DATA_OK, byte count, start address, toggle) in a register
-   * - 4
-     - Write the result into the result queue
-   * - 5
-     - Register the queue's Gray write pointer, now visible to the core synchronizer
+     - Write the result into the result queue, whose Gray write pointer is registered at that edge and is
+       then visible to the core synchronizer
+   * - 4, 5
+     - Spare
 
 .. list-table:: core (12 cycles)
    :header-rows: 1
@@ -439,20 +440,20 @@ times after a device packet.
      - 96
    * - Data packet: SYNC 32, PID 8, payload 4,096, CRC16 16, EOP 8
      - 4,160
-   * - Gap before the host's ACK (an answer: the link's ACK starts 2 cycles after ``RXACTIVE`` falls)
-     - 40
+   * - Gap before the host's ACK (an answer: ``TXVALID`` rises 2 cycles after ``RXACTIVE`` is sampled low)
+     - 80
    * - ACK: SYNC 32, PID 8, EOP 8
      - 48
    * - Gap before the next token (two host packets in a row: 88 minimum, 6 cycles)
      - 96
-   * - Total
-     - 4,504
+   * - Total (284 cycles from one issue to the next)
+     - 4,544
 
 A microframe also carries one SOF (SYNC 32, PID 8, frame number and CRC5 16, EOP 40) and its gap of 8
-cycles, 224 bit times. Thirteen transactions take 58,552 bit times and the SOF 224, 58,776 of the 60,000.
-The 1,224 bit times left (76 cycles) cover the rounding of each step to whole cycles, the end guard and a
-turnaround up to 15 bit times longer. A fourteenth transaction would need 63,056. Random payload adds about
-one stuffed bit per 126 bits sent (about 33 per packet, 430 per microframe), which also fits.
+cycles, 224 bit times. Thirteen transactions take 59,072 bit times and the SOF 224, 59,296 of the 60,000.
+The 704 bit times left (44 cycles) cover a turnaround up to 15 bit times longer and some bit stuffing. A
+fourteenth transaction would need 63,616. Random payload adds about one stuffed bit per 126 bits sent
+(about 33 per packet, 430 per microframe), which also fits on average.
 
 The rest of the chip has room to spare at this rate. The datapath spends 128 core cycles on each packet,
 1,664 of the 16,000 cycles in a microframe. Each IN_DATA frame is 546 bytes plus a 12-cycle gap on the
@@ -461,9 +462,10 @@ the remote's acknowledgement, about 45 us with a 10 us remote, so about 5 of the
 remote that takes the full 50 us holds about 9 slots' worth and cuts the rate to about 11 per microframe.
 
 The link issues a transaction only if it ends by the next SOF, reckoned with the maximum packet size, the
-gaps above and a device turnaround of 192 bit times (the USB 2.0 high-speed limit). The thirteenth
-transaction of the workload starts at about 54,270 bit times and, so reckoned, ends by about 58,870, inside
-the microframe.
+gaps above and room for bit stuffing: 32 + ceil(length / 2) + length / 64 cycles for a bulk transaction,
+296 cycles (4,736 bit times) for a 512-byte IN, 12 cycles more than the PHY model needs. The thirteenth
+transaction of the workload starts at about 54,750 bit times and, so reckoned, ends by about 59,490, inside
+the microframe. A bulk packet with much more stuffing than that (long runs of 0xFF) can delay the next SOF.
 
 Protocol decisions
 ------------------
@@ -734,8 +736,10 @@ Known limitations
 -----------------
 
 * The maximum packet size is 512 bytes. A request moves at most 65,535 bytes.
-* The chip is a high-speed host only. Full-speed and low-speed devices work only behind a high-speed hub,
-  through split transactions.
+* The chip is a high-speed host only. Full-speed devices work only behind a high-speed hub, through split
+  transactions. Low-speed devices are not supported.
+* A bus reset lasts at least about 280 us, whatever PORT_TIMING asks, because the chirp handshake takes
+  that long.
 * An endpoint gets at most one packet per microframe, so high-bandwidth interrupt and isochronous endpoints
   are not supported. Isochronous packets get no retry.
 * The chip holds at most 32 requests and 256 unacknowledged upstream frames.
