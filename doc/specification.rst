@@ -413,7 +413,8 @@ endpoint with a 512-byte maximum packet, streamed without pause:
   as each one ends, so the endpoint never waits for a request.
 * Payload: byte ``i`` of packet ``n`` is ``((i + 3n) mod 256) AND 0x77``. These bytes never hold six ones
   in a row on the wire, so the PHY model inserts no stuffed bits and the count does not depend on the data.
-  A second phase sends random payload and its count is recorded beside the first.
+  A second phase sends random payload for 4 microframes and prints its count beside the first as
+  ``FIGURE bulk_per_microframe_random``.
 * The device answers every IN with data 96 bit times after the end of the token (the PHY model's
   turnaround), with no NAK.
 * The remote acknowledges each IN_DATA frame within 10 us.
