@@ -924,8 +924,8 @@ The link keeps two transactions queued, so the next token follows a handshake at
 issues a transaction only if its estimated length fits in the cycles left before the next SOF. The
 estimate, in ``CLKOUT`` cycles, is 32 + ceil(length / 2) + length / 64 (length / 8 for periodic
 transactions, which allows more bit stuffing) + 16 for a split transaction, with the length in bytes
-(the maximum packet size for an IN). A transaction refused this way is tried again in the next
-microframe. The link issues an IN only when its receive ring has room for the maximum packet size.
+(the maximum packet size for an IN). Once a transaction is refused this way, no other transaction is
+issued before the next SOF, and the refused ones are tried again in the next microframe. The link issues an IN only when its receive ring has room for the maximum packet size.
 
 Where requests meet
 -------------------
