@@ -1,6 +1,7 @@
 # Build of uhp_chip from RTL to GDS
 
 include tools/tools.mk
+.DEFAULT_GOAL := all
 
 TOP    := uhp_chip
 BUILD  := build/flow
@@ -46,7 +47,7 @@ export FLOW_PYTHON     := $(PYTHON)
 COMMON := flow/common.tcl $(PNR_HOOKS) tools/tools.mk $(FLOW_MACRO_LEFS) $(FLOW_SLOW_MACRO_LIBS) $(FLOW_FAST_MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish signoff model ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish equiv signoff model tcl clean FORCE
 all: finish
 
 # Synthesis
@@ -75,7 +76,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).key
 $(1): $(BUILD)/$(1).odb
 endef
 
-$(eval $(call stage,floorplan,$(FLOW_NETLIST),flow/floorplan.tcl flow/floorplan.py flow/scan.tcl $(SDC)))
+$(eval $(call stage,floorplan,$(FLOW_NETLIST),flow/floorplan.tcl flow/floorplan.py flow/scan.tcl))
 $(eval $(call stage,pdn,$(BUILD)/floorplan.odb,flow/pdn.tcl))
 $(eval $(call stage,place,$(BUILD)/pdn.odb,flow/place.tcl flow/chains.py flow/report.tcl $(SDC)))
 $(eval $(call stage,cts,$(BUILD)/place.odb,flow/cts.tcl flow/report.tcl $(SDC)))
@@ -90,6 +91,10 @@ $(BUILD)/finish.key: $(BUILD)/route.odb FORCE
 $(BUILD)/$(TOP).gds: $(BUILD)/finish.key
 	$(PNR_RUN) -log $(BUILD)/logs/finish.log flow/finish.tcl > /dev/null 2>&1 || (tail -30 $(BUILD)/logs/finish.log; exit 1)
 	$(PYTHON_EXE) flow/merge.py $(BUILD)/$(TOP).def $@ $(SRAM_GDS)
+
+# Equivalence of the last layout netlist with the RTL
+equiv: $(BUILD)/$(EQUIV_STAGE).odb
+	$(equiv_recipe)
 
 # Sign-off and the project's own checks
 signoff: finish

@@ -74,11 +74,12 @@ proc supply_connections {} {
   global_connect
 }
 
-# Write the database and a DEF beside it
+# Write the database with a DEF and a netlist beside it
 proc save_stage {name} {
   global build
   write_db $build/$name.odb.tmp
   write_def $build/$name.def
+  write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_* sg13g2_decap_*} $build/$name.v
   file rename -force $build/$name.odb.tmp $build/$name.odb
 }
 

@@ -4,12 +4,12 @@ source flow/common.tcl
 source flow/scan.tcl
 
 open_netlist
-read_constraints
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# List cell area, macros and pads for the plan
+# List cell area, macros and pads for the plan, counting each flop as its scan twin
+set db [ord::get_db]
 set cell_area 0.0
 set macro_items {}
 set pad_items {}
@@ -23,6 +23,10 @@ foreach inst [$block getInsts] {
   } elseif {[$master isPad]} {
     lappend pad_items "[json_string $name]: {\"master\": \"[$master getName]\", \"width\": $width}"
   } elseif {[$master isCore]} {
+    if {[info exists scan_twin([$master getName])]} {
+      set twin [$db findMaster $scan_twin([$master getName])]
+      set width [expr {[$twin getWidth] / double($dbu)}]
+    }
     set cell_area [expr {$cell_area + $width * $height}]
   }
 }

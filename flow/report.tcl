@@ -31,8 +31,24 @@ proc format_ns {value} {
   return [format %.3f $value]
 }
 
+# Count the markers of a router report
+proc count_violations {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set count 0
+  set report [open $path]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $report
+  return $count
+}
+
 # Write the stage's timing and size figures
-proc report_stage {name} {
+proc report_stage {name {extra {}}} {
   global build
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -68,6 +84,10 @@ proc report_stage {name} {
   set line "$name: cells $cells area [format %.0f $area]"
   puts $line
   puts $summary $line
+  foreach line $extra {
+    puts "$name: $line"
+    puts $summary "$name: $line"
+  }
   close $summary
 
   # Write the worst paths of each clock, memory reads and channel selects

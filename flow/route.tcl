@@ -1,0 +1,32 @@
+# Global and detailed routing on Metal2 to Metal5
+
+source flow/common.tcl
+source flow/report.tcl
+
+open_stage cts
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Leave Metal2 room for pin access
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+global_route -congestion_report_file $build/reports/route.congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+report_stage global_route [list "overflow [count_violations $build/reports/route.congestion.rpt]"]
+
+# Protect gates against long wires, then fill the rows
+repair_antennas -iterations 3
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+detailed_route -output_drc $build/reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -droute_end_iter 64 -verbose 1
+
+estimate_parasitics -global_routing
+report_stage route [list "drc [count_violations $build/reports/route.drc.rpt]"]
+
+save_stage route
