@@ -83,14 +83,13 @@ $(eval $(call stage,cts,$(BUILD)/place.odb,flow/cts.tcl flow/report.tcl $(SDC)))
 $(eval $(call stage,route,$(BUILD)/cts.odb,flow/route.tcl flow/report.tcl $(SDC)))
 
 # Fill and the merged GDS
+$(eval $(call stage,finish,$(BUILD)/route.odb,flow/finish.tcl))
+
+$(BUILD)/$(TOP).gds: $(BUILD)/finish.odb flow/merge.py
+	$(PYTHON) flow/merge.py $(BUILD)/$(TOP).def $@.tmp $(SRAM_GDS) > $(BUILD)/logs/merge.log 2>&1 || (tail -5 $(BUILD)/logs/merge.log; exit 1)
+	mv $@.tmp $@
+
 finish: $(BUILD)/$(TOP).gds
-
-$(BUILD)/finish.key: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.odb flow/finish.tcl flow/merge.py $(COMMON)
-
-$(BUILD)/$(TOP).gds: $(BUILD)/finish.key
-	$(PNR_RUN) -log $(BUILD)/logs/finish.log flow/finish.tcl > /dev/null 2>&1 || (tail -30 $(BUILD)/logs/finish.log; exit 1)
-	$(PYTHON_EXE) flow/merge.py $(BUILD)/$(TOP).def $@ $(SRAM_GDS)
 
 # Equivalence of the last layout netlist with the RTL
 equiv: $(BUILD)/$(EQUIV_STAGE).odb

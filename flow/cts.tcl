@@ -1,4 +1,4 @@
-# Clock trees, then setup and hold repair against the built trees
+# Clock trees, memory clock taps, then setup and hold repair against the built trees
 
 source flow/common.tcl
 source flow/report.tcl
@@ -14,8 +14,125 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
 # Read the constraints again so port budgets follow the built trees
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-
 estimate_parasitics -placement
+
+proc clock_arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Remove clock buffers left without loads, up the tree
+proc prune_tree {net} {
+  while {$net ne "NULL" && [net_loads $net] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Hang each memory clock pin on the tree of its own output flops, a set time earlier
+# The tree builder gives memories a tree of their own that runs about 2 ns ahead of the flops,
+# which costs the memory inputs their setup time. An early tap of 0.3 to 0.4 ns buys read time
+# and input hold while staying inside the skew target.
+proc memory_clock_taps {early} {
+  set block [ord::get_db_block]
+  set moved 0
+  set memories {}
+  foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      lappend memories $inst
+    }
+  }
+  foreach inst $memories {
+    foreach port {A B} {
+      set clock [$inst findITerm ${port}_CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+      }
+
+      # Find the flops that take this port's data
+      set flops {}
+      foreach iterm [$inst getITerms] {
+        if {![string match "${port}_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && [[$load getInst] findITerm CLK] ne "NULL"} {
+            lappend flops [[$load getInst] findITerm CLK]
+          }
+        }
+      }
+      if {[llength $flops] == 0} {
+        puts "clock taps: [$inst getName] ${port}_CLK has no output flops"
+        continue
+      }
+      set total 0.0
+      foreach pin $flops {
+        set total [expr {$total + [clock_arrival $pin]}]
+      }
+      set target [expr {$total / [llength $flops] - $early}]
+
+      # Walk up from the first flop's leaf net to the latest net that is early enough and has room
+      set net [[lindex $flops 0] getNet]
+      set chosen NULL
+      while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+          break
+        }
+        if {[clock_arrival $driver] <= $target && [net_loads $net] < 8} {
+          set chosen $net
+          break
+        }
+        set buffer [$driver getInst]
+        if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} {
+          break
+        }
+        set net [[$buffer findITerm A] getNet]
+      }
+      if {$chosen eq "NULL"} {
+        puts "clock taps: [$inst getName] ${port}_CLK keeps its tree, no net with room is early enough"
+        continue
+      }
+      set old [$clock getNet]
+      $clock disconnect
+      $clock connect $chosen
+      prune_tree $old
+      incr moved
+      puts [format "clock taps: %s %s_CLK on %s, flops at %.3f ns, tap at %.3f ns" \
+              [$inst getName] $port [$chosen getName] [expr {$target + $early}] [clock_arrival $clock]]
+    }
+  }
+  puts "clock taps: $moved memory clock pins moved"
+}
+
+memory_clock_taps 0.35
+estimate_parasitics -placement
+
 repair_timing -setup -hold -hold_margin 0.1
 detailed_placement
 check_placement
