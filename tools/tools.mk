@@ -19,8 +19,9 @@ PNR_HOOKS := tools/pnr_hooks.tcl
 EQUIV     := eqcheck
 EQUIV_RUN  = $(EQUIV) --config
 
-# Simulation
+# Simulation, four-state, of the kit's cells without timing
 SIM       := poppy
+SIM_RUN    = $(SIM) sim -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1
 
 # Reference netlist for the equivalence job
 REF_RUN    = $(SYNTH) ref
