@@ -47,7 +47,7 @@ export FLOW_PYTHON     := $(PYTHON)
 COMMON := flow/common.tcl $(PNR_HOOKS) tools/tools.mk $(FLOW_MACRO_LEFS) $(FLOW_SLOW_MACRO_LIBS) $(FLOW_FAST_MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish equiv signoff model tcl clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish equiv bench xcheck scan_shift signoff model tcl clean FORCE
 all: finish
 
 # Synthesis
@@ -94,6 +94,18 @@ finish: $(BUILD)/$(TOP).gds
 # Equivalence of the last layout netlist with the RTL
 equiv: $(BUILD)/$(EQUIV_STAGE).odb
 	$(equiv_recipe)
+
+# Bench runs, the four-state check after reset, and a shift through every chain of the last layout
+SCAN_STAGE ?= place
+
+bench:
+	tb/run.sh
+
+xcheck:
+	SIM_RUN="$(SIM_RUN)" tb/xcheck.sh
+
+scan_shift: $(BUILD)/$(SCAN_STAGE).odb
+	SIM_RUN="$(SIM_RUN)" tb/scan_shift.sh $(BUILD)/$(SCAN_STAGE).v
 
 # Sign-off and the project's own checks
 signoff: finish
