@@ -1,0 +1,28 @@
+Checks seen to fail
+===================
+
+Every check of the project's own was run once on a bad input and failed, as
+listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``checks/floorplan_check.py``
+     - a placed DEF in which ``u_bulk_ring`` was turned to R180 by editing its
+       orientation from N to S
+     - ``FAIL u_bulk_ring in R180, R0 or MX only`` and ``FAIL u_bulk_ring pins
+       face the centre (R180)``, exit 1
+   * - ``checks/flow_check.py``
+     - a stage summary with a core setup slack of -0.100 ns and 4 router
+       markers, against an empty pending list
+     - ``FAIL setup of core misses by -0.100 ns, not pending`` and ``FAIL 4
+       router markers, not pending``, exit 1
+   * - power grid check in ``flow/pdn.tcl``
+     - the grid script without the memories' Metal5 grid, so nothing reaches
+       their Metal4 supply pins
+     - ``PSM-0039 Unconnected instance u_core.u_utmi_rx_buf.g_512x32.u_macro/VDDARRAY!``
+       and 23 more, then ``PSM-0069 Check connectivity failed on VDD``, and the
+       stage stops
