@@ -86,8 +86,9 @@ Commands and results
 The core drives the link through two small asynchronous queues. Each command (64 bits) names the channel,
 token, device, endpoint, data PID or expected toggle, length, the OUT data's word address in the UTMI
 transmit buffer, endpoint type, split fields and a *chained* flag. Each result (32 bits) names the channel,
-a code, the IN byte count, the IN payload's start address in the UTMI receive buffer and the received
-toggle. Every command gives exactly one result, in order.
+a code, the bytes the IN packet left in the UTMI receive buffer (its payload when it is good), the word
+address where it starts and the received toggle. The next packet always starts at that address plus the
+byte count rounded up to words, so the core also frees the words of a failed packet. Every command gives exactly one result, in order.
 
 When a transaction ends in anything but full success (NAK, NYET, STALL, error, a short IN packet or a
 repeated toggle), the link returns every queued command of the same endpoint unissued (NOT_ISSUED), and
@@ -98,9 +99,14 @@ first command after a failure unchained, and only after all its earlier commands
 closes the case where a command still in the queue between the domains would overtake the failed one.
 
 The link writes IN payload bytes only (no PID, no CRC) into the UTMI receive buffer, used as a 512-word
-ring. Each packet starts at the word after the previous packet's last word and takes ``ceil(bytes / 4)``
+ring. Results without data carry a byte count of 0 and the current write address. Each packet starts at the word after the previous packet's last word and takes ``ceil(bytes / 4)``
 words. The link publishes its write pointer in Gray code, one word at a time, and the core returns its
 read pointer the same way. The link issues an IN only when the ring has room for the maximum packet size.
+
+The link suspends only once its queue and the command queue between the domains are empty and its last
+result is out, and it answers GUARD to every command while the port suspends. The core therefore stops
+pushing commands when the link stops being ready and re-queues guarded commands only after the next SOF or
+after the link is ready again, so no command is lost to the stopped clock.
 
 Channel pipeline
 ~~~~~~~~~~~~~~~~
