@@ -109,8 +109,12 @@ scan_shift: $(BUILD)/$(SCAN_STAGE).odb
 
 # Sign-off and the project's own checks
 signoff: finish
-	signoff run signoff/$(TOP).toml
-	$(PYTHON) checks/floorplan_check.py $(BUILD)/$(TOP).def
+	signoff run signoff/$(TOP).toml; status=$$?; \
+	openroad -python -no_init -no_splash -exit checks/floorplan_check.py --floorplan $(BUILD)/floorplan.def \
+	  --placed $(BUILD)/route.def --routed $(BUILD)/route.def || status=1; \
+	$(PYTHON) checks/flow_check.py $(BUILD)/reports/route.summary.txt signoff/pending || status=1; \
+	$(PYTHON) checks/topmetal2_check.py $(BUILD)/$(TOP).gds || status=1; \
+	exit $$status
 
 # Protocol models, outside CI
 model:

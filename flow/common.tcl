@@ -55,6 +55,10 @@ proc open_stage {name} {
 proc read_constraints {} {
   global platform
   read_sdc $::env(FLOW_SDC)
+
+  # Free scan enable in layout, so the chains' shift paths get hold repair too
+  unset_case_analysis [get_ports scan_en]
+
   source $platform/setRC.tcl
   flow_hook_constraints
   set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dllr* sg13g2_dlh*}

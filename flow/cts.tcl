@@ -14,6 +14,7 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
 # Read the constraints again so port budgets follow the built trees
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 proc clock_arrival {iterm} {

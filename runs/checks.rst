@@ -26,3 +26,8 @@ listed here.
      - ``PSM-0039 Unconnected instance u_core.u_utmi_rx_buf.g_512x32.u_macro/VDDARRAY!``
        and 23 more, then ``PSM-0069 Check connectivity failed on VDD``, and the
        stage stops
+   * - ``checks/topmetal2_check.py``
+     - the merged GDS of a trial layout with two TopMetal2 lines added in the
+       core, 6 um and 2 um wide, 4 um apart over 100 um
+     - ``FAIL gap 3.05 um at (1500.0, 1506.0) - (1600.0, 1509.0)`` (the 2 um
+       line joined a grid strap beside it), exit 1
