@@ -114,6 +114,10 @@ signoff: finish
 	  --placed $(BUILD)/route.def --routed $(BUILD)/route.def || status=1; \
 	$(PYTHON) checks/flow_check.py $(BUILD)/reports/route.summary.txt signoff/pending || status=1; \
 	$(PYTHON) checks/topmetal2_check.py $(BUILD)/$(TOP).gds || status=1; \
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  CHECK_CORNER=$${corner%%_*} CHECK_DEF=$(BUILD)/$(TOP).def CHECK_SPEF=build/signoff/$(TOP)/parasitics/$$corner.spef \
+	  openroad -no_init -no_splash -exit checks/clock_check.tcl || status=1; \
+	done; \
 	exit $$status
 
 # Protocol models, outside CI

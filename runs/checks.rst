@@ -31,3 +31,7 @@ listed here.
        core, 6 um and 2 um wide, 4 um apart over 100 um
      - ``FAIL gap 3.05 um at (1500.0, 1506.0) - (1600.0, 1509.0)`` (the 2 um
        line joined a grid strap beside it), exit 1
+   * - ``checks/clock_check.tcl``
+     - a trial layout whose core tree was built before the memory clock taps,
+       timed at the slow corner on placement estimates
+     - ``FAIL core insertion 3.747 ns, limit 3.5``, exit 1

@@ -1,0 +1,121 @@
+# Clock insertion, skew over every sink, and network lane skew at one corner
+
+set corner $::env(CHECK_CORNER)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set failures 0
+
+# Targets of the specification (ns)
+set insertion_limit 3.5
+set skew_limit [dict create core 0.6 net_rx 0.5 net_tx 0.5]
+set lane_limit 0.6
+
+proc check {ok text} {
+  global failures
+  if {$ok} {
+    puts "  ok    $text"
+  } else {
+    puts "  FAIL  $text"
+    incr failures
+  }
+}
+
+# Read the layout at this corner alone, so generated clocks take its own latency
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+read_lef $::env(FLOW_PLATFORM)/lef/bondpad_70x70.lef
+foreach lef $::env(FLOW_MACRO_LEFS) {
+  read_lef $lef
+}
+if {$corner eq "slow"} {
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+  set macro_libs $::env(FLOW_SLOW_MACRO_LIBS)
+} else {
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+  set macro_libs $::env(FLOW_FAST_MACRO_LIBS)
+}
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+read_def $::env(CHECK_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_PLATFORM)/setRC.tcl
+if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+  puts "clock check: $corner corner, parasitics from $::env(CHECK_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "clock check: $corner corner, parasitics estimated from placement"
+}
+
+proc rise_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# Measure insertion and skew over every clock pin of registers and memories
+foreach clock_name {core net_rx net_tx} {
+  set clock [get_clocks $clock_name]
+  set arrivals {}
+  set sinks [get_pins -hierarchical -filter "is_register_clock == 1"]
+  foreach pin [concat $sinks [get_pins -hierarchical *u_macro/?_CLK]] {
+    set pin_clocks [get_property $pin clocks]
+    set names {}
+    foreach pin_clock $pin_clocks {
+      lappend names [get_name $pin_clock]
+    }
+    if {[lsearch -exact $names $clock_name] < 0} {
+      continue
+    }
+    lappend arrivals [rise_arrival $pin]
+  }
+  if {[llength $arrivals] == 0} {
+    check 0 "$clock_name reaches no register"
+    continue
+  }
+  set sorted [lsort -real $arrivals]
+  set low [lindex $sorted 0]
+  set high [lindex $sorted end]
+  puts [format "  %s: %d sinks, insertion %.3f to %.3f ns" $clock_name [llength $arrivals] $low $high]
+  if {$clock_name eq "core"} {
+    check [expr {$high <= $insertion_limit}] [format "core insertion %.3f ns, limit %.1f" $high $insertion_limit]
+  }
+  set limit [dict get $skew_limit $clock_name]
+  check [expr {$high - $low <= $limit}] [format "%s skew %.3f ns over every sink, limit %.1f" $clock_name [expr {$high - $low}] $limit]
+}
+
+# Take each receive lane's data delay less its capture clock insertion
+set lanes {}
+foreach port [get_ports {net_rxd[*] net_rx_dv net_rx_er}] {
+  set path [find_timing_paths -from $port -path_delay max -group_path_count 1]
+  if {[llength $path] == 0} {
+    check 0 "[get_name $port] reaches no capture flop"
+    continue
+  }
+  set capture [get_property $path endpoint]
+  set clock_pin [get_property $path endpoint_clock_pin]
+  lappend lanes [get_name $port] [expr {[rise_arrival $capture] - [rise_arrival $clock_pin]}]
+}
+if {[llength $lanes] > 0} {
+  set values [lsort -real [dict values $lanes]]
+  set spread [expr {[lindex $values end] - [lindex $values 0]}]
+  check [expr {$spread <= $lane_limit}] [format "receive lane skew %.3f ns over %d lanes, limit %.1f" $spread [dict size $lanes] $lane_limit]
+}
+
+# Take each transmit lane's delay to its pad less the forwarded clock's
+proc pad_pin {port} {
+  return [get_pins "u_pad_[string map {[ _ ] {}} [get_name $port]]/pad"]
+}
+set forwarded [rise_arrival [pad_pin [get_ports net_tx_clk]]]
+set lanes {}
+foreach port [get_ports {net_txd[*] net_tx_en net_tx_er}] {
+  lappend lanes [get_name $port] [expr {[rise_arrival [pad_pin $port]] - $forwarded}]
+}
+set values [lsort -real [dict values $lanes]]
+set spread [expr {[lindex $values end] - [lindex $values 0]}]
+check [expr {$spread <= $lane_limit}] [format "transmit lane skew %.3f ns over %d lanes, limit %.1f" $spread [dict size $lanes] $lane_limit]
+
+puts "clock check: $corner corner, $failures failed"
+exit [expr {$failures > 0}]
