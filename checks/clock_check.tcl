@@ -49,6 +49,9 @@ if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
 } else {
   estimate_parasitics -placement
   puts "clock check: $corner corner, parasitics estimated from placement"
+  if {[info exists ::env(CHECK_SPEF)]} {
+    check 0 "extracted parasitics $::env(CHECK_SPEF) found"
+  }
 }
 
 proc rise_arrival {pin} {
