@@ -9,3 +9,8 @@ proc flow_hook_tracks {} {
 proc flow_hook_constraints {} {
   set_signoff_aim
 }
+
+# Repair setup and hold on the routed design with extracted wires
+proc flow_hook_routed_repair {rules} {
+  repair_routed_timing -hold_margin 0.05 -extract_args "-ext_model_file $rules"
+}
