@@ -13,6 +13,11 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# Route globally, repair on the routes' wires, then route again around the moved cells
+global_route -congestion_report_file $build/reports/route.congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin 0.1
+detailed_placement
 global_route -congestion_report_file $build/reports/route.congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_stage global_route [list "overflow [count_violations $build/reports/route.congestion.rpt]"]
@@ -26,7 +31,9 @@ check_placement
 detailed_route -output_drc $build/reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
   -droute_end_iter 64 -verbose 1
 
-estimate_parasitics -global_routing
+# Repair on extracted wires, then time the final routes
+flow_hook_routed_repair $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage route [list "drc [count_violations $build/reports/route.drc.rpt]"]
 
 save_stage route
