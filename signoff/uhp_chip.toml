@@ -109,7 +109,7 @@ reason = "the SPI pins are oversampled in core, each through a two-flop synchron
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 20.0]
 
 [[timing.port]]
 name = ["scan_out*"]
