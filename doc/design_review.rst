@@ -7,9 +7,10 @@ counts, timing budgets across corners) and reported only faults they could show 
 second review, by reading only, followed once the interfaces between units were fixed. The plan and the
 specification were changed for every fault below. Where a fault was not fixed, the reason is given.
 
-The last column names what covers each fault. Bench runs are named by their ``+test=`` argument. The two
-Murphi models run with ``make model``. Entries marked *not built yet* are planned and do not exist in the
-repository at this point.
+The last column names what covers each fault. Bench runs are named by their ``+test=`` argument and run
+with ``make bench``. A bench run that still fails stands as a listed miss in ``signoff/pending`` with its
+reason. The Murphi models run with ``make model``. Entries marked *not built yet* or *not run yet* do not
+exist in the repository at this point.
 
 First review
 ------------
@@ -31,7 +32,7 @@ First review
      - Completion order is kept per endpoint only. Only the oldest request of an endpoint issues, and
        requests on different endpoints never wait for each other.
      - Murphi message model. Bench run ``ordering`` (interrupt IN NAKing throughout beside streaming bulk
-       IN), not built yet.
+       IN).
    * - 2
      - The rings hold 4 KB each, less than 16 channels can hold. With the ring full of IN data waiting for
        acknowledgement, two OUT frames fill both receive buffers, the acknowledgement has nowhere to land,
@@ -40,8 +41,8 @@ First review
      - The rings are pools of slots with free lists. OUT data is sent only against credits, and an IN
        issues only with a free slot. Acknowledgements and requests are always parsed, and OUT data without
        room is dropped and reported. The remote's longest acknowledgement delay (50 us) is stated.
-     - Murphi message model (two slots, two receive buffers). Bench run ``ordering`` (slots full of IN
-       data, then OUT frames, then an acknowledgement), not built yet.
+     - Murphi message model (two slots, two receive buffers). Bench run ``ordering`` (IN slots full when
+       OUT frames and then an acknowledgement arrive, NAKing OUT beside streaming IN).
    * - 3
      - 13 bulk transactions of 512 bytes use about 59,000 of the 60,000 bit times of a microframe. A round
        trip between the link and the core between transactions costs about 64 bit times each, so only 12
@@ -50,38 +51,37 @@ First review
      - The link keeps a queue of at least two commands filled ahead of time. The specification states the
        end guard and the workload (payload pattern, device turnaround, PHY model timing) with its bit-time
        arithmetic.
-     - Bench run ``workload``: ``FIGURE bulk_per_microframe`` (goal at least 13) and its random-payload
-       phase, not built yet.
+     - Bench run ``workload``: ``FIGURE bulk_per_microframe`` (goal at least 13) and
+       ``FIGURE bulk_per_microframe_random``.
    * - 4
      - A 512-byte OUT frame takes about 1.1 us to drain. A 64-byte frame fills the other receive buffer
        meanwhile, and a third frame at 0.88 us finds no buffer and is lost.
      - medium
      - Each receive buffer is released within 4 us, short frames are parsed on their own, and a frame
        dropped for want of a buffer is resent by the remote (second review, case 5).
-     - Bench run ``eth_errors`` (a long frame and two short ones back to back at line rate), not built
-       yet.
+     - Bench run ``eth_errors`` (a long frame and two short ones back to back at line rate).
    * - 5
      - An 8-byte keyboard report or a zero-length status completion makes a frame of 22 to 38 bytes, which
        standard controllers discard.
      - medium
      - Frames are padded to 60 bytes before the CRC, the proxy header carries the body length, and padded
        frames are accepted on receive.
-     - The bench's remote model checks the length of every frame in every run, not built yet.
+     - The bench's remote model checks the length, padding and CRC of every upstream frame in every run.
    * - 6
      - The device misses the host's ACK and resends the same data with the same toggle. The plan released a
        streamed frame only on a bad CRC, so the remote gets the payload twice.
      - medium
      - A repeated toggle is ACKed on the bus and its transmit frame buffer is released unsent.
-     - Bench run ``usb_errors`` (one corrupted host ACK in a bulk IN stream, each payload reaches the remote
-       once), not built yet.
+     - Bench run ``usb_errors`` (a lost host ACK in a bulk IN stream, each payload reaches the remote
+       once).
    * - 7
      - With 4 channels, a keyboard, a mouse and a hub status endpoint that NAK hold every channel, and a
        new device never gets one for its enumeration.
      - medium
      - One channel is kept for control transfers, and a periodic transfer returns its channel between
        polls with its toggle in the descriptor mirror.
-     - Bench run ``control`` (as many NAKing interrupt endpoints as channels while a control transfer
-       completes), not built yet.
+     - Bench run ``control`` (as many NAKing interrupt endpoints as channels, then GET_DESCRIPTOR and
+       SET_CONFIGURATION).
    * - 8
      - ``rst_core_n`` alone clears the core's ownership toggle while net_tx sends from a buffer. The core
        refills it mid-frame and net_tx sends the mixture with a good CRC, after which the toggles agree
@@ -91,8 +91,8 @@ First review
      - Both sides of every crossing clear their handshake state when either side is reset. A core reset
        during a frame ends it with ``net_tx_er``. Every reset is held at least 1 us, which covers the
        slowest partner.
-     - Bench run ``resets`` (each reset alone and all together, at 1 us, in each cycle of a hand-over),
-       not built yet.
+     - Bench run ``resets`` (each reset alone and all four together, 1 us long, from a random start state,
+       swept over the cycles of each hand-over).
    * - 9
      - Suspend stops ``CLKOUT``, and the wake logic ran on it. A remote wakeup is missed, a resume never
        reaches ``SUSPENDM``, and ``rst_utmi_n`` cannot end.
@@ -101,7 +101,7 @@ First review
        through a synchronizer and times resume. The core treats utmi as in reset until the link is
        re-initialized.
      - Bench run ``suspend`` (device remote wakeup, resume from the remote, ``rst_utmi_n`` while
-       ``CLKOUT`` is stopped), not built yet.
+       ``CLKOUT`` is stopped).
    * - 10
      - In scan shift the PHY's input checks refer to ``CLKOUT``, which had no clock there, and the
        transmit outputs refer to ``net_tx_fwd``, which shift does not define. Both are unconstrained.
@@ -115,15 +115,16 @@ First review
      - high
      - Five scan chains (two in core) instead of six, so the north side carries 27 signal and 4 supply
        pads. The die is the larger of the size from 62% utilization and the north row's need.
-     - The floorplan script stops when a row does not fit. The CI floorplan check (pad sides, row fit) and
-       the placement check, not built yet.
+     - The floorplan script stops when a row does not fit. ``checks/floorplan_check.py`` in CI (pad sides,
+       utilization, keep-outs, macro orientation) and the sign-off placement check.
    * - 12
      - No limit bounds the 3.5 ns core insertion, the 0.6 and 0.5 ns skews or the 0.6 ns lane skew.
      - medium
      - Not changed in the limits, because the sign-off command's clock figures count only one level's
        registers and no macro clock pins. The project's own scripts measure insertion, skew over every
        sink (SRAM clock pins included) and lane skew at both corners, and fail the sign-off run when over.
-     - The project's clock and lane skew scripts, each seen to fail once on a bad input, not built yet.
+     - ``checks/clock_check.tcl`` at both corners in ``make signoff``. Not yet seen to fail on a bad
+       input.
    * - 13
      - The cell ceiling (285,000) lies above the sign-off capacity of about 150,000. The latency goal
        (330.4 ns) did not match its own cycle sum (330.415 ns).
@@ -131,8 +132,8 @@ First review
      - The ceiling is not changed: it is twice the estimate because synthesis settings alone move the count
        by half, and the capacity is held by setting ``CHANNELS`` at the first synthesis. The goal is
        corrected to 330.415 ns.
-     - The first synthesis's cell count in the runs table. Bench run ``latency``: ``FIGURE latency_ns``,
-       not built yet.
+     - The first synthesis's cell count in the runs table (10,104 cells for the skeleton, the full design
+       not run yet). Bench run ``latency``: ``FIGURE latency_ns``.
    * - 14
      - At real slew and load the two-port SRAM read takes 6.62 ns, 6.95 ns with OCV, and a scan flop's
        setup leaves about 0.3 ns of the 7.58 ns. SRAM address and data inputs need 0.85 and 1.03 ns of hold
@@ -141,7 +142,7 @@ First review
      - SRAM clock pins 0.3 to 0.4 ns early inside the skew target, one hold cell on each SRAM input in the
        shelf, shelves of 200 um with 20 um halos.
      - Placed setup at the slow corner on every SRAM output path, and routed hold at both corners on every
-       SRAM input, recorded in the runs folder, not run yet.
+       SRAM input, recorded in the runs folder. Not run yet on the full design.
    * - 15
      - Three columns two macros deep across the north left gaps of 112 to 152 um, about 380 usable vertical
        tracks, against about 330 nets each plus byte masks.
@@ -149,7 +150,7 @@ First review
      - The UTMI buffers stand alone at the north-west and south-west, so each pair's shelf has an open side
        and the middle gap carries the pad nets and the clock trunks.
      - A global route with no overflow in the gaps, with its congestion map and layout picture in the runs
-       folder, not run yet.
+       folder. Not run yet on the full design.
 
 Second review
 -------------
@@ -173,31 +174,29 @@ Every case below held for the plan.
      - After any result short of full success the link returns every queued command of that endpoint
        unissued, and the core re-queues them from the updated state. A per-channel *chained* flag also
        catches commands still in the queue between the domains.
-     - Murphi message and pipeline models. Bench run ``usb_errors`` (a NAK on one of two queued packets of
-       one endpoint), not built yet.
+     - Murphi message model, and the pipeline model (not built yet). Bench run ``usb_errors`` (a NAK inside
+       a queued OUT pair).
    * - 17
      - The link drops a good data packet with a repeated toggle without sending ACK. The device never sees
        its packet acknowledged, keeps resending it, and the endpoint stops for good.
      - high
      - A good-CRC packet with a repeated toggle is ACKed and only its data is dropped. Only a bad CRC
        withholds the ACK.
-     - Murphi message model. Bench run ``usb_errors`` (corrupted host ACK), not built yet.
+     - Murphi message model. Bench run ``usb_errors`` (lost host ACK).
    * - 18
      - The device ACKs OUT packets and frees slots, but no upstream frame is due, so the new credits never
        reach the remote. The remote waits for credit and the chip waits for data.
      - high
      - A CREDIT frame goes out when the acknowledgement or a credit limit changed and no frame carried it
        within 16 us, and is repeated every 100 us until acknowledged.
-     - Murphi message model. Bench run ``ordering`` (credits freed by an acknowledgement are reported),
-       not built yet.
+     - Murphi message model. Bench run ``ordering`` (credit-only frame after freed credits).
    * - 19
      - One OUT endpoint that keeps NAKing receives OUT data against every credit, takes every bulk slot,
        and stops all other bulk traffic, IN included.
      - high
      - At most 4 unused credits per ring and at most 4 OUT slots per descriptor. OUT data beyond that is
        dropped and reported DROPPED_NO_CREDIT, its credit granted again, and the remote resends it later.
-     - Murphi message model. Bench run ``ordering`` (one endpoint NAKing OUT beside a streaming IN), not
-       built yet.
+     - Murphi message model. Bench run ``ordering`` (one endpoint NAKing OUT beside a streaming IN).
    * - 20
      - Short frames behind a long one overrun the two receive buffers, and a request lost that way is never
        recovered, because nothing tells the remote it was lost.
@@ -206,11 +205,11 @@ Every case below held for the plan.
        by CREDIT frames when idle, drops duplicates and gaps, and the remote resends what is not
        acknowledged.
      - Murphi message model. Bench run ``eth_errors`` (lost and duplicated downstream frames, a long frame
-       and two short ones), not built yet.
+       and two short ones, a lost upstream frame and its replay).
    * - 21
      - A partner domain's reset is asserted asynchronously into handshake flops that the running domain
        reads every cycle, so the reader can see a half-cleared pointer or toggle.
      - high
      - The partner's reset is synchronized into the local clock as a level, the handshake state is cleared
        on the local clock while it is asserted, and no new hand-over starts until it falls.
-     - Bench run ``resets``, not built yet. The crossings check of the sign-off run.
+     - Bench run ``resets``. The crossings check of the sign-off run.
