@@ -1,4 +1,4 @@
-# Floorplan: die, pad ring, macros, scan flops
+# Floorplan: scan flops, die, pad ring and macros
 
 source flow/common.tcl
 source flow/scan.tcl
@@ -8,8 +8,13 @@ open_netlist
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# List cell area, macros and pads for the plan, counting each flop as its scan twin
-set db [ord::get_db]
+# Take out synthesis buffers, which placement builds anew where they are needed
+remove_buffers
+
+# Swap the flops for scan flops before the grid is built
+scan_swap
+
+# List cell area, macros and pads for the plan
 set cell_area 0.0
 set macro_items {}
 set pad_items {}
@@ -23,10 +28,6 @@ foreach inst [$block getInsts] {
   } elseif {[$master isPad]} {
     lappend pad_items "[json_string $name]: {\"master\": \"[$master getName]\", \"width\": $width}"
   } elseif {[$master isCore]} {
-    if {[info exists scan_twin([$master getName])]} {
-      set twin [$db findMaster $scan_twin([$master getName])]
-      set width [expr {[$twin getWidth] / double($dbu)}]
-    }
     set cell_area [expr {$cell_area + $width * $height}]
   }
 }
@@ -77,11 +78,5 @@ foreach item $plan_macros {
 
 # Remove rows under the macros and their halos
 cut_rows -halo_width_x $plan_halo -halo_width_y $plan_halo
-
-# Take out synthesis buffers, which placement builds anew where they are needed
-remove_buffers
-
-# Swap the flops for scan flops before the grid is built
-scan_swap
 
 save_stage floorplan
