@@ -29,6 +29,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks net_tx_fwd]
 # Propagate clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
+} else {
+    # Before the tree, give the forwarded clock the 3.4 ns of its output pad at 5 pF, which the transmit lanes
+    # also pass, so synthesis and placement do not chase an edge that comes 3.4 ns too early.
+    set_clock_latency 3.4 [get_clocks net_tx_fwd]
 }
 
 # Mode selection

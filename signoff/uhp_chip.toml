@@ -105,6 +105,38 @@ scheme = "synchroniser"
 from = ["spi_sclk", "spi_cs_n", "spi_mosi"]
 reason = "the SPI pins are oversampled in core, each through a two-flop synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_port_control.link_reinit", "u_core.u_port_control.port_enable", "u_core.u_port_control.port_reset_req", "u_core.u_port_control.port_resume_req", "u_core.u_port_control.port_suspend_req", "u_core.u_utmi_link.reinit_ack_reg", "u_core.u_utmi_link.u_port.high_speed_reg", "u_core.u_utmi_link.u_port.reset_done_reg", "u_core.u_utmi_link.u_port.suspended_reg"]
+reason = "port control levels between core and the link, each held for many cycles and taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_deframer.fill_toggle", "u_core.u_deframer.release_toggle", "u_core.u_deframer.drop_toggle", "u_core.u_deframer.crc_error_toggle", "u_core.u_framer.commit_toggle", "u_core.u_framer.done_toggle"]
+reason = "frame buffer ownership and frame status toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_deframer.status_dest", "u_core.u_deframer.status_type"]
+reason = "the receive side holds a frame's address and type from its fill toggle until core releases the buffer, and core captures them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_framer.held_header", "u_core.u_framer.held_length", "u_core.u_framer.held_remote_mac", "u_core.u_framer.held_local_mac", "u_core.u_framer.held_ethertype"]
+reason = "core holds a frame's header and length from its commit toggle until the transmit side toggles back, and the transmit side loads them on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_utmi_n", "rst_rx_n", "rst_tx_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so each reset pad drives its domain's resets directly while shifting"
+
+[[crossing]]
+scheme = "other"
+from = ["net_rxd", "net_rx_dv", "net_rx_er"]
+modes = ["shift"]
+reason = "while shifting, the receive capture flops load their scan inputs, so the lanes carry no data"
+
 # Scan ports while shifting, against their chain's test clock at the pads
 [[timing.port]]
 name = ["scan_in*"]
