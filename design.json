@@ -19,6 +19,7 @@
     "rtl/host_channels.sv",
     "rtl/msg_builder.sv",
     "rtl/msg_parser.sv",
+    "rtl/order_tracker.sv",
     "rtl/port_control.sv",
     "rtl/proxy_engine.sv",
     "rtl/reset_sync.sv",
@@ -95,6 +96,7 @@
       "+test=eth_errors",
       "+test=control",
       "+test=ordering",
+      "+test=periodic",
       "+test=suspend",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
     ]
