@@ -9,7 +9,6 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-DESIGN = ROOT / "design.json"
 
 
 def tracked_sources():
@@ -44,9 +43,10 @@ def compile_order(files):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true", help="only report whether the list is current")
+    parser.add_argument("--design", type=pathlib.Path, default=ROOT / "design.json")
     args = parser.parse_args()
 
-    design = json.loads(DESIGN.read_text())
+    design = json.loads(args.design.read_text())
     files = compile_order(tracked_sources())
     added = [path for path in files if path not in design["files"]]
     removed = [path for path in design["files"] if path not in files]
@@ -64,8 +64,8 @@ def main():
         return
 
     design["files"] = files
-    DESIGN.write_text(json.dumps(design, indent=2) + "\n")
-    print("wrote %s" % DESIGN.relative_to(ROOT))
+    args.design.write_text(json.dumps(design, indent=2) + "\n")
+    print("wrote %s" % args.design)
 
 
 if __name__ == "__main__":
