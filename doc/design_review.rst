@@ -81,7 +81,8 @@ First review
      - One channel is kept for control transfers, and a periodic transfer returns its channel between
        polls with its toggle in the descriptor mirror.
      - Bench run ``control`` (as many NAKing interrupt endpoints as channels, then GET_DESCRIPTOR and
-       SET_CONFIGURATION).
+       SET_CONFIGURATION). Bench run ``periodic`` (interrupt and isochronous endpoints from the slot table,
+       split transactions through a hub).
    * - 8
      - ``rst_core_n`` alone clears the core's ownership toggle while net_tx sends from a buffer. The core
        refills it mid-frame and net_tx sends the mixture with a good CRC, after which the toggles agree

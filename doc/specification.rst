@@ -268,6 +268,13 @@ since ``net_tx_fwd`` is not defined in shift. The forwarded clock ``net_tx_clk``
 (``clock_inv`` instance ``u_tx_clk_fwd``), so data launched on the rising edge of ``clk_tx`` is centred on
 the rising edge of ``net_tx_clk``.
 
+The PHY's ``LINESTATE`` and ``HOSTDISC`` are asynchronous outputs: they stay valid while ``CLKOUT`` is
+stopped and are read only through synchronizers in the core (``LINESTATE`` also in utmi for the chirp), so
+they are bounded by a maximum delay like a crossing, not timed to ``CLKOUT``. ``SUSPENDM`` and ``RESET``
+come from core flops and are timed against the PHY's clock in both modes. In shift the PHY's UTMI data
+arcs are cut, because the PHY carries no data while the core shifts scan patterns. Each of these
+exceptions carries its reason in the constraints.
+
 The four functional clocks are asynchronous. Every crossing uses one of three schemes: a two-flop
 synchronizer (``sync_bit``) on a level or a Gray-coded pointer bit, a toggle that qualifies data held
 stable in the sending domain (buffer ownership, frame status, commit header), or the asynchronous queue
