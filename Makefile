@@ -47,7 +47,8 @@ export FLOW_PYTHON     := $(PYTHON)
 COMMON := flow/common.tcl $(PNR_HOOKS) tools/tools.mk $(FLOW_MACRO_LEFS) $(FLOW_SLOW_MACRO_LIBS) $(FLOW_FAST_MACRO_LIBS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish equiv bench xcheck scan_shift signoff model tcl clean FORCE
+
+.PHONY: all synth floorplan pdn place cts route finish handoff equiv bench xcheck scan_shift signoff model tcl clean FORCE
 all: finish
 
 # Synthesis
@@ -90,6 +91,16 @@ $(BUILD)/$(TOP).gds: $(BUILD)/finish.odb flow/merge.py
 	mv $@.tmp $@
 
 finish: $(BUILD)/$(TOP).gds
+
+# Views for integration: GDS, LEF, Liberty and SPEF at each corner, netlist and SDC
+# Each corner is written in a session of its own, so no corner's delays leak into another's model.
+handoff: finish
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner $(PNR_RUN) -log $(BUILD)/logs/handoff_$$corner.log flow/handoff.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/logs/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/$(TOP).gds $(BUILD)/handoff/$(TOP).gds
+	ls $(BUILD)/handoff
 
 # Equivalence of the last layout netlist with the RTL
 equiv: $(BUILD)/$(EQUIV_STAGE).odb

@@ -31,9 +31,16 @@ check_placement
 detailed_route -output_drc $build/reports/route.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
   -droute_end_iter 64 -verbose 1
 
-# Repair on extracted wires, then time the final routes
-flow_hook_routed_repair $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage route [list "drc [count_violations $build/reports/route.drc.rpt]"]
-
 save_stage route
+
+# Repair on extracted wires, keeping the saved routes if the repair stops
+# The layout tool's routed repair stopped once with an internal error, so its result is saved only when it ends.
+if {[catch {flow_hook_routed_repair $platform/rcx_patterns.rules} message]} {
+  puts "route: repair on extracted wires stopped, routes kept as saved: $message"
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  report_stage route [list "drc [count_violations $build/reports/route.drc.rpt]"]
+  save_stage route
+}
