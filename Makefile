@@ -87,8 +87,8 @@ $(eval $(call stage,route,$(BUILD)/cts.odb,flow/route.tcl flow/report.tcl $(SDC)
 $(eval $(call stage,finish,$(BUILD)/route.odb,flow/finish.tcl))
 
 $(BUILD)/$(TOP).gds: $(BUILD)/finish.odb flow/merge.py
-	$(PYTHON) flow/merge.py $(BUILD)/$(TOP).def $@.tmp $(SRAM_GDS) > $(BUILD)/logs/merge.log 2>&1 || (tail -5 $(BUILD)/logs/merge.log; exit 1)
-	mv $@.tmp $@
+	$(PYTHON) flow/merge.py $(BUILD)/$(TOP).def $(BUILD)/$(TOP).tmp.gds $(SRAM_GDS) > $(BUILD)/logs/merge.log 2>&1 || (tail -5 $(BUILD)/logs/merge.log; exit 1)
+	mv $(BUILD)/$(TOP).tmp.gds $@
 
 finish: $(BUILD)/$(TOP).gds
 

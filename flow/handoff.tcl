@@ -9,7 +9,7 @@ file mkdir $out
 open_stage finish
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -corner $corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -corner [lsearch -exact {slow fast} $corner]
 
 # Write the corner's parasitics and timing model
 write_spef $out/$top.$corner.spef
