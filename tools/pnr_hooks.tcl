@@ -5,9 +5,10 @@ proc flow_hook_tracks {} {
   align_tracks
 }
 
-# Have timing and repairs foretell sign-off
+# Time as sign-off does, from the Liberty tables with the constraints' derates
+# The layout tool's own aim read this design 15% slower than the sign-off timer, since it has clock gates.
 proc flow_hook_constraints {} {
-  set_signoff_aim
+  set_signoff_aim -off
 }
 
 # Repair setup and hold on the routed design with extracted wires
