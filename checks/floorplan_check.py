@@ -84,10 +84,11 @@ def starting_utilization(block):
           f"die {um(block, die.dx()):.1f} um, utilization {100 * share:.1f}%")
     check(share <= UTILIZATION + UTILIZATION_SLACK / 4,
           f"starting utilization {100 * share:.1f}% at most {100 * UTILIZATION:.0f}%")
-    north_pads = [i for i in block.getInsts() if i.getMaster().isPad() and i.getName().startswith("u_pad_")
-                  and i.getBBox().yMax() > die.yMax() - die.dy() / 4
-                  and die.xMin() + die.dx() / 8 < i.getBBox().xMin() < die.xMax() - die.dx() / 8]
-    row_limited = len(north_pads) * 80.0 > 0.9 * (um(block, die.dx()) - 550.0)
+    north_pads = [i for i in block.getInsts() if i.getName().startswith("u_pad_") and i.getMaster().isPad()
+                  and pad_side(block, i) == "north"]
+    row_die = len(north_pads) * 80.0 + 40.0 + 550.0
+    row_limited = um(block, die.dx()) <= row_die + 10.0
+    print(f"  {len(north_pads)} north pads need a die of {row_die:.0f} um")
     check(share >= UTILIZATION - UTILIZATION_SLACK or row_limited,
           f"starting utilization {100 * share:.1f}% near {100 * UTILIZATION:.0f}%, or the die set by the north pad row")
 

@@ -8,8 +8,9 @@ read_constraints
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Build every tree at a fanout of 8 or less, the library's limit
+# Clock muxes and gates are not copied, so each domain keeps the one mux that the constraints and checks follow.
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3
+  -root_buf sg13g2_buf_16 -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3 -no_gate_clones
 
 # Read the constraints again so port budgets follow the built trees
 set ::clock_tree_built 1
