@@ -112,13 +112,23 @@ reason = "port control levels between core and the link, each held for many cycl
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.u_utmi_link.u_rx.wr_ptr_gray_reg", "u_core.u_engine.u_in_stream.rx_rd_ptr_gray", "u_core.u_utmi_link.sof_toggle_reg"]
+reason = "Gray-coded receive ring pointers, one bit changing at a time, and the microframe start toggle, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_utmi_link.frame_number_reg"]
+reason = "the frame number holds for a whole microframe after the start toggle changes, and core samples it two cycles after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.u_deframer.fill_toggle", "u_core.u_deframer.release_toggle", "u_core.u_deframer.drop_toggle", "u_core.u_deframer.crc_error_toggle", "u_core.u_framer.commit_toggle", "u_core.u_framer.done_toggle"]
 reason = "frame buffer ownership and frame status toggles, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_deframer.status_dest", "u_core.u_deframer.status_type"]
-reason = "the receive side holds a frame's address and type from its fill toggle until core releases the buffer, and core captures them on the synchronized toggle"
+from = ["u_core.u_deframer.status_dest", "u_core.u_deframer.status_type", "u_core.u_deframer.status_length"]
+reason = "the receive side holds a frame's address, type and length from its fill toggle until core releases the buffer, and core captures them on the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
@@ -131,11 +141,6 @@ from = ["rst_core_n", "rst_utmi_n", "rst_rx_n", "rst_tx_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, so each reset pad drives its domain's resets directly while shifting"
 
-[[crossing]]
-scheme = "other"
-from = ["net_rxd", "net_rx_dv", "net_rx_er"]
-modes = ["shift"]
-reason = "while shifting, the receive capture flops load their scan inputs, so the lanes carry no data"
 
 # Scan ports while shifting, against their chain's test clock at the pads
 [[timing.port]]
