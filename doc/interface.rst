@@ -780,8 +780,10 @@ The remote takes that frame as the sign of a restarted chip and restarts its own
   ignores, and the chip never acknowledges them.
 * Every upstream header carries the chip's cumulative downstream acknowledgement and both credit limits
   (PORT_EVENT only the interrupt one).
-* When the acknowledgement or a credit limit has changed and no upstream frame has carried the new value
-  within 16 us, the chip sends a CREDIT frame. It sends that frame again, with the same sequence and the
+* When the acknowledgement or a credit limit has changed and no newly numbered upstream frame has carried
+  the new value within 16 us, the chip sends a CREDIT frame. A replayed frame does not count, because the
+  remote may already hold its sequence number and discard it. The news stays pending until the remote
+  acknowledges a frame numbered after the change. It sends that frame again, with the same sequence and the
   values of the moment, every 100 us until the remote acknowledges it. The chip therefore acknowledges every
   accepted downstream frame within 45 us, also when it has nothing else to send, and reports credits freed
   by an acknowledgement.
