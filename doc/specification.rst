@@ -485,9 +485,14 @@ Protocol decisions
 ------------------
 
 The ordering, credit and replay rules were model-checked in Murphi before ``order_tracker`` and
-``host_channels`` were written. The protocol models document gives each model's size, what it covers and
-leaves out, and the counterexamples found. These decisions came out of that work and the second review of
-the plan, and the interface document states them as rules:
+``host_channels`` were written. The message model has two endpoints, two ring slots and two receive
+buffers, the smallest size at which requests collide, and checks slot and record ownership, payload order
+and loss, per-endpoint completion order and that every request can still complete. The full model does not
+finish in five minutes, so ``make model`` runs it in six cuts (IN or OUT traffic alone, and both together,
+each with bus errors or with network loss), each in under two minutes. A seventh cut without the link's
+chained rule must fail, and does. The protocol models document gives what each cut leaves out and the
+counterexamples found. These decisions came out of that work and the second review of the plan, and the
+interface document states them as rules:
 
 * After a NAK, NYET, STALL, error, short packet or repeated toggle, every queued command of the same
   endpoint comes back unissued and is re-queued from the updated state. Otherwise the next queued OUT
@@ -501,6 +506,10 @@ the plan, and the interface document states them as rules:
   is idle. The remote resends what is not acknowledged and the chip drops duplicates, so a frame lost to
   full receive buffers is recovered.
 * ACK and REPLAY are not numbered, so acknowledging them cannot start an endless exchange.
+* Credit news counts as sent only in a newly numbered frame. A replayed frame that carried a rise of the
+  limit could be dropped by the remote as a duplicate, and the OUT transfer waiting for it would stall.
+* A dropped OUT packet makes its descriptor drop every later packet until the remote resends from the
+  dropped one (flag RESEND). Storing a later packet would send the endpoint's data out of order.
 * A descriptor with a waiting or running request cannot be rewritten, so a transfer never changes its
   endpoint, packet size or toggle in the middle.
 
