@@ -10,7 +10,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Build every tree at a fanout of 8 or less, the library's limit
 # Clock muxes and gates are not copied, so each domain keeps the one mux that the constraints and checks follow.
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3 -no_gate_clones
+  -root_buf sg13g2_buf_16 -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.2 -no_gate_clones
 
 # Read the constraints again so port budgets follow the built trees
 set ::clock_tree_built 1
@@ -41,6 +41,25 @@ proc net_loads {net} {
   return $count
 }
 
+# Find the flop that drives a net, through buffers and inverters
+proc launching_flop {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set cell [$driver getInst]
+    if {[$cell findITerm CLK] ne "NULL" && [string match sg13g2_*df* [[$cell getMaster] getName]]} {
+      return $cell
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+      return NULL
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return NULL
+}
+
 # Remove clock buffers left without loads, up the tree
 proc prune_tree {net} {
   while {$net ne "NULL" && [net_loads $net] == 0} {
@@ -58,9 +77,10 @@ proc prune_tree {net} {
 
 # Hang each memory clock pin on the tree of its own output flops, a set time earlier
 # The tree builder gives memories a tree of their own that runs about 2 ns ahead of the flops,
-# which costs the memory inputs their setup time. An early tap of 0.3 to 0.4 ns buys read time
-# and input hold while staying inside the skew target.
-proc memory_clock_taps {early} {
+# which costs the memory inputs their setup time. On the core clock an early tap of 0.3 ns buys
+# read time and input hold inside the 0.6 ns skew target; the slower clocks need no read time,
+# so their memories take the flops' own arrival and keep their trees within 0.5 ns.
+proc memory_clock_taps {core_early} {
   set block [ord::get_db_block]
   set moved 0
   set memories {}
@@ -88,9 +108,28 @@ proc memory_clock_taps {early} {
           }
         }
       }
+      # Take the flops that launch a write-only port's address and enable instead
       if {[llength $flops] == 0} {
-        puts "clock taps: [$inst getName] ${port}_CLK has no output flops"
+        foreach iterm [$inst getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          if {![string match "${port}_ADDR*" $pin] && $pin ne "${port}_MEN"} {
+            continue
+          }
+          set launch [launching_flop [$iterm getNet]]
+          if {$launch ne "NULL"} {
+            lappend flops [$launch findITerm CLK]
+          }
+        }
+      }
+      if {[llength $flops] == 0} {
+        puts "clock taps: [$inst getName] ${port}_CLK has no flops at its pins"
         continue
+      }
+      set early 0.0
+      foreach flop_clock [get_property [sta::db_to_sta_pin [lindex $flops 0]] clocks] {
+        if {[get_name $flop_clock] eq "core"} {
+          set early $core_early
+        }
       }
       set total 0.0
       foreach pin $flops {
@@ -132,7 +171,7 @@ proc memory_clock_taps {early} {
   puts "clock taps: $moved memory clock pins moved"
 }
 
-memory_clock_taps 0.35
+memory_clock_taps 0.30
 estimate_parasitics -placement
 
 repair_timing -setup -hold -hold_margin 0.1

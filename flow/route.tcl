@@ -34,13 +34,3 @@ detailed_route -output_drc $build/reports/route.drc.rpt -bottom_routing_layer Me
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage route [list "drc [count_violations $build/reports/route.drc.rpt]"]
 save_stage route
-
-# Repair on extracted wires, keeping the saved routes if the repair stops
-# The layout tool's routed repair stopped once with an internal error, so its result is saved only when it ends.
-if {[catch {flow_hook_routed_repair $platform/rcx_patterns.rules} message]} {
-  puts "route: repair on extracted wires stopped, routes kept as saved: $message"
-} else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  report_stage route [list "drc [count_violations $build/reports/route.drc.rpt]"]
-  save_stage route
-}
