@@ -48,7 +48,7 @@ COMMON := flow/common.tcl $(PNR_HOOKS) tools/tools.mk $(FLOW_MACRO_LEFS) $(FLOW_
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn place cts route finish handoff equiv bench xcheck scan_shift signoff model tcl clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish handoff equiv bench xcheck scan_shift clock_check signoff model tcl clean FORCE
 all: finish
 
 # Synthesis
@@ -130,9 +130,13 @@ signoff: finish
 	$(PYTHON) checks/topmetal2_check.py $(BUILD)/$(TOP).gds || status=1; \
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	  CHECK_CORNER=$${corner%%_*} CHECK_DEF=$(BUILD)/$(TOP).def CHECK_SPEF=build/signoff/$(TOP)/parasitics/$$corner.spef \
-	  openroad -no_init -no_splash -exit checks/clock_check.tcl || status=1; \
+	  $(MAKE) -s clock_check || status=1; \
 	done; \
 	exit $$status
+
+# Clock targets of one layout at one corner, with the FLOW_ settings above
+clock_check:
+	openroad -no_init -no_splash -exit checks/clock_check.tcl
 
 # Protocol models, outside CI
 model:

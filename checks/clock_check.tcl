@@ -1,4 +1,4 @@
-# Clock insertion, skew over every sink, and network lane skew at one corner
+# Clock insertion from the pad, skew over every sink, and network lane skew at one corner
 
 set corner $::env(CHECK_CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -58,10 +58,18 @@ proc rise_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
+# Time the design once before pins are asked for their arrivals
+report_worst_slack -max
+
 # Measure insertion and skew over every clock pin of registers and memories
+# Count insertion from the core side of each clock's input pad, so the board's driver and the pad are left out
+set source_pads [dict create core u_pad_core_clk net_rx u_pad_net_rx_clk net_tx u_pad_net_ref_clk]
 foreach clock_name {core net_rx net_tx} {
+  set source [rise_arrival [get_pins [dict get $source_pads $clock_name]/p2c]]
   set clock [get_clocks $clock_name]
   set arrivals {}
+  set sink_names {}
+  set register_arrivals {}
   set sinks [get_pins -hierarchical -filter "is_register_clock == 1"]
   foreach pin [concat $sinks [get_pins -hierarchical *u_macro/?_CLK]] {
     set pin_clocks [get_property $pin clocks]
@@ -72,16 +80,26 @@ foreach clock_name {core net_rx net_tx} {
     if {[lsearch -exact $names $clock_name] < 0} {
       continue
     }
-    lappend arrivals [rise_arrival $pin]
+    set arrival [expr {[rise_arrival $pin] - $source}]
+    lappend arrivals $arrival
+    lappend sink_names [get_full_name $pin]
+    if {![string match *u_macro/* [get_full_name $pin]]} {
+      lappend register_arrivals $arrival
+    }
   }
   if {[llength $arrivals] == 0} {
     check 0 "$clock_name reaches no register"
     continue
   }
-  set sorted [lsort -real $arrivals]
-  set low [lindex $sorted 0]
-  set high [lindex $sorted end]
+  set order [lsort -real -indices $arrivals]
+  set low [lindex $arrivals [lindex $order 0]]
+  set high [lindex $arrivals [lindex $order end]]
+  puts "  $clock_name: earliest [lindex $sink_names [lindex $order 0]], latest [lindex $sink_names [lindex $order end]]"
   puts [format "  %s: %d sinks, insertion %.3f to %.3f ns" $clock_name [llength $arrivals] $low $high]
+  if {[llength $register_arrivals] > 0} {
+    set registers [lsort -real $register_arrivals]
+    puts [format "  %s: registers alone %.3f to %.3f ns" $clock_name [lindex $registers 0] [lindex $registers end]]
+  }
   if {$clock_name eq "core"} {
     check [expr {$high <= $insertion_limit}] [format "core insertion %.3f ns, limit %.1f" $high $insertion_limit]
   }

@@ -83,6 +83,7 @@ proc prune_tree {net} {
 proc memory_clock_taps {core_early} {
   set block [ord::get_db_block]
   set moved 0
+  set taps_added 0
   set memories {}
   foreach inst [$block getInsts] {
     if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
@@ -137,23 +138,46 @@ proc memory_clock_taps {core_early} {
       }
       set target [expr {$total / [llength $flops] - $early}]
 
-      # Walk up from the first flop's leaf net to the latest net that is early enough and has room
+      # Walk up from the first flop's leaf net to the latest net that is early enough
       set net [[lindex $flops 0] getNet]
       set chosen NULL
+      set ideal NULL
       while {$net ne "NULL"} {
         set driver [net_driver $net]
         if {$driver eq "NULL"} {
           break
         }
-        if {[clock_arrival $driver] <= $target && [net_loads $net] < 8} {
-          set chosen $net
-          break
+        if {[clock_arrival $driver] <= $target} {
+          if {$ideal eq "NULL"} {
+            set ideal $net
+          }
+          if {[net_loads $net] < 8} {
+            set chosen $net
+            break
+          }
         }
         set buffer [$driver getInst]
         if {![string match sg13g2_buf* [[$buffer getMaster] getName]]} {
           break
         }
         set net [[$buffer findITerm A] getNet]
+      }
+
+      # Where that net is full, copy its driver from the net above, so the tap keeps its time
+      if {$ideal ne "NULL" && $chosen ne $ideal} {
+        set driver_cell [[net_driver $ideal] getInst]
+        set parent [[$driver_cell findITerm A] getNet]
+        if {$parent ne "NULL" && [net_loads $parent] < 8} {
+          incr taps_added
+          set name "memory_clock_tap_$taps_added"
+          set tap [odb::dbInst_create $block [$driver_cell getMaster] $name]
+          set chosen [odb::dbNet_create $block "${name}_net"]
+          [$tap findITerm A] connect $parent
+          [$tap findITerm X] connect $chosen
+          set pin_box [$clock getBBox]
+          $tap setLocation [$pin_box xMin] [$pin_box yMin]
+          $tap setPlacementStatus PLACED
+        }
       }
       if {$chosen eq "NULL"} {
         puts "clock taps: [$inst getName] ${port}_CLK keeps its tree, no net with room is early enough"
@@ -168,10 +192,11 @@ proc memory_clock_taps {core_early} {
               [$inst getName] $port [$chosen getName] [expr {$target + $early}] [clock_arrival $clock]]
     }
   }
-  puts "clock taps: $moved memory clock pins moved"
+  puts "clock taps: $moved memory clock pins moved, $taps_added tap buffers added"
 }
 
 memory_clock_taps 0.30
+detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -hold -hold_margin 0.1

@@ -34,3 +34,9 @@ detailed_route -output_drc $build/reports/route.drc.rpt -bottom_routing_layer Me
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage route [list "drc [count_violations $build/reports/route.drc.rpt]"]
 save_stage route
+
+# Write each corner's extracted wires for the clock check
+foreach corner {slow fast} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -corner [lsearch -exact {slow fast} $corner]
+  write_spef $build/route.$corner.spef
+}
