@@ -102,9 +102,11 @@ proc report_stage {name {extra {}}} {
       -format end -digits 3 >> $report
     report_checks -path_delay max -corner slow -through $dout -digits 3 >> $report
   }
-  set select [get_cells -quiet *host_channels*]
+  set select [get_cells -quiet *.u_channels.*]
   if {[llength $select] > 0} {
-    report_checks -path_delay max -corner slow -through [get_pins -of_objects $select] -digits 3 >> $report
+    puts "$name: channel select paths"
+    report_checks -path_delay max -corner slow -to $select -group_path_count 12 -endpoint_path_count 1 \
+      -format end -digits 3 >> $report
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $report
 }
