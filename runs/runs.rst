@@ -29,3 +29,23 @@ this table give the cause and fix of each run that decided something.
      - n/a
      - 10,104 cells
      - `001_skeleton.rst <001_skeleton.rst>`_
+   * - 2
+     - 75f008e with the engine's unit files
+     - placement
+     - -1.246, then +0.240
+     - -237.1, then 0
+     - 0.244
+     - n/a
+     - n/a
+     - 852,362
+     - `002_timing_aim.rst <002_timing_aim.rst>`_
+   * - 3
+     - d27a806
+     - detailed routing
+     - +0.257
+     - 0
+     - +0.243
+     - 5
+     - 0
+     - 960,569
+     - `003_first_route.rst <003_first_route.rst>`_
