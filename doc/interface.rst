@@ -325,8 +325,8 @@ table reads 0 and ignores writes.
    * - 0x0B
      - CHANNELS
      - RO
-     - 0x00000010
-     - [7:0] number of host channels (16)
+     - 0x00000014
+     - [7:0] number of host channels (20)
    * - 0x0C
      - PORT_TIMING
      - RW
@@ -774,7 +774,8 @@ When you set ``CONFIG.enable`` after a reset, the chip's first frame is a CREDIT
 The remote takes that frame as the sign of a restarted chip and restarts its own numbering at 0.
 
 * The chip executes a sequenced downstream frame only if its sequence is the next one expected. A
-  duplicate (before the expected number) or a frame after a gap is dropped. The acknowledgement in bytes 6
+  duplicate (before the expected number) or a frame after a gap is dropped, and the chip's acknowledgement
+  becomes due again, so a remote whose acknowledgement was lost gets it once more. The acknowledgement in bytes 6
   and 7 of every good frame, in sequence or not, is used when it is after the last one received.
 * ACK and REPLAY are not sequenced. Bytes 4 and 5 carry the remote's next sequence number, which the chip
   ignores, and the chip never acknowledges them.

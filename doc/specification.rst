@@ -5,7 +5,7 @@ uhp_chip specification
 runs a local high-speed USB host behind the extender's downstream port through a UTMI+ Level 3 PHY, and
 ships every transaction result to a remote virtual root hub as a raw Ethernet frame on an 8-bit
 forwarded-clock port. The remote's requests come back the same way. A board microcontroller configures the
-chip over SPI. The design is about 95,000 cells with 12 SRAMs and one PHY macro, signed off as one flat
+chip over SPI. The design is about 41,000 cells with 12 SRAMs and one PHY macro, signed off as one flat
 level.
 
 This page is the plan: what the units do, how data moves through them, how the clocks and resets behave,
@@ -18,7 +18,7 @@ Units and data flow
 
 The top module ``uhp_chip`` holds the pad ring, the PHY black box ``u_phy`` (module ``usb_phy``) and the
 core ``u_core`` (module ``uhp_core``). The core holds the units below. The number of host channels is set
-once by ``CHANNELS`` in ``uhp_pkg`` (16, accepted from 4 to 20).
+once by ``CHANNELS`` in ``uhp_pkg`` (20, the top of the accepted range of 4 to 20).
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +122,7 @@ Each result passes a five-stage pipeline in the core:
    * - C0
      - Result register (pop from the result queue)
    * - C1
-     - Registered select of the channel context, so the 16 to 20 contexts fan into the datapath through one
+     - Registered select of the channel context, so the 20 contexts fan into the datapath through one
        register stage before any arithmetic
    * - C2
      - Update: toggle, strike count, packet count, slot hold or free, status. The context is written back
@@ -516,26 +516,27 @@ interface document states them as rules:
 Floorplan
 ---------
 
-The die is square with a pad ring on four sides. The sizes below are derived in ``flow/floorplan.py`` from
-the synthesized cell area and the macro sizes each time the floorplan runs. The plan's estimate is shown
-here.
+The die is square with a pad ring on four sides. ``flow/floorplan.py`` derives its sizes from the
+synthesized cell area (after the scan flops are swapped in and synthesis buffers are taken out) and the
+macro sizes each time the floorplan runs. The figures below are those of the synthesis at ``CHANNELS`` =
+20.
 
 .. list-table:: Die and core
    :header-rows: 1
-   :widths: 45 55
+   :widths: 40 60
 
    * - Figure
      - Derivation
    * - Cells
-     - about 2.0 mm\ :sup:`2` (95,000 cells, re-derived from synthesis)
+     - 0.817 mm\ :sup:`2` (40,782 cells, 8,724 of them flops)
    * - Macros
-     - 1.50 mm\ :sup:`2` of SRAM and 0.24 mm\ :sup:`2` of PHY, 1.74 mm\ :sup:`2`
+     - 1.502 mm\ :sup:`2` of SRAM and 0.240 mm\ :sup:`2` of PHY, 1.742 mm\ :sup:`2`
    * - Core at 62% utilization
-     - (2.0 + 1.74) / 0.62 = 6.03 mm\ :sup:`2`, 2,456 um square
+     - (0.817 + 1.742) / 0.62 = 4.13 mm\ :sup:`2`, 2,032 um square
    * - Margin from die edge to core
      - bond pad 70 + seal ring 25 + pad 180 + ring zone 45 = 320 um
    * - Die from the core
-     - 2,456 + 2 x 320 = 3,096 um
+     - 2,032 + 2 x 320 = 2,672 um
    * - North pad row
      - 27 signal and 4 supply pads of 80 um, plus 5 um fillers on each side of the supply pads:
        31 x 80 + 40 = 2,520 um
@@ -543,13 +544,22 @@ here.
      - the row lies between the corner cells, which sit inside the bond pads and seal margin:
        2,520 + 2 x (70 + 25 + 180) = 3,070 um
    * - Die
-     - the larger, rounded up to 10 um: 3,100 um
+     - the larger, rounded up to 10 um: 3,070 um
+   * - Core
+     - 2,430 x 2,427 um on the site grid, 5.90 mm\ :sup:`2`
+   * - Starting utilization
+     - (0.817 + 1.742) / 5.90 = 43%
 
-Utilization here counts cells and macros over the core area. The north row is the tighter constraint on
-the pads: at 3,100 um the row has 2,550 um for 2,520 um of pads and fillers. The north side holds the
-clocks, resets, SPI and test pads, the east side the network port (receive in the north half, transmit in
-the south half), the west side the PHY's analog pads, and the south side the main supply set (two pads of
-each kind). Every other side has one pad of each supply kind.
+Utilization here counts cells and macros over the core area. The plan estimated 95,000 cells, about
+48,000 of them in the host channels, and a die of 3,100 um set by utilization. The synthesized design is
+less than half that size even at the top of the channel range (38,695 cells at 16 channels, 40,782 at 20),
+so the north pad row sets the die and the starting utilization is 43%, below the 62% target. No logic is
+added to reach a size. The spare area widens the centre band and the shelves, which eases the congestion
+the plan feared. The north row is full: the pads leave about 1.25 um between neighbours.
+
+The north side holds the clocks, resets, SPI and test pads, the east side the network port (receive in the
+north half, transmit in the south half), the west side the PHY's analog pads, and the south side the main
+supply set (two pads of each kind). Every other side has one pad of each supply kind.
 
 SRAM pins lie on Metal2 along one long edge, and the macros block Metal1 to Metal4. No macro is rotated:
 each is placed in R0 or MX so that its long edge runs west to east, along the data flow. Most macros are
@@ -582,13 +592,13 @@ the inner macro's pins face the edge, so both open onto one logic shelf of 200 u
      - ``u_frame_tx0``
      - ``u_frame_tx1``
 
-Each pair stack is 20 (edge strip) + 220 (outer) + 200 (shelf) + 220 (inner) + 20 (halo) = 680 um tall, so
-the centre band keeps 2,456 - 2 x 680, about 1,100 um, for the host channels, the datapath, the scheduler
-and the order tracker. The west and east columns are 685 um wide, each 20 um from the core edge, and the
-middle pairs are centred between them. The north-middle pair is 784 um wide, which leaves two gaps of about
-130 um. The south-middle inner row (two 417 um macros 20 um apart) is 854 um wide, which leaves two gaps of
-about 95 um. The UTMI buffers stand alone at the west, so
-each pair's shelf has an open side and the gaps carry the north pads' nets and the clock trunks.
+Each pair stack is 20 (edge strip) + 220 (tallest outer macro) + 200 (shelf) + 220 (inner) = 660 um
+tall, so the centre band keeps about 1,100 um between the inner macros (1,068 um of rows inside their
+halos) for the host channels, the datapath, the scheduler and the order tracker. The west and east columns
+are 685 um wide, each 20 um from the core edge, and the middle pairs are centred between them. The
+north-middle pair is 784 um wide, which leaves two gaps of 117 um. The south-middle inner row (two 417 um
+macros 20 um apart) is 853 um wide, which leaves two gaps of 83 um. The UTMI buffers stand alone at the
+west, so each pair's shelf has an open side and the gaps carry the north pads' nets and the clock trunks.
 ``core_clk`` and ``net_ref_clk`` are placed over the gap between the north-middle and north-east pairs.
 
 ``u_phy`` sits in the middle of the west edge with its analog pins towards the west pads and its UTMI pins
@@ -618,9 +628,9 @@ Clock tree
      - setup and hold at the PHY pins
      - local tree at the west, hold buffers on the link's outputs
 
-The core tree has about 25,000 flop sinks and 12 SRAM clock pins. At fanout 8 that is five levels
-(8\ :sup:`5` = 32,768) below the trunk. The trunk runs about 1,300 um from the north pad to the core
-centre. The insertion budget is spent roughly as 0.8 ns in the input pad, 0.2 ns in the clock mux, 0.6 ns
+The core tree has 7,150 flop sinks and 12 SRAM clock pins. At fanout 8 that is five levels
+(8\ :sup:`4` = 4,096 is too few) below the trunk. The trunk runs about 1,250 um from the north pad to the
+core centre. The insertion budget is spent roughly as 0.8 ns in the input pad, 0.2 ns in the clock mux, 0.6 ns
 on the repeated trunk, 1.0 ns in the distribution to the shelves and 0.8 ns in the local levels, 3.4 ns at
 the slow corner. The SRAM clock pins are taken from a tap 0.3 to 0.4 ns earlier than their shelf flops,
 inside the 0.6 ns skew. That buys read time on the two-port macros and input hold on every SRAM.
@@ -665,14 +675,14 @@ PHY's TopMetal1 supply pins are tied to the TopMetal2 straps above them.
 No TopMetal2 line is wider than 5 um, so the kit's wide-line spacing rule (5 um between lines wider than
 5 um that run side by side for over 50 um) never applies. The flow still measures it on the final layout.
 
-The grid is sized from an estimate of 100 mW for the core at 1.2 V, which holds about 2.5 times the
-expected switching power (clock tree about 15 mW with gating, logic about 9 mW, SRAMs a few mW). That is
-83 mA, or 13.8 mA/mm\ :sup:`2` over the core.
+The grid is sized from a budget of 100 mW for the core at 1.2 V, about five times the switching power
+expected of 41,000 cells at 128 MHz (clock tree about 10 mW with gating, logic about 4 mW, SRAMs a few
+mW). That is 83 mA, or 14 mA/mm\ :sup:`2` over the 5.90 mm\ :sup:`2` core.
 
-* A TopMetal1 strap feeds a 60 um column of 2,456 um, 2.0 mA, from both ends. Its resistance is
-  0.021 x 2,456 / 4.0 = 12.9 ohm, and the drop at its middle is I R / 8 = 3.3 mV. The TopMetal2 straps
+* A TopMetal1 strap feeds a 60 um column of 2,427 um, 2.0 mA, from both ends. Its resistance is
+  0.021 x 2,427 / 4.0 = 12.7 ohm, and the drop at its middle is I R / 8 = 3.2 mV. The TopMetal2 straps
   across it roughly halve that.
-* A Metal1 rail segment between straps (60 um) carries 3.1 uA at 18.4 ohm, a drop of 7 uV.
+* A Metal1 rail segment between straps (60 um) carries 3.2 uA at 18.4 ohm, a drop of 7 uV.
 * The ring of 5 um on each top metal carries at most about 35 mA, next to the two south VDD pads, against
   75 mA allowed. Each strap carries at most 1.0 mA at each end against 60 mA allowed.
 * Five VDD pads and five VSS pads feed the ring, about 17 mA each.
@@ -695,32 +705,34 @@ after a first global placement, each inside one domain:
    * - Chain
      - Domain
      - Ports
-     - Flops (estimate)
+     - Flops
    * - 0
-     - core, north half
+     - core, west half
      - ``scan_in[0]``, ``scan_out[0]``
-     - about 12,000
+     - 3,575
    * - 1
-     - core, south half
+     - core, east half
      - ``scan_in[1]``, ``scan_out[1]``
-     - about 12,000
+     - 3,575
    * - 2
      - utmi
      - ``scan_in[2]``, ``scan_out[2]``
-     - about 1,500
+     - 832
    * - 3
      - net_rx
      - ``scan_in[3]``, ``scan_out[3]``
-     - about 600
+     - 298
    * - 4
      - net_tx
      - ``scan_in[4]``, ``scan_out[4]``
-     - about 500
+     - 444
 
-Keeping each chain inside one domain needs no lock-up latch between clocks and lets each chain shift on
-its own test clock. The two core chains are split by place so that neither crosses the centre band twice.
-A full load of the longest chain takes about 0.5 ms at 25 MHz. Five chains instead of six keep the north
-row at 31 pads. A scan shift simulation sends a pattern through every chain.
+The counts are those of the placed design at ``CHANNELS`` = 20. Keeping each chain inside one domain needs
+no lock-up latch between clocks and lets each chain shift on its own test clock. The core flops are split
+into two equal chains by their x position, and each chain snakes through its half in columns. A full load
+of the longest chain takes 143 us at 25 MHz. Five chains instead of six keep the north row at 31 pads.
+``scan_en`` reaches its 8,744 loads through a buffer tree. A scan shift simulation sends a pattern through
+every chain of the stitched netlist.
 
 Timing budgets
 --------------
@@ -740,7 +752,7 @@ Timing budgets
      - address 0.85 ns, data and mask 1.03 ns (0.34 and 0.40 ns fast), against about 0.35 ns from a flop
      - early SRAM clock and one hold cell on each SRAM input, in the shelf
    * - Channel context fan-in
-     - 16 to 20 contexts into one 32-bit datapath
+     - 20 contexts into one 32-bit datapath
      - registered select stage (C1) before any arithmetic
    * - PHY input hold
      - 1 ns at the PHY pin, against about 0.7 ns of launch insertion at the fast corner
