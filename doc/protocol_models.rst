@@ -1,0 +1,165 @@
+Protocol models
+===============
+
+The ordering, credit and replay rules of the proxy protocol are checked with two Murphi models in
+``models/``, written before ``order_tracker`` and ``host_channels``. The message model runs the remote
+root hub, the network in both directions, the chip's order and credit state, the link's command and result
+queues and two USB devices. The pipeline model runs the channel pipeline cycle by cycle. Both are checked
+with Rumur, which writes a verifier in C that is compiled with ``-O2 -mcx16``.
+
+Running the models
+------------------
+
+``make model`` runs ``make -C models``, which installs the ``rumur`` package when it is missing (outside
+CI), writes each cut of the message model into ``build/model/``, compiles it and runs it on two threads.
+A run passes only when its log ends with "No error found". A run that exceeds five minutes fails.
+
+``make -C models model-fails`` runs a cut in which the link issues a chained command after a failure. It
+must fail, and it does with "IN payload lost, repeated or corrupted" after 23 steps. This shows that the
+checks can fail.
+
+Message model
+-------------
+
+The model (``models/proxy_messages.m``) has two endpoints, one bulk OUT and one bulk IN, two ring slots
+and two receive buffers, the smallest size at which requests collide. Sequence numbers, credit sequences
+and the payloads are abstract small numbers. These parts take turns in any order:
+
+* The remote sends REQUEST and OUT_DATA frames from a window of two, resends its window from the oldest
+  frame when nothing is in flight, acknowledges with ACK, and sends REPLAY when a request waits and
+  nothing arrives.
+* The network loses any frame in either direction, and a frame that finds both receive buffers full is
+  lost. A resent frame arrives as a duplicate or after a gap.
+* The chip takes every header's acknowledgement, executes sequenced frames in order, reserves a slot for
+  every credit it grants, queues commands, takes results, and sends new, replayed and CREDIT frames.
+* The link runs the oldest command. The device answers with NAK, a transaction error, good data, or good
+  data whose handshake is lost. A chained command after a failure comes back unissued.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Property
+     - Check
+   * - Ownership
+     - A slot changes state only from the state that its owner left it in. Every held IN slot is named by
+       exactly one replay record and every waiting IN slot by one queued command. The credit limit minus the
+       next credit sequence equals the number of reserved slots. The OUT endpoint holds at most its share.
+   * - Data
+     - The remote receives every IN payload once and in order, and the device every OUT packet once and in
+       order. An IN_DATA frame always reads a slot that still holds its packet.
+   * - Order
+     - Completions of each endpoint reach the remote in request order, an IN transfer only after its last
+       packet.
+   * - Deadlock
+     - From every reachable state, a state in which every request has completed can still be reached
+       (Rumur's ``liveness``).
+   * - Messages
+     - A message that the receiving state does not expect (OUT_DATA before its REQUEST, a credit sequence
+       out of order, IN_DATA without a request) is an error.
+
+Cuts
+~~~~
+
+The whole model does not finish in five minutes, because the two endpoints run independently and their
+interleavings multiply. ``make model`` runs it in six cuts, each a change of constants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 14 14
+
+   * - Cut
+     - Traffic and faults
+     - States
+     - Seconds
+   * - in_bus
+     - IN only (two requests of two and one packets), bus errors, no network loss
+     - 1,472,828
+     - 27
+   * - in_net
+     - IN only, NAKs but no bus errors, network loss
+     - 1,736,717
+     - 39
+   * - out_bus
+     - OUT only (two requests of two and one packets), bus errors, no network loss
+     - 3,841,931
+     - 87
+   * - out_net
+     - OUT only, NAKs but no bus errors, network loss
+     - 4,123,047
+     - 96
+   * - shared
+     - One IN request of one packet beside one OUT request of two packets, NAKs only, no loss
+     - 2,382,261
+     - 57
+   * - shared_net
+     - One IN and one OUT request of one packet each, NAKs only, network loss
+     - 4,934,182
+     - 121
+
+What the cuts leave out: no cut has bus errors and network loss together, and the two endpoints meet only
+with NAKs, so a three-strike error on one endpoint while the other one runs is not checked. Two IN commands
+of one channel queued in the link are checked only in the IN cuts, because with both endpoints the OUT
+credit keeps one of the two slots.
+
+What the model leaves out entirely: control transfers and the SETUP stage, STALL (it ends a transfer as
+the third strike does), short packets, split transactions, periodic transfers and parking, the interrupt
+ring (it follows the same rules as the bulk ring), DESC_WRITE, SLOT_WRITE and PORT messages, the limit of
+four reports waiting, resets, the 16-bit wrap of sequence numbers, and all timing (the hold-off and repeat
+timers fire in any order).
+
+Decisions
+~~~~~~~~~
+
+Writing the model forced these choices. The interface document states each of them as a rule.
+
+* ACK and REPLAY carry no sequence number of their own. Otherwise every acknowledgement would need an
+  acknowledgement, and the two sides would never stop.
+* A sequenced frame that is a duplicate or comes after a gap is dropped, but makes the acknowledgement due
+  again. The frame that carried the last acknowledgement may have been lost, and the remote resends until
+  it sees one.
+* Credit news counts as delivered only when a frame numbered after the rise is acknowledged. A CREDIT frame
+  is built when no new frame goes out within the hold-off.
+* An OUT_DATA that finds its descriptor at its share is dropped with a DROPPED_NO_CREDIT report, and every
+  later OUT_DATA of that descriptor is dropped without a report until one arrives with the RESEND flag. Its
+  credit is granted again each time.
+* Credits are capped (at four unused per ring, and unused credits plus OUT data at seven of eight slots)
+  so that IN always keeps a slot. The model scales the caps to one of two slots.
+* After three strikes the model resets both toggles and flushes the packet an IN device holds, as the
+  remote's clear-halt would. The remote then accepts the next IN payload that is newer than the last one.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each counterexample below was fixed in the rules and became a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Counterexample
+     - Scenario and check
+   * - Chained command after a failure
+     - A bulk IN of two packets. The first IN is NAKed, and before the core sees that result it queues
+       the second IN with DATA1. The device answers with its pending DATA0 packet, the link reports a
+       repeat and ACKs it, and the packet is lost. The fix is the chained bit of the command. Check that
+       the second IN comes back unissued and every payload arrives once, in order. The OUT variant must
+       not deliver packet 2 before packet 1.
+   * - Credit news lost on a replay
+     - An OUT transfer waits for credit. An IN_DATA is acknowledged, its slot is freed and the limit rises.
+       The only frame that carries the new limit is a replayed older frame, and it is lost. The remote
+       already holds that sequence, so its REPLAY brings nothing. Check that the chip sends a newly
+       numbered CREDIT, repeats it until it is acknowledged, and the OUT transfer completes.
+   * - Lost downstream acknowledgement
+     - The frame that carries the chip's acknowledgement is lost and the remote resends its window. Check
+       that the duplicates are dropped, the acknowledgement is sent again, and the remote's window drains.
+   * - Three strikes with the handshake lost
+     - The device takes an OUT packet but the host sees three errors. Check that the transfer ends with
+       status ERROR, every OUT slot of the descriptor is freed and its credit granted again.
+   * - NAKing OUT endpoint beside streaming IN
+     - The OUT endpoint's next OUT_DATA is dropped with a report, later ones silently until the RESEND
+       packet arrives. Check that the IN stream never waits for a slot and the OUT packets reach the device
+       in order once the NAKs stop.
