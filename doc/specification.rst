@@ -553,9 +553,12 @@ macro sizes each time the floorplan runs. The figures below are those of the syn
 Utilization here counts cells and macros over the core area. The plan estimated 95,000 cells, about
 48,000 of them in the host channels, and a die of 3,100 um set by utilization. The synthesized design is
 less than half that size even at the top of the channel range (38,695 cells at 16 channels, 40,782 at 20),
-so the north pad row sets the die and the starting utilization is 43%, below the 62% target. No logic is
-added to reach a size. The spare area widens the centre band and the shelves, which eases the congestion
-the plan feared. The north row is full: the pads leave about 1.25 um between neighbours.
+so the north pad row sets the die and the starting utilization is 43%, below the 62% target. The core
+cannot shrink to match in width either: the north and south macro rows (685 + 784 or 853 + 685 um, with
+their edge strips and the gaps the pad nets need) set it. The miss stands in ``signoff/pending`` with its
+figure, and the floorplan check reports the figure against 62%. No logic is added to reach a size. The
+spare area widens the centre band and the shelves, which eases the congestion the plan feared. The north
+row is full: the pads leave about 1.25 um between neighbours.
 
 The north side holds the clocks, resets, SPI and test pads, the east side the network port (receive in the
 north half, transmit in the south half), the west side the PHY's analog pads, and the south side the main
