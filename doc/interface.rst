@@ -138,8 +138,8 @@ Clocks
      - 10 ns
      - ``test_clk_tx``
 
-The four clocks are asynchronous to each other. ``test_mode`` and ``scan_en`` must be 0 in normal
-operation and may change only while every reset is asserted.
+The four clocks are asynchronous to each other. ``test_mode`` must be 0 in normal operation and may
+change only while every reset is asserted. ``scan_en`` must be 0 whenever ``test_mode`` is 0.
 
 Resets
 ------
