@@ -3,14 +3,15 @@ include = "signoff/uhp_chip.limits.toml"
 design = "design.json"
 patience = 3
 
-# A partial run can judge an earlier layout with -D layout=build/flow/place.def
+# A partial run can judge another layout, such as -D layout=build/flow/place.def
 [vars]
 layout = "build/flow/uhp_chip.def"
+layout_gds = "build/flow/uhp_chip.gds"
 
 [files]
 synth = "build/flow/synth/uhp_chip.v"
 def = "$layout"
-gds = "build/flow/uhp_chip.gds"
+gds = "$layout_gds"
 
 # Modes
 [[mode]]
