@@ -124,8 +124,8 @@ First review
      - Not changed in the limits, because the sign-off command's clock figures count only one level's
        registers and no macro clock pins. The project's own scripts measure insertion, skew over every
        sink (SRAM clock pins included) and lane skew at both corners, and fail the sign-off run when over.
-     - ``checks/clock_check.tcl`` at both corners in ``make signoff``. Not yet seen to fail on a bad
-       input.
+     - ``checks/clock_check.tcl`` at both corners in CI and ``make signoff``. On the first routed layout
+       (run 3): core insertion 2.070 ns, skew 0.484 ns, lane skew 0.060 ns at the slow corner.
    * - 13
      - The cell ceiling (285,000) lies above the sign-off capacity of about 150,000. The latency goal
        (330.4 ns) did not match its own cycle sum (330.415 ns).
@@ -142,8 +142,9 @@ First review
      - medium
      - SRAM clock pins 0.3 to 0.4 ns early inside the skew target, one hold cell on each SRAM input in the
        shelf, shelves of 200 um with 20 um halos.
-     - Placed setup at the slow corner on every SRAM output path, and routed hold at both corners on every
-       SRAM input, recorded in the runs folder. Not run yet on the full design.
+     - Placed and routed setup on every SRAM output path and hold on every SRAM input, in the runs
+       folder. Run 3: the worst read misses by 0.307 ns with ideal clocks and meets with +0.257 ns after the
+       early taps, hold +0.243 ns at the fast corner. Sign-off's own slack check not run yet.
    * - 15
      - Three columns two macros deep across the north left gaps of 112 to 152 um, about 380 usable vertical
        tracks, against about 330 nets each plus byte masks.
@@ -151,7 +152,7 @@ First review
      - The UTMI buffers stand alone at the north-west and south-west, so each pair's shelf has an open side
        and the middle gap carries the pad nets and the clock trunks.
      - A global route with no overflow in the gaps, with its congestion map and layout picture in the runs
-       folder. Not run yet on the full design.
+       folder. Run 3 routed with 0 router markers. Its congestion map is not recorded yet.
 
 Second review
 -------------

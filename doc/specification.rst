@@ -638,6 +638,41 @@ on the repeated trunk, 1.0 ns in the distribution to the shelves and 0.8 ns in t
 the slow corner. The SRAM clock pins are taken from a tap 0.3 to 0.4 ns earlier than their shelf flops,
 inside the 0.6 ns skew. That buys read time on the two-port macros and input hold on every SRAM.
 
+The first routed layout (run 3 of the runs table, with the order tracker still a stub) measured these
+figures on extracted wires from the core side of the clock pads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Slow
+     - Fast
+   * - core insertion
+     - 3.5 ns
+     - 2.070 ns
+     - 0.895 ns
+   * - core skew, every sink
+     - 0.6 ns
+     - 0.484 ns
+     - 0.190 ns
+   * - net_rx skew
+     - 0.5 ns
+     - 0.198 ns
+     - 0.086 ns
+   * - net_tx skew
+     - 0.5 ns
+     - 0.158 ns
+     - 0.069 ns
+   * - receive lane skew
+     - 0.6 ns
+     - 0.034 ns
+     - 0.011 ns
+   * - transmit lane skew
+     - 0.6 ns
+     - 0.060 ns
+     - 0.039 ns
+
 The network trees are small (a few hundred sinks each). Each receive lane's capture flop and each transmit
 lane's launch flop sits within 100 um of its pad, so the lane skew is set by routing, which is matched.
 The project's own scripts measure core insertion, skew over every sink and lane skew at both corners, and
