@@ -152,7 +152,8 @@ First review
      - The UTMI buffers stand alone at the north-west and south-west, so each pair's shelf has an open side
        and the middle gap carries the pad nets and the clock trunks.
      - A global route with no overflow in the gaps, with its congestion map and layout picture in the runs
-       folder. Run 3 routed with 0 router markers. Its congestion map is not recorded yet.
+       folder. Run 3 routed with 0 router markers, after a global route with 5 overflows whose place is not
+       recorded yet, nor its congestion map.
 
 Second review
 -------------
