@@ -752,7 +752,9 @@ dropped, its credit is granted again, and the chip answers with a COMPLETE, stat
 carries the tag, the descriptor index and, in body bytes 0 and 1, the dropped message's credit sequence.
 From then on the chip drops every OUT_DATA of that descriptor, without a report but with its credit granted
 again, until one arrives with flag [1] (RESEND) set. The remote must answer the report by sending that
-descriptor's packets again from the dropped one on, with RESEND set on the first of them. This keeps the
+descriptor's packets again from the dropped one on, with RESEND set on the first of them. A RESEND packet
+that still finds its descriptor holding 4 slots is dropped and reported in the same way, and the drops
+without report go on until the next RESEND packet. This keeps the
 packets of one endpoint in order and keeps one OUT endpoint that keeps NAKing from taking every slot of a
 ring.
 
