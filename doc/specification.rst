@@ -316,8 +316,8 @@ finished the link re-initialization.
      - rx: frame in progress and waiting frames dropped uncounted. tx: frame in progress ends with
        ``net_tx_er`` on its last byte. Committed frames dropped.
    * - ``rst_utmi_n``
-     - Requests with commands in the link end with ERROR. Port reports the link ready only after
-       re-initialization.
+     - PHY ``RESET`` high meanwhile. Requests with commands in the link end with ERROR. The port reports
+       a disconnect, re-initializes the link, finds the device again and must be reset by the remote.
      - Link stopped, packet cut, SOFs stop, microframe count restarts.
      - Unaffected.
    * - ``rst_rx_n``
