@@ -20,6 +20,8 @@
     "rtl/msg_builder.sv",
     "rtl/msg_parser.sv",
     "rtl/order_tracker.sv",
+    "rtl/order_tracker_requests.sv",
+    "rtl/order_tracker_ring.sv",
     "rtl/port_control.sv",
     "rtl/proxy_engine.sv",
     "rtl/reset_sync.sv",
