@@ -21,7 +21,10 @@ shared_net_SET = IN_REQUESTS=1 IN_FIRST_LENGTH=1 OUT_REQUESTS=1 OUT_FIRST_LENGTH
 # The link without the channel block must fail (IN payload lost)
 link_race_SET = $(in_bus_SET) LINK_BLOCK=false
 
-PIPELINE_CUTS =
+PIPELINE_CUTS = pipe_full
+
+# The pipeline without the C0 stall must fail (stale context read)
+pipe_no_hold_SET = C0_HOLD=false
 
 .PHONY: model model-fails install clean
 .SECONDARY:
@@ -29,7 +32,7 @@ PIPELINE_CUTS =
 model: install $(foreach cut,$(MESSAGE_CUTS) $(PIPELINE_CUTS),$(BUILD_DIR)/$(cut).pass)
 	@echo "model: all runs passed"
 
-model-fails: install $(BUILD_DIR)/link_race.fail
+model-fails: install $(BUILD_DIR)/link_race.fail $(BUILD_DIR)/pipe_no_hold.fail
 
 # Install the checker where it is missing; CI never runs the models
 install:
@@ -43,18 +46,22 @@ $(BUILD_DIR):
 	mkdir -p $@
 
 # Write one cut's source with its constants replaced
-$(BUILD_DIR)/%.m: proxy_messages.m Makefile | $(BUILD_DIR)
-	@echo "model: writing cut $*"
+define write_cut
+	@echo "model: writing cut $(basename $(notdir $@))"
 	@cp $< $@.tmp
-	@for setting in $($*_SET); do \
+	@for setting in $($(basename $(notdir $@))_SET); do \
 	  name=$${setting%%=*}; value=$${setting#*=}; \
 	  grep -q "^  $$name: " $@.tmp || { echo "model: no constant $$name"; exit 1; }; \
 	  sed -i "s/^  $$name: .*;/  $$name: $$value;/" $@.tmp; \
 	done
 	@mv $@.tmp $@
+endef
 
-$(BUILD_DIR)/pipeline.m: channel_pipeline.m | $(BUILD_DIR)
-	cp $< $@
+$(BUILD_DIR)/%.m: proxy_messages.m Makefile | $(BUILD_DIR)
+	$(write_cut)
+
+$(BUILD_DIR)/pipe_%.m: channel_pipeline.m Makefile | $(BUILD_DIR)
+	$(write_cut)
 
 $(BUILD_DIR)/%.c: $(BUILD_DIR)/%.m
 	$(RUMUR) --quiet --deadlock-detection off --threads $(THREADS) --output $@ $<
