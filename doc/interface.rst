@@ -965,7 +965,8 @@ Where requests meet
    * - An acknowledgement that arrives while a replay runs
      - Frames it acknowledges that have not yet been resent are skipped.
    * - REPLAY while a replay runs
-     - The frame being sent is finished, then the replay starts again from the new ``first``.
+     - Ignored. The running replay goes on to the newest frame sent, and the remote asks again if a gap
+       remains.
    * - An acknowledgement and a repeat of the CREDIT frame it acknowledges
      - The order is free. The repeats stop once the acknowledgement is seen.
    * - A slot freed by an acknowledgement and an IN transaction waiting for a slot
