@@ -312,7 +312,8 @@ finished the link re-initialization.
    * - ``rst_core_n``
      - Everything cleared, ``CONFIG.enable`` 0. SRAM contents kept but not trusted: the remote rewrites
        descriptors and slot entries.
-     - Finishes the packet on the bus, drops queued commands, SOFs stop because the port is disabled.
+     - PHY ``RESET`` rises and cuts a packet on the bus. Queued commands dropped, SOFs stop because the
+       port is disabled.
      - rx: frame in progress and waiting frames dropped uncounted. tx: frame in progress ends with
        ``net_tx_er`` on its last byte. Committed frames dropped.
    * - ``rst_utmi_n``
