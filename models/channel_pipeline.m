@@ -28,6 +28,7 @@ const
   -- false drops one rule to show that the checks fail
   C0_HOLD: true;
   CHAINED_RULE: true;
+  FINISH_STALL: true;
 
   MAX_LENGTH: 2;
   MAX_REQUESTS: 2;
@@ -448,7 +449,7 @@ begin
   end;
 
   -- Result pipeline: stalls
-  c2_stall := p.c1_valid & p.c1_entry.token_in & p.finish_valid;
+  c2_stall := FINISH_STALL & p.c1_valid & p.c1_entry.token_in & p.finish_valid;
   c2_write := p.c1_valid & !c2_stall;
   c2_channel := 0;
   if p.c1_valid then c2_channel := p.c1_entry.channel; end;
