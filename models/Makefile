@@ -26,13 +26,30 @@ PIPELINE_CUTS = pipe_full
 # The pipeline without the C0 stall must fail (stale context read)
 pipe_no_hold_SET = C0_HOLD=false
 
+# Further pipeline cuts and the pipeline's broken variants, in a folder of their own
+PIPELINE_DIR ?= $(CURDIR)/../build/pipeline
+PIPELINE_RUNS = pipe_in_pair pipe_out_pair pipe_guard
+pipe_in_pair_SET = DESC1_IN=true ENTRIES=2
+pipe_out_pair_SET = DESC0_IN=false DESC0_REQUESTS=1 OUT_CAP=2 OUT_TOTAL_CAP=2
+pipe_guard_SET = GUARDS=true ERRORS=0 SHORTS=0
+PIPELINE_FAILS = pipe_no_hold pipe_no_chain pipe_no_finish_stall
+pipe_no_chain_SET = CHAINED_RULE=false
+pipe_no_finish_stall_SET = FINISH_STALL=false
+
 .PHONY: model model-fails install clean
+.PHONY: pipeline pipeline-fails
 .SECONDARY:
 
-model: install $(foreach cut,$(MESSAGE_CUTS) $(PIPELINE_CUTS),$(BUILD_DIR)/$(cut).pass)
+model: install $(foreach cut,$(MESSAGE_CUTS) $(PIPELINE_CUTS),$(BUILD_DIR)/$(cut).pass) pipeline
 	@echo "model: all runs passed"
 
 model-fails: install $(BUILD_DIR)/link_race.fail $(BUILD_DIR)/pipe_no_hold.fail
+
+pipeline: install
+	@$(MAKE) --no-print-directory BUILD_DIR=$(PIPELINE_DIR) $(foreach run,$(PIPELINE_RUNS),$(PIPELINE_DIR)/$(run).pass)
+
+pipeline-fails: install
+	@$(MAKE) --no-print-directory BUILD_DIR=$(PIPELINE_DIR) $(foreach run,$(PIPELINE_FAILS),$(PIPELINE_DIR)/$(run).fail)
 
 # Install the checker where it is missing; CI never runs the models
 install:
