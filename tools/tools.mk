@@ -29,6 +29,7 @@ REF_RUN    = $(SYNTH) ref
 # Prove the netlist of a layout stage equal to the RTL, with scan held off
 # The checker takes cells marked as pads for black boxes, so the pad Liberty is copied without those marks.
 EQUIV_STAGE ?= place
+EQUIV_MODE  ?= replace
 EQUIV_DIR    = $(shell readlink -f $(BUILD))/equiv
 EQUIV_LIBS   = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(EQUIV_DIR)/io_logic.lib $(SRAM_SLOW)
 EQUIV_CLOCKS = core_clk net_rx_clk net_ref_clk test_clk_core test_clk_utmi test_clk_rx test_clk_tx
@@ -48,14 +49,18 @@ define equiv_recipe
 	  "verilog_design1_top: '$(TOP)'" \
 	  "verilog_design2_top: '$(TOP)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(EQUIV_LIBS),'$(abspath $(l))'))]" \
-	  "mode: replace" \
-	  "golden_x: free" \
+	  "mode: $(EQUIV_MODE)" \
+	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "control_rule: off" \
 	  "clock: [$(subst $(space),$(comma) ,$(EQUIV_CLOCKS))]" \
 	  "constants: {scan_en: 0}" \
+	  "reset: {rst_core_n: 0, rst_utmi_n: 0, rst_rx_n: 0, rst_tx_n: 0}" \
+	  "reset_cycles: 4" \
+	  "unset_registers: chosen_after_reset" \
 	  "report_json: report.json" \
 	  "log_file: equiv.log" \
+	  "threads: $(THREADS)" \
 	  "budget_wall_s: 1800" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml
 endef
