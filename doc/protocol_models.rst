@@ -210,3 +210,160 @@ and the model fails.
 
 What the model leaves out: OUT, control, split and periodic transfers, transaction errors and strikes,
 the IN stream's stall of C1 while a packet is copied, the microframe guard, and resets.
+
+Channel pipeline model
+----------------------
+
+``models/channel_pipeline.m`` follows the RTL of the channel pipeline register by register:
+``host_channels``, ``uframe_scheduler``, the order tracker's request table and slot pool, the OUT slot
+table, the builder's choice between IN_DATA and COMPLETE frames, and the link's command queue with its
+per-channel failure flag. One rule is a core clock edge, in which every register takes its next value
+from the registered state of the cycle before. The link, the two USB devices and the remote are rules of
+their own that fire between clock edges in any order and as often as they are enabled, so every timing of
+the utmi domain and the network against the core clock is covered.
+
+The model has two bulk channels, two bulk descriptors, three request table entries, two ring slots, a link
+queue of two commands, one command in the queue between the domains, two results waiting and at most two
+commands of a channel in the link. Descriptor 0 is an IN endpoint with two requests (two packets, then
+one) and descriptor 1 an OUT endpoint with one request of two packets. The devices NAK, answer, lose the
+handshake once, and the IN device may end a transfer with a zero-length packet once.
+
+Tables and stages
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - What the model keeps, as the RTL does
+   * - Request table
+     - Valid, held, head and tail flags and the next link of each entry, the round-robin pointer, the
+       next-entry register (it moves one cycle after an insert), and the registered offer
+   * - Scheduler
+     - The two-cycle gap after a take, the registered take and load, the registered issuable flags and
+       the round-robin issue pick that leaves out last cycle's pick
+   * - Channel table
+     - State (free, load, active, ending, write-back), commands in the link, rewind, issue-more, the
+       predicted toggle and packets left for issue, the confirmed toggle and packets remaining, strikes,
+       and a pending COMPLETE
+   * - Loader and write-back
+     - The descriptor read and its two-cycle wait, the toggle written back to the mirror, and
+       ``done_valid`` registered after the write
+   * - Issue stage
+     - I1 registered select with its stale flag, I2 build with the IN slot from the registered free mask
+       or the OUT packet of the rank equal to the commands in the link, the push register, the OUT copy
+       register and the core's queue of commands in the link
+   * - Result stage
+     - C0 result register, C1 registered context select, C2 update with write-back at the end of C2, the
+       finish register towards the IN stream, and the registered IN slot free and OUT consume
+   * - Slot pool and OUT table
+     - Free, IN waiting, IN held and OUT held slots, the commit that turns an IN slot held one cycle after
+       the frame is committed, the OUT table's ranks and its one-a-cycle frees
+   * - Link
+     - Per-channel failure flag, NOT_ISSUED for a chained command of a flagged channel, GUARD
+
+The pipeline has these stalls and no bypass. C0 holds a result while C1 holds one of the same channel. C2
+holds an IN result while the finish register still holds the previous packet. The issue stage drops a pick
+whose channel was written by C2 or issued in the cycle of its select, and a pick whose channel C2 writes in
+the cycle of the build. The scheduler picks from flags registered a cycle earlier, which leave out channels
+with a result in C0 or C2. The order tracker's offer is registered and leaves out the entry taken or
+released in that cycle.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Property
+     - Check
+   * - Ownership
+     - A request is held by one channel, a descriptor runs on one channel, a running channel holds its
+       descriptor's head request, and a descriptor has one head. A slot is taken only when free, freed or
+       committed only from the state its owner left it in, and no two commands in the link name one slot.
+       A channel's count of commands in the link equals the commands in the push and copy registers, the
+       queue and C0 to C2. C1 never selects the context that C2 writes in the same cycle.
+   * - Data
+     - The remote receives every IN payload once and in order, the device every OUT packet once and in
+       order. Every command that reaches the bus carries the device's toggle, unless the last handshake
+       was lost. So the toggle advances exactly once per accepted packet.
+   * - Order
+     - IN_DATA frames of a descriptor follow its request order and packet order, a transfer ends with its
+       last packet, and a COMPLETE comes after the device has every packet of its request.
+   * - Deadlock
+     - From every reachable state, a state can be reached in which every request has completed and every
+       slot and channel is free (Rumur's ``liveness``).
+
+Runs
+~~~~
+
+``make model`` runs ``pipe_full`` (the constants as written) in ``build/model/`` and the other cuts in
+``build/pipeline/``. ``make -C models pipeline-fails`` runs three variants that must fail, each with one
+rule removed. Times are on two threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Run
+     - Traffic and faults
+     - States
+     - Seconds
+   * - pipe_full
+     - IN and OUT descriptors as above, NAK, one lost handshake or error, one zero-length packet
+     - 1,623,001
+     - 150
+   * - pipe_in_pair
+     - Both descriptors IN (three requests), a request table of two entries, so a REQUEST waits for room
+     - 746,733
+     - 66
+   * - pipe_out_pair
+     - Both descriptors OUT with one request each, two OUT slots per descriptor, so two OUT commands of a
+       channel sit in the link
+     - 188,771
+     - 21
+   * - pipe_guard
+     - IN and OUT as in pipe_full, GUARD and NAK, no errors, no short packet
+     - 258,538
+     - 22
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Variant (must fail)
+     - What fails
+     - Steps
+   * - pipe_no_hold
+     - "context read while it was being written": a NAK and the NOT_ISSUED return behind it reach C0 and
+       C1 in consecutive cycles
+     - 26
+   * - pipe_no_chain
+     - "data toggle out of step with the device": the second IN of a pair reaches the bus with DATA1
+       after the first was NAKed
+     - 30
+   * - pipe_no_finish_stall
+     - "IN_DATA out of request order": a good IN result overwrites the finish register of the packet
+       before it, whose IN_DATA is lost
+     - 52
+
+The full model with both descriptors IN and two requests on each did not finish in five minutes (over
+7,300,000 states), so the request table is cut to two entries in ``pipe_in_pair`` instead.
+
+Findings
+~~~~~~~~
+
+No run found a fault in the RTL as modelled. Two points of the plan were corrected from the runs. The
+stall of C2 behind a full finish register is needed, because without it an IN packet is lost. Two results
+of one channel also arrive back to back when both are good (two DATA_OK, or two ACKs of OUT packets) and
+waited together in the result queue, not only on NOT_ISSUED returns, and each such pair costs the C0 stall
+cycle.
+
+What the model leaves out: the control channel and control transfers, split, periodic and isochronous
+transfers and parking, three strikes and STALL with the OUT flush, the closing zero-length OUT packet,
+the stream's request for the buffer before the result arrives, the transmit buffer areas of OUT copies
+(the model never holds more OUT commands than areas), replay, credits and the downstream sequence (the
+message model covers them), and resets. The descriptor read, the toggle write-back and the OUT copy are
+granted at once, and the transmit buffer is free or busy in any cycle.
