@@ -345,8 +345,8 @@ rule removed. Times are on two threads.
        after the first was NAKed
      - 30
    * - pipe_no_finish_stall
-     - "IN_DATA out of request order": a good IN result overwrites the finish register of the packet
-       before it, whose IN_DATA is lost
+     - "IN_DATA out of request order": the last packet of a request reaches C2 while the finish register
+       still holds the packet before it, its IN_DATA is lost, and the next request's packet comes first
      - 52
 
 The full model with both descriptors IN and two requests on each did not finish in five minutes (over
