@@ -225,8 +225,9 @@ the utmi domain and the network against the core clock is covered.
 The model has two bulk channels, two bulk descriptors, three request table entries, two ring slots, a link
 queue of two commands, one command in the queue between the domains, two results waiting and at most two
 commands of a channel in the link. Descriptor 0 is an IN endpoint with two requests (two packets, then
-one) and descriptor 1 an OUT endpoint with one request of two packets. The devices NAK, answer, lose the
-handshake once, and the IN device may end a transfer with a zero-length packet once.
+one) and descriptor 1 an OUT endpoint with one request of two packets. The devices NAK or answer, one
+transaction in a run may fail (an error, or a handshake lost after good data), and the IN device may end a
+transfer once with a zero-length packet.
 
 Tables and stages
 ~~~~~~~~~~~~~~~~~
