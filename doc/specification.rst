@@ -134,12 +134,22 @@ Each result passes a five-stage pipeline in the core:
 
 The pipeline has these stalls and no bypass:
 
-* C0 holds a result while C1 holds the same channel, so a context is never read while it is being written.
-  This costs one cycle per back-to-back pair, which only happens on NOT_ISSUED returns.
-* The scheduler never issues for a channel that has a result in C0 to C2, nor for a channel that has
-  commands still in the link after a failure.
-* ``order_tracker`` computes its offers from registered state, so an endpoint released in C2 offers its
-  next request one cycle later.
+* C0 holds a result while C1 holds one of the same channel, so a context is never read while it is being
+  written. This costs one cycle per back-to-back pair of one channel: NOT_ISSUED returns behind a
+  failure, or two good results that waited together in the result queue. It never falls on the latency
+  path, whose result finds the pipeline empty.
+* C2 holds an IN result while the finish register towards the IN stream still holds the previous packet.
+* The issue stage (I1 registered select, I2 build) drops a pick whose channel was written by C2 or issued
+  in the cycle of its select, and a pick whose channel C2 writes in the cycle of the build. A dropped pick
+  changes no state and is picked again.
+* The scheduler picks from flags registered a cycle earlier, which leave out channels with a result in C0
+  or C2 and channels that still have commands in the link after a failure.
+* ``order_tracker`` registers its offers, which leave out the entry taken or released in that cycle, so an
+  endpoint released in C2 offers its next request one cycle later.
+
+The channel pipeline model (see the protocol models document) runs these stages cycle by cycle with
+exactly these stalls. It fails, as it must, when the C0 stall, the finish stall or the chained rule is
+taken out.
 
 Memories
 --------
