@@ -165,52 +165,6 @@ Each counterexample below was fixed in the rules and became a testbench case.
        packet arrives. Check that the IN stream never waits for a slot and the OUT packets reach the device
        in order once the NAKs stop.
 
-Pipeline model
---------------
-
-The pipeline model (``models/channel_pipeline.m``) has one rule per core clock, in which every stage
-moves from the registered state of the cycle before. Each cycle the scheduler may pick an issuable channel,
-the link may run its oldest command (NAK, good data, or good data whose handshake is lost), and the remote
-may acknowledge a held IN slot. Two channels each run two IN requests of two packets from their own
-descriptor, with at most two commands of a channel and two in all in the link, two result queue entries and
-two ring slots. The model finishes in seconds (98,870 states).
-
-Its tables are the ones the RTL keeps in flops: the channel contexts (state, commands in the link, rewind,
-predicted toggle and packets left for issue, confirmed toggle and packets remaining), the registered
-issuable flags, the order tracker's head request, held flag and registered offer per descriptor, the ring's
-slot states, and the link's failure flag per channel.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Stage
-     - Work in the model
-   * - Pick
-     - The scheduler picks a channel from last cycle's registered issuable flags.
-   * - I1
-     - The picked channel's predicted toggle and packets left are registered. The pick is marked stale
-       when a result is written to that channel, or a command issued for it, in the same cycle.
-   * - I2
-     - The command is built and pushed with an IN slot from the registered free mask, unless the pick is
-       stale, not ready, meets a result write of its channel, or the link is full.
-   * - C0
-     - The oldest result is registered. It holds while C1 holds a result of the same channel.
-   * - C1
-     - The channel's confirmed toggle and packets remaining are registered as the result enters, and the
-       result is written back at the end of the cycle. The last result of a channel resets its issue state
-       from the confirmed one, and the end of a transfer releases the order tracker's next request.
-
-These are the stalls and the one comparison that the specification states. There is no bypass. The model
-checks that C1 never holds a context older than the table it writes, that every IN payload reaches the
-remote once and in order, that slots and in-flight counts agree with the commands in the link, the
-queue and the result stages, and that every request can still complete. Without the C0 stall, a result
-that enters C1 in the cycle in which the previous result of its channel is written takes the old context,
-and the model fails.
-
-What the model leaves out: OUT, control, split and periodic transfers, transaction errors and strikes,
-the IN stream's stall of C1 while a packet is copied, the microframe guard, and resets.
-
 Channel pipeline model
 ----------------------
 
