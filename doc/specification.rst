@@ -425,8 +425,8 @@ The transmit side starts a frame only after it has seen the toggle in two cycles
 clears the toggle one cycle before the reset level itself arrives can never start a frame.
 
 The testbench measures this path over many packets and clock phases and prints the largest value as
-``FIGURE latency_ns`` (the goal is at most 330.415). At RTL commit 57ea385 it measured 180.354 ns: 3 utmi,
-7 core and about 4 net_tx cycles of work, plus the synchronizer waits.
+``FIGURE latency_ns`` (the goal is at most 330.415). At RTL commit 57ea385 it measured 180.354 ns, the spare
+cycles of each domain unused.
 
 Sustained workload
 ------------------
