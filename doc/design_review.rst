@@ -134,8 +134,8 @@ First review
      - The ceiling is not changed: it is twice the estimate because synthesis settings alone move the count
        by half, and the capacity is held by setting ``CHANNELS`` at the first synthesis. The goal is
        corrected to 330.415 ns.
-     - The synthesis cell counts in the runs table: 38,695 cells at 16 channels and 40,782 at 20, so
-       ``CHANNELS`` is set to 20, the top of its range. Bench run ``latency``: ``FIGURE latency_ns``.
+     - The synthesis cell counts in the runs table: 38,695 cells at 16 channels and 40,782 at 20 with the
+       order tracker stubbed, 70,141 with it, so ``CHANNELS`` is set to 20, the top of its range. Bench run ``latency``: ``FIGURE latency_ns``.
    * - 14
      - At real slew and load the two-port SRAM read takes 6.62 ns, 6.95 ns with OCV, and a scan flop's
        setup leaves about 0.3 ns of the 7.58 ns. SRAM address and data inputs need 0.85 and 1.03 ns of hold

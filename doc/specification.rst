@@ -5,7 +5,7 @@ uhp_chip specification
 runs a local high-speed USB host behind the extender's downstream port through a UTMI+ Level 3 PHY, and
 ships every transaction result to a remote virtual root hub as a raw Ethernet frame on an 8-bit
 forwarded-clock port. The remote's requests come back the same way. A board microcontroller configures the
-chip over SPI. The design is about 41,000 cells with 12 SRAMs and one PHY macro, signed off as one flat
+chip over SPI. The design is about 70,000 cells with 12 SRAMs and one PHY macro, signed off as one flat
 level.
 
 This page is the plan: what the units do, how data moves through them, how the clocks and resets behave,
@@ -531,7 +531,7 @@ Floorplan
 The die is square with a pad ring on four sides. ``flow/floorplan.py`` derives its sizes from the
 synthesized cell area (after the scan flops are swapped in and synthesis buffers are taken out) and the
 macro sizes each time the floorplan runs. The figures below are those of the synthesis at ``CHANNELS`` =
-20.
+20 with the order tracker's logic in (RTL commit 5def445).
 
 .. list-table:: Die and core
    :header-rows: 1
@@ -540,15 +540,15 @@ macro sizes each time the floorplan runs. The figures below are those of the syn
    * - Figure
      - Derivation
    * - Cells
-     - 0.817 mm\ :sup:`2` (40,782 cells, 8,724 of them flops)
+     - 1.288 mm\ :sup:`2` (70,141 cells, 12,785 of them flops)
    * - Macros
      - 1.502 mm\ :sup:`2` of SRAM and 0.240 mm\ :sup:`2` of PHY, 1.742 mm\ :sup:`2`
    * - Core at 62% utilization
-     - (0.817 + 1.742) / 0.62 = 4.13 mm\ :sup:`2`, 2,032 um square
+     - (1.288 + 1.742) / 0.62 = 4.89 mm\ :sup:`2`, 2,211 um square
    * - Margin from die edge to core
      - bond pad 70 + seal ring 25 + pad 180 + ring zone 45 = 320 um
    * - Die from the core
-     - 2,032 + 2 x 320 = 2,672 um
+     - 2,211 + 2 x 320 = 2,851 um
    * - North pad row
      - 27 signal and 4 supply pads of 80 um, plus 5 um fillers on each side of the supply pads:
        31 x 80 + 40 = 2,520 um
@@ -560,15 +560,15 @@ macro sizes each time the floorplan runs. The figures below are those of the syn
    * - Core
      - 2,430 x 2,427 um on the site grid, 5.90 mm\ :sup:`2`
    * - Starting utilization
-     - (0.817 + 1.742) / 5.90 = 43%
+     - (1.288 + 1.742) / 5.90 = 51.4%
 
 Utilization here counts cells and macros over the core area. The plan estimated 95,000 cells, about
 48,000 of them in the host channels, and a die of 3,100 um set by utilization. The synthesized design is
-less than half that size even at the top of the channel range (38,695 cells at 16 channels, 40,782 at 20),
-so the north pad row sets the die and the starting utilization is 43%, below the 62% target. The core
+smaller even at the top of the channel range (70,141 cells at 20 channels), so the north pad row sets the
+die and the starting utilization is 51.4%, below the 62% target. The core
 cannot shrink to match in width either: the north and south macro rows (685 + 784 or 853 + 685 um, with
-their edge strips and the gaps the pad nets need) set it. The miss stands in ``signoff/pending`` with its
-figure, and the floorplan check reports the figure against 62%. No logic is added to reach a size. The
+their edge strips and the gaps the pad nets need) set it. The miss stands in ``signoff/pending`` under
+``floorplan_utilization`` with its figure. No logic is added to reach a size. The
 spare area widens the centre band and the shelves, which eases the congestion the plan feared. The north
 row is full: the pads leave about 1.25 um between neighbours.
 
@@ -643,7 +643,7 @@ Clock tree
      - setup and hold at the PHY pins
      - local tree at the west, hold buffers on the link's outputs
 
-The core tree has 7,150 flop sinks and 12 SRAM clock pins. At fanout 8 that is five levels
+The core tree has 11,211 flop sinks and 12 SRAM clock pins. At fanout 8 that is five levels
 (8\ :sup:`4` = 4,096 is too few) below the trunk. The trunk runs about 1,250 um from the north pad to the
 core centre. The insertion budget is spent roughly as 0.8 ns in the input pad, 0.2 ns in the clock mux, 0.6 ns
 on the repeated trunk, 1.0 ns in the distribution to the shelves and 0.8 ns in the local levels, 3.4 ns at
@@ -726,7 +726,7 @@ No TopMetal2 line is wider than 5 um, so the kit's wide-line spacing rule (5 um 
 5 um that run side by side for over 50 um) never applies. The flow still measures it on the final layout.
 
 The grid is sized from a budget of 100 mW for the core at 1.2 V, about five times the switching power
-expected of 41,000 cells at 128 MHz (clock tree about 10 mW with gating, logic about 4 mW, SRAMs a few
+expected of 70,000 cells at 128 MHz (clock tree about 15 mW with gating, logic about 7 mW, SRAMs a few
 mW). That is 83 mA, or 14 mA/mm\ :sup:`2` over the 5.90 mm\ :sup:`2` core.
 
 * A TopMetal1 strap feeds a 60 um column of 2,427 um, 2.0 mA, from both ends. Its resistance is
@@ -759,11 +759,11 @@ after a first global placement, each inside one domain:
    * - 0
      - core, west half
      - ``scan_in[0]``, ``scan_out[0]``
-     - 3,575
+     - 5,605
    * - 1
      - core, east half
      - ``scan_in[1]``, ``scan_out[1]``
-     - 3,575
+     - 5,606
    * - 2
      - utmi
      - ``scan_in[2]``, ``scan_out[2]``
@@ -780,8 +780,8 @@ after a first global placement, each inside one domain:
 The counts are those of the placed design at ``CHANNELS`` = 20. Keeping each chain inside one domain needs
 no lock-up latch between clocks and lets each chain shift on its own test clock. The core flops are split
 into two equal chains by their x position, and each chain snakes through its half in columns. A full load
-of the longest chain takes 143 us at 25 MHz. Five chains instead of six keep the north row at 31 pads.
-``scan_en`` reaches its 8,744 loads through a buffer tree. A scan shift simulation sends a pattern through
+of the longest chain takes 224 us at 25 MHz. Five chains instead of six keep the north row at 31 pads.
+``scan_en`` reaches its loads (every scan flop and clock gate) through a buffer tree. A scan shift simulation sends a pattern through
 every chain of the stitched netlist.
 
 Timing budgets
