@@ -10,8 +10,8 @@ specification were changed for every fault below. Where a fault was not fixed, t
 The last column names what covers each fault. Bench runs are named by their ``+test=`` argument and run
 with ``make bench``. At RTL commit 57ea385 all ten runs pass (``latency_ns`` 180.354,
 ``bulk_per_microframe`` 13 with both payloads). A bench run that fails later stands as a listed miss in
-``signoff/pending`` with its reason. The Murphi models run with ``make model``. Entries marked *not built yet* or *not run yet* do not
-exist in the repository at this point.
+``signoff/pending`` with its reason. The Murphi models run with ``make model``. Where an entry says that a
+figure is not recorded yet, that part of the cover is still open.
 
 First review
 ------------
@@ -145,7 +145,9 @@ First review
        shelf, shelves of 200 um with 20 um halos.
      - Placed and routed setup on every SRAM output path and hold on every SRAM input, in the runs
        folder. Run 3: the worst read misses by 0.307 ns with ideal clocks and meets with +0.257 ns after the
-       early taps, hold +0.243 ns at the fast corner. Sign-off's own slack check not run yet.
+       early taps, hold +0.243 ns at the fast corner. Sign-off's slack check on a later routed layout
+       passes on every memory path (its one miss, the transmit lanes' output setup, is listed in
+       ``signoff/pending``).
    * - 15
      - Three columns two macros deep across the north left gaps of 112 to 152 um, about 380 usable vertical
        tracks, against about 330 nets each plus byte masks.
