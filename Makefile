@@ -82,7 +82,7 @@ endef
 
 $(eval $(call stage,floorplan,$(FLOW_NETLIST),flow/floorplan.tcl flow/floorplan.py flow/scan.tcl))
 $(eval $(call stage,pdn,$(BUILD)/floorplan.odb,flow/pdn.tcl))
-$(eval $(call stage,place,$(BUILD)/pdn.odb,flow/place.tcl flow/chains.py flow/report.tcl $(SDC)))
+$(eval $(call stage,place,$(BUILD)/pdn.odb,flow/place.tcl flow/scan.tcl flow/chains.py flow/report.tcl $(SDC)))
 $(eval $(call stage,cts,$(BUILD)/place.odb,flow/cts.tcl flow/report.tcl $(SDC)))
 $(eval $(call stage,route,$(BUILD)/cts.odb,flow/route.tcl flow/route_repair.tcl flow/report.tcl $(SDC),route_repair))
 

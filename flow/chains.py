@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chain order and scan enable tree from placed flop locations."""
+"""Scan chain order, scan enable tree and reset trees from placed flop locations."""
 
 import json
 import math
@@ -10,6 +10,7 @@ CHAINS = [("core", 0), ("core", 1), ("utmi", 2), ("net_rx", 3), ("net_tx", 4)]
 STRIP_WIDTH = 40.0
 TREE_FANOUT = 8
 TREE_BUFFER = "sg13g2_buf_4"
+ROOT_BUFFER = "sg13g2_buf_16"
 
 
 def is_first_stage(name):
@@ -39,7 +40,7 @@ def chain_length(order):
     return sum(math.dist((a["x"], a["y"]), (b["x"], b["y"])) for a, b in zip(order, order[1:]))
 
 
-def build_tree(loads):
+def build_tree(loads, prefix):
     """Group loads by place into buffers of at most TREE_FANOUT, level by level."""
     levels = []
     current = [{"name": inst, "pin": pin, "x": x, "y": y} for inst, pin, x, y in loads]
@@ -51,13 +52,21 @@ def build_tree(loads):
             group = ordered[start:start + TREE_FANOUT]
             x = sum(item["x"] for item in group) / len(group)
             y = sum(item["y"] for item in group) / len(group)
-            name = f"scan_en_tree_{level}_{start // TREE_FANOUT}"
+            name = f"{prefix}_{level}_{start // TREE_FANOUT}"
             buffers.append({"name": name, "pin": "A", "x": x, "y": y,
                             "loads": [(item["name"], item["pin"]) for item in group]})
         levels.append(buffers)
         current = buffers
         level += 1
     return levels
+
+
+def write_tree(handle, levels):
+    for level in levels:
+        for buffer in level:
+            loads = " ".join(f"{{{inst}}} {pin}" for inst, pin in buffer["loads"])
+            handle.write(f"tree_buffer {buffer['name']} {TREE_BUFFER} "
+                         f"{buffer['x']:.2f} {buffer['y']:.2f} {{{loads}}}\n")
 
 
 def main():
@@ -99,7 +108,7 @@ def main():
         print(f"chains: chain {index} ({domain}) {len(order)} flops, "
               f"{len(falling)} on the falling edge, {chain_length(order) / 1000:.1f} mm")
 
-    levels = build_tree(inventory["scan_en_loads"])
+    levels = build_tree(inventory["scan_en_loads"], "scan_en_tree")
     print(f"chains: scan enable tree of {sum(len(level) for level in levels)} buffers "
           f"in {len(levels)} levels for {len(inventory['scan_en_loads'])} loads")
 
@@ -110,12 +119,29 @@ def main():
             for previous, flop in zip(order, order[1:]):
                 handle.write(f"scan_from_flop {{{flop['name']}}} {{{previous['name']}}}\n")
             handle.write(f"scan_to_pad u_pad_scan_out_{index} {{{order[-1]['name']}}}\n")
-        for level in levels:
-            for buffer in level:
-                loads = " ".join(f"{{{inst}}} {pin}" for inst, pin in buffer["loads"])
-                handle.write(f"scan_en_buffer {buffer['name']} {TREE_BUFFER} "
-                             f"{buffer['x']:.2f} {buffer['y']:.2f} {{{loads}}}\n")
-        handle.write(f"scan_en_root {{{' '.join(b['name'] for b in levels[-1])}}}\n")
+        write_tree(handle, levels)
+        handle.write(f"pad_tree_root u_pad_scan_en {{{' '.join(b['name'] for b in levels[-1])}}}\n")
+
+        # Buffer test mode by hand too, since repair leaves a net under case analysis alone
+        # Its few loads lie far apart: each gets a buffer of its own, fed from one strong buffer.
+        test_loads = inventory["test_mode_loads"]
+        leaves = [{"name": f"test_mode_tree_1_{index}", "x": x, "y": y, "loads": [(inst, pin)]}
+                  for index, (inst, pin, x, y) in enumerate(test_loads)]
+        write_tree(handle, [leaves])
+        x = sum(leaf["x"] for leaf in leaves) / len(leaves)
+        y = sum(leaf["y"] for leaf in leaves) / len(leaves)
+        leaf_pins = " ".join(f"{leaf['name']} A" for leaf in leaves)
+        handle.write(f"tree_buffer test_mode_tree_0_0 {ROOT_BUFFER} {x:.2f} {y:.2f} {{{leaf_pins}}}\n")
+        handle.write("pad_tree_root u_pad_test_mode test_mode_tree_0_0\n")
+        print(f"chains: test mode tree of {len(leaves) + 1} buffers for {len(test_loads)} loads")
+
+        # Give each domain's reset a tree of its own, so no repair strings its loads into a chain
+        for domain, loads in sorted(inventory["reset_loads"].items()):
+            reset_levels = build_tree(loads, f"reset_tree_{domain}")
+            write_tree(handle, reset_levels)
+            handle.write(f"reset_tree_root {domain} {{{' '.join(b['name'] for b in reset_levels[-1])}}}\n")
+            print(f"chains: {domain} reset tree of {sum(len(level) for level in reset_levels)} buffers "
+                  f"in {len(reset_levels)} levels for {len(loads)} loads")
 
     with open(json_path, "w") as handle:
         json.dump({str(i): [f["name"] for f in order] for i, order in chains.items()}, handle)

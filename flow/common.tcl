@@ -99,3 +99,59 @@ proc report_stage {name} {
     puts "$name: clock $clock_name"
   }
 }
+
+# Keep repair off the transmit lanes, from their output pads back to the launching flops
+# With both corners loaded the forwarded clock's latency mixes them, so hold repair read misses on
+# the lanes that the fast corner alone does not have, and its delay cells then broke their setup.
+proc protect_transmit_lanes {} {
+  set block [ord::get_db_block]
+  set pads {u_pad_net_tx_en u_pad_net_tx_er}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend pads u_pad_net_txd_$bit
+  }
+  set count 0
+  foreach pad $pads {
+    set net [[[$block findInst $pad] findITerm c2p] getNet]
+    while {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      incr count
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  puts "transmit lanes: $count nets kept from repair"
+}
+
+# Keep repair off each test clock's net from its pad to the clock mux
+# Under case analysis these nets are no clocks to the repair, which strung weak inverters along them
+# and cost the forwarded clock's shift-mode bound 2 ns; the pad drives the one mux pin well alone.
+proc protect_test_clocks {} {
+  set block [ord::get_db_block]
+  foreach domain {core utmi rx tx} {
+    [[[$block findInst u_pad_test_clk_$domain] findITerm p2c] getNet] setDoNotTouch 1
+  }
+}
+
+# Keep placement and repair from rebuilding the reset and test mode trees
+# Timing-driven placement took the hand-built trees apart, and repair then strung the reset loads on
+# chains of the smallest buffers, whose slew broke the reset pins' limit.
+proc protect_trees {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(reset|test_mode)_tree_} [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm X] getNet] setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "trees: $count buffers and their nets kept from placement and repair"
+}

@@ -199,6 +199,7 @@ memory_clock_taps 0.30
 detailed_placement
 estimate_parasitics -placement
 
+protect_transmit_lanes
 repair_timing -setup -hold -hold_margin 0.1
 detailed_placement
 check_placement

@@ -102,6 +102,20 @@ proc scan_domain {inst} {
   return [list none $inverted]
 }
 
+# List the input pins on a net with their places, as JSON rows
+proc net_input_loads {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      lappend loads "\[[json_string [$inst getName]], \"[[$iterm getMTerm] getName]\", [expr {$x / double($dbu)}], [expr {$y / double($dbu)}]\]"
+    }
+  }
+  return $loads
+}
+
 # Write each scan flop with its place and domain for the chain planner
 proc scan_inventory {path} {
   global scan_twin
@@ -120,18 +134,20 @@ proc scan_inventory {path} {
     lassign [scan_domain $inst] domain inverted
     lappend items "\[[json_string [$inst getName]], [expr {$x / double($dbu)}], [expr {$y / double($dbu)}], \"$domain\", $inverted\]"
   }
-  set sce {}
-  set scan_en [pad_net u_pad_scan_en p2c]
-  foreach iterm [$scan_en getITerms] {
-    if {[$iterm isInputSignal]} {
-      set inst [$iterm getInst]
-      lassign [$inst getLocation] x y
-      lappend sce "\[[json_string [$inst getName]], \"[[$iterm getMTerm] getName]\", [expr {$x / double($dbu)}], [expr {$y / double($dbu)}]\]"
-    }
+  set sce [net_input_loads [pad_net u_pad_scan_en p2c]]
+  # List the loads of each domain's reset after its test bypass
+  set resets {}
+  foreach domain {core utmi rx tx} {
+    set net [[[$block findInst "u_core.u_${domain}_rst_sync.u_bypass"] findITerm X] getNet]
+    set loads [net_input_loads $net]
+    lappend resets "\"$domain\": \[[join $loads ,\n]\]"
+    puts "scan: [llength $loads] loads on the $domain reset"
   }
   set file [open $path w]
   puts $file "{\"flops\": \[[join $items ,\n]\],"
-  puts $file " \"scan_en_loads\": \[[join $sce ,\n]\]}"
+  puts $file " \"scan_en_loads\": \[[join $sce ,\n]\],"
+  puts $file " \"test_mode_loads\": \[[join [net_input_loads [pad_net u_pad_test_mode p2c]] ,\n]\],"
+  puts $file " \"reset_loads\": {[join $resets ,\n]}}"
   close $file
   puts "scan: [llength $items] scan flops, [llength $sce] scan enable loads listed"
 }
@@ -186,8 +202,8 @@ proc scan_to_pad {pad driver} {
   }
 }
 
-# Add one buffer of the scan enable tree and move its loads onto it
-proc scan_en_buffer {name master x y loads} {
+# Add one buffer of a scan enable or reset tree and move its loads onto it
+proc tree_buffer {name master x y loads} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -203,10 +219,20 @@ proc scan_en_buffer {name master x y loads} {
   return $buffer
 }
 
-proc scan_en_root {buffers} {
+# Drive the top of a reset tree from its domain's bypass mux
+proc reset_tree_root {domain buffers} {
   set block [ord::get_db_block]
-  set scan_en [pad_net u_pad_scan_en p2c]
+  set net [[[$block findInst "u_core.u_${domain}_rst_sync.u_bypass"] findITerm X] getNet]
   foreach name $buffers {
-    [[$block findInst $name] findITerm A] connect $scan_en
+    [[$block findInst $name] findITerm A] connect $net
+  }
+}
+
+# Drive the top of a scan enable or test mode tree from its input pad
+proc pad_tree_root {pad buffers} {
+  set block [ord::get_db_block]
+  set net [pad_net $pad p2c]
+  foreach name $buffers {
+    [[$block findInst $name] findITerm A] connect $net
   }
 }
