@@ -87,10 +87,21 @@ def starting_utilization(block):
     north_pads = [i for i in block.getInsts() if i.getName().startswith("u_pad_") and i.getMaster().isPad()
                   and pad_side(block, i) == "north"]
     row_die = len(north_pads) * 80.0 + 40.0 + 550.0
-    row_limited = um(block, die.dx()) <= row_die + 10.0
     print(f"  {len(north_pads)} north pads need a die of {row_die:.0f} um")
-    check(share >= UTILIZATION - UTILIZATION_SLACK or row_limited,
-          f"starting utilization {100 * share:.1f}% near {100 * UTILIZATION:.0f}%, or the die set by the north pad row")
+
+    # Judge the figure against the target itself; a miss passes only while the pending list names it
+    text = f"starting utilization {100 * share:.1f}% at least {100 * (UTILIZATION - UTILIZATION_SLACK):.0f}%"
+    if share < UTILIZATION - UTILIZATION_SLACK and pending_listed("floorplan_utilization"):
+        print(f"  miss  {text}: listed in signoff/pending as floorplan_utilization")
+    else:
+        check(share >= UTILIZATION - UTILIZATION_SLACK, text)
+
+
+def pending_listed(key):
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    path = os.environ.get("CHECK_PENDING", os.path.join(root, "signoff", "pending"))
+    with open(path) as handle:
+        return any(line.split()[:1] == [key] for line in handle)
 
 
 def pad_side(block, inst):
