@@ -70,6 +70,11 @@ lef = "views/usb_phy.lef"
 lib = { slow = "views/usb_phy_slow_1p08V_125C.lib", typical = "views/usb_phy_typ_1p20V_25C.lib", fast = "views/usb_phy_fast_1p32V_m40C.lib" }
 model = ["tb/usb_phy_pkg.sv", "tb/usb_phy_model.sv"]
 
+# The committed PHY views against their generator's output, which make signoff writes first
+[[rebuilt]]
+committed = "views/usb_phy*"
+built = "build/views/usb_phy*"
+
 # Pads
 [[timing.analog_port]]
 name = ["usb_dp", "usb_dm", "usb_xi", "usb_xo", "usb_rref"]
