@@ -49,3 +49,33 @@ this table give the cause and fix of each run that decided something.
      - 0
      - 960,569
      - `003_first_route.rst <003_first_route.rst>`_
+   * - 4
+     - 5def445 (70,141 synthesized cells)
+     - detailed routing
+     - +0.403
+     - 0
+     - +0.260
+     - 840
+     - 0
+     - 1,488,855
+     - `004_full_design.rst <004_full_design.rst>`_
+   * - 5
+     - 5def445, core 2,014.7 um high
+     - detailed routing
+     - -2.842
+     - -19.508
+     - +0.231
+     - 5,419
+     - 0
+     - 1,502,744
+     - `005_utilization.rst <005_utilization.rst>`_
+   * - 6
+     - 5def445
+     - detailed routing, fill
+     - +0.530
+     - 0
+     - +0.349
+     - 835
+     - 0
+     - 1,488,817
+     - `004_full_design.rst <004_full_design.rst>`_
