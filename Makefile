@@ -48,7 +48,7 @@ COMMON := flow/common.tcl $(PNR_HOOKS) tools/tools.mk $(FLOW_MACRO_LEFS) $(FLOW_
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn place cts route finish handoff equiv bench xcheck scan_shift clock_check signoff model tcl clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish handoff equiv bench xcheck scan_shift clock_check signoff project_checks model tcl clean layout-picture FORCE
 all: finish
 
 # Synthesis
@@ -122,17 +122,35 @@ scan_shift: $(BUILD)/$(SCAN_STAGE).odb
 	SIM_RUN="$(SIM_RUN)" tb/scan_shift.sh $(BUILD)/$(SCAN_STAGE).v
 
 # Sign-off and the project's own checks
+# The PHY views are rebuilt first, so sign-off can hold the committed ones to their generator.
+SIGNOFF_OUT := build/signoff/$(TOP)
+TECH_LEF    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
 signoff: finish
-	signoff run signoff/$(TOP).toml; status=$$?; \
-	openroad -python -no_init -no_splash -exit checks/floorplan_check.py --floorplan $(BUILD)/floorplan.def \
-	  --placed $(BUILD)/route.def --routed $(BUILD)/route.def || status=1; \
-	$(PYTHON) checks/flow_check.py $(BUILD)/reports/route.summary.txt signoff/pending || status=1; \
-	$(PYTHON) checks/topmetal2_check.py $(BUILD)/$(TOP).gds || status=1; \
+	$(PYTHON) views/make_phy_views.py --out build/views
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT); echo $$? > $(BUILD)/signoff.status
+	$(MAKE) -s project_checks
+
+# The project's own checks of the signed-off layout, each counted
+project_checks:
+	@passed=0; failed=0; \
+	run() { name=$$1; shift; echo "== $$name"; \
+	  if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$name: FAILED"; fi; }; \
+	run "sign-off verdict" test "$$(cat $(BUILD)/signoff.status 2>/dev/null)" = 0; \
+	run "floorplan, utilization and scan targets" openroad -python -no_init -no_splash -exit checks/floorplan_check.py \
+	  --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/route.def --routed $(BUILD)/route.def; \
+	run "slack and router markers against the pending list" $(PYTHON) checks/flow_check.py $(BUILD)/reports/route.summary.txt signoff/pending; \
+	run "TopMetal2 spacing" $(PYTHON) checks/topmetal2_check.py $(BUILD)/$(TOP).gds; \
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  CHECK_CORNER=$${corner%%_*} CHECK_DEF=$(BUILD)/$(TOP).def CHECK_SPEF=build/signoff/$(TOP)/parasitics/$$corner.spef \
-	  $(MAKE) -s clock_check || status=1; \
+	  run "clock and lane skew at $$corner" env CHECK_CORNER=$${corner%%_*} CHECK_DEF=$(BUILD)/$(TOP).def \
+	    CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef $(MAKE) -s clock_check; \
 	done; \
-	exit $$status
+	run "DC current density" $(PYTHON) checks/current_density.py $(TECH_LEF) $(SIGNOFF_OUT)/ir; \
+	run "four-state run after reset" env BENCH_BUILD=$(abspath $(BUILD))/bench SIM_RUN="$(SIM_RUN)" tb/xcheck.sh; \
+	run "scan shift through the routed chains" env BENCH_BUILD=$(abspath $(BUILD))/bench SIM_RUN="$(SIM_RUN)" \
+	  tb/scan_shift.sh $(BUILD)/route.v; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Clock targets of one layout at one corner, with the FLOW_ settings above
 clock_check:
@@ -154,3 +172,8 @@ picture-%: $(BUILD)/%.odb
 # Run a script of your own in the layout tool with the flow's settings
 tcl:
 	$(PNR_RUN) $(SCRIPT)
+
+# Routed layout picture for the records, reduced to 128 colours to stay small
+layout-picture:
+	$(MAKE) picture-route PICTURE_WIRES=true PICTURE_RESOLUTION=6
+	convert $(BUILD)/reports/route.png -colors 128 PNG8:runs/layout.png

@@ -59,3 +59,6 @@ The routed netlist of run 6 was proved equal to the RTL with scan enable held
 low, from a common reset of the four domains (23 s). The routed repair on
 extracted wires still stops with an internal error on this layout, so the
 routes from before it stand; sign-off's timer is the judge of them.
+
+The picture ``layout.png`` beside this record shows the routed layout of
+run 6, with wires and the supply grid, as ``make layout-picture`` writes it.

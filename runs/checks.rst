@@ -35,3 +35,17 @@ listed here.
      - a trial layout whose core tree was built before the memory clock taps,
        timed at the slow corner on placement estimates
      - ``FAIL core insertion 3.747 ns, limit 3.5``, exit 1
+   * - ``checks/floorplan_check.py``, starting utilization
+     - the floorplan of run 6 (51.4%) against a pending list without the
+       ``floorplan_utilization`` row (``CHECK_PENDING`` pointed at a copy)
+     - ``FAIL starting utilization 51.4% at least 60%``, exit 1
+   * - ``checks/current_density.py``
+     - a hand-written ``VDD.current.csv`` with a 2 um Metal5 segment carrying
+       5 mA and a Via4 cut carrying 1 mA (limits 2 mA/um and 0.4 mA a cut)
+     - ``FAIL VDD: 2 of 4 segments over their limit``, exit 1; an empty IR
+       folder gives ``FAIL no current files``, exit 1
+
+The constraints set no slew limit on clock paths, so no clock-path slew script
+is run; sign-off's clocks check holds clock pins to 150 ps at the typical
+corner. The current file's columns are read by name, and a file without a
+layer, current or width column stops the check with a failure.
