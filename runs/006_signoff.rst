@@ -28,11 +28,22 @@ clocks, sdc, constrained   pass
 power                      pass
 mutants                    error: the workload run fails on the RTL as Yosys
                            reads it, with no mutant on
-drc, routing, ir           still running when this was written
+ir, macros                 pass
+routing                    fail, top_layer: 54 nets above Metal5, the chip
+                           ports' pins on the bond pads' TopMetal2
+gatesim                    fail, 0 of 20: synth/test=spi ends a frame with
+                           net_tx_er outside a core reset from seed 3
+drc                        still running when this was written
 =========================  =====================================================
 
 The mutants error is in the testbench's workload run as Yosys reads the RTL,
-not in the layout; it stands for the testbench and RTL owners. The DRC (with
-the kit's extra rules), routing, IR drop, gate-level and rtl checks had not
-ended, so the verdict of this run is not recorded here, and the project's
-own current density check has not yet read an IR current file.
+not in the layout; it stands for the testbench and RTL owners. The gate-level
+failure is on the synthesized netlist, ahead of layout, and goes the same way.
+The routing miss is the ports' own pins on TopMetal2 at the bond pads, which
+the configuration's top layer does not allow for. The DRC with the kit's extra
+rules had not ended, so this run's verdict is not recorded here.
+
+The IR run's current files give each segment by its two end nodes and its
+current, without a width, so the project's current density check stops on
+them with a failure. It has to take each segment's width and cut count from
+the layout's supply wires before it can judge them.
