@@ -22,7 +22,8 @@ Figures are from RTL commit 5def445 (CHANNELS = 20) and layout run 6 (runs/004_f
 | Network clock skew at most 0.5 ns | net_rx 0.195 / 0.084 ns, net_tx 0.130 / 0.056 ns | same |
 | Starting utilization 62% | **51.4% (miss)** | floorplan check, run 4 |
 | Core under 7 mm2, square die | core 2,429.8 x 2,426.8 um (5.90 mm2), die 3,070 um | run 4 |
-| Static IR drop 3% per rail, grid within DC electromigration limits | not measured yet | whole sign-off run in progress |
+| Static IR drop 3% per rail | passes (ir check) | whole sign-off run, runs/006 |
+| Grid within the LEF's DC electromigration limits | not measured (own check cannot read the current files yet) | |
 | Planned size about 95,000 cells | 70,141 synthesized cells (12,785 registers) at CHANNELS = 20, the top of the accepted range | synthesis, runs/004_full_design.rst |
 
 ## What is closed and what is open
@@ -31,11 +32,12 @@ Closed: the RTL of every unit with the order tracker, the PHY black-box views, c
 
 Open:
 
-- The testbench passes on the RTL with default start values, but fails when the flops start at random values, as the sign-off mutant check and gate simulation start them. Mutants are therefore not judged yet.
+- The mutant check cannot judge yet: with no mutant on, the workload run fails on the RTL as the sign-off command's Yosys reads it, although the RTL passes from zero and from random start values. Gate simulation fails one run (test=spi, random start seed 3) on the synthesized netlist. Both are listed in `signoff/pending`; their causes are not found.
 - Core clock skew over every sink, 0.665 ns at the slow corner against 0.6 ns, because the memory clock taps run 0.3 ns ahead of the registers.
 - Starting utilization 51.4% against 62%: the north pad row sets the die and the macro rows set the core width. A core lowered to 61.9% failed at placement (runs/005_utilization.rst).
 - A net_rx reset during the copy of an accepted OUT_DATA message loses that packet instead of reporting it for resending.
-- Power, IR drop, current density, DRC and antenna checks of the whole sign-off run have not been read yet. LVS passed on an earlier routed layout of the same floorplan.
+- The first whole sign-off run (runs/006, layout of run 6) passed lock, design, size, structure, crossings, placement, equivalence, bench, antenna, grid, coverage, LVS, parasitics, electrical, slack, corners, power, IR drop, constraints, clocks, SDC, exceptions and macros. It failed routing (the chip ports' own TopMetal2 pins at the bond pads count as nets above Metal5), gate simulation and mutants; DRC had not finished when this README was written. The project's DC current density check cannot yet read the IR run's current files (no wire widths), so that target is unmeasured.
+- The RTL changed after run 6 (start-state fixes in host_channels and the frame units); the layout has not been rebuilt from it in a recorded run.
 
 The documents are in `doc/`: the specification, the interface document, the protocol models and the design review table. Runs and their records are in `runs/`.
 
