@@ -145,9 +145,8 @@ First review
        shelf, shelves of 200 um with 20 um halos.
      - Placed and routed setup on every SRAM output path and hold on every SRAM input, in the runs
        folder. Run 3: the worst read misses by 0.307 ns with ideal clocks and meets with +0.257 ns after the
-       early taps, hold +0.243 ns at the fast corner. Sign-off's slack check on a later routed layout
-       passes on every memory path (its one miss, the transmit lanes' output setup, is listed in
-       ``signoff/pending``).
+       early taps, hold +0.243 ns at the fast corner. Sign-off's slack check on the later routed layouts
+       passes on every memory path.
    * - 15
      - Three columns two macros deep across the north left gaps of 112 to 152 um, about 380 usable vertical
        tracks, against about 330 nets each plus byte masks.

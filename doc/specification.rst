@@ -567,8 +567,9 @@ Utilization here counts cells and macros over the core area. The plan estimated 
 smaller even at the top of the channel range (70,141 cells at 20 channels), so the north pad row sets the
 die and the starting utilization is 51.4%, below the 62% target. The core
 cannot shrink to match in width either: the north and south macro rows (685 + 784 or 853 + 685 um, with
-their edge strips and the gaps the pad nets need) set it. The miss stands in ``signoff/pending`` under
-``floorplan_utilization`` with its figure. No logic is added to reach a size. The
+their edge strips and the gaps the pad nets need) set it. A core lowered to 2,015 um to reach 61.9% was
+tried and rejected: it quadrupled the global route overflow and left -2.84 ns of setup after global route.
+The miss stands in ``signoff/pending`` under ``floorplan_utilization`` with its figure. No logic is added to reach a size. The
 spare area widens the centre band and the shelves, which eases the congestion the plan feared. The north
 row is full: the pads leave about 1.25 um between neighbours.
 
@@ -835,4 +836,8 @@ Known limitations
   that answers in 96 to 111 bit times. A slower device or heavy stuffing leaves fewer.
 * A utmi reset ends every request that had a command in the link with status ERROR, so an IN packet
   already acknowledged on the bus when the reset came can be lost.
+* In the RTL of this release a net_rx reset that cuts the copy of an OUT_DATA body after the message was
+  accepted frees the slot without the DROPPED_NO_CREDIT report that the interface document asks for, so
+  that packet is lost. The window is at most 256 core cycles per OUT_DATA frame.
+* The starting utilization is 51.4%, below the 62% target, as the floorplan section explains.
 * Power and IR drop figures on this page are estimates until the sign-off run measures them.
