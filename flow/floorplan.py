@@ -21,10 +21,9 @@ UTILIZATION = 0.62
 EDGE_STRIP = 20.0
 HALO = 20.0
 SHELF = 200.0
-EAST_GAP_EXTRA = 40.0
-INNER_CHANNEL = 110.0
+LANE_STRIP = 40.0
 PAIR_GAP = 5.0
-PAIR_SETBACK = 30.0
+STEP_ROWS = 80.0
 
 # Pad order of each side, in the direction of the row
 NORTH_WEST = ["test_clk_utmi", "rst_utmi_n", "scan_in_2", "scan_out_2", "iovdd_n0", "vdd_n0",
@@ -41,21 +40,18 @@ EAST_RX = ["net_rx_dv", "net_rxd_0", "net_rxd_1", "net_rxd_2", "net_rxd_3", "net
 WEST_ANALOG = ["usb_rref", "usb_xo", "usb_xi", "usb_dm", "usb_dp"]
 SOUTH = ["vss_s0", "vdd_s0", "iovss_s0", "iovdd_s0", "vss_s1", "vdd_s1", "iovss_s1", "iovdd_s1"]
 
-# Placement of each memory: (instance, row, column, outer or inner)
-MACROS = [
-    ("u_utmi_rx_buf", "north", "west", "outer"),
-    ("u_bulk_ring", "north", "middle", "outer"),
-    ("u_desc_mirror", "north", "middle", "inner"),
-    ("u_frame_rx0", "north", "east", "outer"),
-    ("u_frame_rx1", "north", "east", "inner"),
-    ("u_utmi_tx_buf", "south", "west", "outer"),
-    ("u_slot_table", "south", "west", "inner"),
-    ("u_intr_ring", "south", "middle", "outer"),
-    ("u_completion_rec", "south", "middle", "inner"),
-    ("u_replay_rec", "south", "middle", "inner"),
-    ("u_frame_tx0", "south", "east", "outer"),
-    ("u_frame_tx1", "south", "east", "inner"),
-]
+# Memory rows along the north and south edges: outer at the edge, inner across a shelf from it
+# Each row packs its first group from the west and its second from the east.
+ROWS = {
+    ("north", "outer"): (["u_bulk_ring"], ["u_slot_table", "u_frame_rx0"]),
+    ("north", "inner"): (["u_desc_mirror"], ["u_frame_rx1"]),
+    ("south", "outer"): (["u_intr_ring"], ["u_frame_tx0"]),
+    ("south", "inner"): (["u_completion_rec", "u_replay_rec"], ["u_frame_tx1"]),
+}
+
+# Memories turned into a column along the west edge, pins east, above and below the PHY
+WEST_COLUMN = {"north": "u_utmi_rx_buf", "south": "u_utmi_tx_buf"}
+COLUMN_ORIENT = "R90"
 
 
 def snap(value, step):
@@ -93,99 +89,108 @@ def main():
     if len(phy) != 1:
         sys.exit("floorplan.py: no single u_phy instance")
     phy = phy[0]
-    memories = {name: find_macro(macros, name) for name, _, _, _ in MACROS}
+    names = [name for groups in ROWS.values() for group in groups for name in group] + list(WEST_COLUMN.values())
+    memories = {name: find_macro(macros, name) for name in names}
     macro_area = sum(m["width"] * m["height"] for m in macros.values())
     cell_area = inventory["cell_area"]
 
-    # Size the core from the starting utilization
+    # Size a square core from the starting utilization, on the site and row grid
     core_from_area = math.sqrt((cell_area + macro_area) / UTILIZATION)
+    core_width = round(core_from_area / SITE_WIDTH) * SITE_WIDTH
+    core_height = round(core_from_area / ROW_HEIGHT) * ROW_HEIGHT
 
-    # Size the die from the north pad row, whose supply pads need fillers beside them
+    # Size the die from the north pad row, whose supply pads need fillers beside them, or from the core
     pads = inventory["pads"]
     north = NORTH_WEST + NORTH_CLOCKS + NORTH_EAST
     north_row = len(north) * PAD_WIDTH + 2 * 4 * 5.0
     ring_offset = BOND_PAD + SEAL_MARGIN
-    die_from_row = north_row + 2 * (ring_offset + CORNER)
-    die_from_core = core_from_area + 2 * (ring_offset + PAD_HEIGHT + RING_ZONE)
-    die = snap(max(die_from_row, die_from_core), 10.0)
-
-    # Put the core on the site grid
     margin = ring_offset + PAD_HEIGHT + RING_ZONE
-    core_x0 = snap(margin, SITE_WIDTH)
-    core_y0 = snap(margin, ROW_HEIGHT)
-    core_x1 = math.floor((die - margin) / SITE_WIDTH) * SITE_WIDTH
-    core_y1 = core_y0 + math.floor((die - margin - core_y0) / ROW_HEIGHT) * ROW_HEIGHT
-    core_width = core_x1 - core_x0
-    core_height = core_y1 - core_y0
+    die_from_row = north_row + 2 * (ring_offset + CORNER)
+    die_from_core = max(core_width, core_height) + 2 * margin
+    die = snap(max(die_from_row, die_from_core), 1.0)
 
-    # Place the memory columns: west and east at the edges, the middle column between them
-    # The gap east of the middle column carries the frame buffers' core traffic, so it is made the wider.
+    # Centre the core in the die
+    core_x0 = snap((die - core_width) / 2, SITE_WIDTH)
+    core_y0 = snap((die - core_height) / 2, ROW_HEIGHT)
+    core_x1 = core_x0 + core_width
+    core_y1 = core_y0 + core_height
+
     def size(name):
         macro = macros[memories[name]]
         return macro["width"], macro["height"]
 
+    # Stand the UTMI buffers along the west edge, one at each corner, pins east to their shelf
     placements = {}
-    column_width = {"west": size("u_utmi_rx_buf")[0], "east": size("u_frame_rx0")[0]}
-    west_x = core_x0 + EDGE_STRIP
-    east_x = core_x1 - EDGE_STRIP - column_width["east"]
-    middle_left = west_x + column_width["west"]
-    middle_right = east_x
-    middle_width = size("u_bulk_ring")[0]
-    middle_x = (middle_left + middle_right - EAST_GAP_EXTRA - middle_width) / 2
+    column_x = snap(core_x0 + EDGE_STRIP, SITE_WIDTH)
+    column_width = max(size(name)[1] for name in WEST_COLUMN.values())
+    for end, name in WEST_COLUMN.items():
+        width, height = size(name)
+        y = core_y1 - EDGE_STRIP - width if end == "north" else core_y0 + EDGE_STRIP
+        placements[name] = (column_x, round(y, 3), COLUMN_ORIENT)
 
-    for row in ("north", "south"):
-        outer = [m for m in MACROS if m[1] == row and m[3] == "outer"]
-        outer_height = max(size(m[0])[1] for m in outer)
-        for name, _, column, layer in (m for m in MACROS if m[1] == row):
-            width, height = size(name)
-            if layer == "outer":
-                top = core_y1 - EDGE_STRIP if row == "north" else core_y0 + EDGE_STRIP + height
-            else:
-                if row == "north":
-                    top = core_y1 - EDGE_STRIP - outer_height - SHELF
+    # Fill the rows between the column's shelf and the east edge
+    # Outer rows run to the edge strip, inner rows stop short of the lane strip, where the network
+    # capture and launch flops sit beside their pads.
+    row_x0 = snap(column_x + column_width + SHELF, SITE_WIDTH)
+    row_heights = {}
+    for (side, layer), groups in ROWS.items():
+        row_heights[side, layer] = max(size(name)[1] for group in groups for name in group)
+    for (side, layer), (west_group, east_group) in ROWS.items():
+        outer_height = row_heights[side, "outer"]
+        row_x1 = core_x1 - (EDGE_STRIP if layer == "outer" else LANE_STRIP + HALO)
+        west_height = max(size(name)[1] for name in west_group)
+        for group, from_west in ((west_group, True), (east_group, False)):
+            length = sum(size(name)[0] for name in group) + PAIR_GAP * (len(group) - 1)
+            x = row_x0 if from_west else math.floor((row_x1 - length) / SITE_WIDTH) * SITE_WIDTH
+
+            # Set the inner row's east group towards the centre, past the west group and a band of rows
+            # The shelf's nets then pass each inner memory apart, and never one wall of both, and the band
+            # carries them from the gap between the two along the west group.
+            step = 0.0 if layer == "outer" or from_west else west_height + 2 * HALO + STEP_ROWS
+            for name in group:
+                width, height = size(name)
+                if side == "north":
+                    top = core_y1 - EDGE_STRIP if layer == "outer" else core_y1 - EDGE_STRIP - outer_height - SHELF
+                    y = top - step - height
                 else:
-                    top = core_y0 + EDGE_STRIP + outer_height + SHELF + height
-            y = top - height
+                    y = core_y0 + EDGE_STRIP if layer == "outer" else core_y0 + EDGE_STRIP + outer_height + SHELF
+                    y += step
 
-            # Outer pins face the centre, inner pins face the edge
-            pins_down = (row == "north") == (layer == "outer")
-            orient = "R0" if pins_down else "MX"
-
-            if column == "west":
-                x = west_x
-                if layer == "inner":
-                    x = west_x + column_width["west"] - width
-            elif column == "east":
-                x = east_x
-            else:
-                # Set a pair 5 um apart, since abutted memories break the NWell and Metal1 spacing rules at their
-                # shared edge, and 30 um back from the column's east edge. The channel to the east inner memory then
-                # carries the shelf's vertical nets, which overflowed it at the width of the column gap.
-                group = [m[0] for m in MACROS if m[1] == row and m[2] == "middle" and m[3] == layer]
-                setback = PAIR_SETBACK if len(group) > 1 else 0.0
-                x = middle_x + middle_width - setback - sum(size(g)[0] for g in group) - PAIR_GAP * (len(group) - 1)
-                for other in group[:group.index(name)]:
-                    x += size(other)[0] + PAIR_GAP
-            placements[name] = (snap(x, SITE_WIDTH), round(y, 3), orient)
-
-    # Keep a routing channel between the south-west inner memory and a wider middle pair
-    slot_x, slot_y, slot_orient = placements["u_slot_table"]
-    pair_x = min(placements[name][0] for name in ("u_completion_rec", "u_replay_rec"))
-    if slot_x + size("u_slot_table")[0] > pair_x - INNER_CHANNEL:
-        slot_x = math.floor((pair_x - INNER_CHANNEL - size("u_slot_table")[0]) / SITE_WIDTH) * SITE_WIDTH
-        placements["u_slot_table"] = (slot_x, slot_y, slot_orient)
+                # Outer pins face the centre, inner pins face the edge
+                pins_down = (side == "north") == (layer == "outer")
+                placements[name] = (snap(x, SITE_WIDTH), round(y, 3), "R0" if pins_down else "MX")
+                x = snap(x + width + PAIR_GAP, SITE_WIDTH)
+        first_east = placements[east_group[0]][0]
+        last_west = placements[west_group[-1]][0] + size(west_group[-1])[0]
+        if first_east - last_west < PAIR_GAP:
+            sys.exit(f"floorplan.py: {side} {layer} row overlaps by {last_west - first_east:.1f} um")
 
     # Put the PHY at the middle of the west edge, analog pins west
     phy_width, phy_height = macros[phy]["width"], macros[phy]["height"]
     phy_y = core_y0 + (core_height - phy_height) / 2
     phy_place = (snap(core_x0 + EDGE_STRIP, SITE_WIDTH), round(snap(phy_y, ROW_HEIGHT), 3), "R0")
 
-    # Place the north pads, with the clock pads over the gap east of the middle pair
+    # List the gaps between neighbouring inner memories, each run on into both halos
+    channels = []
+    for side in ("north", "south"):
+        row = sorted((placements[name][0], name) for group in ROWS[side, "inner"] for name in group)
+        for (west_x, west), (east_x, east) in zip(row, row[1:]):
+            gap_x0 = west_x + size(west)[0]
+            if east_x - gap_x0 < 10.0:
+                continue
+            y0 = max(placements[west][1], placements[east][1]) - HALO
+            y1 = min(placements[west][1] + size(west)[1], placements[east][1] + size(east)[1]) + HALO
+            if y1 - y0 <= 2 * HALO:
+                continue
+            channels.append((round(gap_x0, 3), round(y0, 3), round(east_x, 3), round(y1, 3)))
+
+    # Place the north pads, with the clock pads over the gap in the north outer row
     row_start = ring_offset + CORNER
     row_length = die - 2 * row_start
     north_widths = [PAD_WIDTH] * len(north)
     offsets, north_gap = spread(north, north_widths, row_start, row_length)
-    gap_centre = (placements["u_bulk_ring"][0] + size("u_bulk_ring")[0] + east_x) / 2
+    west_end = placements[ROWS["north", "outer"][0][-1]][0] + size(ROWS["north", "outer"][0][-1])[0]
+    gap_centre = (west_end + placements[ROWS["north", "outer"][1][0]][0]) / 2
     clock_slot = min(range(len(NORTH_WEST) + len(NORTH_EAST) + 1),
                      key=lambda k: abs(offsets[k] + PAD_WIDTH - gap_centre))
     order = NORTH_WEST + NORTH_EAST
@@ -236,6 +241,7 @@ def main():
         "die_from_north_row_um": round(die_from_row, 1),
         "utilization": round(utilization, 4),
         "halo": HALO,
+        "channels": channels,
         "north_pad_gap_um": round(north_gap, 2),
         "pads": {row: {f"u_pad_{n}": round(o, 3) for n, o in places.items()}
                  for row, places in sides.items()},
@@ -256,6 +262,10 @@ def main():
         for row, places in plan["pads"].items():
             for inst, offset in sorted(places.items(), key=lambda item: item[1]):
                 handle.write(f"  {{{row} {inst} {offset:.3f}}}\n")
+        handle.write("}\n")
+        handle.write("set plan_channels {\n")
+        for channel in channels:
+            handle.write(f"  {{{' '.join(f'{v:.3f}' for v in channel)}}}\n")
         handle.write("}\n")
         handle.write("set plan_macros {\n")
         for inst, (x, y, orient) in list(plan["macros"].items()) + list(plan["phy"].items()):

@@ -121,9 +121,8 @@ cut_rows -halo_width_x $plan_halo -halo_width_y $plan_halo
 
 # Keep cells out of the channels between neighbouring inner memories
 # Cell pins there would take the Metal2 that the nets crossing the channels need.
-foreach channel [inner_channels] {
-  lassign $channel x0 y0 x1 y1
-  create_blockage -region [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+foreach channel $plan_channels {
+  create_blockage -region $channel
 }
 
 save_stage floorplan

@@ -20,10 +20,16 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Cross the memories' Metal4 supply pins with Metal5 and tie those to TopMetal1
-define_pdn_grid -name memories -macro -cells {RM_IHPSG13_*} -voltage_domains CORE -halo {2.0 2.0}
+define_pdn_grid -name memories -macro -cells {RM_IHPSG13_*} -orient {R0 MX R180 MY} -voltage_domains CORE \
+  -halo {2.0 2.0}
 add_pdn_stripe -grid memories -layer Metal5 -width 2.0 -pitch 10.0 -offset 3.0
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+
+# Tie the turned memories' Metal4 supply pins, which then run west to east, straight to TopMetal1
+define_pdn_grid -name turned_memories -macro -cells {RM_IHPSG13_*} -orient {R90 R270 MXR90 MYR90} \
+  -voltage_domains CORE -halo {2.0 2.0}
+add_pdn_connect -grid turned_memories -layers {Metal4 TopMetal1}
 
 # Tie the PHY's TopMetal1 supply pins to the TopMetal2 straps above
 define_pdn_grid -name phy -macro -cells {usb_phy} -voltage_domains CORE -halo {2.0 2.0}

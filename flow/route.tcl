@@ -14,17 +14,16 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Give the channels between inner memories the Metal2 that no cell pin takes there
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach channel [inner_channels] {
-  lassign $channel x0 y0 x1 y1
-  set_global_routing_region_adjustment [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]] \
-    -layer Metal2 -adjustment 0.15
+source $build/floorplan.plan.tcl
+foreach channel $plan_channels {
+  set_global_routing_region_adjustment $channel -layer Metal2 -adjustment 0.15
 }
 
 # Close slits under 10 um between side-by-side memories on the layers that the memories block
 # A slit narrower than a gcell still offers a few tracks, and wires crowded into it. The region reaches one
 # gcell into each memory, since the router cuts only the gcells that lie wholly inside a region.
 set gcell_width 6.3
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -55,6 +54,12 @@ detailed_placement
 global_route -congestion_report_file $build/reports/route.congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_stage global_route [list "overflow [count_violations $build/reports/route.congestion.rpt]"]
+
+# Stop here when only the global route is to be judged
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)]} {
+  save_stage global_route
+  exit
+}
 
 # Protect gates against long wires, then fill the rows
 repair_antennas -iterations 3
