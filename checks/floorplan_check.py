@@ -19,20 +19,20 @@ CHAIN_DOMAINS = {0: "core", 1: "core", 2: "utmi", 3: "net_rx", 4: "net_tx"}
 DOMAIN_MUXES = {"u_core_clk_mux": "core", "u_utmi_clk_mux": "utmi",
                 "u_rx_clk_mux": "net_rx", "u_tx_clk_mux": "net_tx"}
 
-# Memory places: row, outer or inner, west or east half (None for the middle)
+# Memory places, and the side of each memory that its pins must face
 MEMORIES = {
-    "u_utmi_rx_buf": ("north", "outer", "west"),
-    "u_bulk_ring": ("north", "outer", None),
-    "u_desc_mirror": ("north", "inner", None),
-    "u_frame_rx0": ("north", "outer", "east"),
-    "u_frame_rx1": ("north", "inner", "east"),
-    "u_utmi_tx_buf": ("south", "outer", "west"),
-    "u_slot_table": ("south", "inner", "west"),
-    "u_intr_ring": ("south", "outer", None),
-    "u_completion_rec": ("south", "inner", None),
-    "u_replay_rec": ("south", "inner", None),
-    "u_frame_tx0": ("south", "outer", "east"),
-    "u_frame_tx1": ("south", "inner", "east"),
+    "u_bulk_ring": ("north outer", "south"),
+    "u_frame_rx0": ("north outer", "south"),
+    "u_desc_mirror": ("north inner", "north"),
+    "u_frame_rx1": ("north inner", "north"),
+    "u_slot_table": ("north outer", "south"),
+    "u_intr_ring": ("south outer", "north"),
+    "u_frame_tx0": ("south outer", "north"),
+    "u_completion_rec": ("south inner", "south"),
+    "u_replay_rec": ("south inner", "south"),
+    "u_frame_tx1": ("south inner", "south"),
+    "u_utmi_rx_buf": ("west column north", "east"),
+    "u_utmi_tx_buf": ("west column south", "east"),
 }
 
 failures = []
@@ -150,7 +150,6 @@ def macros(block):
     print("memories, PHY and halos")
     core = block.getCoreArea()
     middle_y = (core.yMin() + core.yMax()) / 2
-    middle_x = (core.xMin() + core.xMax()) / 2
     halo = int(HALO_UM * block.getDbUnitsPerMicron())
     blocks = [i for i in block.getInsts() if i.getMaster().isBlock()]
     found = set()
@@ -169,17 +168,17 @@ def macros(block):
             continue
         memory = memory[0]
         found.add(memory)
-        row, layer, half = MEMORIES[memory]
-        check(orient in ("R0", "MX"), f"{memory} in {orient}, R0 or MX only")
-        pins_down = orient == "R0"
-        wanted_down = (row == "north") == (layer == "outer")
-        check(pins_down == wanted_down,
-              f"{memory} pins face the {'centre' if layer == 'outer' else 'edge'} ({orient})")
-        in_row = box.yMin() > middle_y if row == "north" else box.yMax() < middle_y
-        check(in_row, f"{memory} in the {row} row")
-        if half:
-            in_half = box.xMax() < middle_x if half == "west" else box.xMin() > middle_x
-            check(in_half, f"{memory} in the {half} column")
+        place, facing = MEMORIES[memory]
+        side = pin_side(inst)
+        check(side == facing, f"{memory} in {orient} with its pins on the {side} edge, {facing} wanted")
+        half = "north" if "north" in place else "south"
+        check(box.yMin() > middle_y if half == "north" else box.yMax() < middle_y, f"{memory} in the {half} half")
+        if place.startswith("west column"):
+            check(abs(box.xMin() - core.xMin()) < 2 * halo, f"{memory} in the column along the west core edge")
+            continue
+        edge = core.yMax() - box.yMax() if half == "north" else box.yMin() - core.yMin()
+        at_edge = box.xMin() > core.xMin() + 2 * halo and (edge < 2 * halo) == place.endswith("outer")
+        check(at_edge, f"{memory} in the {place} row, {edge / block.getDbUnitsPerMicron():.0f} um from the core edge")
     check(found == set(MEMORIES), f"{len(found)} of {len(MEMORIES)} memories placed")
 
     # Keep standard cells out of the halos
@@ -203,6 +202,24 @@ def macros(block):
         for level in range(1, 5):
             share = blocked_share(block, master, f"Metal{level}")
             check(share >= 0.95, f"{master.getName()} blocks Metal{level} over {100 * share:.0f}% of its area")
+
+
+def pin_side(inst):
+    """Edge of a block that its signal pins lie on."""
+    box = inst.getBBox()
+    xs, ys = [], []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND") or not iterm.getMTerm().getMPins():
+            continue
+        pin = iterm.getBBox()
+        xs.append((pin.xMin() + pin.xMax()) / 2)
+        ys.append((pin.yMin() + pin.yMax()) / 2)
+    if not xs:
+        return "none"
+    x = sum(xs) / len(xs)
+    y = sum(ys) / len(ys)
+    distances = {"north": box.yMax() - y, "south": y - box.yMin(), "east": box.xMax() - x, "west": x - box.xMin()}
+    return min(distances, key=distances.get)
 
 
 def blocked_share(block, master, layer):
