@@ -6,7 +6,7 @@
 
 **Status: not signed off.** The last whole sign-off run (run 13, commit 07949f4) ended with SIGNOFF OPEN: 29 groups passed and DRC is open on three listed density windows. The project's own checks after it passed 9 of 9, two of them with a listed miss. The misses below stand in `signoff/pending` with their figures; only SIGNOFF PASS is signed off.
 
-**RTL freeze.** The RTL is frozen at commit fd87108. Every later commit changes the testbench, constraints, flow, checks or documents only. At freeze the die is 3,070 x 3,070 um (9.42 mm2) and the core 2,429.8 x 2,426.8 um (5.90 mm2).
+**RTL freeze.** The RTL was frozen at commit fd87108, and the freeze has been lifted once, for a port change of the chip top alone. The die area goal of at most 8.15e6 um2 (2,851 um square) leaves room for 28 pads in the north row, which held 31 and set a die of 3,070 um. The change merges the two core scan chains into one, so the scan ports become `scan_in[3:0]` and `scan_out[3:0]`, and removes the north side's I/O supply pair, which leaves 27 north pads. No other RTL changed, and every other commit after fd87108 changes the testbench, constraints, flow, checks or documents only. At fd87108 the die is 3,070 x 3,070 um (9.42 mm2) and the core 2,429.8 x 2,426.8 um (5.90 mm2).
 
 ## Targets and results
 
