@@ -42,10 +42,10 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sg13g2_IOPadAnalog]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sg13g2_IOPadAnalog]
 
-# Scan chains, two in core and one in each other domain
+# Scan chains, one in each domain
 # The tester changes scan inputs from 5 to 20 ns after the test clock edge, so the clock's insertion delay
 # inside the chip does not eat the chain heads' hold time.
-set chain_clocks {0 core 1 core 2 utmi 3 net_rx 4 net_tx}
+set chain_clocks {0 core 1 utmi 2 net_rx 3 net_tx}
 foreach {chain clock} $chain_clocks {
     set_input_delay -clock $clock -max 20.0 [get_ports "scan_in\[$chain\]"]
     set_input_delay -clock $clock -min 5.0 [get_ports "scan_in\[$chain\]"]

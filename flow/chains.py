@@ -6,8 +6,8 @@ import math
 import re
 import sys
 
-# Chains by domain: two in core, one in each other domain
-CHAINS = [("core", 0), ("core", 1), ("utmi", 2), ("net_rx", 3), ("net_tx", 4)]
+# One chain per domain
+CHAINS = [("core", 0), ("utmi", 1), ("net_rx", 2), ("net_tx", 3)]
 STRIP_WIDTH = 40.0
 TREE_FANOUT = 8
 TREE_BUFFER = "sg13g2_buf_4"
@@ -82,15 +82,13 @@ def main():
     if unknown:
         sys.exit(f"chains.py: {len(unknown)} flops without a clock domain, such as {unknown[:5]}")
 
-    # Split core flops into a west and an east chain of equal size
-    by_domain = {}
+    # Group flops by domain
+    members = {index: [] for _, index in CHAINS}
+    chain_of = {domain: index for domain, index in CHAINS}
     for flop in flops:
-        by_domain.setdefault(flop["domain"], []).append(flop)
-    core = sorted(by_domain.get("core", []), key=lambda f: f["x"])
-    half = len(core) // 2
-    members = {0: core[:half], 1: core[half:]}
-    for domain, index in CHAINS[2:]:
-        members[index] = by_domain.get(domain, [])
+        if flop["domain"] not in chain_of:
+            sys.exit(f"chains.py: flop {flop['name']} in unknown domain {flop['domain']}")
+        members[chain_of[flop["domain"]]].append(flop)
 
     # Order each chain, falling-edge flops first, and keep first synchronizer stages and lane flops off the end
     chains = {}

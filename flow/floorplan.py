@@ -27,13 +27,12 @@ PAIR_GAP = 5.0
 PAIR_SETBACK = 30.0
 
 # Pad order of each side, in the direction of the row
-NORTH_WEST = ["test_clk_utmi", "rst_utmi_n", "scan_in_2", "scan_out_2", "iovdd_n0", "vdd_n0",
-              "test_mode", "scan_en", "scan_in_0", "scan_out_0", "scan_in_1", "scan_out_1",
-              "spi_sclk", "spi_cs_n", "spi_mosi", "spi_miso", "mcu_irq_n", "test_clk_core",
-              "rst_core_n"]
+NORTH_WEST = ["test_clk_utmi", "rst_utmi_n", "scan_in_1", "scan_out_1", "vdd_n0", "test_mode", "scan_en",
+              "scan_in_0", "scan_out_0", "spi_sclk", "spi_cs_n", "spi_mosi", "spi_miso", "mcu_irq_n",
+              "test_clk_core", "rst_core_n"]
 NORTH_CLOCKS = ["core_clk", "net_ref_clk"]
-NORTH_EAST = ["vss_n0", "iovss_n0", "test_clk_rx", "rst_rx_n", "scan_in_3", "scan_out_3",
-              "test_clk_tx", "rst_tx_n", "scan_in_4", "scan_out_4"]
+NORTH_EAST = ["vss_n0", "test_clk_rx", "rst_rx_n", "scan_in_2", "scan_out_2", "test_clk_tx", "rst_tx_n",
+              "scan_in_3", "scan_out_3"]
 EAST_TX = ["net_tx_er", "net_txd_7", "net_txd_6", "net_txd_5", "net_txd_4", "net_tx_clk",
            "net_txd_3", "net_txd_2", "net_txd_1", "net_txd_0", "net_tx_en"]
 EAST_RX = ["net_rx_dv", "net_rxd_0", "net_rxd_1", "net_rxd_2", "net_rxd_3", "net_rx_clk",
