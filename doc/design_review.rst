@@ -116,7 +116,9 @@ First review
        pads planned.
      - high
      - Five scan chains (two in core) instead of six, so the north side carries 27 signal and 4 supply
-       pads. The die is the larger of the size from 62% utilization and the north row's need.
+       pads. The die is the larger of the size from 62% utilization and the north row's need. Later, for
+       the die area goal of 8.15e6 um\ :sup:`2`, four chains (one in core) and no I/O supply pair on the
+       north side, so the north side carries 25 signal and 2 supply pads.
      - The floorplan script stops when a row does not fit. ``checks/floorplan_check.py`` in CI (pad sides,
        utilization, keep-outs, macro orientation) and the sign-off placement check.
    * - 12

@@ -72,11 +72,11 @@ and the USB lines ``sg13g2_IOPadAnalog``.
      - north
      - static
      - Scan shift enable, also the test enable of every clock gate
-   * - ``scan_in[4:0]``, ``scan_out[4:0]``
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
      - north
      - test
-     - Scan chains: bits 0 and 1 in core, 2 in utmi, 3 in net_rx, 4 in net_tx
+     - Scan chains: bit 0 in core, 1 in utmi, 2 in net_rx, 3 in net_tx
    * - ``net_rx_clk``
      - in
      - east
@@ -109,7 +109,9 @@ and the USB lines ``sg13g2_IOPadAnalog``.
      - PHY crystal and reference resistor
 
 The supply pads (``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``) have no ports. The south side carries the main
-set and every other side one pad of each kind.
+set (two pads of each kind), the east and west sides one pad of each kind, and the north side one ``VDD``
+and one ``VSS`` pad. The I/O supply rails run unbroken around the pad ring, so the north pads take their
+``IOVDD`` and ``IOVSS`` from the pads of the other sides.
 
 Clocks
 ------

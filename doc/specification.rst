@@ -554,11 +554,11 @@ macro sizes each time the floorplan runs. The figures below are those of the syn
    * - Die from the core
      - 2,211 + 2 x 320 = 2,851 um
    * - North pad row
-     - 27 signal and 4 supply pads of 80 um, plus 5 um fillers on each side of the supply pads:
-       31 x 80 + 40 = 2,520 um
+     - 25 signal and 2 supply pads of 80 um, plus 5 um fillers on each side of the supply pads:
+       27 x 80 + 20 = 2,180 um
    * - Die from the north row
      - the row lies between the corner cells, which sit inside the bond pads and seal margin:
-       2,520 + 2 x (70 + 25 + 180) = 3,070 um
+       2,180 + 2 x (70 + 25 + 180) = 2,730 um
    * - Die
      - the larger, rounded up to 10 um: 3,070 um
    * - Core
@@ -579,7 +579,10 @@ row is full: the pads leave about 1.25 um between neighbours.
 
 The north side holds the clocks, resets, SPI and test pads, the east side the network port (receive in the
 north half, transmit in the south half), the west side the PHY's analog pads, and the south side the main
-supply set (two pads of each kind). Every other side has one pad of each supply kind.
+supply set (two pads of each kind). The east and west sides have one pad of each supply kind, and the north
+side one ``VDD`` and one ``VSS`` pad. The north row has no I/O supply pair because a die of 2,851 um leaves
+room for 28 pads there. The I/O supply rails of the pad cells run unbroken through the corner cells, so the
+north pads draw ``IOVDD`` and ``IOVSS`` from the pairs on the other three sides.
 
 SRAM pins lie on Metal2 along one long edge, and the macros block Metal1 to Metal4. No macro is rotated:
 each is placed in R0 or MX so that its long edge runs west to east, along the data flow. Most macros are
@@ -754,8 +757,8 @@ Scan
 
 Every flop is a scan flop and every clock gate (``clock_gate``, ``sg13g2_slgcp_1``) takes ``scan_en`` on its
 test enable. Shift runs at 25 MHz from the test clock pads. The RTL carries no scan logic beyond the ports
-(``scan_out`` tied low). The flow swaps the flops after the floorplan and stitches five chains by location
-after a first global placement, each inside one domain:
+(``scan_out`` tied low). The flow swaps the flops after the floorplan and stitches four chains by location
+after a first global placement, one for each domain:
 
 .. list-table::
    :header-rows: 1
@@ -765,30 +768,27 @@ after a first global placement, each inside one domain:
      - Ports
      - Flops
    * - 0
-     - core, west half
+     - core
      - ``scan_in[0]``, ``scan_out[0]``
-     - 5,605
+     - 11,232
    * - 1
-     - core, east half
-     - ``scan_in[1]``, ``scan_out[1]``
-     - 5,606
-   * - 2
      - utmi
-     - ``scan_in[2]``, ``scan_out[2]``
+     - ``scan_in[1]``, ``scan_out[1]``
      - 832
-   * - 3
+   * - 2
      - net_rx
-     - ``scan_in[3]``, ``scan_out[3]``
+     - ``scan_in[2]``, ``scan_out[2]``
      - 298
-   * - 4
+   * - 3
      - net_tx
-     - ``scan_in[4]``, ``scan_out[4]``
+     - ``scan_in[3]``, ``scan_out[3]``
      - 444
 
 The counts are those of the placed design at ``CHANNELS`` = 20. Keeping each chain inside one domain needs
-no lock-up latch between clocks and lets each chain shift on its own test clock. The core flops are split
-into two equal chains by their x position, and each chain snakes through its half in columns. A full load
-of the longest chain takes 224 us at 25 MHz. Five chains instead of six keep the north row at 31 pads.
+no lock-up latch between clocks and lets each chain shift on its own test clock. The core chain snakes
+through the whole core in columns of 40 um, the falling-edge flops first. No chain ends on the first stage
+of a synchronizer or on a transmit lane flop. A full load of the longest chain takes 449 us at 25 MHz. The
+core has one chain, not two, so that the north row fits the die (see `Floorplan`_).
 ``scan_en`` reaches its loads (every scan flop and clock gate) through a buffer tree. A scan shift simulation sends a pattern through
 every chain of the stitched netlist.
 
