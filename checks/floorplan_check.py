@@ -15,7 +15,7 @@ UTILIZATION = 0.62
 UTILIZATION_SLACK = 0.02
 TOP_SIGNAL_LAYER = 5
 FANOUT_LIMIT = 8
-CHAIN_DOMAINS = {0: "core", 1: "core", 2: "utmi", 3: "net_rx", 4: "net_tx"}
+CHAIN_DOMAINS = {0: "core", 1: "utmi", 2: "net_rx", 3: "net_tx"}
 DOMAIN_MUXES = {"u_core_clk_mux": "core", "u_utmi_clk_mux": "utmi",
                 "u_rx_clk_mux": "net_rx", "u_tx_clk_mux": "net_tx"}
 
@@ -142,7 +142,7 @@ def pads(block):
             ok = side == wanted
         if not ok:
             check(False, f"{inst.getName()} on the {side} side, wanted {wanted}")
-    check(count == 74, f"{count} pads placed, 74 wanted")
+    check(count == 70, f"{count} pads placed, 70 wanted")
     check(not [f for f in failures if f.startswith("u_pad_")], "every pad on its side")
 
 
