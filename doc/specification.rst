@@ -532,10 +532,10 @@ interface document states them as rules:
 Floorplan
 ---------
 
-The die is square with a pad ring on four sides. ``flow/floorplan.py`` derives its sizes from the
-synthesized cell area (after the scan flops are swapped in and synthesis buffers are taken out) and the
-macro sizes each time the floorplan runs. The figures below are those of the synthesis at ``CHANNELS`` =
-20 with the order tracker's logic in (RTL commit 5def445).
+The die is square with a pad ring on four sides, and the core is a square in its middle. ``flow/floorplan.py``
+derives both from the synthesized cell area (after the scan flops are swapped in and synthesis buffers are
+taken out) and the macro sizes each time the floorplan runs. The figures below are those of the synthesis of
+the pinout with four scan chains (70,323 cells at ``CHANNELS`` = 20).
 
 .. list-table:: Die and core
    :header-rows: 1
@@ -544,15 +544,16 @@ macro sizes each time the floorplan runs. The figures below are those of the syn
    * - Figure
      - Derivation
    * - Cells
-     - 1.288 mm\ :sup:`2` (70,141 cells, 12,785 of them flops)
+     - 1.291 mm\ :sup:`2`
    * - Macros
      - 1.502 mm\ :sup:`2` of SRAM and 0.240 mm\ :sup:`2` of PHY, 1.742 mm\ :sup:`2`
    * - Core at 62% utilization
-     - (1.288 + 1.742) / 0.62 = 4.89 mm\ :sup:`2`, 2,211 um square
+     - (1.291 + 1.742) / 0.62 = 4.89 mm\ :sup:`2`, 2,211.7 um square, on the site grid 2,211.8 x
+       2,211.3 um
    * - Margin from die edge to core
      - bond pad 70 + seal ring 25 + pad 180 + ring zone 45 = 320 um
    * - Die from the core
-     - 2,211 + 2 x 320 = 2,851 um
+     - 2,211.8 + 2 x 320 = 2,851.8 um
    * - North pad row
      - 25 signal and 2 supply pads of 80 um, plus 5 um fillers on each side of the supply pads:
        27 x 80 + 20 = 2,180 um
@@ -560,22 +561,13 @@ macro sizes each time the floorplan runs. The figures below are those of the syn
      - the row lies between the corner cells, which sit inside the bond pads and seal margin:
        2,180 + 2 x (70 + 25 + 180) = 2,730 um
    * - Die
-     - the larger, rounded up to 10 um: 3,070 um
-   * - Core
-     - 2,430 x 2,427 um on the site grid, 5.90 mm\ :sup:`2`
+     - the larger, rounded up to 1 um: 2,852 um, 8.134 x 10\ :sup:`6` um\ :sup:`2`
    * - Starting utilization
-     - (1.288 + 1.742) / 5.90 = 51.4%
+     - (1.291 + 1.742) / (2,211.8 x 2,211.3) = 62.0%
 
-Utilization here counts cells and macros over the core area. The plan estimated 95,000 cells, about
-48,000 of them in the host channels, and a die of 3,100 um set by utilization. The synthesized design is
-smaller even at the top of the channel range (70,141 cells at 20 channels), so the north pad row sets the
-die and the starting utilization is 51.4%, below the 62% target. The core
-cannot shrink to match in width either: the north and south macro rows (685 + 784 or 853 + 685 um, with
-their edge strips and the gaps the pad nets need) set it. A core lowered to 2,015 um to reach 61.9% was
-tried and rejected: it quadrupled the global route overflow and left -2.84 ns of setup after global route.
-The miss stands in ``signoff/pending`` under ``floorplan_utilization`` with its figure. No logic is added to reach a size. The
-spare area widens the centre band and the shelves, which eases the congestion the plan feared. The north
-row is full: the pads leave about 1.25 um between neighbours.
+Utilization here counts cells and macros over the core area. The die is rounded to 1 um rather than 10 um,
+because 2,860 um would miss the die area goal of 8.15 x 10\ :sup:`6` um\ :sup:`2`. No logic is added to reach
+a size.
 
 The north side holds the clocks, resets, SPI and test pads, the east side the network port (receive in the
 north half, transmit in the south half), the west side the PHY's analog pads, and the south side the main
@@ -584,49 +576,57 @@ side one ``VDD`` and one ``VSS`` pad. The north row has no I/O supply pair becau
 room for 28 pads there. The I/O supply rails of the pad cells run unbroken through the corner cells, so the
 north pads draw ``IOVDD`` and ``IOVSS`` from the pairs on the other three sides.
 
-SRAM pins lie on Metal2 along one long edge, and the macros block Metal1 to Metal4. No macro is rotated:
-each is placed in R0 or MX so that its long edge runs west to east, along the data flow. Most macros are
-placed as facing pairs along the north and south core edges. The outer macro's pins face the centre and
-the inner macro's pins face the edge, so both open onto one logic shelf of 200 um (two 20 um halos and
-160 um of rows) that holds their interface flops and hold cells.
+SRAM pins lie on Metal2 along one long edge, and the macros block Metal1 to Metal4, so all north-south
+signal traffic (Metal2 and Metal4) passes between macros. Ten memories are placed in R0 or MX along the
+north and south core edges, as facing pairs across a logic shelf of 200 um (two 20 um halos and 160 um of
+rows) that holds their interface flops and hold cells. The outer memory's pins face the centre and the inner
+memory's pins face the edge. The two UTMI buffers stand in a column along the west edge, turned R90 so that
+their pins face east onto a shelf of their own, one above and one below the PHY.
 
 .. list-table:: Macro placement
    :header-rows: 1
 
    * - Place
-     - Outer macro (at the core edge)
-     - Inner macro
-   * - north-west
-     - ``u_utmi_rx_buf``
-     - none
-   * - north-middle
+     - West end
+     - East end
+   * - west column, north
+     - ``u_utmi_rx_buf`` (R90)
+     -
+   * - west column, south
+     - ``u_utmi_tx_buf`` (R90)
+     -
+   * - north outer row
      - ``u_bulk_ring``
+     - ``u_slot_table``, ``u_frame_rx0``
+   * - north inner row
      - ``u_desc_mirror``
-   * - north-east
-     - ``u_frame_rx0``
-     - ``u_frame_rx1``
-   * - south-west
-     - ``u_utmi_tx_buf``
-     - ``u_slot_table``, at its east end
-   * - south-middle
+     - ``u_frame_rx1``, stepped towards the centre
+   * - south outer row
      - ``u_intr_ring``
-     - ``u_completion_rec``, ``u_replay_rec`` side by side
-   * - south-east
      - ``u_frame_tx0``
-     - ``u_frame_tx1``
+   * - south inner row
+     - ``u_completion_rec``, ``u_replay_rec``
+     - ``u_frame_tx1``, stepped towards the centre
 
-Each pair stack is 20 (edge strip) + 220 (tallest outer macro) + 200 (shelf) + 220 (inner) = 660 um
-tall, so the centre band keeps about 1,100 um between the inner macros (1,068 um of rows inside their
-halos) for the host channels, the datapath, the scheduler and the order tracker. The west and east columns
-are 685 um wide, each 20 um from the core edge, and the middle pairs are centred between them. The
-north-middle pair is 784 um wide, which leaves two gaps of 117 um. The south-middle inner row (two 417 um
-macros 20 um apart) is 853 um wide, which leaves two gaps of 83 um. The UTMI buffers stand alone at the
-west, so each pair's shelf has an open side and the gaps carry the north pads' nets and the clock trunks.
-``core_clk`` and ``net_ref_clk`` are placed over the gap between the north-middle and north-east pairs.
+The column is 20 (edge strip) + 220 (turned buffer) + 200 (shelf) = 440 um wide, and the rows start at its
+east side. The outer rows end at the 20 um edge strip, 1,752 um long, and the inner rows 60 um short of the
+east edge, 1,712 um long, so a 40 um lane strip of rows runs beside the east pads. The north outer row
+leaves a gap of 40 um between the bulk ring and the slot table, and ``core_clk`` and ``net_ref_clk`` are
+placed over it. Memories side by side in one row stand 5 um apart, and such slits are closed to the global
+router.
 
-``u_phy`` sits in the middle of the west edge with its analog pins towards the west pads and its UTMI pins
-facing east to ``utmi_link``. Its origin lies on the 0.48 um by 0.42 um track grid, so its Metal3 pins sit
-on routing tracks. The network capture and launch flops sit within 100 um of their pads.
+Each inner row's east memory is stepped towards the centre by the height of the west memories, both halos
+and 80 um of rows, so no west-east line crosses two inner memories. The shelf's nets pass the west memory
+through the gap east of it (242 um in the north, 187 um in the south) and the east memory through the band
+of rows between the two levels. With both inner memories in one line, the single gap of each inner row
+carried all of its shelf's traffic and overflowed. The stacks are therefore 559 um (north) and 631 um
+(south) deep at the west end, and 899 and 971 um at the east end. This leaves a centre band of 1,021 um
+between the inner memories at the west and 342 um between the stepped frame buffers at the east.
+
+``u_phy`` sits in the middle of the west edge, between the two UTMI buffers with about 100 um on each side,
+with its analog pins towards the west pads and its UTMI pins facing east to ``utmi_link``. Its origin lies
+on the 0.48 um by 0.42 um track grid, so its Metal3 pins sit on routing tracks. The network capture and
+launch flops sit within 100 um of their pads, in the lane strip.
 
 Clock tree
 ----------
