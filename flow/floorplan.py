@@ -101,7 +101,8 @@ def main():
     # Size the die from the north pad row, whose supply pads need fillers beside them, or from the core
     pads = inventory["pads"]
     north = NORTH_WEST + NORTH_CLOCKS + NORTH_EAST
-    north_row = len(north) * PAD_WIDTH + 2 * 4 * 5.0
+    supplies = [name for name in north if re.fullmatch(r"(io)?v(dd|ss)_n\d+", name)]
+    north_row = len(north) * PAD_WIDTH + 2 * 5.0 * len(supplies)
     ring_offset = BOND_PAD + SEAL_MARGIN
     margin = ring_offset + PAD_HEIGHT + RING_ZONE
     die_from_row = north_row + 2 * (ring_offset + CORNER)
