@@ -119,3 +119,23 @@ this table give the cause and fix of each run that decided something.
      - 0
      - 1,480,028
      - `012_signoff.rst <012_signoff.rst>`_
+   * - 14
+     - fd87108
+     - global routing
+     - -0.946
+     - -3.552
+     - +0.411
+     - 1,327
+     - n/a
+     - 1,508,659
+     - `014_floorplan_square.rst <014_floorplan_square.rst>`_
+   * - 15
+     - 7f1d9d3 (70,323 synthesized cells)
+     - detailed routing
+     - +0.198
+     - 0
+     - +0.379
+     - 622
+     - 0
+     - 1,496,403
+     - `015_die_goal.rst <015_die_goal.rst>`_
