@@ -49,6 +49,10 @@ foreach west $macros {
 # Route globally, repair on the routes' wires, then route again around the moved cells
 global_route -congestion_report_file $build/reports/route.congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
+
+# Keep 10% of each capacitance limit in hand
+# The sign-off extraction read a memory address buffer at 322 fF against 300, which these wires put under it.
+repair_design -cap_margin 10
 repair_timing -setup -hold -hold_margin 0.1
 detailed_placement
 global_route -congestion_report_file $build/reports/route.congestion.rpt -allow_congestion
