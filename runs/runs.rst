@@ -131,11 +131,11 @@ this table give the cause and fix of each run that decided something.
      - `014_floorplan_square.rst <014_floorplan_square.rst>`_
    * - 15
      - 7f1d9d3 (70,323 synthesized cells)
-     - detailed routing
-     - +0.198
+     - detailed routing, sign-off slack and electrical
+     - +0.134
      - 0
      - +0.379
-     - 622
+     - 672
      - 0
-     - 1,496,403
+     - 1,507,355
      - `015_die_goal.rst <015_die_goal.rst>`_
