@@ -86,7 +86,8 @@ def starting_utilization(block):
           f"starting utilization {100 * share:.1f}% at most {100 * UTILIZATION:.0f}%")
     north_pads = [i for i in block.getInsts() if i.getName().startswith("u_pad_") and i.getMaster().isPad()
                   and pad_side(block, i) == "north"]
-    row_die = len(north_pads) * 80.0 + 40.0 + 550.0
+    supplies = [i for i in north_pads if re.fullmatch(r"u_pad_(io)?v(dd|ss)_n\d+", i.getName())]
+    row_die = len(north_pads) * 80.0 + 10.0 * len(supplies) + 550.0
     print(f"  {len(north_pads)} north pads need a die of {row_die:.0f} um")
 
     # Judge the figure against the target itself; a miss passes only while the pending list names it
