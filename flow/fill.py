@@ -90,7 +90,8 @@ def build_keepouts(lefs):
     """Regions that no fill of a group may touch, widened by their distance."""
     die = top.bbox()
     cells, macros, pads = outlines(lefs)
-    frame = kdb.Region(die.enlarged(micron(50), micron(50))) - kdb.Region(die.enlarged(-micron(SEAL_MARGIN), -micron(SEAL_MARGIN)))
+    # Make the frame a tile wide, since the last row and column of tiles reach past the die
+    frame = kdb.Region(die.enlarged(micron(TILE), micron(TILE))) - kdb.Region(die.enlarged(-micron(SEAL_MARGIN), -micron(SEAL_MARGIN)))
     trans = flat(26, 0).sized(micron(TRANS_SPACE))
     no_metal = flat(160, 0)
     feol = frame + cells.sized(micron(CELL_MARGIN)) + pads.sized(micron(PAD_MARGIN)) + trans
