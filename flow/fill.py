@@ -19,6 +19,19 @@ METAL_PITCH = (5.1, 5.1)
 METAL_CUT = 0.5
 MIN_WIDTH = 1.0
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+HORIZONTAL = {"Metal1", "Metal3", "Metal5"}  # preferred wire direction
+
+# Dense metal pattern for density windows that fall short
+# Pieces reach the 5.0 um limit of MxFil.a2 and keep 0.43 um to metal and to each other (MxFil.b, MxFil.c: 0.42).
+DENSE_PITCH = (5.43, 5.43)
+DENSE_CUT = 0.43
+DENSE_SPACE = 0.43
+MAX_SIZE = 5.0
+
+# Density windows of MxFil.h, each to hold this share of metal with fill (rule 25%)
+WINDOW = 800.0
+WINDOW_STEP = 400.0
+WINDOW_AIM = 0.265
 
 # Distances to what the fill keeps away from, in um
 SEAL_MARGIN = 25.0        # die edge to the bond pads, left free for the seal ring
@@ -30,11 +43,12 @@ FEOL_SPACE = 0.5          # Activ fill to the pairs (AFil.b: 0.42)
 FILL_SPACE = 0.45         # between fill pieces (AFil.b, MxFil.b: 0.42)
 TRANS_SPACE = 1.1         # any fill to TRANS (AFil.e, GFil.f, MxFil.d)
 PWELL_BLOCK_SPACE = 1.5   # Activ fill to PWell:block (AFil.i)
-TILE = 102.0              # holds whole pitch cells of every pattern
+TILE = 102.0              # holds whole pitch cells of the regular patterns
 
 layout = None
 top = None
 keepouts = {}
+bands = ([], [])
 
 
 def micron(value):
@@ -129,26 +143,46 @@ def select(candidates, blocking):
     return region.not_interacting(blocking)
 
 
-def cut_lines(tile, pitch, width):
-    """Lines of the pattern's grid across the tile, one on each of its edges."""
+def cut_lines(tile, pitch, width, columns=True, rows=True, shift=0.0):
+    """Lines of the pattern's grid across the tile, and one on each of its edges."""
     half = micron(width) // 2
+    xs = set(range(tile.left + micron(shift), tile.right, micron(pitch[0]))) if columns else set()
+    ys = set(range(tile.bottom + micron(shift), tile.top, micron(pitch[1]))) if rows else set()
     lines = kdb.Region()
-    for x in range(tile.left, tile.right + 1, micron(pitch[0])):
+    for x in sorted(xs | {tile.left, tile.right}):
         lines.insert(kdb.Box(x - half, tile.bottom, x + half, tile.top))
-    for y in range(tile.bottom, tile.top + 1, micron(pitch[1])):
+    for y in sorted(ys | {tile.bottom, tile.top}):
         lines.insert(kdb.Box(tile.left, y - half, tile.right, y + half))
     return lines
 
 
+def opened(region):
+    half = micron(MIN_WIDTH) // 2
+    return region.sized(-half).sized(half).merged()
+
+
+def sound(parts, space):
+    """Pieces that break neither the width nor the spacing rule, such as two that touch at a corner."""
+    bad = parts.width_check(micron(MIN_WIDTH)).polygons(1) + parts.space_check(micron(space)).polygons(1)
+    return parts.not_interacting(bad)
+
+
 def pieces(free, tile, pitch, cut):
     """Free area cut on the grid into pieces of at least the minimum width."""
-    half = micron(MIN_WIDTH) // 2
-    wide = free.sized(-half).sized(half).merged()
-    parts = (wide - cut_lines(tile, pitch, cut)).sized(-half).sized(half).merged()
+    parts = opened(opened(free) - cut_lines(tile, pitch, cut))
+    return sound(parts, FILL_SPACE)
 
-    # Drop pieces that would still break the width or spacing rules, such as two that touch at a corner
-    bad = parts.width_check(micron(MIN_WIDTH)).polygons(1) + parts.space_check(micron(FILL_SPACE)).polygons(1)
-    return parts.not_interacting(bad)
+
+def dense_pieces(free, tile, horizontal, shift=0.0):
+    """Free area cut across the layer's wires, and along them only where a piece is still too long."""
+    # A fixed grid splits many gaps between parallel wires into slivers under the minimum width, so gaps are cut
+    # across first and only pieces longer than MAX_SIZE are cut again.
+    across = cut_lines(tile, DENSE_PITCH, DENSE_CUT, columns=horizontal, rows=not horizontal, shift=shift)
+    parts = opened(opened(free) - across)
+    limit = micron(MAX_SIZE) + 1
+    long = parts.with_bbox_max(limit, None)
+    parts = parts.with_bbox_max(0, limit) + opened(long - cut_lines(tile, DENSE_PITCH, DENSE_CUT, shift=shift))
+    return sound(parts, DENSE_SPACE)
 
 
 def fill_feol(tile):
@@ -174,34 +208,71 @@ def fill_feol(tile):
     return placed
 
 
-def fill_metal(tile):
-    placed = {}
+def band_boxes(tile):
+    """Cells of the window grid that overlap the tile, clipped to it."""
+    boxes = {}
+    xs, ys = bands
+    for i in range(len(xs) - 1):
+        for j in range(len(ys) - 1):
+            box = kdb.Box(xs[i], ys[j], xs[i + 1], ys[j + 1]) & tile
+            if not box.empty() and box.area() > 0:
+                boxes[(i, j)] = box
+    return boxes
+
+
+def fill_metal(tile, dense=()):
+    placed, areas = {}, {}
     halo = tile.enlarged(micron(3), micron(3))
     for name, layer in METALS.items():
-        metal = kdb.Region()
+        if dense and name not in dense:
+            continue
+        drawn, metal = kdb.Region(), kdb.Region()
         for datatype in (0, 2, 22):
             index = layout.find_layer(layer, datatype)
             if index is not None:
-                metal.insert(kdb.Region(top.begin_shapes_rec_touching(index, halo)))
+                shapes = kdb.Region(top.begin_shapes_rec_touching(index, halo))
+                metal.insert(shapes)
+                if datatype != 2:
+                    drawn.insert(shapes)
 
         # Take each slanted shape, as in the pad ring's corner cells, as its bounding box to keep the fill on the grid
         metal.merged_semantics = False
         slanted = metal.non_rectilinear()
         if not slanted.is_empty():
             metal = metal.rectilinear() + slanted.extents()
-        free = kdb.Region(tile) - keepouts[name] - metal.sized(micron(METAL_SPACE))
-        placed[(layer, 22)] = list(pieces(free, tile, METAL_PITCH, METAL_CUT).each())
-    return placed
+        if name in dense:
+            free = kdb.Region(tile) - keepouts[name] - metal.sized(micron(DENSE_SPACE))
+            shapes = dense_pieces(free, tile, name in HORIZONTAL)
+
+            # Fill what the first grid left on a grid shifted by half its pitch
+            rest = free - shapes.sized(micron(DENSE_SPACE))
+            shapes += dense_pieces(rest, tile, name in HORIZONTAL, DENSE_PITCH[0] / 2)
+        else:
+            free = kdb.Region(tile) - keepouts[name] - metal.sized(micron(METAL_SPACE))
+            shapes = pieces(free, tile, METAL_PITCH, METAL_CUT)
+        placed[(layer, 22)] = list(shapes.each())
+
+        # Measure the metal with fill in each cell of the window grid, as the density rules count it
+        slits = layout.find_layer(layer, 24)
+        if slits is not None:
+            drawn -= kdb.Region(top.begin_shapes_rec_touching(slits, halo))
+        covered = (drawn + shapes).merged() & kdb.Region(tile)
+        areas[name] = {cell: (covered & kdb.Region(box)).area() for cell, box in band_boxes(tile).items()}
+    return placed, areas
 
 
 def work(task):
-    kind, tile = task
-    result = fill_feol(tile) if kind == "FEOL" else fill_metal(tile)
+    kind, tile, dense = task
+    if kind == "FEOL":
+        placed, areas = fill_feol(tile), {}
+    else:
+        placed, areas = fill_metal(tile, dense)
+
     # Pass each polygon as its hull and holes, since a piece can surround a via's landing
     return {layer: [[[(point.x, point.y) for point in polygon.each_point_hull()]]
                     + [[(point.x, point.y) for point in polygon.each_point_hole(hole)] for hole in range(polygon.holes())]
                     for polygon in polygons]
-            for layer, polygons in result.items()}
+            for layer, polygons in placed.items()}, areas
 
 
 def rebuild(contours):
@@ -211,34 +282,134 @@ def rebuild(contours):
     return polygon
 
 
+def chip_box():
+    """Outline that the density rules measure: the prBoundary, else the seal ring's boundary, else the extent."""
+    for layer, datatype in ((189, 0), (39, 4)):
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            box = kdb.Region(top.begin_shapes_rec(index)).bbox()
+            if not box.empty():
+                return box
+    return top.bbox()
+
+
+def window_origins(low, high):
+    """Window origins on one axis: a grid from the low edge, and one more window ending on the high edge."""
+    size, step = micron(WINDOW), micron(WINDOW_STEP)
+    count = max(1, 1 + (high - low - size) // step)
+    origins = [low + step * k for k in range(count)]
+    if high - low > size + (count - 1) * step:
+        origins.append(high - size)
+    return origins
+
+
+def densities(coverage, windows):
+    """Share of each window that the metal with fill covers, on each layer."""
+    totals = {name: {} for name in METALS}
+    for areas in coverage.values():
+        for name, cells in areas.items():
+            for cell, area in cells.items():
+                totals[name][cell] = totals[name].get(cell, 0) + area
+    xs, ys = bands
+    result = {}
+    for name, cells in totals.items():
+        for number, window in enumerate(windows):
+            covered = sum(area for (i, j), area in cells.items()
+                          if window.left <= xs[i] and xs[i + 1] <= window.right
+                          and window.bottom <= ys[j] and ys[j + 1] <= window.top)
+            result[(name, number)] = covered / window.area()
+    return result
+
+
+def corner(window):
+    return f"({window.left * layout.dbu:.0f}, {window.bottom * layout.dbu:.0f})"
+
+
+def run(tasks, threads, started):
+    """Results of the tasks in task order, so that any thread count writes the same GDS."""
+    with multiprocessing.get_context("fork").Pool(threads) as pool:
+        for done, result in enumerate(pool.imap(work, tasks, chunksize=8), 1):
+            if done % max(1, len(tasks) // 10) == 0:
+                print(f"fill: {done} of {len(tasks)} tiles after {time.time() - started:.0f} s", flush=True)
+            yield result
+
+
 def add_fill(target, lefs, threads=2):
     """Adds the fill to the top cell of target and returns the shape count of each layer."""
-    global layout, top, keepouts
+    global layout, top, keepouts, bands
     layout, top = target, target.top_cell()
     started = time.time()
     keepouts = build_keepouts(lefs)
     print(f"fill: keep-outs ready after {time.time() - started:.0f} s", flush=True)
 
+    # Lay the windows of the density rules over the chip, and cut the chip into cells at their edges
+    chip = chip_box()
+    size = micron(WINDOW)
+    columns, rows = window_origins(chip.left, chip.right), window_origins(chip.bottom, chip.top)
+    windows = [kdb.Box(x, y, x + size, y + size) & chip for x in columns for y in rows]
+    bands = tuple(sorted({min(max(edge, low), high) for origin in origins for edge in (origin, origin + size)})
+                  for origins, low, high in ((columns, chip.left, chip.right), (rows, chip.bottom, chip.top)))
+
     # Cut the die into tiles on the patterns' grid
     die = top.bbox()
     step = micron(TILE)
-    tasks = []
-    for kind in ("FEOL", "metal"):
-        for x in range(die.left, die.right, step):
-            for y in range(die.bottom, die.top, step):
-                tasks.append((kind, kdb.Box(x, y, x + step, y + step)))
+    tiles = [kdb.Box(x, y, x + step, y + step)
+             for x in range(die.left, die.right, step) for y in range(die.bottom, die.top, step)]
 
-    # Fill the tiles in parallel and take their results in task order, so that any thread count writes the same GDS
-    counts = {}
-    with multiprocessing.get_context("fork").Pool(threads) as pool:
-        for done, result in enumerate(pool.imap(work, tasks, chunksize=8), 1):
-            for (layer, datatype), polygons in result.items():
+    # Fill every tile, the metal into scratch layers, so that a tile can be filled again
+    scratch = {layer: layout.insert_layer(kdb.LayerInfo()) for layer in METALS.values()}
+    tasks = [("FEOL", tile, ()) for tile in tiles] + [("metal", tile, ()) for tile in tiles]
+    coverage, counts = {}, {}
+    for number, (result, areas) in enumerate(run(tasks, threads, started)):
+        feol = number < len(tiles)
+        for (layer, datatype), polygons in result.items():
+            if feol:
                 shapes = top.shapes(layout.layer(layer, datatype))
-                for contours in polygons:
-                    shapes.insert(rebuild(contours))
                 counts[(layer, datatype)] = counts.get((layer, datatype), 0) + len(polygons)
-            if done % (len(tasks) // 10) == 0:
-                print(f"fill: {done} of {len(tasks)} tiles after {time.time() - started:.0f} s", flush=True)
+            else:
+                shapes = top.shapes(scratch[layer])
+            for contours in polygons:
+                shapes.insert(rebuild(contours))
+        if not feol:
+            coverage[number - len(tiles)] = areas
+
+    # Find the windows that fall short of the aim on each metal
+    before = densities(coverage, windows)
+    short = sorted(key for key, share in before.items() if share < WINDOW_AIM)
+    for name in METALS:
+        number = min(range(len(windows)), key=lambda n: before[(name, n)])
+        print(f"fill: {name} lowest window {corner(windows[number])} at {100 * before[(name, number)]:.2f}%", flush=True)
+    print(f"fill: {len(short)} windows under {100 * WINDOW_AIM:.1f}% with the regular pattern", flush=True)
+
+    # Fill the tiles of each short window again with the dense pattern
+    dense = {}
+    for name, number in short:
+        for tile_number, tile in enumerate(tiles):
+            if (tile & windows[number]).area() > 0:
+                dense.setdefault(tile_number, set()).add(name)
+    tasks = [("metal", tiles[number], tuple(sorted(names))) for number, names in sorted(dense.items())]
+    for number, (result, areas) in zip(sorted(dense), run(tasks, threads, started)):
+        for (layer, _), polygons in result.items():
+            shapes = top.shapes(scratch[layer])
+            for shape in [shape for shape in shapes.each_overlapping(tiles[number]) if shape.bbox().inside(tiles[number])]:
+                shapes.erase(shape)
+            for contours in polygons:
+                shapes.insert(rebuild(contours))
+        coverage[number].update(areas)
+
+    # Report the windows that were short
+    after = densities(coverage, windows)
+    for key in short:
+        name, number = key
+        verdict = "" if after[key] >= WINDOW_AIM else f", still under {100 * WINDOW_AIM:.1f}%"
+        print(f"fill: {name} window {corner(windows[number])} from {100 * before[key]:.2f}% to {100 * after[key]:.2f}%"
+              f" in {sum(name in names for names in dense.values())} dense tiles{verdict}", flush=True)
+
+    # Move the metal fill to the filler datatype
+    for layer, index in scratch.items():
+        top.shapes(layout.layer(layer, 22)).insert(top.shapes(index))
+        counts[(layer, 22)] = top.shapes(index).size()
+        layout.delete_layer(index)
     for (layer, datatype), count in sorted(counts.items()):
         print(f"fill: {layer}/{datatype}: {count} shapes", flush=True)
     print(f"fill: done after {time.time() - started:.0f} s", flush=True)
