@@ -99,6 +99,7 @@
       "+test=control",
       "+test=ordering",
       "+test=periodic",
+      "+test=priority",
       "+test=suspend",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
     ]
