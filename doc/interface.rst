@@ -686,9 +686,25 @@ A slot-table entry is 16 bits: [15] valid, [7:0] descriptor index, [14:8] 0. Its
 ``{microframe mod 64, entry}``, with 8 entries (3 bits) per microframe. At the start of each microframe the
 chip polls, in entry order, every valid entry's descriptor that has a transfer waiting, then serves bulk and
 control transfers round robin for the rest of the microframe. An interrupt endpoint with interval 8 is
-entered in 8 of the 64 microframe rows, for example. The polls keep this order only while the link has
-room for commands: with the link's queue full, bulk and control picks can take the room that opens first,
-and a poll can come late in the microframe (the specification's known limitations give a case).
+entered in 8 of the 64 microframe rows, for example.
+
+The link's command queue holds 7 transactions. Bulk and control transfers can fill it in the few cycles
+between the SOF and the first poll, so the polls of a microframe can go out behind up to 7 of their
+transactions. Once a poll is due, it takes the next room in the queue ahead of every bulk and control
+transaction but the two already in the issue stage, and bulk and control transfers get the rooms that no due
+poll asks for. This order holds for
+the first 100 us of the microframe. After that, polls and round-robin picks share the queue, so a periodic
+endpoint that cannot issue (an interrupt OUT whose data has not arrived, for example) never holds bulk and
+control transfers for more than the 80% of a microframe that USB gives to periodic transfers.
+
+A periodic IN transaction is issued only when the interrupt ring has a free slot (see `Credits and
+slots`_). While you hold the 4 unused interrupt credits that the chip grants, 4 slots are left for IN, so
+the fifth periodic IN of a microframe waits until the result of an earlier one frees a slot, and bulk and
+control transactions can go out in between. In the testbench's priority run on the RTL of 0736a79, with
+NAKing interrupt IN endpoints in all 8 entries of each row beside 12 NAKing bulk and control transfers,
+every poll went out in its own microframe, the last one at most 30.3 us after the SOF. Keep the periodic transactions of a
+microframe, together with 7 bulk packets of the largest size your devices use, within 100 us, so that every
+poll finishes in its microframe.
 
 Transfers
 ~~~~~~~~~

@@ -40,7 +40,12 @@ once by ``CHANNELS`` in ``uhp_pkg`` (20, the top of the accepted range of 4 to 2
    * - ``uframe_scheduler``
      - core
      - At each microframe start it walks the 8 slot-table entries of the microframe, then serves bulk and
-       control transfers round robin, and keeps the link's command queue full.
+       control transfers round robin, and keeps the link's command queue full. For three cycles after each
+       pick of a due periodic channel it makes no round-robin pick, so a due pick that the issue stage drops
+       for want of queue room is picked again before any bulk or control pick, and takes the next room. The
+       hold ends 100 us into the microframe, which keeps the USB share of 20% for bulk and control. The
+       testbench's priority run checks this order with every slot-table entry polled beside NAKing bulk
+       and control transfers that keep the queue full.
    * - ``host_channels``
      - core
      - ``CHANNELS`` context register sets (endpoint, toggle, split state, error count, retry state, byte
@@ -843,10 +848,8 @@ Known limitations
   that answers in 96 to 111 bit times. A slower device or heavy stuffing leaves fewer.
 * A utmi reset ends every request that had a command in the link with status ERROR, so an IN packet
   already acknowledged on the bus when the reset came can be lost.
-* The periodic polls keep their place at the start of the microframe only while the link's command queue
-  has room. With the queue full, every pick is dropped, and the scheduler alternates a due channel's pick
-  with a round-robin pick, so the room that opens can go to bulk and control picks first. In a bench run
-  with 17 NAKing control transfers, the third polled interrupt IN went out about 53 us after the SOF. No
-  bench check covers this case.
+* A periodic IN transaction needs a free slot of the interrupt ring, and the remote's 4 unused interrupt
+  credits keep 4 slots aside. The fifth and later periodic IN polls of a microframe therefore wait for an
+  earlier poll's result, and bulk and control transactions can go out between them.
 * The starting utilization is 51.4%, below the 62% target, as the floorplan section explains.
 * Power and IR drop figures on this page are estimates until the sign-off run measures them.
