@@ -109,10 +109,14 @@ finish: $(BUILD)/$(TOP).gds
 # Views for integration: GDS, LEF, Liberty and SPEF at each corner, netlist and SDC
 # Each corner is written in a session of its own, so no corner's delays leak into another's model.
 handoff: finish
+	rm -rf $(BUILD)/handoff
 	for corner in slow fast; do \
 	  HANDOFF_CORNER=$$corner $(PNR_RUN) -log $(BUILD)/logs/handoff_$$corner.log flow/handoff.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/logs/handoff_$$corner.log; exit 1; }; \
+	  grep "^handoff:" $(BUILD)/logs/handoff_$$corner.log; \
 	done
+	cp $(SDC) $(BUILD)/handoff/$(TOP).func.sdc
+	cp $(SHIFT_SDC) $(BUILD)/handoff/$(TOP).shift.sdc
 	cp $(BUILD)/$(TOP).gds $(BUILD)/handoff/$(TOP).gds
 	ls $(BUILD)/handoff
 

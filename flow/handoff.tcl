@@ -4,20 +4,74 @@ source flow/common.tcl
 
 set corner $::env(HANDOFF_CORNER)
 set out $build/handoff
-file mkdir $out
+set work $build/handoff_work
+file mkdir $out $work
 
-open_stage finish
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -corner [lsearch -exact {slow fast} $corner]
-
-# Write the corner's parasitics and timing model
-write_spef $out/$top.$corner.spef
-write_timing_model -corner $corner -library_name ${top}_$corner $out/$top.$corner.lib
-
-# Write netlist, abstract and constraints once, with the slow corner
+# Open the final database with this corner's views alone
+# A second corner in the session would mix its clock latency into this corner's model.
+read_db $build/finish.odb
 if {$corner eq "slow"} {
-  write_verilog $out/$top.v
-  write_abstract_lef $out/$top.lef
-  write_sdc -map_hpins $out/$top.sdc
+  set libs [list $stdcell_slow $io_slow {*}$::env(FLOW_SLOW_MACRO_LIBS)]
+  set capacitance_scale 1.12
+} else {
+  set libs [list $stdcell_fast $io_fast {*}$::env(FLOW_FAST_MACRO_LIBS)]
+  set capacitance_scale 0.88
 }
+foreach lib $libs {
+  read_liberty $lib
+}
+
+# Take the board drive out of the constraints for the model
+# The driving cell names the slow library, and its delay would be counted into every input arc.
+set handle [open $::env(FLOW_SDC)]
+set lines {}
+foreach line [split [read $handle] \n] {
+  if {![regexp {^\s*set_driving_cell\s} $line]} {
+    lappend lines $line
+  }
+}
+close $handle
+set model_sdc $work/model.sdc
+set handle [open $model_sdc w]
+puts $handle [join $lines \n]
+close $handle
+set ::clock_tree_built 1
+read_sdc $model_sdc
+flow_hook_constraints
+
+# Extract with the flow's rules and scale capacitance to the corner
+# The rules hold one nominal model. Sign-off times slow with wire capacitance 12% up and fast with it 12%
+# down, so the views take the same through the SPEF's capacitance unit.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $work/$top.nominal.spef
+set input [open $work/$top.nominal.spef]
+set output [open $out/$top.$corner.spef w]
+set scaled 0
+while {[gets $input line] >= 0} {
+  if {[regexp {^\*C_UNIT 1 PF} $line]} {
+    puts $output "*C_UNIT $capacitance_scale PF"
+    set scaled 1
+    break
+  }
+  puts $output $line
+}
+fcopy $input $output
+close $input
+close $output
+file delete $work/$top.nominal.spef
+if {!$scaled} {
+  error "handoff: no capacitance unit of 1 PF in the extracted SPEF"
+}
+read_spef $out/$top.$corner.spef
+
+# Write the corner's timing model
+write_timing_model -library_name ${top}_$corner $out/$top.$corner.lib
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Write netlist and abstract once, from the slow session
+if {$corner eq "slow"} {
+  write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_* sg13g2_decap_*} $out/$top.v
+  write_abstract_lef $out/$top.lef
+}
+puts "handoff: $corner corner written to $out"
