@@ -55,7 +55,7 @@ COMMON := flow/common.tcl $(PNR_HOOKS) tools/tools.mk $(FLOW_MACRO_LEFS) $(FLOW_
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn place cts route finish handoff equiv bench xcheck scan_shift clock_check memory_paths congestion_map signoff project_checks model tcl clean layout-picture FORCE
+.PHONY: all synth floorplan pdn place cts route finish handoff handoff_check equiv bench xcheck scan_shift clock_check memory_paths congestion_map signoff project_checks model tcl clean layout-picture FORCE
 all: finish
 
 # Synthesis
@@ -119,6 +119,25 @@ handoff: finish
 	cp $(SHIFT_SDC) $(BUILD)/handoff/$(TOP).shift.sdc
 	cp $(BUILD)/$(TOP).gds $(BUILD)/handoff/$(TOP).gds
 	ls $(BUILD)/handoff
+
+# Read-back check of the hand-off views, each step in a fresh session
+HANDOFF_VIEWS ?= $(BUILD)/handoff
+
+handoff_check:
+	@mkdir -p $(BUILD)/logs; passed=0; failed=0; \
+	run() { name=$$1; shift; log=$(BUILD)/logs/handoff_check.$$(echo $$name | tr ' ' _).log; echo "== $$name"; \
+	  if env HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_WORK=$(BUILD)/handoff_check HANDOFF_DEF=$(BUILD)/$(TOP).def "$$@" \
+	    openroad -no_init -no_splash -exit checks/handoff_check.tcl > $$log 2>&1; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$name: FAILED (log $$log)"; fi; \
+	  grep -E "^  (ok|FAIL|info) |^handoff check" $$log; }; \
+	run "abstract netlist and layout" HANDOFF_STEP=views; \
+	for mode in func shift; do run "constraints $$mode" HANDOFF_STEP=sdc HANDOFF_MODE=$$mode; done; \
+	for corner in slow fast; do \
+	  run "flat timing $$corner" HANDOFF_STEP=flat HANDOFF_CORNER=$$corner; \
+	  run "timing model $$corner" HANDOFF_STEP=model HANDOFF_CORNER=$$corner; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Equivalence of the last layout netlist with the RTL
 equiv: $(BUILD)/$(EQUIV_STAGE).odb

@@ -1,0 +1,379 @@
+# Read-back check of the hand-off views
+
+set step $::env(HANDOFF_STEP)
+set views $::env(HANDOFF_VIEWS)
+set work $::env(HANDOFF_WORK)
+set top $::env(FLOW_TOP)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set margin 0.02
+set failures 0
+file mkdir $work
+
+proc check {ok text} {
+  global failures
+  if {$ok} {
+    puts "  ok    $text"
+  } else {
+    puts "  FAIL  $text"
+    incr failures
+  }
+}
+
+proc finish {} {
+  global step failures
+  puts "handoff check $step: $failures failed"
+  exit [expr {$failures > 0}]
+}
+
+proc corner_libs {corner} {
+  global kit
+  if {$corner eq "slow"} {
+    return [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib {*}$::env(FLOW_SLOW_MACRO_LIBS)]
+  }
+  return [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+            $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib {*}$::env(FLOW_FAST_MACRO_LIBS)]
+}
+
+# Read the kit's and the macros' LEF, then the corner's Liberty with the hand-off netlist
+proc read_lefs {} {
+  global kit
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+  read_lef $::env(FLOW_PLATFORM)/lef/bondpad_70x70.lef
+  foreach lef $::env(FLOW_MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+
+proc read_netlist {corner} {
+  global views top
+  foreach lib [corner_libs $corner] {
+    read_liberty $lib
+  }
+  read_verilog $views/$top.v
+  link_design $top
+}
+
+# Run a Tcl command and return what the tools reported while it ran
+proc captured {command} {
+  utl::teeStringBegin
+  set status [catch {uplevel 1 $command} message]
+  set text [utl::teeStringEnd]
+  if {$status} {
+    append text "\nERROR $message"
+  }
+  return $text
+}
+
+# Write the functional constraints without board drive, as the timing models were made
+proc model_sdc {} {
+  global views top work
+  set handle [open $views/$top.func.sdc]
+  set lines {}
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*set_driving_cell\s} $line]} {
+      lappend lines $line
+    }
+  }
+  close $handle
+  set path $work/func.model.sdc
+  set handle [open $path w]
+  puts $handle [join $lines \n]
+  close $handle
+  return $path
+}
+
+# Ports whose timing the models carry, with the checks compared for each
+proc compared_ports {} {
+  set ports {}
+  foreach port [get_ports {net_rxd[*] net_rx_dv net_rx_er}] {
+    lappend ports [get_name $port] from
+  }
+  foreach port [get_ports {net_txd[*] net_tx_en net_tx_er}] {
+    lappend ports [get_name $port] to
+  }
+  return $ports
+}
+
+proc port_slacks {} {
+  set figures {}
+  foreach {name side} [compared_ports] {
+    foreach {kind delay} {setup max hold min} {
+      set paths [find_timing_paths -$side [get_ports $name] -path_delay $delay -group_path_count 1]
+      if {[llength $paths] == 0} {
+        lappend figures [list $name $kind ""]
+      } else {
+        lappend figures [list $name $kind [get_property [lindex $paths 0] slack]]
+      }
+    }
+  }
+  return $figures
+}
+
+# Views: the abstract against the netlist and the layout
+if {$step eq "views"} {
+  foreach name [list $top.gds $top.lef $top.v $top.slow.lib $top.fast.lib $top.slow.spef $top.fast.spef \
+                  $top.func.sdc $top.shift.sdc] {
+    check [file exists $views/$name] "$name present"
+  }
+  read_lefs
+  set text [captured {read_lef $views/$top.lef}]
+  check [expr {![regexp {ERROR} $text]}] "abstract $views/$top.lef reads"
+  set abstract ""
+  foreach lib [[ord::get_db] getLibs] {
+    set master [$lib findMaster $top]
+    if {$master ne "NULL"} {
+      set abstract $master
+    }
+  }
+  if {$abstract eq ""} {
+    check 0 "abstract holds a macro named $top"
+    finish
+  }
+  set text [captured {read_netlist slow}]
+  check [expr {![regexp {ERROR} $text]}] "netlist $views/$top.v links with the kit's and the macros' LEF and Liberty"
+  set block [ord::get_db_block]
+  if {$block eq "NULL"} {
+    finish
+  }
+
+  # Compare the abstract's pins with the netlist's ports
+  set pins {}
+  set supplies {}
+  foreach mterm [$abstract getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      lappend supplies [$mterm getName]
+    } else {
+      dict set pins [$mterm getName] [string tolower [$mterm getIoType]]
+    }
+  }
+  puts "  info  supply pins of the abstract, which the netlist has no ports for: [join [lsort $supplies] {, }]"
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    dict set ports [$bterm getName] [string tolower [$bterm getIoType]]
+  }
+  set missing {}
+  foreach name [dict keys $ports] {
+    if {![dict exists $pins $name]} {
+      lappend missing $name
+    } elseif {[dict get $pins $name] ne [dict get $ports $name]} {
+      lappend missing "$name ([dict get $ports $name] in the netlist, [dict get $pins $name] in the abstract)"
+    }
+  }
+  foreach name [dict keys $pins] {
+    if {![dict exists $ports $name]} {
+      lappend missing "$name (abstract only)"
+    }
+  }
+  check [expr {[llength $missing] == 0}] "[dict size $ports] netlist ports and [dict size $pins] abstract signal pins agree in name and direction[expr {[llength $missing] ? ": [join [lrange $missing 0 9] {, }]" : ""}]"
+
+  # Compare the abstract's size with the layout's die
+  set def $::env(HANDOFF_DEF)
+  set handle [open $def]
+  set die ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> x0 y0 x1 y1]} {
+      set die [list $x0 $y0 $x1 $y1]
+    }
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+      set def_units $units
+    }
+    if {[regexp {^COMPONENTS} $line]} {
+      break
+    }
+  }
+  set def_masters {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^END COMPONENTS} $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+) (\S+)} $line -> name master]} {
+      dict incr def_masters $master
+    }
+  }
+  close $handle
+  set width [expr {[$abstract getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set height [expr {[$abstract getHeight] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  lassign $die x0 y0 x1 y1
+  set die_width [expr {($x1 - $x0) / double($def_units)}]
+  set die_height [expr {($y1 - $y0) / double($def_units)}]
+  check [expr {abs($width - $die_width) < 0.001 && abs($height - $die_height) < 0.001}] \
+    [format "abstract %.3f x %.3f um, die of the layout %.3f x %.3f um" $width $height $die_width $die_height]
+
+  # Count instances of each master in the netlist and in the layout
+  set net_masters {}
+  foreach inst [$block getInsts] {
+    dict incr net_masters [[$inst getMaster] getName]
+  }
+  set differ {}
+  set compared 0
+  foreach master [lsort [dict keys $net_masters]] {
+    set count [dict get $net_masters $master]
+    set placed [expr {[dict exists $def_masters $master] ? [dict get $def_masters $master] : 0}]
+    incr compared $count
+    if {$count != $placed} {
+      lappend differ "$master $count against $placed"
+    }
+  }
+  check [expr {[llength $differ] == 0}] "$compared netlist instances match the layout's by master[expr {[llength $differ] ? ": [join [lrange $differ 0 9] {, }]" : ""}]"
+  set physical 0
+  dict for {master count} $def_masters {
+    if {![dict exists $net_masters $master]} {
+      incr physical $count
+    }
+  }
+  puts "  info  $physical layout instances of masters the netlist leaves out (fill, decap, bond pads, pad fill, corners)"
+  finish
+}
+
+# Constraints: each mode applied to the hand-off netlist
+if {$step eq "sdc"} {
+  set mode $::env(HANDOFF_MODE)
+  read_lefs
+  read_netlist slow
+  set ::clock_tree_built 1
+  set text [captured [list read_sdc $views/$top.$mode.sdc]]
+  set unmatched {}
+  foreach line [split $text \n] {
+    if {[regexp {WARNING|ERROR} $line] && [regexp -nocase {not found|no match|cannot find|unknown} $line]} {
+      lappend unmatched [string trim $line]
+    }
+  }
+  check [expr {![regexp {\nERROR} "\n$text"]}] "$top.$mode.sdc reads without error"
+  check [expr {[llength $unmatched] == 0}] "$top.$mode.sdc names no missing object[expr {[llength $unmatched] ? ": [join [lrange $unmatched 0 4] {; }]" : ""}]"
+  set clocks [llength [get_clocks *]]
+  check [expr {$clocks > 0}] "$top.$mode.sdc defines $clocks clocks"
+  finish
+}
+
+# Flat timing of the netlist with the corner's SPEF, written for the model step
+if {$step eq "flat"} {
+  set corner $::env(HANDOFF_CORNER)
+  read_lefs
+  read_netlist $corner
+  set ::clock_tree_built 1
+  read_sdc [model_sdc]
+  read_spef $views/$top.$corner.spef
+  set handle [open $work/flat.$corner.txt w]
+  foreach figure [port_slacks] {
+    puts $handle $figure
+  }
+  close $handle
+  puts "handoff check: flat port slacks at $corner written to $work/flat.$corner.txt"
+  finish
+}
+
+# Model: the corner's Liberty in a wrapper, against the flat figures
+if {$step eq "model"} {
+  set corner $::env(HANDOFF_CORNER)
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $views/$top.lef
+  set text [captured [list read_liberty $views/$top.$corner.lib]]
+  check [expr {![regexp {ERROR} $text]}] "$top.$corner.lib reads"
+  set cell [get_lib_cells -quiet */$top]
+  if {$cell eq ""} {
+    check 0 "$top.$corner.lib holds a cell named $top"
+    finish
+  }
+
+  # Wrap the model cell in a top of the same ports
+  set names {}
+  foreach pin [get_lib_pins */$top/*] {
+    set name [get_name $pin]
+    if {[regexp {^([^\[]+)\[(\d+)\]$} $name -> bus bit]} {
+      dict lappend buses $bus $bit
+      if {[lsearch -exact $names $bus] < 0} {
+        lappend names $bus
+        dict set directions $bus [get_property $pin direction]
+      }
+    } else {
+      lappend names $name
+      dict set directions $name [get_property $pin direction]
+    }
+  }
+  set handle [open $work/model.$corner.v w]
+  puts $handle "module ${top}_model ([join $names {, }]);"
+  foreach name $names {
+    set range ""
+    if {[info exists buses] && [dict exists $buses $name]} {
+      set bits [lsort -integer [dict get $buses $name]]
+      set range "\[[lindex $bits end]:[lindex $bits 0]\] "
+    }
+    set direction [dict get $directions $name]
+    if {$direction eq "bidirect"} {
+      set direction inout
+    }
+    puts $handle "  $direction $range$name;"
+  }
+  set connections {}
+  foreach name $names {
+    lappend connections ".$name\($name\)"
+  }
+  puts $handle "  $top u_chip ([join $connections {, }]);"
+  puts $handle "endmodule"
+  close $handle
+  read_verilog $work/model.$corner.v
+  link_design ${top}_model
+
+  # Apply the functional constraints that name ports, and list those that name the chip's inside
+  set ::clock_tree_built 1
+  set handle [open [model_sdc]]
+  set command ""
+  foreach line [split [read $handle] \n] {
+    append command $line \n
+    if {![info complete $command]} {
+      continue
+    }
+    if {[string trim $command] ne "" && ![string match "#*" [string trim $command]]} {
+      if {[regexp {set_timing_derate} $command]} {
+        puts "  info  left out, since the model's arcs already carry it: [string trim $command]"
+      } else {
+        set text [captured $command]
+        if {[regexp {ERROR|WARNING} $text]} {
+          puts "  info  names the chip's inside, so applied in part or not at all: [string trim [lindex [split [string trim $command] \n] 0]]"
+        }
+      }
+    }
+    set command ""
+  }
+  close $handle
+
+  # Compare each port's setup and hold slack with flat timing
+  set handle [open $work/flat.$corner.txt]
+  set flat {}
+  foreach line [split [string trim [read $handle]] \n] {
+    lassign $line name kind slack
+    dict set flat "$name $kind" $slack
+  }
+  close $handle
+  set worst 0.0
+  set compared 0
+  foreach figure [port_slacks] {
+    lassign $figure name kind slack
+    set reference [dict get $flat "$name $kind"]
+    if {$reference eq "" || $slack eq ""} {
+      check 0 "$name $kind: flat [expr {$reference eq "" ? "none" : $reference}], model [expr {$slack eq "" ? "none" : $slack}]"
+      continue
+    }
+    set difference [expr {$slack - $reference}]
+    puts [format "  %-5s %-12s %-5s flat %7.3f  model %7.3f  difference %+.3f ns" \
+      [expr {abs($difference) <= $margin ? "ok" : "FAIL"}] $name $kind $reference $slack $difference]
+    if {abs($difference) > $margin} {
+      incr failures
+    }
+    if {abs($difference) > abs($worst)} {
+      set worst $difference
+    }
+    incr compared
+  }
+  if {$compared == 0} {
+    check 0 "no port slack compared at $corner"
+  }
+  puts [format "  info  %d port slacks at %s compared, largest difference %+.3f ns, margin %.2f" $compared $corner $worst $margin]
+  finish
+}
+
+puts "handoff check: unknown step $step"
+exit 1
