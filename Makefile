@@ -55,7 +55,7 @@ COMMON := flow/common.tcl $(PNR_HOOKS) tools/tools.mk $(FLOW_MACRO_LEFS) $(FLOW_
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn place cts route finish handoff handoff_check equiv bench xcheck scan_shift clock_check memory_paths congestion_map signoff project_checks model tcl clean layout-picture FORCE
+.PHONY: all synth floorplan pdn place cts route finish handoff handoff_check equiv bench xcheck scan_shift clock_check lane_skew memory_paths congestion_map signoff project_checks model tcl clean layout-picture FORCE
 all: finish
 
 # Synthesis
@@ -194,6 +194,18 @@ project_checks:
 # Clock targets of one layout at one corner, with the FLOW_ settings above
 clock_check:
 	openroad -no_init -no_splash -exit checks/clock_check.tcl
+
+# Network lane skew report at each corner, on the sign-off parasitics
+LANE_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+
+lane_skew:
+	@mkdir -p $(BUILD)/reports
+	@failed=0; for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  CHECK_CORNER=$${corner%%_*} CHECK_DEF=$(BUILD)/$(TOP).def CHECK_SPEF=$(LANE_SPEF_DIR)/$$corner.spef \
+	    LANE_REPORT=$(BUILD)/reports/lane_skew.$${corner%%_*}.txt \
+	    openroad -no_init -no_splash -exit checks/lane_skew.tcl > $(BUILD)/logs/lane_skew.$${corner%%_*}.log 2>&1 || failed=1; \
+	  cat $(BUILD)/reports/lane_skew.$${corner%%_*}.txt 2>/dev/null || tail -5 $(BUILD)/logs/lane_skew.$${corner%%_*}.log; \
+	done; test $$failed -eq 0
 
 # Memory read setup and input hold of one stage, for the records
 MEMORY_STAGE ?= route

@@ -7,7 +7,6 @@ set failures 0
 # Targets of the specification (ns)
 set insertion_limit 3.5
 set skew_limit [dict create core 0.6 net_rx 0.5 net_tx 0.5]
-set lane_limit 0.6
 
 proc check {ok text} {
   global failures
@@ -201,42 +200,23 @@ foreach pin [get_pins -hierarchical *u_macro/?_CLK] {
   }
 }
 
-# Take each receive lane's data delay less its capture clock insertion
-set lanes {}
-foreach port [get_ports {net_rxd[*] net_rx_dv net_rx_er}] {
-  set path [find_timing_paths -from $port -path_delay max -group_path_count 1]
-  if {[llength $path] == 0} {
-    check 0 "[get_name $port] reaches no capture flop"
-    continue
+# Take each lane's data delay less its clock insertion
+source [file join [file dirname [file normalize [info script]]] lanes.tcl]
+foreach side {receive transmit} {
+  set rows [lane_rows $side]
+  foreach row $rows {
+    lassign $row lane data clock
+    if {$data eq ""} {
+      check 0 "$lane reaches no capture flop"
+    } else {
+      puts [format "  lane  %-8s %-12s %7.3f ns" $side $lane [expr {$data - $clock}]]
+    }
   }
-  set capture [get_property $path endpoint]
-  set clock_pin [get_property $path endpoint_clock_pin]
-  lappend lanes [get_name $port] [expr {[rise_arrival $capture] - [rise_arrival $clock_pin]}]
+  set spread [lane_spread $rows]
+  if {$spread ne ""} {
+    check [expr {$spread <= $lane_limit}] [format "%s lane skew %.3f ns over %d lanes, limit %.1f" $side $spread [llength $rows] $lane_limit]
+  }
 }
-dict for {lane value} $lanes {
-  puts [format "  lane  receive %-12s %7.3f ns" $lane $value]
-}
-if {[llength $lanes] > 0} {
-  set values [lsort -real [dict values $lanes]]
-  set spread [expr {[lindex $values end] - [lindex $values 0]}]
-  check [expr {$spread <= $lane_limit}] [format "receive lane skew %.3f ns over %d lanes, limit %.1f" $spread [dict size $lanes] $lane_limit]
-}
-
-# Take each transmit lane's delay to its pad less the forwarded clock's
-proc pad_pin {port} {
-  return [get_pins "u_pad_[string map {[ _ ] {}} [get_name $port]]/pad"]
-}
-set forwarded [rise_arrival [pad_pin [get_ports net_tx_clk]]]
-set lanes {}
-foreach port [get_ports {net_txd[*] net_tx_en net_tx_er}] {
-  lappend lanes [get_name $port] [expr {[rise_arrival [pad_pin $port]] - $forwarded}]
-}
-dict for {lane value} $lanes {
-  puts [format "  lane  transmit %-11s %7.3f ns" $lane $value]
-}
-set values [lsort -real [dict values $lanes]]
-set spread [expr {[lindex $values end] - [lindex $values 0]}]
-check [expr {$spread <= $lane_limit}] [format "transmit lane skew %.3f ns over %d lanes, limit %.1f" $spread [dict size $lanes] $lane_limit]
 
 puts "clock check: $corner corner, $failures failed"
 exit [expr {$failures > 0}]

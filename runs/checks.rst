@@ -49,6 +49,19 @@ listed here.
        2``, exit 1. The IR files of run 6 against the DEF of run 5 leave
        43,052 VDD and 41,981 VSS segments unmatched, exit 1, and an empty IR
        folder gives ``FAIL no current files``, exit 1
+   * - ``checks/lane_skew.tcl``
+     - run 13's layout with its sign-off parasitics, the slow SPEF edited so
+       that the capacitance of the net from ``net_txd[3]``'s launch flop to its
+       pad is 40 times its own
+     - ``transmit spread 5.869 ns over 10 lanes, limit 0.6 ns: FAIL`` at the
+       slow corner, exit 1 from ``make lane_skew``
+   * - ``checks/handoff_check.tcl``
+     - run 13's hand-off views with a netlist whose port ``mcu_irq_n`` was
+       turned into a wire
+     - ``FAIL 53 netlist ports and 54 abstract signal pins agree in name and
+       direction: mcu_irq_n (abstract only)``, and ``FAIL uhp_chip.func.sdc
+       names no missing object: [WARNING STA-0366] port 'mcu_irq_n' not
+       found.`` (the same for shift), exit 1 from ``make handoff_check``
 
 The constraints set no slew limit on clock paths, so no clock-path slew script
 is run; sign-off's clocks check holds clock pins to 150 ps at the typical
