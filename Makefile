@@ -229,14 +229,14 @@ clean:
 # Pictures of a stage, for the records
 picture-%: $(BUILD)/%.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$(BUILD)/reports/$*.png \
-	PICTURE_WIRES=$${PICTURE_WIRES:-false} PICTURE_RESOLUTION=$${PICTURE_RESOLUTION:-4} \
+	PICTURE_WIRES=$${PICTURE_WIRES:-false} PICTURE_PIXELS=$${PICTURE_PIXELS:-1000} \
 	openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture-$*.log 2>&1
 
 # Run a script of your own in the layout tool with the flow's settings
 tcl:
 	$(PNR_RUN) $(SCRIPT)
 
-# Routed layout picture for the records, reduced to 128 colours to stay small
+# Routed layout picture for the records, without wires and reduced to 64 colours to stay small
 layout-picture:
-	$(MAKE) picture-route PICTURE_WIRES=true PICTURE_RESOLUTION=6
-	convert $(BUILD)/reports/route.png -colors 128 PNG8:runs/layout.png
+	$(MAKE) picture-route PICTURE_WIRES=false PICTURE_PIXELS=1000
+	convert $(BUILD)/reports/route.png -background none mvg:$(BUILD)/reports/route.png.mvg -composite -colors 64 PNG8:runs/layout.png

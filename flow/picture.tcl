@@ -10,7 +10,43 @@ foreach lef $::env(FLOW_MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/*" visible $::env(PICTURE_WIRES)
-gui::set_display_controls "Nets/Power" visible $::env(PICTURE_WIRES)
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+# Size the picture to about PICTURE_PIXELS across the die
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set x0 [expr {[$die xMin] / double($units)}]
+set y0 [expr {[$die yMin] / double($units)}]
+set x1 [expr {[$die xMax] / double($units)}]
+set y1 [expr {[$die yMax] / double($units)}]
+set resolution [expr {($x1 - $x0) / $::env(PICTURE_PIXELS)}]
+
+# Draw cells, macros and pads, with signal wires only on request and never the supply grid
+set wires $::env(PICTURE_WIRES)
+save_image -resolution $resolution -area [list $x0 $y0 $x1 $y1] \
+  -display_option [list "Shape Types/Routing/*" $wires] \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(PICTURE_PNG)
+
+# Write outlines and names of the memories and the PHY for the picture
+# The layout viewer labels nothing without a window, so the outlines are drawn onto the image afterwards.
+set handle [open $::env(PICTURE_PNG).mvg w]
+puts $handle "viewbox 0 0 $::env(PICTURE_PIXELS) $::env(PICTURE_PIXELS)"
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![regexp {([^.]+)\.g_[^.]+\.u_macro$} [$inst getName] -> name]} {
+    set name [$inst getName]
+  }
+  set box [$inst getBBox]
+  set left [expr {round(([$box xMin] / double($units) - $x0) / $resolution)}]
+  set right [expr {round(([$box xMax] / double($units) - $x0) / $resolution)}]
+  set top [expr {round(($y1 - [$box yMax] / double($units)) / $resolution)}]
+  set bottom [expr {round(($y1 - [$box yMin] / double($units)) / $resolution)}]
+  puts $handle "fill none stroke yellow stroke-width 2 rectangle $left,$top $right,$bottom"
+  puts $handle "fill yellow stroke none font 'DejaVu-Sans-Bold' font-size 12 text [expr {$left + 5}],[expr {$top + 16}] '$name'"
+}
+close $handle
