@@ -205,6 +205,30 @@ macro, so a read takes exactly two cycles. ``A_DLY`` and ``B_DLY`` are tied to 1
 
 The macros take 1.50 mm\ :sup:`2` and the PHY 0.24 mm\ :sup:`2`.
 
+The SRAM inputs need more hold than a flop beside the macro gives (see `Timing budgets`_). No hold cell is
+placed for them by design. Their hold is met by the early SRAM clock taps and by the flow's general hold
+repair, which works to a margin of 0.1 ns after the clock tree and after global routing and 0.05 ns on the
+routed chip, and puts its delay cells wherever a path needs them. On the layout of run 13,
+``make memory_paths`` on the routed stage with the flow's extraction gives these worst margins (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Margin
+     - Memory
+   * - Input hold, slow corner
+     - +0.213
+     - ``u_utmi_tx_buf``
+   * - Input hold, fast corner
+     - +0.096
+     - ``u_bulk_ring``
+   * - Read setup, slow corner
+     - +0.316
+     - ``u_intr_ring``
+
+Sign-off's hold slack over the whole chip, memory inputs included, is +0.076 ns on the same layout.
+
 Slot pools, credits and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -585,7 +609,7 @@ SRAM pins lie on Metal2 along one long edge, and the macros block Metal1 to Meta
 each is placed in R0 or MX so that its long edge runs west to east, along the data flow. Most macros are
 placed as facing pairs along the north and south core edges. The outer macro's pins face the centre and
 the inner macro's pins face the edge, so both open onto one logic shelf of 200 um (two 20 um halos and
-160 um of rows) that holds their interface flops and hold cells.
+160 um of rows) that holds their interface flops.
 
 .. list-table:: Macro placement
    :header-rows: 1
@@ -808,7 +832,7 @@ Timing budgets
      - output straight into a shelf flop, SRAM clock 0.3 to 0.4 ns early
    * - SRAM input hold
      - address 0.85 ns, data and mask 1.03 ns (0.34 and 0.40 ns fast), against about 0.35 ns from a flop
-     - early SRAM clock and one hold cell on each SRAM input, in the shelf
+     - early SRAM clock and the flow's general hold repair (see `Memories`_)
    * - Channel context fan-in
      - 20 contexts into one 32-bit datapath
      - registered select stage (C1) before any arithmetic
