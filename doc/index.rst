@@ -11,6 +11,8 @@ Ethernet port. These documents describe it for the people who build, verify and 
   protocol, fully enough to verify the chip from outside.
 * `Protocol models <protocol_models.html>`_ covers the model checking of the proxy protocol and of the
   channel pipeline.
+* `Integration notes <integration.html>`_ give the pinout, clocks, resets, test access, hand-off views and
+  power for the people who put the chip on its package and board.
 * `Design review <design_review.html>`_ lists the faults found in the plan, their fixes and the tests
   that cover them.
 

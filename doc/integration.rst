@@ -1,0 +1,345 @@
+uhp_chip integration notes
+==========================
+
+``uhp_chip`` is a pad-limited die in IHP SG13G2 with a full ring of wire-bond pads. Its core runs from a
+1.2 V supply (1.08 to 1.32 V over the corners) and its pad ring from a 3.3 V supply (3.0 to 3.6 V). Four
+clocks come in from the board, or from the PHY inside the chip, and each clock domain has its own reset
+pad. Port functions and register behaviour are in the interface document, and the internal plan in the
+specification.
+
+Figures named as run 13's come from the whole sign-off run of that number in the runs table (the layout of
+27fcd6d, frozen RTL fd87108). The die size and pad places follow the floorplan script, which derives them
+from the pad rows and the synthesized design each time it runs, so take them from the hand-off LEF of the
+release, never from this page.
+
+Pinout
+------
+
+Every signal passes through a pad cell of the kit and a 70 x 70 um bond pad on TopMetal2. Inputs use
+``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA``, the USB lines, crystal and bias resistor
+``sg13g2_IOPadAnalog``, and supplies ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and
+``sg13g2_IOPadIOVss``. The pads of each side are listed in their order along the side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Side
+     - Order
+     - Pads
+   * - north
+     - west to east
+     - ``test_clk_utmi``, ``rst_utmi_n``, ``scan_in[1]``, ``scan_out[1]``, VDD, ``test_mode``,
+       ``scan_en``, ``scan_in[0]``, ``scan_out[0]``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,
+       ``spi_miso``, ``mcu_irq_n``, ``test_clk_core``, ``rst_core_n``, ``core_clk``, ``net_ref_clk``,
+       VSS, ``test_clk_rx``, ``rst_rx_n``, ``scan_in[2]``, ``scan_out[2]``, ``test_clk_tx``, ``rst_tx_n``,
+       ``scan_in[3]``, ``scan_out[3]``
+   * - east
+     - south to north
+     - IOVDD, VDD, ``net_tx_er``, ``net_txd[7]`` to ``net_txd[4]``, ``net_tx_clk``, ``net_txd[3]`` to
+       ``net_txd[0]``, ``net_tx_en``, ``net_rx_dv``, ``net_rxd[0]`` to ``net_rxd[3]``, ``net_rx_clk``,
+       ``net_rxd[4]`` to ``net_rxd[7]``, ``net_rx_er``, VSS, IOVSS
+   * - south
+     - west to east
+     - VSS, VDD, IOVSS, IOVDD, VSS, VDD, IOVSS, IOVDD
+   * - west
+     - south to north
+     - VDD, VSS, ``usb_rref``, ``usb_xo``, ``usb_xi``, ``usb_dm``, ``usb_dp``, IOVSS, IOVDD
+
+That gives five VDD and five VSS pads for the core, and four IOVDD and four IOVSS pads for the pad ring.
+The north side has no I/O supply pair. The pad cells' I/O supply rails run unbroken through the corner
+cells, so the north pads take IOVDD and IOVSS from the pairs of the other three sides. Connect every
+supply pad: the static drop below assumes all of them.
+
+This is the pinout with four scan chains and no north I/O supply pair. Run 13 was laid out with five
+chains (``scan_in[4:0]``, ``scan_out[4:0]``, two of them in core) and with an IOVDD and IOVSS pad on the
+north side, so its hand-off views still have those pads.
+
+The receive lanes' pads are grouped around ``net_rx_clk`` and the transmit lanes' pads around
+``net_tx_clk``, and the lane skew inside the chip is measured from these pads (see `Clocks`_).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pad
+     - Frequency
+     - Source
+   * - core
+     - ``core_clk``
+     - 128 MHz
+     - board oscillator
+   * - net_tx
+     - ``net_ref_clk``
+     - 100 MHz
+     - board oscillator or the Ethernet controller
+   * - net_rx
+     - ``net_rx_clk``
+     - 100 MHz
+     - the Ethernet controller, forwarded with the receive lanes
+   * - utmi
+     - none (PHY ``CLKOUT``)
+     - 30 MHz
+     - the PHY, from the crystal on ``usb_xi`` and ``usb_xo``
+   * - test clocks
+     - ``test_clk_core``, ``test_clk_utmi``, ``test_clk_rx``, ``test_clk_tx``
+     - 25 MHz
+     - the tester, in test mode only
+
+The four functional clocks are asynchronous to each other, and the chip needs no phase relation between
+them. ``net_tx_clk`` is ``net_ref_clk`` inverted and forwarded with the transmit lanes.
+
+The network port's timing is given at the pads. Each receive lane must be stable from 2.5 ns before to
+2.5 ns after each rising edge of ``net_rx_clk``. Each transmit lane is stable from 3.0 ns before to 3.0 ns
+after each rising edge of ``net_tx_clk``, with 5 pF on every output. Inside the chip, each lane's data delay
+less its clock delay lies within 0.6 ns of every other lane's at both corners. ``make lane_skew`` reports
+it, and on run 13's sign-off parasitics the spread was:
+
+============  =======  =======
+Lanes         Slow     Fast
+============  =======  =======
+receive       0.030    0.013
+transmit      0.284    0.080
+============  =======  =======
+
+Resets
+------
+
+Each domain has an active-low reset pad: ``rst_core_n``, ``rst_utmi_n``, ``rst_rx_n`` and ``rst_tx_n``.
+A reset is asserted asynchronously and released through a two-flop synchronizer of its own domain.
+
+1. Power up the core and I/O supplies, with all four reset pads low.
+2. Start ``core_clk``, ``net_ref_clk`` and ``net_rx_clk``.
+3. Hold every reset pad low for at least 1 us after those clocks run. The PHY starts ``CLKOUT`` within that
+   time.
+4. Release the resets in any order. Each domain runs from the third rising edge of its clock after its
+   pad rises.
+
+Every later reset of a single domain must also last at least 1 us. A utmi domain whose ``CLKOUT`` is
+stopped stays in reset after its pad rises, until ``CLKOUT`` runs again. What each reset does to the other
+domains is in the interface document.
+
+Test mode and scan
+------------------
+
+Hold ``test_mode`` and ``scan_en`` low in normal operation. ``test_mode`` may change only while every reset
+pad is low. With ``test_mode`` high, each domain takes its clock from its test clock pad and each reset pad
+drives its domain's resets directly, past the synchronizer. ``scan_en`` high shifts every chain and opens
+every clock gate.
+
+Every flop is on one of four chains, each inside one domain and shifted by that domain's test clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain and test clock
+     - Ports
+     - Flops
+   * - 0
+     - core, ``test_clk_core``
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 11,232
+   * - 1
+     - utmi, ``test_clk_utmi``
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 832
+   * - 2
+     - net_rx, ``test_clk_rx``
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 298
+   * - 3
+     - net_tx, ``test_clk_tx``
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 444
+
+The flop counts are those of a placement of the four-chain RTL, and the stitched netlist of the release
+sets them. A chain neither inverts nor holds a lock-up latch. To shift, a tester:
+
+1. Sets ``test_mode`` high while every reset pad is low, then raises the reset pads, since in test mode
+   they drive the flops' resets directly, and sets ``scan_en`` high.
+2. Runs each test clock at 25 MHz (40 ns). The chains can shift together, since no chain crosses domains.
+3. Changes each ``scan_in`` from 5 to 20 ns after the rising edge of its chain's test clock.
+4. Samples each ``scan_out`` from 30 ns after a rising edge up to the next rising edge.
+
+A full load of the core chain takes 449 us. No capture patterns exist yet. The chains are checked by a
+shift simulation of the routed netlist, which sends a pattern through every chain.
+
+Constraints
+-----------
+
+Each mode has an SDC file of its own. Both name the chip's ports and some pins of its leaf cells, so they
+apply to the flat netlist. Set the Tcl variable ``::clock_tree_built`` to 1 before you read either file,
+so that the clocks are propagated through the built trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Mode
+     - File
+     - Content
+   * - func
+     - ``constraints/func.sdc``
+     - The four functional clocks, ``test_mode`` and ``scan_en`` held at 0, the network lanes' windows
+       above, one core period as the bound of every crossing and asynchronous port
+   * - shift
+     - ``constraints/shift.sdc``
+     - The four test clocks at 40 ns under the functional clock names, ``test_mode`` and ``scan_en`` held
+       at 1, the scan ports' delays above, the PHY's ``CLKOUT`` as a clock of its own
+
+Both modes take a board drive of ``sg13g2_buf_4`` and a load of 5 pF at every digital pad, 5% of on-chip
+variation on cells and wires, and 10% on the analog pads.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final routed and filled database into ``build/flow/handoff``,
+and ``make handoff_check`` reads them back. Each corner's views are written in a layout session that loads
+that corner's libraries alone. The views are built, never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``uhp_chip.gds``
+     - Layout with the SRAMs merged in and metal fill. The PHY is an empty black box.
+   * - ``uhp_chip.lef``
+     - Abstract: the die outline, the pad pins where the layout has them, and obstructions over the die.
+       It also has the VDD, VSS, IOVDD and IOVSS pins.
+   * - ``uhp_chip.v``
+     - Netlist of the final layout, without fill, decap, I/O filler, corner and bond pad cells.
+   * - ``uhp_chip.slow.lib``, ``uhp_chip.fast.lib``
+     - Timing model of the chip's ports against its clocks at 1.08 V and 125 C, and at 1.32 V and -40 C.
+   * - ``uhp_chip.slow.spef``, ``uhp_chip.fast.spef``
+     - Extracted wires of the layout with the flow's rules, wire capacitance 12% up at slow and 12% down
+       at fast, as sign-off times the corners.
+   * - ``uhp_chip.func.sdc``, ``uhp_chip.shift.sdc``
+     - Copies of the two constraint files.
+
+The timing models are written from the functional constraints without the board's driving cell, since
+that cell names the slow library and its delay would count into every input arc. They are written with
+the constraints' 5% on-chip variation in effect, so don't derate the chip again when you use them. They
+hold no arc of the shift mode, and no typical corner is written.
+
+The read-back check runs each step in a fresh session:
+
+* The abstract and netlist load together with the kit's and the macros' LEF. The abstract's signal pins
+  equal the netlist's ports in name and direction, its size equals the layout's die, and the netlist's
+  instances equal the layout's, counted by cell.
+* Each mode's SDC applies to the netlist without an unmatched object.
+* Each corner's Liberty, in a wrapper of the same ports and under the same constraints, gives each network
+  lane's setup and hold slack within 0.02 ns of flat timing of the netlist and that corner's SPEF.
+
+It does not compare the abstract's pin shapes with the layout's, read the GDS, or check the SPEF beyond
+reading it for flat timing. The Liberty's arcs of the other ports (resets, SPI, scan, interrupt) are not
+compared, because the functional constraints bound those ports by maximum-delay exceptions, which flat
+timing applies and a model does not carry. On run 13's layout it passes all but the transmit lanes:
+
+===========================  ====================  ====================
+Lanes, model less flat (ns)  Slow                  Fast
+===========================  ====================  ====================
+receive, setup and hold      -0.010 to +0.003      -0.017 to +0.001
+transmit, setup              +0.394 to +0.432      +0.168 to +0.183
+transmit, hold               +0.331 to +0.360      +0.109 to +0.123
+===========================  ====================  ====================
+
+The model reads the transmit lanes up to 0.43 ns better than flat timing. In its setup check at the slow
+corner, the forwarded clock reaches ``net_tx_clk`` 5.89 ns after ``net_ref_clk``, where flat timing takes
+it early, at 5.24 ns. Time the transmit lanes from flat timing (sign-off and ``make lane_skew``), not from
+the Liberty, until the models are mended. ``make handoff_check`` fails on this and stays in as a listed
+miss.
+
+USB PHY views
+-------------
+
+The PHY ``u_phy`` is a black box. Its LEF and its Liberty at three corners (``views/``) are written by
+``views/make_phy_views.py``, and sign-off's ``rebuilt`` check holds the committed views equal to a fresh
+run of that script. ``make signoff`` runs it first, and the check passed in run 13. The layout and the
+sign-off are only as good as these views, so the PHY that is delivered must match them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - What the views assume
+   * - Size
+     - 400 x 600 um, placed unrotated in the middle of the west core edge
+   * - UTMI pins
+     - 50 pins on the east edge on Metal3, 0.24 um wide and 2 um deep, 12 tracks (5.04 um) apart and
+       centred on the edge: the inputs to the south, then ``CLKOUT``, then the outputs to the north
+   * - Analog pins
+     - ``XO``, ``XI``, ``DM``, ``DP`` and ``RREF`` on the west edge on Metal3, 1 um wide and 20 um apart,
+       from 40 um below the edge's middle to 40 um above it, each wired to its analog pad
+   * - Supply pins
+     - VDD stripes on TopMetal1 at 40, 200 and 360 um from the west edge and VSS stripes at 120 and 280 um,
+       10 um wide, which the core's TopMetal2 straps land on
+   * - Blockages
+     - Metal1 to Metal5 over the whole body, Metal3 open only at the pins
+   * - Output timing
+     - outputs valid at most 12 ns after the rising edge of ``CLKOUT``
+   * - Input timing
+     - 12 ns of setup and 1 ns of hold to the rising edge of ``CLKOUT``. ``SUSPENDM`` and ``RESET`` are
+       taken asynchronously, and ``LINESTATE`` and ``HOSTDISC`` change asynchronously to ``CLKOUT``
+   * - Pin loads
+     - 4 fF on each input, an output drive of 2.0, 1.4 and 1.0 kohm at the slow, typical and fast
+       corners
+   * - Power
+     - 5 mW from the core supply in high-speed operation (``power.macro_mw`` in the sign-off
+       configuration), since the Liberty has no power
+
+The black box holds no metal, so the three 800 um density windows over it stay just under 25% on Metal2
+to Metal4. The delivered PHY's own metal must bring those windows over the limit.
+
+Power and IR drop
+-----------------
+
+Sign-off estimates power from the activity of the bench's workload run, one bulk IN endpoint streamed
+at 13 transactions per microframe for 2.07 ms, in functional mode at the typical corner (1.2 V, 25 C).
+In run 13:
+
+======================================  ========
+Part                                    mW
+======================================  ========
+total                                   94.1
+clock network                           21.5
+registers                               51.5
+combinational logic                     0.9
+memories and the PHY (5 mW assumed)     8.7
+pads                                    11.5
+======================================  ========
+
+The activity comes from a simulation without cell delays, so glitch power is left out. Static IR drop in
+run 13, with ideal supplies at the core supply pads, was 8.9 mV (0.74%) on VDD and 6.9 mV (0.58%) on VSS,
+against a limit of 3%. The pads' own current and the I/O supplies were not analysed. Package and bond wire
+resistance come on top of these figures.
+
+Known limitations and open items
+--------------------------------
+
+* The transmit arcs of the hand-off Liberty are optimistic, as shown above.
+* The PHY views are assumptions (see `USB PHY views`_). Its power, density and timing are not those of a
+  real PHY.
+* Sign-off's DRC is open on the three density windows over the PHY's black box. The kit's recommended pad
+  rules, which sign-off does not count, gave 936 markers in run 13 where each bond pad meets its I/O cell.
+* The die area misses its goal, and the starting utilization is under its target, because the north pad
+  row sets the die (sign-off's pending list gives the figures).
+* Three SRAM clock pins land just under their timing window at the slow corner, listed as open in
+  sign-off's pending list.
+* No capture patterns exist for scan, and no tester program.
+* The pinout above is not yet the pinout of a signed-off layout. Run 13's views have five scan chains and a
+  north I/O supply pair.
+
+Rebuilding the views
+--------------------
+
+From a finished layout, run ``make handoff`` and then ``make handoff_check``. Both use the build folder of
+the layout, and ``make handoff`` rebuilds the layout first if any of its stages is out of date. ``make
+lane_skew`` needs the sign-off parasitics of the same layout, which ``make signoff`` writes. The tools
+behind each step are listed in ``tools/README.rst``.
