@@ -5,7 +5,11 @@ set views $::env(HANDOFF_VIEWS)
 set work $::env(HANDOFF_WORK)
 set top $::env(FLOW_TOP)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set margin 0.02
+# Allowed difference of a model's port slack from flat timing (ns)
+# A model has no common-path credit between the launch clock and the forwarded clock, so it may read the
+# transmit lanes worse than flat timing does, but never better.
+set optimism 0.02
+set pessimism 0.25
 set failures 0
 file mkdir $work
 
@@ -327,13 +331,9 @@ if {$step eq "model"} {
       continue
     }
     if {[string trim $command] ne "" && ![string match "#*" [string trim $command]]} {
-      if {[regexp {set_timing_derate} $command]} {
-        puts "  info  left out, since the model's arcs already carry it: [string trim $command]"
-      } else {
-        set text [captured $command]
-        if {[regexp {ERROR|WARNING} $text]} {
-          puts "  info  names the chip's inside, so applied in part or not at all: [string trim [lindex [split [string trim $command] \n] 0]]"
-        }
+      set text [captured $command]
+      if {[regexp {ERROR|WARNING} $text]} {
+        puts "  info  names the chip's inside, so applied in part or not at all: [string trim [lindex [split [string trim $command] \n] 0]]"
       }
     }
     set command ""
@@ -358,9 +358,10 @@ if {$step eq "model"} {
       continue
     }
     set difference [expr {$slack - $reference}]
+    set within [expr {$difference <= $optimism && $difference >= -$pessimism}]
     puts [format "  %-5s %-12s %-5s flat %7.3f  model %7.3f  difference %+.3f ns" \
-      [expr {abs($difference) <= $margin ? "ok" : "FAIL"}] $name $kind $reference $slack $difference]
-    if {abs($difference) > $margin} {
+      [expr {$within ? "ok" : "FAIL"}] $name $kind $reference $slack $difference]
+    if {!$within} {
       incr failures
     }
     if {abs($difference) > abs($worst)} {
@@ -371,7 +372,8 @@ if {$step eq "model"} {
   if {$compared == 0} {
     check 0 "no port slack compared at $corner"
   }
-  puts [format "  info  %d port slacks at %s compared, largest difference %+.3f ns, margin %.2f" $compared $corner $worst $margin]
+  puts [format "  info  %d port slacks at %s compared, largest difference %+.3f ns, allowed %+.2f to %+.2f" \
+    $compared $corner $worst -$pessimism $optimism]
   finish
 }
 

@@ -61,7 +61,10 @@ listed here.
      - ``FAIL 53 netlist ports and 54 abstract signal pins agree in name and
        direction: mcu_irq_n (abstract only)``, and ``FAIL uhp_chip.func.sdc
        names no missing object: [WARNING STA-0366] port 'mcu_irq_n' not
-       found.`` (the same for shift), exit 1 from ``make handoff_check``
+       found.`` (the same for shift), exit 1 from ``make handoff_check``.
+       The fast Liberty given as the slow one fails the slow model step on
+       33 of 40 port slacks, the first ``FAIL net_rxd[7] hold flat 1.635
+       model 2.119 difference +0.484 ns``, exit 1
 
 The constraints set no slew limit on clock paths, so no clock-path slew script
 is run; sign-off's clocks check holds clock pins to 150 ps at the typical
