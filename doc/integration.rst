@@ -223,9 +223,10 @@ that corner's libraries alone. The views are built, never committed.
      - Copies of the two constraint files.
 
 The timing models are written from the functional constraints without the board's driving cell, since
-that cell names the slow library and its delay would count into every input arc. They are written with
-the constraints' 5% on-chip variation in effect, so don't derate the chip again when you use them. They
-hold no arc of the shift mode, and no typical corner is written.
+that cell names the slow library and its delay would count into every input arc. Use them under the
+same constraints, derates included. Their setup and hold arcs already carry the 5% on-chip variation,
+which a cell-delay derate leaves alone, and their delay arcs take the derate where you time them. The
+models hold no arc of the shift mode, and no typical corner is written.
 
 The read-back check runs each step in a fresh session:
 
@@ -234,26 +235,27 @@ The read-back check runs each step in a fresh session:
   instances equal the layout's, counted by cell.
 * Each mode's SDC applies to the netlist without an unmatched object.
 * Each corner's Liberty, in a wrapper of the same ports and under the same constraints, gives each network
-  lane's setup and hold slack within 0.02 ns of flat timing of the netlist and that corner's SPEF.
+  lane's setup and hold slack against flat timing of the netlist and that corner's SPEF. The model's slack
+  may be at most 0.02 ns better and at most 0.25 ns worse.
 
-It does not compare the abstract's pin shapes with the layout's, read the GDS, or check the SPEF beyond
-reading it for flat timing. The Liberty's arcs of the other ports (resets, SPI, scan, interrupt) are not
-compared, because the functional constraints bound those ports by maximum-delay exceptions, which flat
-timing applies and a model does not carry. On run 13's layout it passes all but the transmit lanes:
+A model may read worse because it has no common-path credit. In flat timing the launch flops of the
+transmit lanes and the forwarded clock share the clock path from ``net_ref_clk``, and the derates on that
+shared path are taken back (0.145 ns on ``net_txd[7]`` at the slow corner of run 13). The 0.25 ns bound
+lies just above the largest difference seen on run 13, so a layout with a longer shared path can exceed it
+and then needs a look at the paths, not a wider bound.
+
+The check does not compare the abstract's pin shapes with the layout's, read the GDS, or check the SPEF
+beyond reading it for flat timing. The Liberty's arcs of the other ports (resets, SPI, scan, interrupt)
+are not compared, because the functional constraints bound those ports by maximum-delay exceptions, which
+flat timing applies and a model does not carry. On run 13's layout every step passed:
 
 ===========================  ====================  ====================
 Lanes, model less flat (ns)  Slow                  Fast
 ===========================  ====================  ====================
 receive, setup and hold      -0.010 to +0.003      -0.017 to +0.001
-transmit, setup              +0.394 to +0.432      +0.168 to +0.183
-transmit, hold               +0.331 to +0.360      +0.109 to +0.123
+transmit, setup              -0.193 to -0.172      -0.081 to -0.070
+transmit, hold               -0.240 to -0.218      -0.122 to -0.111
 ===========================  ====================  ====================
-
-The model reads the transmit lanes up to 0.43 ns better than flat timing. In its setup check at the slow
-corner, the forwarded clock reaches ``net_tx_clk`` 5.89 ns after ``net_ref_clk``, where flat timing takes
-it early, at 5.24 ns. Time the transmit lanes from flat timing (sign-off and ``make lane_skew``), not from
-the Liberty, until the models are mended. ``make handoff_check`` fails on this and stays in as a listed
-miss.
 
 USB PHY views
 -------------
@@ -323,7 +325,7 @@ resistance come on top of these figures.
 Known limitations and open items
 --------------------------------
 
-* The transmit arcs of the hand-off Liberty are optimistic, as shown above.
+* The hand-off Liberty reads the transmit lanes up to 0.24 ns worse than flat timing, as shown above.
 * The PHY views are assumptions (see `USB PHY views`_). Its power, density and timing are not those of a
   real PHY.
 * Sign-off's DRC is open on the three density windows over the PHY's black box. The kit's recommended pad
