@@ -210,8 +210,9 @@ that corner's libraries alone. The views are built, never committed.
    * - ``uhp_chip.gds``
      - Layout with the SRAMs merged in and metal fill. The PHY is an empty black box.
    * - ``uhp_chip.lef``
-     - Abstract: the die outline, the pad pins where the layout has them, and obstructions over the die.
-       It also has the VDD, VSS, IOVDD and IOVSS pins.
+     - Abstract: the die outline, the pins and obstructions over the die. Each signal pin is a Metal5 stub
+       where its pad cell meets its bond pad, and each supply pin (VDD, VSS, IOVDD, IOVSS) is a whole
+       70 x 70 um bond pad on TopMetal2. The bond pads of the signals are in the GDS.
    * - ``uhp_chip.v``
      - Netlist of the final layout, without fill, decap, I/O filler, corner and bond pad cells.
    * - ``uhp_chip.slow.lib``, ``uhp_chip.fast.lib``
