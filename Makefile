@@ -55,7 +55,7 @@ COMMON := flow/common.tcl $(PNR_HOOKS) tools/tools.mk $(FLOW_MACRO_LEFS) $(FLOW_
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn place cts route finish handoff equiv bench xcheck scan_shift clock_check memory_paths congestion_map signoff project_checks model tcl clean layout-picture FORCE
+.PHONY: all synth floorplan pdn place cts route finish handoff handoff_check equiv bench xcheck scan_shift clock_check lane_skew memory_paths congestion_map signoff project_checks model tcl clean layout-picture FORCE
 all: finish
 
 # Synthesis
@@ -109,12 +109,35 @@ finish: $(BUILD)/$(TOP).gds
 # Views for integration: GDS, LEF, Liberty and SPEF at each corner, netlist and SDC
 # Each corner is written in a session of its own, so no corner's delays leak into another's model.
 handoff: finish
+	rm -rf $(BUILD)/handoff
 	for corner in slow fast; do \
 	  HANDOFF_CORNER=$$corner $(PNR_RUN) -log $(BUILD)/logs/handoff_$$corner.log flow/handoff.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/logs/handoff_$$corner.log; exit 1; }; \
+	  grep "^handoff:" $(BUILD)/logs/handoff_$$corner.log; \
 	done
+	cp $(SDC) $(BUILD)/handoff/$(TOP).func.sdc
+	cp $(SHIFT_SDC) $(BUILD)/handoff/$(TOP).shift.sdc
 	cp $(BUILD)/$(TOP).gds $(BUILD)/handoff/$(TOP).gds
 	ls $(BUILD)/handoff
+
+# Read-back check of the hand-off views, each step in a fresh session
+HANDOFF_VIEWS ?= $(BUILD)/handoff
+
+handoff_check:
+	@mkdir -p $(BUILD)/logs; passed=0; failed=0; \
+	run() { name=$$1; shift; log=$(BUILD)/logs/handoff_check.$$(echo $$name | tr ' ' _).log; echo "== $$name"; \
+	  if env HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_WORK=$(BUILD)/handoff_check HANDOFF_DEF=$(BUILD)/$(TOP).def "$$@" \
+	    openroad -no_init -no_splash -exit checks/handoff_check.tcl > $$log 2>&1; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$name: FAILED (log $$log)"; fi; \
+	  grep -E "^  (ok|FAIL|info) |^handoff check" $$log; }; \
+	run "abstract netlist and layout" HANDOFF_STEP=views; \
+	for mode in func shift; do run "constraints $$mode" HANDOFF_STEP=sdc HANDOFF_MODE=$$mode; done; \
+	for corner in slow fast; do \
+	  run "flat timing $$corner" HANDOFF_STEP=flat HANDOFF_CORNER=$$corner; \
+	  run "timing model $$corner" HANDOFF_STEP=model HANDOFF_CORNER=$$corner; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Equivalence of the last layout netlist with the RTL
 equiv: $(BUILD)/$(EQUIV_STAGE).odb
@@ -172,6 +195,18 @@ project_checks:
 clock_check:
 	openroad -no_init -no_splash -exit checks/clock_check.tcl
 
+# Network lane skew report at each corner, on the sign-off parasitics
+LANE_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+
+lane_skew:
+	@mkdir -p $(BUILD)/reports
+	@failed=0; for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  CHECK_CORNER=$${corner%%_*} CHECK_DEF=$(BUILD)/$(TOP).def CHECK_SPEF=$(LANE_SPEF_DIR)/$$corner.spef \
+	    LANE_REPORT=$(BUILD)/reports/lane_skew.$${corner%%_*}.txt \
+	    openroad -no_init -no_splash -exit checks/lane_skew.tcl > $(BUILD)/logs/lane_skew.$${corner%%_*}.log 2>&1 || failed=1; \
+	  cat $(BUILD)/reports/lane_skew.$${corner%%_*}.txt 2>/dev/null || tail -5 $(BUILD)/logs/lane_skew.$${corner%%_*}.log; \
+	done; test $$failed -eq 0
+
 # Memory read setup and input hold of one stage, for the records
 MEMORY_STAGE ?= route
 
@@ -194,14 +229,14 @@ clean:
 # Pictures of a stage, for the records
 picture-%: $(BUILD)/%.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$(BUILD)/reports/$*.png \
-	PICTURE_WIRES=$${PICTURE_WIRES:-false} PICTURE_RESOLUTION=$${PICTURE_RESOLUTION:-4} \
+	PICTURE_WIRES=$${PICTURE_WIRES:-false} PICTURE_PIXELS=$${PICTURE_PIXELS:-1000} \
 	openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture-$*.log 2>&1
 
 # Run a script of your own in the layout tool with the flow's settings
 tcl:
 	$(PNR_RUN) $(SCRIPT)
 
-# Routed layout picture for the records, reduced to 128 colours to stay small
+# Routed layout picture for the records, without wires and reduced to 64 colours to stay small
 layout-picture:
-	$(MAKE) picture-route PICTURE_WIRES=true PICTURE_RESOLUTION=6
-	convert $(BUILD)/reports/route.png -colors 128 PNG8:runs/layout.png
+	$(MAKE) picture-route PICTURE_WIRES=false PICTURE_PIXELS=1000
+	convert $(BUILD)/reports/route.png -background none mvg:$(BUILD)/reports/route.png.mvg -composite -colors 64 PNG8:runs/layout.png
