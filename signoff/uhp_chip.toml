@@ -166,14 +166,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout; the RTL has the scan ports only, with scan_out tied low"
 
-# Registers that the RTL reader and synthesis name apart
-# The channel state arrays, the issuable flags and the scheduler's registered outputs are paired by name
-# in neither direction, so the register check read 333 next states as different on the layout of d347498.
-# The equivalence job (make equiv) proves the routed netlist equal to the RTL.
-[[retimed]]
-registers = ["u_core.u_engine.u_channels.*", "u_core.u_engine.u_scheduler.*", "u_core.u_engine.channel_issuable*"]
-reason = "synthesis keeps the channel state arrays, issuable flags and scheduler outputs under names that the RTL reader does not give them; the equivalence job proves them equal to the RTL"
-
 # Power
 [power]
 mode = "func"
