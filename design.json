@@ -100,6 +100,7 @@
       "+test=ordering",
       "+test=periodic",
       "+test=priority",
+      "+test=waiting_out",
       "+test=suspend",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
     ]
