@@ -692,10 +692,11 @@ The link's command queue holds 7 transactions. Bulk and control transfers can fi
 between the SOF and the first poll, so the polls of a microframe can go out behind up to 7 of their
 transactions. Once a poll is due, it takes the next room in the queue ahead of every bulk and control
 transaction but the two already in the issue stage, and bulk and control transfers get the rooms that no due
-poll asks for. This order holds for
-the first 100 us of the microframe. After that, polls and round-robin picks share the queue, so a periodic
-endpoint that cannot issue (an interrupt OUT whose data has not arrived, for example) never holds bulk and
-control transfers for more than the 80% of a microframe that USB gives to periodic transfers.
+poll asks for. This order holds for the first 100 us of the microframe. After that, polls and round-robin
+picks share the queue. The first microframe after a core reset can go without this order, because the chip
+ignores the first microframe start it sees, which can be false. A periodic endpoint that cannot issue (an
+interrupt OUT whose data has not arrived, or an interrupt IN without a free slot) holds back no bulk or
+control transaction while the queue has room.
 
 A periodic IN transaction is issued only when the interrupt ring has a free slot (see `Credits and
 slots`_). While you hold the 4 unused interrupt credits that the chip grants, 4 slots are left for IN, so

@@ -40,12 +40,15 @@ once by ``CHANNELS`` in ``uhp_pkg`` (20, the top of the accepted range of 4 to 2
    * - ``uframe_scheduler``
      - core
      - At each microframe start it walks the 8 slot-table entries of the microframe, then serves bulk and
-       control transfers round robin, and keeps the link's command queue full. For three cycles after each
-       pick of a due periodic channel it makes no round-robin pick, so a due pick that the issue stage drops
-       for want of queue room is picked again before any bulk or control pick, and takes the next room. The
-       hold ends 100 us into the microframe, which keeps the USB share of 20% for bulk and control. The
-       testbench's priority run checks this order with every slot-table entry polled beside NAKing bulk
-       and control transfers that keep the queue full.
+       control transfers round robin, and keeps the link's command queue full. While the queue is full, it
+       makes no round-robin pick for three cycles after each pick of a due periodic channel, so a due pick
+       that the issue stage drops for want of queue room is picked again before any bulk or control pick,
+       and takes the next room. A due channel that waits for its OUT data or a receive slot therefore holds
+       no pick while the queue has room. The hold ends 100 us into the microframe, which keeps the USB share
+       of 20% for bulk and control. The first microframe start seen after a core reset opens no hold, because
+       the synchronizer's reset value can make a false one. The testbench's priority run checks this order
+       with every slot-table entry polled beside NAKing bulk and control transfers that keep the queue full,
+       and its waiting_out run checks that bulk IN keeps its pace beside a due interrupt OUT without data.
    * - ``host_channels``
      - core
      - ``CHANNELS`` context register sets (endpoint, toggle, split state, error count, retry state, byte
