@@ -604,7 +604,7 @@ a size.
 The north side holds the clocks, resets, SPI and test pads, the east side the network port (receive in the
 north half, transmit in the south half), the west side the PHY's analog pads, and the south side the main
 supply set (two pads of each kind). The east and west sides have one pad of each supply kind, and the north
-side one ``VDD`` and one ``VSS`` pad. The north row has no I/O supply pair because a die of 2,851 um leaves
+side one ``VDD`` and one ``VSS`` pad. The north row has no I/O supply pair because a die of 2,852 um leaves
 room for 28 pads there. The I/O supply rails of the pad cells run unbroken through the corner cells, so the
 north pads draw ``IOVDD`` and ``IOVSS`` from the pairs on the other three sides.
 
@@ -780,7 +780,7 @@ mW). That is 83 mA, or 14 mA/mm\ :sup:`2` over the 5.90 mm\ :sup:`2` core.
   75 mA allowed. Each strap carries at most 1.0 mA at each end against 60 mA allowed.
 * Five VDD pads and five VSS pads feed the ring, about 17 mA each.
 
-The static drop is therefore about 5 mV on each rail, against the limit of 3% (36 mV). The chip is one
+The static drop is therefore about 5 mV on each rail, against the limit of 3% of the slow corner's 1.08 V (32.4 mV). The chip is one
 flat level, so it gets the whole limit. These figures are estimates until the IR run on the routed chip at
 the workload's power replaces them. The chip is filled to the kit's density rules.
 

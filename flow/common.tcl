@@ -165,26 +165,3 @@ proc protect_trees {} {
   }
   puts "trees: $count buffers and their nets kept from placement and repair"
 }
-
-# Channels between neighbouring inner memories, as {x0 y0 x1 y1} in database units
-# Each runs the height that both memories share, between their facing edges, and on into both halos,
-# whose mouths gathered the overflow that the channel itself had lost.
-proc inner_channels {} {
-  set block [ord::get_db_block]
-  set mouth [expr {20 * [$block getDbUnitsPerMicron]}]
-  set channels {}
-  foreach pair {{u_slot_table u_completion_rec} {u_replay_rec u_frame_tx1} {u_desc_mirror u_frame_rx1}} {
-    set boxes {}
-    foreach name $pair {
-      foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match "*.${name}.*" [$inst getName]]} {
-          lappend boxes [$inst getBBox]
-        }
-      }
-    }
-    lassign $boxes west east
-    lappend channels [list [$west xMax] [expr {max([$west yMin], [$east yMin]) - $mouth}] \
-                        [$east xMin] [expr {min([$west yMax], [$east yMax]) + $mouth}]]
-  }
-  return $channels
-}
