@@ -8,8 +8,8 @@ second review, by reading only, followed once the interfaces between units were 
 specification were changed for every fault below. Where a fault was not fixed, the reason is given.
 
 The last column names what covers each fault. Bench runs are named by their ``+test=`` argument and run
-with ``make bench``. On the frozen RTL (fd87108) with the bench of 0693e79 all ten runs pass
-(``latency_ns`` 180.354, ``bulk_per_microframe`` 13 with both payloads). A bench run that fails later stands as a listed miss in
+with ``make bench``. On the RTL and bench of 85d0420 all twelve runs pass (``latency_ns`` 180.354,
+``bulk_per_microframe`` 13 with both payloads, ``waiting_out_bulk_per_microframe`` 13). A bench run that fails later stands as a listed miss in
 ``signoff/pending`` with its reason. The Murphi models run with ``make model``. Where an entry says that a
 figure is not recorded yet, that part of the cover is still open.
 
@@ -146,8 +146,9 @@ First review
        setup leaves about 0.3 ns of the 7.58 ns. SRAM address and data inputs need 0.85 and 1.03 ns of hold
        against about 0.35 ns from a flop.
      - medium
-     - SRAM clock pins 0.3 to 0.4 ns early inside the skew target, one hold cell on each SRAM input in the
-       shelf, shelves of 200 um with 20 um halos.
+     - SRAM clock pins 0.3 to 0.4 ns early inside the skew target, and shelves of 200 um with 20 um halos.
+       The plan's one hold cell on each SRAM input was not built: the early taps and the flow's general hold
+       repair meet SRAM input hold.
      - ``make memory_paths`` gives each SRAM's worst read setup at the slow corner and its worst input
        hold at both corners, for a placed or routed stage (``runs/012_signoff.rst``). On the layout of
        runs 12 and 13, placed with ideal clocks, two reads miss (bulk ring -0.223 ns, interrupt ring
@@ -229,3 +230,163 @@ Every case below held for the plan.
      - The partner's reset is synchronized into the local clock as a level, the handshake state is cleared
        on the local clock while it is asserted, and no new hand-over starts until it falls.
      - Bench run ``resets``. The crossings check of the sign-off run.
+
+Review of the landed layout
+---------------------------
+
+The layout of runs 12 and 13, with every sign-off group but DRC passed, was reviewed against the
+requirements and the specification. The findings below were each given a check or a run, and fixed at
+their cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 22
+     - With the link's command queue full, the scheduler alternated a due periodic pick with a round-robin
+       pick, so bulk and control took the room first. An interrupt IN went out 52.7 us after its SOF, and
+       an isochronous packet that slips past its microframe is lost.
+     - high
+     - A due periodic pick dropped for want of queue room makes the scheduler hold its round-robin picks
+       until the due pick comes back, for the first 100 us of each microframe, so the next room goes to
+       the periodic transfer (an RTL change after the freeze, in ``uframe_scheduler``).
+     - Bench run ``priority`` (NAKing interrupt IN endpoints in all 8 entries of 16 rows beside NAKing
+       bulk and control transfers that keep the queue full). On fd87108 it fails in 4 of 7 microframes (a
+       poll as token 39, 52.7 us after the SOF). With the change every poll goes out in its microframe, the
+       last 30.3 us after the SOF.
+   * - 23
+     - Thirteen concurrent assertions had no reset qualification and could fire or pass vacuously inside a
+       reset.
+     - low
+     - Each is disabled during its own domain's synchronized reset (``disable iff``).
+     - Each assertion was seen to fire once on an inverted copy in a bench run. The synthesized netlist is
+       byte for byte the same, and the equivalence tool proves the netlists before and after equal.
+   * - 24
+     - The register check could not pair the host channels' and the scheduler's registers, which were
+       listed as retimed although synthesis does not move them.
+     - medium
+     - Synthesis names the bits of an unpacked array by element and the check's reader by the whole array.
+       The four channel arrays are packed, so every register pairs by name, and the retimed entry is
+       removed. The check then reads 217 next states as different, at reads past the 20th channel whose
+       value synthesis may choose freely. That is listed in ``signoff/pending``.
+     - The ``rtl`` group of the sign-off run. The equivalence job proves the netlist equal to the RTL from
+       reset.
+   * - 25
+     - Four mutants survived and were said to be unreachable from the pins, without a reason for each.
+     - low
+     - ``tb/README.rst`` gives each survivor its place and the reason no run saw it. One (mutant 19) is now
+       caught by a babble check in ``usb_errors``, and one (mutant 11) is an open miss of the bench.
+     - The ``mutants`` group of the sign-off run.
+   * - 26
+     - The layout picture showed mostly the supply grid, and memories, cells and pads could not be told
+       apart.
+     - low
+     - ``make layout-picture`` draws the layout without the grid or wires, with each memory and the PHY
+       outlined and named.
+     - ``runs/layout.png``.
+   * - 27
+     - CI took 80 minutes against an aim of 30, 70 of them in the sign-off step. Each testbench build
+       compiled one function of 135,000 lines for about 17 minutes, and at four jobs the three builds ran
+       one after another.
+     - medium
+     - Each bench run is started from a process of its own, which cuts the build to about 2 minutes, and
+       CI runs the sign-off step at more jobs beside the flow. No step was dropped.
+     - One CI run of the new script took 23 minutes on a loaded machine, with the flow the longest step.
+   * - 28
+     - The specification put one hold cell on each SRAM input, which the layout does not build.
+     - low
+     - The specification states what is built: the early clock taps and the flow's general hold repair,
+       with the measured margins.
+     - ``make memory_paths`` on the routed layout.
+
+Review of the pinout change
+---------------------------
+
+The port change for the die area goal (four scan chains, no I/O supply pair on the north side) was
+reviewed by one reviewer who had only the requirements and the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 29
+     - The plan did not weigh sharing the core chains' scan inputs with north functional inputs, which only
+       feed synchronizers. That keeps two core chains, and 224.6 us for the longest load in place of
+       449.3 us.
+     - medium
+     - Not taken. The requirements set no test time, and a shared pad would be both an asynchronous
+       functional input and a timed scan input, which the constraints of both modes and the crossing list
+       would have to carry. The specification states the longer load.
+     - The scan section of the specification.
+   * - 30
+     - No result showed a pattern shifting through the stitched chain of 11,232 flops.
+     - medium
+     - The shift check runs on the stitched netlist.
+     - ``tb/scan_shift.sh`` passes all four chains on the placed netlist and, in ``make signoff``, on the
+       routed one.
+   * - 31
+     - A 5 pF board load lies over the output pad's Liberty limit of 2.1 pF at the slow corner.
+     - medium
+     - The output pads' limits lie below any board load, so their pad pins are listed under
+       ``[[timing.macro_pin]]`` with the reason, as before the change.
+     - The ``electrical`` group of the sign-off run.
+   * - 32
+     - The core chain snakes across the whole core, so one end lies about 1.5 mm from its pad.
+     - low
+     - Not changed. The end route is timed in the shift mode at 25 MHz and buffered by the flow.
+     - The ``slack`` group of the sign-off run, mode shift.
+   * - 33
+     - The plan counted 17 outputs before the change, against 18.
+     - low
+     - The chip has 18 outputs before the change and 17 after, 7 and 6 of them on the north side. The
+       conclusion on the north I/O supply does not change.
+     - The pin table of the interface document.
+   * - 34
+     - The core IR limit was taken at 1.2 V (36 mV) in place of the slow corner's 1.08 V (32.4 mV).
+     - low
+     - The specification gives 3% of 1.08 V.
+     - The ``ir`` group of the sign-off run.
+   * - 35
+     - The die figures disagreed: 8.15e6 um\ :sup:`2` is 2,854.8 um square, not 2,851 um.
+     - low
+     - The floorplan sets a die of 2,852 um (8.134e6 um\ :sup:`2`) around a core at 62.0%.
+     - ``checks/floorplan_check.py`` and the sign-off run's die area goal.
+
+Review of the scheduler change
+------------------------------
+
+The change for finding 22 was reviewed by one reviewer who had only the requirements and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 36
+     - The hold started after every due pick, not only after one dropped for want of queue room. A due
+       interrupt OUT waiting for its data, or a due IN without a receive slot, was picked and dropped every
+       four cycles, and bulk and control got no pick for 100 us of every microframe on an idle bus.
+     - medium
+     - The hold also needs the registered queue-full flag that the issue stage drops a pick on.
+     - Bench run ``waiting_out`` (a due interrupt OUT without its data beside a bulk IN stream). Before
+       the fix it moved 2 bulk IN transactions a microframe against at least 12, and after it 13.
+   * - 37
+     - After a core reset alone, the first SOF toggle seen can come mid-microframe and open the hold's
+       window there.
+     - low
+     - The window opens only from the second microframe start after reset.
+     - No run covers it (an open miss of the bench).

@@ -878,5 +878,4 @@ Known limitations
 * A periodic IN transaction needs a free slot of the interrupt ring, and the remote's 4 unused interrupt
   credits keep 4 slots aside. The fifth and later periodic IN polls of a microframe therefore wait for an
   earlier poll's result, and bulk and control transactions can go out between them.
-* The starting utilization is 51.4%, below the 62% target, as the floorplan section explains.
 * Power and IR drop figures on this page are estimates until the sign-off run measures them.
