@@ -13,5 +13,5 @@ proc flow_hook_constraints {} {
 
 # Repair setup and hold on the routed design with extracted wires
 proc flow_hook_routed_repair {rules} {
-  repair_routed_timing -hold_margin 0.05 -extract_args "-ext_model_file $rules"
+  repair_routed_timing -hold_margin 0.05 -skip_design -extract_args "-ext_model_file $rules"
 }
