@@ -50,9 +50,10 @@ foreach west $macros {
 global_route -congestion_report_file $build/reports/route.congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 
-# Keep 10% of each capacitance limit in hand
-# The sign-off extraction read a memory address buffer at 322 fF against 300, which these wires put under it.
-repair_design -cap_margin 10
+# Keep 20% of each capacitance limit in hand
+# The routed repair's own limit repair stopped the layout tool, so it is left out and these margins must
+# hold through routing: the sign-off extraction read pins 4 to 7% over their limits at a margin of 10%.
+repair_design -cap_margin 20
 repair_timing -setup -hold -hold_margin 0.1
 detailed_placement
 global_route -congestion_report_file $build/reports/route.congestion.rpt -allow_congestion
