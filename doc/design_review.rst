@@ -127,11 +127,12 @@ First review
      - Not changed in the limits, because the sign-off command's clock figures count only one level's
        registers and no macro clock pins. The project's own scripts measure insertion, skew over every
        sink (SRAM clock pins included) and lane skew at both corners, and fail the sign-off run when over.
-     - ``checks/clock_check.tcl`` at both corners in CI and ``make signoff``; its log lists each lane's
-       figure. On the layout of runs 12 and 13, with the sign-off parasitics: core insertion 2.532 ns, skew
-       0.539 ns over every sink, lane skew 0.030 ns (receive) and 0.284 ns (transmit) at the slow corner,
-       and 1.145, 0.310, 0.013 and 0.080 ns at the fast one. Three SRAM clock pins land 0.272 to 0.297 ns
-       ahead of their flops, just under the 0.3 ns window, and stand in ``signoff/pending``.
+     - ``checks/clock_check.tcl`` at both corners in CI and ``make signoff``, and ``make lane_skew``. On the
+       layout of run 18, with the sign-off parasitics: core insertion 2.415 ns, lane skew 0.023 ns
+       (receive) and 0.339 ns (transmit) at the slow corner, and 1.161, 0.027 and 0.099 ns at the fast
+       one. Open: the core skew over every sink is 0.621 ns at the slow corner (0.377 at fast), and seven
+       SRAM clock pins land 0.285 to 0.488 ns ahead of their flops, outside the 0.3 to 0.4 ns window. Both
+       stand in ``signoff/pending``.
    * - 13
      - The cell ceiling (285,000) lies above the sign-off capacity of about 150,000. The latency goal
        (330.4 ns) did not match its own cycle sum (330.415 ns).
@@ -160,11 +161,14 @@ First review
        tracks, against about 330 nets each plus byte masks.
      - medium
      - The UTMI buffers stand alone at the north-west and south-west, so each pair's shelf has an open side
-       and the middle gap carries the pad nets and the clock trunks.
+       and the middle gap carries the pad nets and the clock trunks. For the 62% core the UTMI buffers
+       stand in a column along the west edge beside the PHY, and each inner row's east frame buffer is set
+       towards the centre, so each row has two gaps (``runs/014_floorplan_square.rst``).
      - ``make congestion_map`` counts global route overflow in the gaps between neighbouring SRAMs and
-       draws it (``runs/congestion.png``, with the layout picture ``runs/layout.png``). Open: on the layout
-       of runs 12 and 13, 4 of 185 overflowed gcell edges lie in the gaps, each one or two tracks over, at
-       the mouths of three channels (``runs/011_signoff.rst``). The router finished with no marker.
+       draws it (``runs/congestion_018.png``, with the layout picture ``runs/layout.png``). Open: on the
+       layout of run 18, 136 of 1,627 overflowed gcell edges lie in the gaps, 132 of them in the corridor
+       between the north UTMI buffer and the descriptor mirror (``runs/017_signoff.rst``). The router
+       finished with no marker.
 
 Second review
 -------------

@@ -139,3 +139,33 @@ this table give the cause and fix of each run that decided something.
      - 0
      - 1,507,355
      - `015_die_goal.rst <015_die_goal.rst>`_
+   * - 16
+     - fd87108 (layout of run 13)
+     - fill and the kit's density deck
+     - as run 13
+     - as run 13
+     - as run 13
+     - 185
+     - 0
+     - 1,480,028
+     - `016_density.rst <016_density.rst>`_
+   * - 17
+     - 85d0420 (70,104 synthesized cells)
+     - detailed routing, fill, whole sign-off
+     - -0.093
+     - -0.093
+     - +0.346
+     - 1,703
+     - 0
+     - 1,500,971
+     - `017_signoff.rst <017_signoff.rst>`_
+   * - 18
+     - d56f47d
+     - detailed routing, fill, whole sign-off
+     - +0.071
+     - 0
+     - +0.336
+     - 1,627
+     - 0
+     - 1,501,563
+     - `017_signoff.rst <017_signoff.rst>`_

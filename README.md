@@ -2,52 +2,62 @@
 
 `uhp_chip` is the device end of a USB 2.0 KVM extender, built in IHP SG13G2 with a 128 MHz core. It runs a local high-speed USB host through a UTMI+ Level 3 PHY (a black-box macro) and ships every transaction result to a remote virtual root hub as a raw Ethernet frame on an 8-bit forwarded-clock port; the remote's requests come back the same way. A board microcontroller configures it over SPI. The chip has four asynchronous clock domains (core 128 MHz, utmi 30 MHz, net_rx and net_tx 100 MHz), 12 SRAMs, a pad ring and full scan. It is one flat level, so flat timing across levels of a hierarchy does not apply.
 
-![Routed layout of runs 12 and 13](runs/layout.png)
+![Routed layout of run 18: memories and the PHY outlined, standard cells grey, pad ring around](runs/layout.png)
 
-**Status: not signed off.** The last whole sign-off run (run 13, commit 07949f4) ended with SIGNOFF OPEN: 29 groups passed and DRC is open on three listed density windows. The project's own checks after it passed 9 of 9, two of them with a listed miss. The misses below stand in `signoff/pending` with their figures; only SIGNOFF PASS is signed off.
+**Status: not signed off.** The last whole sign-off run (run 18, commit d56f47d, `runs/017_signoff.rst`) ended with SIGNOFF FAIL: 28 groups passed, DRC failed on four fill rules (global GatPoly density and the 5 um filler width on Metal2 to Metal4), and the register check is open on its listed row. The project's own checks after it passed 7 of 9: the sign-off verdict and the core clock skew at the slow corner (0.621 ns against 0.6) failed. The misses below stand in `signoff/pending` with their figures, or in the open list below; only SIGNOFF PASS is signed off. The figures on this page come from run 18 unless a row says otherwise; later commits change the fill script and documents only.
 
-**RTL freeze.** The RTL was frozen at commit fd87108, and the freeze has been lifted once, for a port change of the chip top alone. The die area goal of at most 8.15e6 um2 (2,851 um square) leaves room for 28 pads in the north row, which held 31 and set a die of 3,070 um. The change merges the two core scan chains into one, so the scan ports become `scan_in[3:0]` and `scan_out[3:0]`, and removes the north side's I/O supply pair, which leaves 27 north pads. No other RTL changed, and every other commit after fd87108 changes the testbench, constraints, flow, checks or documents only. At fd87108 the die is 3,070 x 3,070 um (9.42 mm2) and the core 2,429.8 x 2,426.8 um (5.90 mm2).
+**Die and floorplan.** The die is 2,852 um square (8.134e6 um2, under the goal of 8.15e6), and the core 2,211.8 x 2,211.3 um (4.89 mm2) at a starting utilization of 62.0%. Ten memories stand in facing pairs along the north and south core edges, the two UTMI buffers in a column along the west edge beside the PHY, and the network lane flops in a strip along the east edge (`runs/014_floorplan_square.rst`, `runs/015_die_goal.rst`).
+
+**RTL after the freeze.** The RTL was frozen at fd87108. The freeze was lifted for three changes, each with its reason and check:
+
+- a port change for the die area goal: the two core scan chains became one, so the scan ports are `scan_in[3:0]` and `scan_out[3:0]`, and the north side lost its I/O supply pair, which leaves 27 north pads (7f1d9d3);
+- the scheduler's periodic priority: a due periodic pick dropped for want of room in the link's command queue takes the next room ahead of bulk and control for the first 100 us of each microframe, because the bench run `priority` showed an interrupt poll 52.7 us after its SOF on the frozen RTL (0736a79, mended after review in 0aadd5d, with the bench run `waiting_out`);
+- reset qualification of every concurrent assertion, and the host channels' arrays packed so that the register check pairs their registers by name (1c86834, 843e3d7). The synthesized netlist of the first is byte for byte unchanged, and the equivalence tool proves the second equal to the netlist before it.
 
 ## Targets and results
 
-Figures are from the layout of runs 12 and 13 (RTL fd87108, flow of 27fcd6d, `runs/012_signoff.rst`) unless the row says otherwise. Slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
+Slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 7.8125 ns at the slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.252 ns, both modes, all corners | sign-off `slack`, run 13 |
-| Hold, 50 ps uncertainty, slow and fast corners | hold slack +0.076 ns | same |
+| Core clock 7.8125 ns at the slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.103 ns, both modes, all corners | sign-off `slack`, run 18 |
+| Hold, 50 ps uncertainty, slow and fast corners | hold slack +0.066 ns | same |
 | Latency, end of a good USB data packet to the first frame byte: at most 330.415 ns | 180.35 ns | bench run `latency` in sign-off `bench` |
 | Sustained bulk traffic: at least 13 transactions of 512 bytes per microframe | 13, also with random payload | bench run `workload` |
-| Lane skew within 0.6 ns at both corners | receive 0.030 / 0.013 ns, transmit 0.284 / 0.080 ns (slow / fast) | `make clock_check` on the sign-off parasitics; the per-lane report is its log |
-| Core clock insertion at most 3.5 ns from its pad | 2.532 / 1.145 ns | same |
-| Core clock skew at most 0.6 ns over every sink, SRAM clock pins included | 0.539 / 0.310 ns | same |
-| SRAM clock pins 0.3 to 0.4 ns ahead of their flops (slow) | 9 of 12 within; **3 at 0.272 to 0.297 ns (open)** | same |
-| Network clock skew at most 0.5 ns | net_rx 0.047 / 0.050 ns, net_tx 0.078 / 0.068 ns | same |
-| Starting utilization 62% | **51.4% (open)** | `checks/floorplan_check.py` |
-| Core under 7 mm2, square die | core 5.90 mm2, die 3,070 um square | floorplan |
-| Static IR drop at most 3% per rail | passes | sign-off `ir`, run 13 |
-| Grid within the LEF's DC current density limits | passes; worst segment 55% of the Metal1 limit | `checks/current_density.py` in `make signoff` |
-| Planned size about 95,000 cells, channel count 4 to 20 | 70,103 synthesized cells at CHANNELS = 20 (the top of the range), 86,454 after layout | synthesis, run 13 |
+| Periodic polls in their microframe, ahead of bulk and control | every poll in its microframe, the last 30.3 us after the SOF | bench run `priority` |
+| Lane skew within 0.6 ns at both corners | receive 0.023 / 0.027 ns, transmit 0.339 / 0.099 ns (slow / fast) | `make clock_check` on the sign-off parasitics; `make lane_skew` writes the per-lane report at each corner |
+| Core clock insertion at most 3.5 ns from its pad | 2.415 / 1.161 ns | same |
+| Core clock skew at most 0.6 ns over every sink, SRAM clock pins included | **0.621 (open)** / 0.377 ns; registers alone 0.30 ns at slow | same |
+| SRAM clock pins 0.3 to 0.4 ns ahead of their flops (slow) | 5 of 12 within; **7 at 0.285 to 0.488 ns (open)** | same |
+| Network clock skew at most 0.5 ns | net_rx 0.044 / 0.050 ns, net_tx 0.056 / 0.034 ns | same |
+| Starting utilization 62% | 62.0% | `checks/floorplan_check.py` |
+| Die area at most 8.15e6 um2, square die, core under 7 mm2 | 8.134e6 um2 (2,852 um square), core 4.89 mm2 | sign-off `goals` |
+| Static IR drop at most 3% per rail | 0.76% on VDD (9.17 mV), 0.61% on VSS, with the pads as sources | sign-off `ir`, run 18 |
+| Grid within the LEF's DC current density limits | passes; worst segment 36% of the Metal1 limit | `checks/current_density.py` in `make signoff` |
+| Power at the sustained workload | 94.4 mW | sign-off `power`, run 18 |
+| Planned size about 95,000 cells, channel count 4 to 20 | 70,104 synthesized cells at CHANNELS = 20 (the top of the range), 87,753 after layout | synthesis, run 18 |
 
 ## What is closed and what is open
 
-Closed, as run in run 13 (`runs/012_signoff.rst`): every sign-off group but DRC, among them LVS, routing with no signal above Metal5, antenna, crossings, equivalence of the final netlist with the synthesized one, the register check against the RTL, gate-level simulation, electrical limits, slack in both modes at every corner, power, IR drop, coverage and mutants (26 of 30 caught against a bar of 26; the four survivors cannot be reached from the pins); and the project's own checks (floorplan and scan targets, slack and router markers against the pending list, TopMetal2 spacing, clock and lane skew at both corners, DC current density, a four-state run after reset and a shift through every routed scan chain). The register check proves every register but those of the host channels and the scheduler, which synthesis and the RTL reader name apart (`[[retimed]]` in `signoff/uhp_chip.toml`); those rest on the check's random runs and on the equivalence job's proof. `runs/signoff.csv` holds run 13's figures, written by `make signoff SIGNOFF_ARGS=--record`, for the record check of later runs. CI runs the bench, coverage, mutants, the flow through detailed routing, the early sign-off, the floorplan, slack and clock checks, and proves the routed netlist equal to the RTL.
+Closed in run 18: every sign-off group but DRC and the register check, among them LVS (29 of 29), routing with no signal above Metal5 and no router marker, antenna, crossings, equivalence of the final netlist with the synthesized one, gate-level simulation, electrical limits (19 of 19), slack in both modes at every corner, power, IR drop, coverage (lines 97.2%, branches 95.7%), mutants (27 of 30 caught, 16 of 20 in control logic) and the die area goal; the density windows beside the PHY, which failed on run 13, passed. Of the project's own checks, the floorplan and scan targets (62.0%), slack and router markers against the pending list, TopMetal2 spacing, clock and lane skew at the fast corner, DC current density, a four-state run after reset and a shift through all four routed scan chains passed. `runs/signoff.csv` holds run 18's figures, written by `make signoff SIGNOFF_ARGS=--record`. CI runs the bench, coverage and mutants beside the flow through detailed routing, then the early sign-off, the floorplan, slack and clock checks, and proves the routed netlist equal to the RTL; one run of it took 23 minutes.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Starting utilization is 51.4% against 62%. The north pad row sets the die and the macro rows set the core width; a core lowered to 61.9% failed at placement (`runs/005_utilization.rst`).
-- Three SRAM clock pins land 0.272 to 0.297 ns ahead of their flops, just under the 0.3 ns window.
-- One 800 um density window, a third of which is the PHY's black box, stays just under 25% on Metal2, Metal3 and Metal4. The black box has no metal drawn and is kept free of fill, since the PHY's own layout brings its metal.
+- DRC: the global GatPoly density is 14.80% against 15% (GFil.g), and 2,216, 594 and 872 merged filler shapes on Metal2, Metal3 and Metal4 are wider than 5.0 um (M2Fil.a2 to M4Fil.a2), in the dense pattern that carries the density windows beside the PHY. The fill script was changed after run 18 (see the commit log of `flow/fill.py`); no whole sign-off has run on the changed fill.
+- Seven SRAM clock pins land 0.285 to 0.488 ns ahead of their flops on the sign-off parasitics, outside 0.3 to 0.4 ns. The clock tree stage trims each tap on placement estimates, on which 10 of 12 lie inside, and the sign-off extraction reads the leads 0.03 to 0.09 ns longer.
+- The core clock skew over every sink is 0.621 ns at the slow corner, against 0.6, because the early memory taps above set its earliest sinks. The clock check fails on it.
+- The register check pairs every register with the RTL by name, and reads 295 next states of the host channels and the scheduler as different, at reads past the 20th channel whose value synthesis may choose freely. The equivalence job proves the netlist equal to the RTL from reset.
 
 Open and not judged by sign-off:
 
-- Global route overflow: 185 gcell edges, 4 of them in the gaps between SRAM columns, each one or two tracks over (`runs/congestion.png`). The design review's finding 15 asks for none in the gaps. The router finished with no marker.
-- The bond pads meet their I/O cells where the kit's recommended pad rules (Pad.fR, with Pad.d1R, Pad.kR and Pad.gR) want a gap: 936 markers inside the pad cells, which sign-off does not count. Overlapping the pad with the cell broke Pad.gR and the TopVia2 enclosure; a gap with a bridge broke the router's maximum width rule and extraction.
-- Placed with ideal clocks, two SRAM reads miss setup (by up to 0.487 ns); the early clock taps and the clock tree stage's repair close them, and routed every read meets.
-- With the link's command queue full, periodic polls can come late in the microframe (about 53 us after the SOF in a bench run with 17 NAKing control transfers), against the interface document's order. The RTL is frozen, the case is written in the specification's known limitations, and no bench check covers it.
-- Eleven concurrent assertions in the RTL, the two of the cut OUT copy case among them, have no reset qualification (`disable iff`); only the one in `eth_framer.sv` has. They were left as they are at the RTL freeze.
+- Global route overflow: 1,627 gcell edges, 136 of them in the gaps between memories, 132 of those in the corridor between the north UTMI buffer and the descriptor mirror (`runs/congestion_018.png`). The design review's finding 15 asks for none in the gaps. The router finished with no marker.
+- The hand-off check (`make handoff_check`) passes 6 of 7 steps on run 18's layout. The slow Liberty model reads transmit hold 0.266 ns worse than flat timing on five lanes, past the check's allowance of 0.25 ns: the model gets no credit for the clock path that the launch flops share with the forwarded clock, so it is pessimistic.
+- The bond pads meet their I/O cells where the kit's recommended pad rules (Pad.fR, with Pad.d1R, Pad.kR and Pad.gR) want a gap: 876 markers inside the pad cells, which sign-off does not count. Overlapping the pad with the cell broke Pad.gR and the TopVia2 enclosure; a gap with a bridge broke the router's maximum width rule and extraction.
+- Mutant 11 (a full result FIFO in the link) survives because no run fills that FIFO, and mutant 0 needs one cycle of alignment that the pins cannot steer (`tb/README.rst`). No run checks the scheduler window's first opening after a core reset alone (finding 37 of the design review).
+- The routed repair runs without its limit repair, which stopped the layout tool with an internal error, so slew and capacitance limits rest on the margins kept in the repair on global routes.
+- Release 1.0 has not been made: no release run (`signoff run --release`) was done, since the chip is not signed off.
 
-The documents are in `doc/`: the specification, the interface document, the protocol models and the design review table. Runs and their records are in `runs/`, with a table in `runs/runs.rst`.
+The documents are in `doc/`: the specification, the interface document, the protocol models, the design review table and the integration notes for package and board (`doc/integration.rst`). Runs and their records are in `runs/`, with a table in `runs/runs.rst`.
 
 ## Building and checking
 
@@ -55,12 +65,14 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI run: sign-off lock, design, bench, coverage and mutants, the flow at full size through detailed routing, the early sign-off, the floorplan, slack and clock checks, and equivalence |
-| `make bench` | the ten testbench runs |
+| `bash .ci/run` | the CI run: sign-off lock, design, bench, coverage and mutants beside the flow at full size through detailed routing, then the early sign-off, the floorplan, slack and clock checks, and equivalence |
+| `make bench` | the twelve testbench runs |
 | `make route` | synthesis to detailed routing in `build/flow` |
 | `make signoff` | the whole chip to GDS, then `signoff run signoff/uhp_chip.toml` and the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlist and SDC |
+| `make handoff`, `make handoff_check` | GDS, LEF, Liberty and SPEF at each corner, netlist and the SDC of each mode, and their read-back check |
+| `make lane_skew` | the per-lane skew report at each corner, on the sign-off parasitics |
 | `make memory_paths`, `make congestion_map` | SRAM read setup and input hold, and global route overflow by region, for the records |
+| `make layout-picture` | `runs/layout.png` from the routed layout |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` may be a link to a folder outside the checkout.
