@@ -11,9 +11,10 @@ import klayout.db as kdb
 
 # Fill shapes, in um from the lower left corner of their pitch cell
 # Each GatPoly bar crosses its Activ square and ends 0.25 beyond it (GFil.j asks 0.18), as in the kit's own fill.
+# Bars are 2.8 um wide to lift the global GatPoly density, which the drawn gates leave under the 15% of GFil.g.
 FEOL_PITCH = (5.1, 6.0)
 FEOL_SHAPES = [((1, 22), (0.25, 0.7, 4.85, 5.3)),
-               ((5, 22), (1.85, 0.45, 3.25, 5.55))]
+               ((5, 22), (1.15, 0.45, 3.95, 5.55))]
 FEOL_CUT = 0.6
 METAL_PITCH = (5.1, 5.1)
 METAL_CUT = 0.5
@@ -179,10 +180,16 @@ def dense_pieces(free, tile, horizontal, shift=0.0):
     # across first and only pieces longer than MAX_SIZE are cut again.
     across = cut_lines(tile, DENSE_PITCH, DENSE_CUT, columns=horizontal, rows=not horizontal, shift=shift)
     parts = opened(opened(free) - across)
-    limit = micron(MAX_SIZE) + 1
-    long = parts.with_bbox_max(limit, None)
-    parts = parts.with_bbox_max(0, limit) + opened(long - cut_lines(tile, DENSE_PITCH, DENSE_CUT, shift=shift))
+    long = oversized(parts)
+    parts = oversized(parts, inverse=True) + opened(long - cut_lines(tile, DENSE_PITCH, DENSE_CUT, shift=shift))
     return sound(parts, DENSE_SPACE)
+
+
+def oversized(parts, inverse=False):
+    """Pieces whose bounding box is longer than MAX_SIZE in x or y, or with inverse all others."""
+    # Name every argument, because with two positional ones the binding takes the second for the inverse flag
+    # and returns the whole region.
+    return parts.with_bbox_max(min_dim=micron(MAX_SIZE) + 1, max_dim=None, inverse=inverse)
 
 
 def fill_feol(tile):
@@ -247,6 +254,14 @@ def fill_metal(tile, dense=()):
             # Fill what the first grid left on a grid shifted by half its pitch
             rest = free - shapes.sized(micron(DENSE_SPACE))
             shapes += dense_pieces(rest, tile, name in HORIZONTAL, DENSE_PITCH[0] / 2)
+
+            # Drop any piece that merges with another into one longer than MAX_SIZE (MxFil.a2)
+            merged = shapes.merged()
+            large = oversized(merged)
+            if not large.is_empty():
+                shapes = merged - large
+                print(f"fill: {name} dropped {large.count()} oversized pieces in tile "
+                      f"({tile.left * layout.dbu:.0f}, {tile.bottom * layout.dbu:.0f})", flush=True)
         else:
             free = kdb.Region(tile) - keepouts[name] - metal.sized(micron(METAL_SPACE))
             shapes = pieces(free, tile, METAL_PITCH, METAL_CUT)
