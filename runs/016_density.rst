@@ -108,3 +108,75 @@ No fill lies inside the PHY box on any layer. The sign-off DRC group on run
 16's layout (``signoff run signoff/uhp_chip.toml --only drc``) is given below
 as far as it ran. LVS was not run again, and the dense pattern has been seen on
 this one window only.
+
+Fill faults on the whole sign-off
+---------------------------------
+
+The whole sign-off of the layout of 85d0420, with the 2,852 um die and the
+62% core, failed DRC on two fill rules. The global GatPoly density was 14.80%
+(1,203,833.81 um²) against the 15% of GFil.g, since the die shrank and the
+fill no longer reaches past it. The metal filler table flagged 2,108 pieces on
+Metal2 (M2Fil.a2), 576 on Metal3 and 894 on Metal4, all in the tiles of the
+dense pattern.
+
+The metal fault lay in the dense pattern itself. The filter that picks out the
+pieces longer than 5 um called KLayout's ``with_bbox_max`` with two positional
+arguments, and the Python binding takes the second of them for the inverse
+flag, so the filter returned the whole region as short. No dense piece was
+cut along the wires, and pieces up to 5.0 x 101.6 um reached the GDS. The
+filter now names its arguments. The dense pieces of each tile are also merged
+once more before output, and any piece still over 5 um is dropped and named in
+``logs/merge.log``. None was dropped in this run.
+
+For GatPoly, the bars of the Activ and GatPoly pairs are now 2.8 um wide
+instead of 1.4 um. They still cross the 4.6 um Activ square and end 0.25 um
+beyond it, and rows of bars stay 0.9 um apart (GFil.c asks 0.8 um). The pairs
+take the same places as before, so Activ and every keep-out of the FEOL fill
+are unchanged.
+
+The GDS checked now is ``make finish THREADS=8 FLOW_THREADS=3`` on the routed
+layout of d56f47d, whose routes differ from those of 85d0420 by the repair of
+capacitance limits. The fill's log::
+
+   fill: 4 windows under 26.5% with the regular pattern
+   fill: Metal2 window (400, 800) from 25.85% to 30.00% in 117 dense tiles
+   fill: Metal2 window (400, 1200) from 24.73% to 29.28% in 117 dense tiles
+   fill: Metal3 window (400, 1200) from 24.47% to 27.37% in 81 dense tiles
+   fill: Metal4 window (400, 1200) from 25.66% to 28.78% in 81 dense tiles
+   fill: done after 236 s
+
+The kit's deck (``run_drc.py``) on both GDS files:
+
+==================================  ===============  =============
+Run                                 GDS of 85d0420   This GDS
+==================================  ===============  =============
+Density, GatPoly global             14.80%, GFil.g   17.77%, pass
+Density, M2Fil.h to M4Fil.h         pass             pass
+Metal filler table, M2Fil.a2        2,108            0
+Metal filler table, M3Fil.a2        576              0
+Metal filler table, M4Fil.a2        894              0
+Metal filler table, other rules     0                0
+GatPoly filler table                0                0
+Activ filler table                  not run          0
+==================================  ===============  =============
+
+The density runs are ``run_drc.py --density_only`` (21 minutes on the GDS of
+85d0420 at one thread, 18 on this one at two). On the GDS of 85d0420 it
+failed on GFil.g alone, as the sign-off had. The tables are
+``run_drc.py --table=metalnfiller --table=gatpolyfiller`` (with
+``--table=activfiller`` on this GDS). The metal filler table's other rules are
+M1Fil.a2, M5Fil.a2 and MxFil.c.
+
+The other global densities of this GDS are within 0.04 points of those of 85d0420
+(Metal4 56.60%, Activ 43.12%).
+
+The open deck checks neither the GatPoly filler width and spacing (GFil.a,
+GFil.b, GFil.c, GFil.j) nor the metal filler spacing and minimum width (MxFil.b,
+MxFil.a1). Those are in the kit's full rule set, which was run without
+``--table`` on two 250 um squares cut from this GDS: one at (0, 0) holding 791
+pairs, and one at (600, 1350) inside the dense window. Every filler marker in
+both lies on the edge of the square, where the cut shortens the pieces, and
+none lies inside.
+
+The whole sign-off was not run again on this GDS, and neither was LVS. The
+wider bars were checked against the full rule set only in the two squares.
