@@ -43,7 +43,7 @@ Closed in run 18: every sign-off group but DRC and the register check, among the
 
 Open, each listed in `signoff/pending` with its figure:
 
-- DRC: the global GatPoly density is 14.80% against 15% (GFil.g), and 2,216, 594 and 872 merged filler shapes on Metal2, Metal3 and Metal4 are wider than 5.0 um (M2Fil.a2 to M4Fil.a2), in the dense pattern that carries the density windows beside the PHY. The fill script was changed after run 18 (see the commit log of `flow/fill.py`); no whole sign-off has run on the changed fill.
+- DRC: the global GatPoly density is 14.80% against 15% (GFil.g), and 2,216, 594 and 872 merged filler shapes on Metal2, Metal3 and Metal4 are wider than 5.0 um (M2Fil.a2 to M4Fil.a2), in the dense pattern that carries the density windows beside the PHY. The fill was mended after run 18 (c2e1e2d: the dense pieces are cut to 5 um, and the GatPoly fill bars are wider); on the same routes the kit's deck then reads 17.77% GatPoly and no filler over 5 um, with the windows beside the PHY still passing (`runs/016_density.rst`), but no whole sign-off has run on the mended fill.
 - Seven SRAM clock pins land 0.285 to 0.488 ns ahead of their flops on the sign-off parasitics, outside 0.3 to 0.4 ns. The clock tree stage trims each tap on placement estimates, on which 10 of 12 lie inside, and the sign-off extraction reads the leads 0.03 to 0.09 ns longer.
 - The core clock skew over every sink is 0.621 ns at the slow corner, against 0.6, because the early memory taps above set its earliest sinks. The clock check fails on it.
 - The register check pairs every register with the RTL by name, and reads 295 next states of the host channels and the scheduler as different, at reads past the 20th channel whose value synthesis may choose freely. The equivalence job proves the netlist equal to the RTL from reset.
