@@ -7,8 +7,9 @@ clocks come in from the board, or from the PHY inside the chip, and each clock d
 pad. Port functions and register behaviour are in the interface document, and the internal plan in the
 specification.
 
-Figures named as run 13's come from the whole sign-off run of that number in the runs table (the layout of
-27fcd6d, frozen RTL fd87108). The die size and pad places follow the floorplan script, which derives them
+Figures named as run 18's come from the whole sign-off run of that number in the runs table (the layout of
+d56f47d, at the die area goal with the pinout below), and those named as run 13's from the earlier layout
+of 27fcd6d (RTL fd87108, a 3,070 um die with five scan chains). The die size and pad places follow the floorplan script, which derives them
 from the pad rows and the synthesized design each time it runs, so take them from the hand-off LEF of the
 release, never from this page.
 
@@ -51,9 +52,9 @@ The north side has no I/O supply pair. The pad cells' I/O supply rails run unbro
 cells, so the north pads take IOVDD and IOVSS from the pairs of the other three sides. Connect every
 supply pad: the static drop below assumes all of them.
 
-This is the pinout with four scan chains and no north I/O supply pair. Run 13 was laid out with five
-chains (``scan_in[4:0]``, ``scan_out[4:0]``, two of them in core) and with an IOVDD and IOVSS pad on the
-north side, so its hand-off views still have those pads.
+This is the pinout with four scan chains and no north I/O supply pair, which run 18 was laid out with.
+Run 13 had five chains (``scan_in[4:0]``, ``scan_out[4:0]``, two of them in core) and an IOVDD and IOVSS
+pad on the north side.
 
 The receive lanes' pads are grouped around ``net_rx_clk`` and the transmit lanes' pads around
 ``net_tx_clk``, and the lane skew inside the chip is measured from these pads (see `Clocks`_).
@@ -96,13 +97,13 @@ The network port's timing is given at the pads. Each receive lane must be stable
 2.5 ns after each rising edge of ``net_rx_clk``. Each transmit lane is stable from 3.0 ns before to 3.0 ns
 after each rising edge of ``net_tx_clk``, with 5 pF on every output. Inside the chip, each lane's data delay
 less its clock delay lies within 0.6 ns of every other lane's at both corners. ``make lane_skew`` reports
-it, and on run 13's sign-off parasitics the spread was:
+it, and on run 18's sign-off parasitics the spread was:
 
 ============  =======  =======
 Lanes         Slow     Fast
 ============  =======  =======
-receive       0.030    0.013
-transmit      0.284    0.080
+receive       0.023    0.027
+transmit      0.339    0.099
 ============  =======  =======
 
 Resets
@@ -248,7 +249,9 @@ and then needs a look at the paths, not a wider bound.
 The check does not compare the abstract's pin shapes with the layout's, read the GDS, or check the SPEF
 beyond reading it for flat timing. The Liberty's arcs of the other ports (resets, SPI, scan, interrupt)
 are not compared, because the functional constraints bound those ports by maximum-delay exceptions, which
-flat timing applies and a model does not carry. On run 13's layout every step passed:
+flat timing applies and a model does not carry. On run 13's layout every step passed. On run 18's layout
+6 of 7 steps passed: the slow model read the hold of five transmit lanes 0.266 ns worse than flat timing,
+past the 0.25 ns bound, for the reason above. Run 13's figures:
 
 ===========================  ====================  ====================
 Lanes, model less flat (ns)  Slow                  Fast
@@ -297,47 +300,47 @@ sign-off are only as good as these views, so the PHY that is delivered must matc
      - 5 mW from the core supply in high-speed operation (``power.macro_mw`` in the sign-off
        configuration), since the Liberty has no power
 
-The black box holds no metal, so the three 800 um density windows over it stay just under 25% on Metal2
-to Metal4. The delivered PHY's own metal must bring those windows over the limit.
+The black box holds no metal and gets no fill, so the fill beside it is laid denser until every 800 um
+density window that overlaps it holds 25% on Metal1 to Metal5 without the box. The delivered PHY's own
+metal only adds to those windows.
 
 Power and IR drop
 -----------------
 
 Sign-off estimates power from the activity of the bench's workload run, one bulk IN endpoint streamed
 at 13 transactions per microframe for 2.07 ms, in functional mode at the typical corner (1.2 V, 25 C).
-In run 13:
+In run 18:
 
 ======================================  ========
 Part                                    mW
 ======================================  ========
-total                                   94.1
-clock network                           21.5
-registers                               51.5
-combinational logic                     0.9
+total                                   94.4
+clock network                           21.7
+registers                               51.6
+combinational logic                     1.2
 memories and the PHY (5 mW assumed)     8.7
-pads                                    11.5
+pads                                    11.1
 ======================================  ========
 
 The activity comes from a simulation without cell delays, so glitch power is left out. Static IR drop in
-run 13, with ideal supplies at the core supply pads, was 8.9 mV (0.74%) on VDD and 6.9 mV (0.58%) on VSS,
+run 18, with ideal supplies at the core supply pads, was 9.2 mV (0.76%) on VDD and 7.3 mV (0.61%) on VSS,
 against a limit of 3%. The pads' own current and the I/O supplies were not analysed. Package and bond wire
 resistance come on top of these figures.
 
 Known limitations and open items
 --------------------------------
 
-* The hand-off Liberty reads the transmit lanes up to 0.24 ns worse than flat timing, as shown above.
+* The hand-off Liberty reads the transmit lanes up to 0.266 ns worse than flat timing on run 18, as shown
+  above.
 * The PHY views are assumptions (see `USB PHY views`_). Its power, density and timing are not those of a
   real PHY.
-* Sign-off's DRC is open on the three density windows over the PHY's black box. The kit's recommended pad
-  rules, which sign-off does not count, gave 936 markers in run 13 where each bond pad meets its I/O cell.
-* The die area misses its goal, and the starting utilization is under its target, because the north pad
-  row sets the die (sign-off's pending list gives the figures).
-* Three SRAM clock pins land just under their timing window at the slow corner, listed as open in
-  sign-off's pending list.
+* Sign-off's DRC failed in run 18 on the global GatPoly density and the filler width on Metal2 to Metal4.
+  The fill has been mended since, and no whole sign-off has run on it. The kit's recommended pad rules,
+  which sign-off does not count, gave 876 markers in run 18 where each bond pad meets its I/O cell.
+* Seven SRAM clock pins land outside their timing window at the slow corner, and the core clock skew is
+  0.621 ns against 0.6, listed as open in sign-off's pending list.
 * No capture patterns exist for scan, and no tester program.
-* The pinout above is not yet the pinout of a signed-off layout. Run 13's views have five scan chains and a
-  north I/O supply pair.
+* The pinout above is that of run 18's layout, which is not signed off.
 
 Rebuilding the views
 --------------------
