@@ -1,46 +1,34 @@
-Network lane skew of run 13
+Network lane skew of run 18
 ===========================
 
-``make lane_skew`` on the layout of run 13 (`012_signoff.rst <012_signoff.rst>`_)
+``make lane_skew`` on the layout of run 18 (`017_signoff.rst <017_signoff.rst>`_)
 with the sign-off parasitics of that run, one session a corner. Each lane's
 figure is its data delay less its clock insertion: for a receive lane, from
 its pad to the capture flop less the clock at that flop, and for a transmit
 lane, from ``net_ref_clk`` to its pad less the forwarded clock at the
-``net_tx_clk`` pad. The release run replaces these figures.
+``net_tx_clk`` pad. Run 13's spreads were 0.030 and 0.284 ns at the slow
+corner and 0.013 and 0.080 ns at the fast one.
 
 Excerpt of the slow report::
 
    side      lane           port to capture flop      clock at the flop    data less clock
-   receive   net_rxd[7]                    0.129                  1.482             -1.353
-   receive   net_rxd[3]                    0.116                  1.492             -1.376
-   receive   net_rx_er                     0.118                  1.482             -1.364
-   receive spread 0.030 ns over 10 lanes, limit 0.6 ns: pass
-
+   receive   net_rxd[7]                    0.116                  1.668             -1.552
+   receive   net_rxd[0]                    0.117                  1.680             -1.563
+   receive   net_rx_dv                     0.117                  1.692             -1.575
+   receive spread 0.023 ns over 10 lanes, limit 0.6 ns: pass
    side      lane              clock port to pad forwarded clock at pad    data less clock
-   transmit  net_txd[7]                    6.414                 11.281             -4.867
-   transmit  net_txd[4]                    6.412                 11.281             -4.870
-   transmit  net_tx_en                     6.130                 11.281             -5.152
-   transmit spread 0.284 ns over 10 lanes, limit 0.6 ns: pass
+   transmit  net_txd[7]                    6.513                 11.641             -5.129
+   transmit  net_txd[1]                    6.791                 11.641             -4.850
+   transmit  net_tx_en                     6.464                 11.641             -5.178
+   transmit spread 0.339 ns over 10 lanes, limit 0.6 ns: pass
 
 Excerpt of the fast report::
 
-   receive   net_rxd[3]                    0.047                  0.619             -0.572
-   receive   net_rxd[5]                    0.053                  0.613             -0.560
-   receive spread 0.013 ns over 10 lanes, limit 0.6 ns: pass
-   transmit  net_txd[7]                    2.724                  7.717             -4.993
-   transmit  net_tx_er                     2.644                  7.717             -5.073
-   transmit spread 0.080 ns over 10 lanes, limit 0.6 ns: pass
-
-=================  =======  =======
-Spread (ns)        Slow     Fast
-=================  =======  =======
-receive lanes      0.030    0.013
-transmit lanes     0.284    0.080
-limit              0.6      0.6
-=================  =======  =======
-
-The spreads equal those that the clock check printed for run 13. The receive
-figures now count from the pad, so they lie 7.5 ns (the input delay of the
-constraints) below the table of that record. Most of the transmit spread at
-the slow corner comes from ``net_txd[7]`` and ``net_txd[4]``, which reach their
-pads about 0.18 ns after the other lanes. The cause was not looked into.
+   side      lane           port to capture flop      clock at the flop    data less clock
+   receive   net_rxd[7]                    0.047                  0.700             -0.653
+   receive   net_rx_dv                     0.047                  0.727             -0.680
+   receive spread 0.027 ns over 10 lanes, limit 0.6 ns: pass
+   side      lane              clock port to pad forwarded clock at pad    data less clock
+   transmit  net_txd[4]                    2.766                  7.853             -5.087
+   transmit  net_txd[1]                    2.865                  7.853             -4.987
+   transmit spread 0.099 ns over 10 lanes, limit 0.6 ns: pass
