@@ -4,7 +4,7 @@
 
 ![Routed layout of run 18: memories and the PHY outlined, standard cells grey, pad ring around](runs/layout.png)
 
-**Status: not signed off.** The last whole sign-off run (run 18, commit d56f47d, `runs/017_signoff.rst`) ended with SIGNOFF FAIL: 28 groups passed, DRC failed on four fill rules (global GatPoly density and the 5 um filler width on Metal2 to Metal4), and the register check is open on its listed row. The project's own checks after it passed 7 of 9: the sign-off verdict and the core clock skew at the slow corner (0.621 ns against 0.6) failed. The misses below stand in `signoff/pending` with their figures, or in the open list below; only SIGNOFF PASS is signed off. The figures on this page come from run 18 unless a row says otherwise; later commits change the fill script and documents only.
+**Status: not signed off.** The last whole sign-off run (run 18, commit d56f47d, `runs/017_signoff.rst`) ended with SIGNOFF FAIL: 28 groups passed, DRC failed on four fill rules (global GatPoly density and the 5 um filler width on Metal2 to Metal4), and the register check is open on its listed row. The project's own checks after it passed 7 of 9: the sign-off verdict and the core clock skew at the slow corner (0.621 ns against 0.6) failed. The misses below stand in `signoff/pending` with their figures, or in the open list below; only SIGNOFF PASS is signed off. The figures on this page come from run 18 unless a row says otherwise; later commits change the fill script, the pending list, the recorded figures and documents only.
 
 **Die and floorplan.** The die is 2,852 um square (8.134e6 um2, under the goal of 8.15e6), and the core 2,211.8 x 2,211.3 um (4.89 mm2) at a starting utilization of 62.0%. Ten memories stand in facing pairs along the north and south core edges, the two UTMI buffers in a column along the west edge beside the PHY, and the network lane flops in a strip along the east edge (`runs/014_floorplan_square.rst`, `runs/015_die_goal.rst`).
 
