@@ -39,29 +39,14 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 flow_hook_constraints
 
-# Extract with the flow's rules and scale capacitance to the corner
+# Extract with the flow's rules, scale capacitance to the corner and fold the bond pads into their nets
 # The rules hold one nominal model. Sign-off times slow with wire capacitance 12% up and fast with it 12%
-# down, so the views take the same through the SPEF's capacitance unit.
+# down, so the views take the same through the SPEF's capacitance unit. The netlist leaves the bond pads
+# out, so their pins become inner nodes of the pad nets, or a reader of both would drop those nets' wires.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $work/$top.nominal.spef
-set input [open $work/$top.nominal.spef]
-set output [open $out/$top.$corner.spef w]
-set scaled 0
-while {[gets $input line] >= 0} {
-  if {[regexp {^\*C_UNIT 1 PF} $line]} {
-    puts $output "*C_UNIT $capacitance_scale PF"
-    set scaled 1
-    break
-  }
-  puts $output $line
-}
-fcopy $input $output
-close $input
-close $output
+puts [exec $python flow/handoff_spef.py $work/$top.nominal.spef $out/$top.$corner.spef $capacitance_scale bondpad_70x70]
 file delete $work/$top.nominal.spef
-if {!$scaled} {
-  error "handoff: no capacitance unit of 1 PF in the extracted SPEF"
-}
 read_spef $out/$top.$corner.spef
 
 # Write the corner's timing model
