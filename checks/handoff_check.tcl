@@ -5,11 +5,9 @@ set views $::env(HANDOFF_VIEWS)
 set work $::env(HANDOFF_WORK)
 set top $::env(FLOW_TOP)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-# Allowed difference of a model's port slack from flat timing (ns)
-# A model has no common-path credit between the launch clock and the forwarded clock, so it may read the
-# transmit lanes worse than flat timing does, but never better.
+# Allowed difference of a model's port slack from flat timing without common-path credit (ns)
 set optimism 0.02
-set pessimism 0.25
+set pessimism 0.02
 set failures 0
 file mkdir $work
 
@@ -114,6 +112,22 @@ proc port_slacks {} {
     }
   }
   return $figures
+}
+
+# Find the ports whose nets the SPEF leaves wholly or partly unannotated
+proc unannotated_ports {} {
+  set text [captured {report_parasitic_annotation -report_unannotated}]
+  set names {}
+  foreach line [split $text \n] {
+    lappend names [string trim $line]
+  }
+  set missing {}
+  foreach port [get_ports *] {
+    if {[lsearch -exact $names [get_name $port]] >= 0} {
+      lappend missing [get_name $port]
+    }
+  }
+  return $missing
 }
 
 # Views: the abstract against the netlist and the layout
@@ -260,9 +274,24 @@ if {$step eq "flat"} {
   set ::clock_tree_built 1
   read_sdc [model_sdc]
   read_spef $views/$top.$corner.spef
+  set missing [unannotated_ports]
+  check [expr {[llength $missing] == 0}] "$top.$corner.spef annotates the nets of all [llength [get_ports *]] ports in full[expr {[llength $missing] ? ", but not those of [llength $missing]: [join [lrange $missing 0 9] {, }]" : ""}]"
+
+  # Time each port with common-path credit and again without it
+  # A model has no clock path inside to share, so it can only match flat timing without the credit.
+  # The credit is written beside each slack, so that the model step can state it.
+  set credited [port_slacks]
+  set ::sta_crpr_enabled 0
+  set plain [port_slacks]
+  set ::sta_crpr_enabled 1
   set handle [open $work/flat.$corner.txt w]
-  foreach figure [port_slacks] {
-    puts $handle $figure
+  foreach with $credited without $plain {
+    lassign $with name kind slack
+    set credit ""
+    if {$slack ne "" && [lindex $without 2] ne ""} {
+      set credit [format %.4f [expr {$slack - [lindex $without 2]}]]
+    }
+    puts $handle [list $name $kind $slack $credit]
   }
   close $handle
   puts "handoff check: flat port slacks at $corner written to $work/flat.$corner.txt"
@@ -344,36 +373,41 @@ if {$step eq "model"} {
   set handle [open $work/flat.$corner.txt]
   set flat {}
   foreach line [split [string trim [read $handle]] \n] {
-    lassign $line name kind slack
-    dict set flat "$name $kind" $slack
+    lassign $line name kind slack credit
+    dict set flat "$name $kind" [list $slack $credit]
   }
   close $handle
   set worst 0.0
+  set largest_credit 0.0
   set compared 0
   foreach figure [port_slacks] {
     lassign $figure name kind slack
-    set reference [dict get $flat "$name $kind"]
-    if {$reference eq "" || $slack eq ""} {
+    lassign [dict get $flat "$name $kind"] reference credit
+    if {$reference eq "" || $credit eq "" || $slack eq ""} {
       check 0 "$name $kind: flat [expr {$reference eq "" ? "none" : $reference}], model [expr {$slack eq "" ? "none" : $slack}]"
       continue
     }
-    set difference [expr {$slack - $reference}]
+    set difference [expr {$slack - ($reference - $credit)}]
     set within [expr {$difference <= $optimism && $difference >= -$pessimism}]
-    puts [format "  %-5s %-12s %-5s flat %7.3f  model %7.3f  difference %+.3f ns" \
-      [expr {$within ? "ok" : "FAIL"}] $name $kind $reference $slack $difference]
+    puts [format "  %-5s %-12s %-5s flat %7.3f  credit %6.3f  model %7.3f  difference %+.3f ns" \
+      [expr {$within ? "ok" : "FAIL"}] $name $kind $reference $credit $slack $difference]
     if {!$within} {
       incr failures
     }
     if {abs($difference) > abs($worst)} {
       set worst $difference
     }
+    if {$credit > $largest_credit} {
+      set largest_credit $credit
+    }
     incr compared
   }
   if {$compared == 0} {
     check 0 "no port slack compared at $corner"
   }
-  puts [format "  info  %d port slacks at %s compared, largest difference %+.3f ns, allowed %+.2f to %+.2f" \
-    $compared $corner $worst -$pessimism $optimism]
+  puts [format "  info  %d port slacks at %s compared against flat timing less its common-path credit (at most %.3f ns)" \
+    $compared $corner $largest_credit]
+  puts [format "  info  largest difference %+.3f ns, allowed %+.2f to %+.2f" $worst -$pessimism $optimism]
   finish
 }
 
