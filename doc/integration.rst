@@ -220,15 +220,36 @@ that corner's libraries alone. The views are built, never committed.
      - Timing model of the chip's ports against its clocks at 1.08 V and 125 C, and at 1.32 V and -40 C.
    * - ``uhp_chip.slow.spef``, ``uhp_chip.fast.spef``
      - Extracted wires of the layout with the flow's rules, wire capacitance 12% up at slow and 12% down
-       at fast, as sign-off times the corners.
+       at fast, as sign-off times the corners. The bond pads are not in the netlist, so each bond pad's
+       pin is written as an inner node of its pad's net, which keeps the bond pad's capacitance and
+       resistance on that net.
    * - ``uhp_chip.func.sdc``, ``uhp_chip.shift.sdc``
      - Copies of the two constraint files.
 
 The timing models are written from the functional constraints without the board's driving cell, since
 that cell names the slow library and its delay would count into every input arc. Use them under the
 same constraints, derates included. Their setup and hold arcs already carry the 5% on-chip variation,
-which a cell-delay derate leaves alone, and their delay arcs take the derate where you time them. The
-models hold no arc of the shift mode, and no typical corner is written.
+which a cell-delay derate leaves alone, and their delay arcs take the derate where you time them. Each
+output pin of a model has the capacitance of its pad's net (1.84 pF at slow and 1.44 pF at fast), which
+your timer adds to the board load that you set on the port. The models hold no arc of the shift mode,
+and no typical corner is written.
+
+A model can't carry common-path credit. In flat timing the launch flops of the transmit lanes and the
+forwarded clock share the clock path from ``net_ref_clk`` through the transmit clock mux into the first
+levels of the tree, and the timer takes the on-chip variation on that shared part back. The model has no
+inside clock path to share, so it reads each transmit lane's setup and hold slack worse than flat timing
+by that credit. The receive lanes are launched by the board's clock and get no credit. The credit on
+run 18's layout:
+
+======================================  =========  =========
+Transmit lanes, credit (ns)             Slow       Fast
+======================================  =========  =========
+``net_txd[7:4]``, ``net_tx_er``         0.151      0.069
+``net_txd[3:0]``, ``net_tx_en``         0.193      0.090
+======================================  =========  =========
+
+The second group shares two more levels of the tree, since the leaf buffers of its launch flops hang on
+the same buffer as the forwarded clock's.
 
 The read-back check runs each step in a fresh session:
 
@@ -236,30 +257,31 @@ The read-back check runs each step in a fresh session:
   equal the netlist's ports in name and direction, its size equals the layout's die, and the netlist's
   instances equal the layout's, counted by cell.
 * Each mode's SDC applies to the netlist without an unmatched object.
+* Each corner's SPEF annotates the net of every port of the netlist in full.
 * Each corner's Liberty, in a wrapper of the same ports and under the same constraints, gives each network
-  lane's setup and hold slack against flat timing of the netlist and that corner's SPEF. The model's slack
-  may be at most 0.02 ns better and at most 0.25 ns worse.
+  lane's setup and hold slack. Flat timing of the netlist with that corner's SPEF gives the same slack with
+  and without common-path credit, and the check prints the credit. The model's slack must lie within
+  0.02 ns of flat timing without the credit, either way.
 
-A model may read worse because it has no common-path credit. In flat timing the launch flops of the
-transmit lanes and the forwarded clock share the clock path from ``net_ref_clk``, and the derates on that
-shared path are taken back (0.145 ns on ``net_txd[7]`` at the slow corner of run 13). The 0.25 ns bound
-lies just above the largest difference seen on run 13, so a layout with a longer shared path can exceed it
-and then needs a look at the paths, not a wider bound.
-
-The check does not compare the abstract's pin shapes with the layout's, read the GDS, or check the SPEF
-beyond reading it for flat timing. The Liberty's arcs of the other ports (resets, SPI, scan, interrupt)
-are not compared, because the functional constraints bound those ports by maximum-delay exceptions, which
-flat timing applies and a model does not carry. On run 13's layout every step passed. On run 18's layout
-6 of 7 steps passed: the slow model read the hold of five transmit lanes 0.266 ns worse than flat timing,
-past the 0.25 ns bound, for the reason above. Run 13's figures:
+On run 18's layout, with the hand-off script and check of commit 75ce709, every step passed. The
+model's slack less flat timing without the credit:
 
 ===========================  ====================  ====================
 Lanes, model less flat (ns)  Slow                  Fast
 ===========================  ====================  ====================
-receive, setup and hold      -0.010 to +0.003      -0.017 to +0.001
-transmit, setup              -0.193 to -0.172      -0.081 to -0.070
-transmit, hold               -0.240 to -0.218      -0.122 to -0.111
+receive, setup               0.000                 +0.001
+receive, hold                +0.005                +0.003
+transmit, setup              +0.003                +0.002
+transmit, hold               0.000 to +0.001       +0.003
 ===========================  ====================  ====================
+
+The check does not compare the abstract's pin shapes with the layout's, read the GDS, or check the SPEF
+beyond its annotation of the ports' nets. The Liberty's arcs of the other ports (resets, SPI, scan,
+interrupt) are not compared, because the functional constraints bound those ports by maximum-delay
+exceptions, which flat timing applies and a model does not carry. The SPEF comes from the flow's
+extraction rules, not from sign-off's extraction, so its figures are not sign-off's. On run 18's layout,
+flat timing with the slow SPEF reads the core's worst setup slack as -0.196 ns (at
+``u_core.u_engine.u_order_tracker.u_requests.offer_bulk_done[8]``), where sign-off read +0.103 ns.
 
 USB PHY views
 -------------
@@ -330,8 +352,6 @@ resistance come on top of these figures.
 Known limitations and open items
 --------------------------------
 
-* The hand-off Liberty reads the transmit lanes up to 0.266 ns worse than flat timing on run 18, as shown
-  above.
 * The PHY views are assumptions (see `USB PHY views`_). Its power, density and timing are not those of a
   real PHY.
 * Sign-off's DRC failed in run 18 on the global GatPoly density and the filler width on Metal2 to Metal4.

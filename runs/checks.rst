@@ -65,6 +65,16 @@ listed here.
        The fast Liberty given as the slow one fails the slow model step on
        33 of 40 port slacks, the first ``FAIL net_rxd[7] hold flat 1.635
        model 2.119 difference +0.484 ns``, exit 1
+   * - ``checks/handoff_check.tcl``, SPEF annotation and the model against
+       flat timing less its common-path credit
+     - run 18's views from before e1ebad4, whose SPEF names the bond pads;
+       and a copy of the fixed views whose slow Liberty has 0.03 ns added to
+       the late arc from ``net_ref_clk`` to ``net_tx_clk``
+     - ``FAIL uhp_chip.slow.spef annotates the nets of all 52 ports in full,
+       but not those of 52`` and 20 transmit slacks failed, the worst ``FAIL
+       net_txd[7] hold flat 1.102 credit 0.149 model 0.877 difference -0.076
+       ns``; with the edited Liberty 10 transmit holds failed at -0.031 ns.
+       Exit 1 from each step
 
 The constraints set no slew limit on clock paths, so no clock-path slew script
 is run; sign-off's clocks check holds clock pins to 150 ps at the typical
