@@ -169,3 +169,13 @@ this table give the cause and fix of each run that decided something.
      - 0
      - 1,501,563
      - `017_signoff.rst <017_signoff.rst>`_
+   * - 19
+     - d56f47d (routes of run 18)
+     - fill, DRC and LVS only
+     - as run 18
+     - as run 18
+     - as run 18
+     - as run 18
+     - 0
+     - 1,501,563
+     - `019_fill.rst <019_fill.rst>`_

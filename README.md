@@ -4,7 +4,7 @@
 
 ![Routed layout of run 18: memories and the PHY outlined, standard cells grey, pad ring around](runs/layout.png)
 
-**Status: not signed off.** The last whole sign-off run (run 18, commit d56f47d, `runs/017_signoff.rst`) ended with SIGNOFF FAIL: 28 groups passed, DRC failed on four fill rules (global GatPoly density and the 5 um filler width on Metal2 to Metal4), and the register check is open on its listed row. The project's own checks after it passed 7 of 9: the sign-off verdict and the core clock skew at the slow corner (0.621 ns against 0.6) failed. The misses below stand in `signoff/pending` with their figures, or in the open list below; only SIGNOFF PASS is signed off. The figures on this page come from run 18 unless a row says otherwise; later commits change the fill script, the hand-off SPEF and its check, the pending list, the recorded figures and documents only.
+**Status: not signed off.** The last whole sign-off run (run 18, commit d56f47d, `runs/017_signoff.rst`) ended with SIGNOFF FAIL: 28 groups passed, DRC failed on four fill rules (global GatPoly density and the 5 um filler width on Metal2 to Metal4), and the register check is open on its listed row. The fill was mended in c2e1e2d, and run 19 ran DRC and LVS alone on run 18's routes with that fill: DRC found no marker and LVS passed 29 of 29 (`runs/019_fill.rst`). The project's own checks after it passed 7 of 9: the sign-off verdict and the core clock skew at the slow corner (0.621 ns against 0.6) failed. The misses below stand in `signoff/pending` with their figures, or in the open list below; only SIGNOFF PASS is signed off. The figures on this page come from run 18 unless a row says otherwise; later commits change the fill script, the hand-off SPEF and its check, the pending list, the recorded figures and documents only.
 
 **Die and floorplan.** The die is 2,852 um square (8.134e6 um2, under the goal of 8.15e6), and the core 2,211.8 x 2,211.3 um (4.89 mm2) at a starting utilization of 62.0%. Ten memories stand in facing pairs along the north and south core edges, the two UTMI buffers in a column along the west edge beside the PHY, and the network lane flops in a strip along the east edge (`runs/014_floorplan_square.rst`, `runs/015_die_goal.rst`).
 
@@ -43,7 +43,6 @@ Closed in run 18: every sign-off group but DRC and the register check, among the
 
 Open, each listed in `signoff/pending` with its figure:
 
-- DRC: the global GatPoly density is 14.80% against 15% (GFil.g), and 2,216, 594 and 872 merged filler shapes on Metal2, Metal3 and Metal4 are wider than 5.0 um (M2Fil.a2 to M4Fil.a2), in the dense pattern that carries the density windows beside the PHY. The fill was mended after run 18 (c2e1e2d: the dense pieces are cut to 5 um, and the GatPoly fill bars are wider); on the same routes the kit's deck then reads 17.77% GatPoly and no filler over 5 um, with the windows beside the PHY still passing (`runs/016_density.rst`), but no whole sign-off has run on the mended fill.
 - Seven SRAM clock pins land 0.285 to 0.488 ns ahead of their flops on the sign-off parasitics, outside 0.3 to 0.4 ns. The clock tree stage trims each tap on placement estimates, on which 10 of 12 lie inside, and the sign-off extraction reads the leads 0.03 to 0.09 ns longer.
 - The core clock skew over every sink is 0.621 ns at the slow corner, against 0.6, because the early memory taps above set its earliest sinks. The clock check fails on it.
 - The register check pairs every register with the RTL by name, and reads 295 next states of the host channels and the scheduler as different, at reads past the 20th channel whose value synthesis may choose freely. The equivalence job proves the netlist equal to the RTL from reset.
