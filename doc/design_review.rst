@@ -274,12 +274,12 @@ their cause.
      - The register check could not pair the host channels' and the scheduler's registers, which were
        listed as retimed although synthesis does not move them.
      - medium
-     - Synthesis names the bits of an unpacked array by element and the check's reader by the whole array.
-       The four channel arrays are packed, so every register pairs by name, and the retimed entry is
-       removed. The check then reads 217 next states as different, at reads past the 20th channel whose
-       value synthesis may choose freely. That is listed in ``signoff/pending``.
-     - The ``rtl`` group of the sign-off run. The equivalence job proves the netlist equal to the RTL from
-       reset.
+     - Synthesis names the bits of an unpacked array by element and the check's reader by the whole array,
+       counting from the last element. The four multi-bit channel arrays were packed first, and the
+       retimed entry removed. The check then paired the seven one-bit state arrays, still unpacked, channel
+       k with channel 19 - k, and read 295 next states as different on run 18. Those are packed too.
+     - The ``rtl`` group of the sign-off run, which proves all 12,823 next states on the floorplan and
+       placed netlists of the change. The synthesized netlist is byte for byte the same as before it.
    * - 25
      - Four mutants survived and were said to be unreachable from the pins, without a reason for each.
      - low
