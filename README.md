@@ -4,15 +4,16 @@
 
 ![Routed layout of run 18: memories and the PHY outlined, standard cells grey, pad ring around](runs/layout.png)
 
-**Status: not signed off.** The last whole sign-off run (run 18, commit d56f47d, `runs/017_signoff.rst`) ended with SIGNOFF FAIL: 28 groups passed, DRC failed on four fill rules (global GatPoly density and the 5 um filler width on Metal2 to Metal4), and the register check is open on its listed row. The project's own checks after it passed 7 of 9: the sign-off verdict and the core clock skew at the slow corner (0.621 ns against 0.6) failed. The misses below stand in `signoff/pending` with their figures, or in the open list below; only SIGNOFF PASS is signed off. The figures on this page come from run 18 unless a row says otherwise; later commits change the fill script, the pending list, the recorded figures and documents only.
+**Status: not signed off.** The last whole sign-off run (run 18, commit d56f47d, `runs/017_signoff.rst`) ended with SIGNOFF FAIL: 28 groups passed, DRC failed on four fill rules (global GatPoly density and the 5 um filler width on Metal2 to Metal4), and the register check is open on its listed row. The project's own checks after it passed 7 of 9: the sign-off verdict and the core clock skew at the slow corner (0.621 ns against 0.6) failed. The misses below stand in `signoff/pending` with their figures, or in the open list below; only SIGNOFF PASS is signed off. The figures on this page come from run 18 unless a row says otherwise; later commits change the fill script, the declaration of seven host channel arrays (with the synthesized netlist unchanged), the pending list, the recorded figures and documents only.
 
 **Die and floorplan.** The die is 2,852 um square (8.134e6 um2, under the goal of 8.15e6), and the core 2,211.8 x 2,211.3 um (4.89 mm2) at a starting utilization of 62.0%. Ten memories stand in facing pairs along the north and south core edges, the two UTMI buffers in a column along the west edge beside the PHY, and the network lane flops in a strip along the east edge (`runs/014_floorplan_square.rst`, `runs/015_die_goal.rst`).
 
-**RTL after the freeze.** The RTL was frozen at fd87108. The freeze was lifted for three changes, each with its reason and check:
+**RTL after the freeze.** The RTL was frozen at fd87108. The freeze was lifted for four changes, each with its reason and check:
 
 - a port change for the die area goal: the two core scan chains became one, so the scan ports are `scan_in[3:0]` and `scan_out[3:0]`, and the north side lost its I/O supply pair, which leaves 27 north pads (7f1d9d3);
 - the scheduler's periodic priority: a due periodic pick dropped for want of room in the link's command queue takes the next room ahead of bulk and control for the first 100 us of each microframe, because the bench run `priority` showed an interrupt poll 52.7 us after its SOF on the frozen RTL (0736a79, mended after review in 0aadd5d, with the bench run `waiting_out`);
 - reset qualification of every concurrent assertion, and the host channels' arrays packed so that the register check pairs their registers by name (1c86834, 843e3d7). The synthesized netlist of the first is byte for byte unchanged, and the equivalence tool proves the second equal to the netlist before it.
+- the host channels' seven one-bit state arrays packed as well, because the register check's reader numbers the bits of an unpacked array from its last element and so paired channel k with channel 19 - k, reading 295 next states as different on run 18 (706c79e). The synthesized netlist is byte for byte unchanged (`runs/register_check.rst`).
 
 ## Targets and results
 
@@ -39,14 +40,13 @@ Slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
 
 ## What is closed and what is open
 
-Closed in run 18: every sign-off group but DRC and the register check, among them LVS (29 of 29), routing with no signal above Metal5 and no router marker, antenna, crossings, equivalence of the final netlist with the synthesized one, gate-level simulation, electrical limits (19 of 19), slack in both modes at every corner, power, IR drop, coverage (lines 97.2%, branches 95.7%), mutants (27 of 30 caught, 16 of 20 in control logic) and the die area goal; the density windows beside the PHY, which failed on run 13, passed. Of the project's own checks, the floorplan and scan targets (62.0%), slack and router markers against the pending list, TopMetal2 spacing, clock and lane skew at the fast corner, DC current density, a four-state run after reset and a shift through all four routed scan chains passed. `runs/signoff.csv` holds run 18's figures, written by `make signoff SIGNOFF_ARGS=--record`. CI runs the bench, coverage and mutants beside the flow through detailed routing, then the early sign-off, the floorplan, slack and clock checks, and proves the routed netlist equal to the RTL; one run of it took 23 minutes.
+Closed in run 18: every sign-off group but DRC and the register check, among them LVS (29 of 29), routing with no signal above Metal5 and no router marker, antenna, crossings, equivalence of the final netlist with the synthesized one, gate-level simulation, electrical limits (19 of 19), slack in both modes at every corner, power, IR drop, coverage (lines 97.2%, branches 95.7%), mutants (27 of 30 caught, 16 of 20 in control logic) and the die area goal; the density windows beside the PHY, which failed on run 13, passed. Of the project's own checks, the floorplan and scan targets (62.0%), slack and router markers against the pending list, TopMetal2 spacing, clock and lane skew at the fast corner, DC current density, a four-state run after reset and a shift through all four routed scan chains passed. `runs/signoff.csv` holds run 18's figures, written by `make signoff SIGNOFF_ARGS=--record`. CI runs the bench, coverage and mutants beside the flow through detailed routing, then the early sign-off, the floorplan, slack and clock checks, and proves the routed netlist equal to the RTL; one run of it took 23 minutes. Since run 18, the register check passes on the floorplan and placed netlists of 706c79e in sign-off runs of the `rtl` group alone, with all 12,823 next states proved; no whole sign-off has run on that RTL yet.
 
 Open, each listed in `signoff/pending` with its figure:
 
 - DRC: the global GatPoly density is 14.80% against 15% (GFil.g), and 2,216, 594 and 872 merged filler shapes on Metal2, Metal3 and Metal4 are wider than 5.0 um (M2Fil.a2 to M4Fil.a2), in the dense pattern that carries the density windows beside the PHY. The fill was mended after run 18 (c2e1e2d: the dense pieces are cut to 5 um, and the GatPoly fill bars are wider); on the same routes the kit's deck then reads 17.77% GatPoly and no filler over 5 um, with the windows beside the PHY still passing (`runs/016_density.rst`), but no whole sign-off has run on the mended fill.
 - Seven SRAM clock pins land 0.285 to 0.488 ns ahead of their flops on the sign-off parasitics, outside 0.3 to 0.4 ns. The clock tree stage trims each tap on placement estimates, on which 10 of 12 lie inside, and the sign-off extraction reads the leads 0.03 to 0.09 ns longer.
 - The core clock skew over every sink is 0.621 ns at the slow corner, against 0.6, because the early memory taps above set its earliest sinks. The clock check fails on it.
-- The register check pairs every register with the RTL by name, and reads 295 next states of the host channels and the scheduler as different, at reads past the 20th channel whose value synthesis may choose freely. The equivalence job proves the netlist equal to the RTL from reset.
 
 Open and not judged by sign-off:
 
