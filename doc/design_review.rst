@@ -278,8 +278,8 @@ their cause.
        counting from the last element. The four multi-bit channel arrays were packed first, and the
        retimed entry removed. The check then paired the seven one-bit state arrays, still unpacked, channel
        k with channel 19 - k, and read 295 next states as different on run 18. Those are packed too.
-     - The ``rtl`` group of the sign-off run, which proves all 12,823 next states on the floorplan and
-       placed netlists of the change. The synthesized netlist is byte for byte the same as before it.
+     - The ``rtl`` group of the sign-off run, which proves all 12,823 next states on the floorplan,
+       placed and routed netlists of the change. The synthesized netlist is byte for byte the same as before it.
    * - 25
      - Four mutants survived and were said to be unreachable from the pins, without a reason for each.
      - low

@@ -40,7 +40,7 @@ Slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
 
 ## What is closed and what is open
 
-Closed in run 18: every sign-off group but DRC and the register check, among them LVS (29 of 29), routing with no signal above Metal5 and no router marker, antenna, crossings, equivalence of the final netlist with the synthesized one, gate-level simulation, electrical limits (19 of 19), slack in both modes at every corner, power, IR drop, coverage (lines 97.2%, branches 95.7%), mutants (27 of 30 caught, 16 of 20 in control logic) and the die area goal; the density windows beside the PHY, which failed on run 13, passed. Of the project's own checks, the floorplan and scan targets (62.0%), slack and router markers against the pending list, TopMetal2 spacing, clock and lane skew at the fast corner, DC current density, a four-state run after reset and a shift through all four routed scan chains passed. `runs/signoff.csv` holds run 18's figures, written by `make signoff SIGNOFF_ARGS=--record`. CI runs the bench, coverage and mutants beside the flow through detailed routing, then the early sign-off, the floorplan, slack and clock checks, and proves the routed netlist equal to the RTL; one run of it took 23 minutes. Since run 18, the register check passes on the floorplan and placed netlists of 706c79e in sign-off runs of the `rtl` group alone, with all 12,823 next states proved; no whole sign-off has run on that RTL yet.
+Closed in run 18: every sign-off group but DRC and the register check, among them LVS (29 of 29), routing with no signal above Metal5 and no router marker, antenna, crossings, equivalence of the final netlist with the synthesized one, gate-level simulation, electrical limits (19 of 19), slack in both modes at every corner, power, IR drop, coverage (lines 97.2%, branches 95.7%), mutants (27 of 30 caught, 16 of 20 in control logic) and the die area goal; the density windows beside the PHY, which failed on run 13, passed. Of the project's own checks, the floorplan and scan targets (62.0%), slack and router markers against the pending list, TopMetal2 spacing, clock and lane skew at the fast corner, DC current density, a four-state run after reset and a shift through all four routed scan chains passed. `runs/signoff.csv` holds run 18's figures, written by `make signoff SIGNOFF_ARGS=--record`. CI runs the bench, coverage and mutants beside the flow through detailed routing, then the early sign-off, the floorplan, slack and clock checks, and proves the routed netlist equal to the RTL; one run of it took 23 minutes. Since run 18, the register check passes on the floorplan, placed and routed netlists of 706c79e in sign-off runs of the `rtl` group alone, with all 12,823 next states proved; no whole sign-off has run on that RTL yet.
 
 Open, each listed in `signoff/pending` with its figure:
 
