@@ -95,7 +95,10 @@ uhp_chip:rtl:registers: remove the row"), and the row was removed.
 ``make bench`` passes 12 of 12 runs with the figures of run 18, and
 ``make equiv`` proves the placed and the routed netlists equal to the RTL.
 The route stage reports the figures of run 18: setup +0.071 ns, hold
-+0.336 ns, 87,753 cells and no router marker.
++0.336 ns, 87,753 cells and no router marker. Sign-off's design, bench,
+coverage and mutants groups (``--only design,bench,coverage,mutants``) pass
+with run 18's figures: lines 97.2% and branches 95.7% covered, and 27 of 30
+and 16 of 20 mutants caught, from the same draw with the same survivors.
 
 Run 18 left ``u_builder.record_reg[28]`` and ``[51]`` undecided, so they
 rested on the check's random runs. They take bit 4 of the descriptor and bit
