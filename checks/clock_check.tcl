@@ -53,9 +53,7 @@ if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
   }
 }
 
-proc rise_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
+source [file join [file dirname [file normalize [info script]]] clock_leads.tcl]
 
 # Time the design once before pins are asked for their arrivals
 report_worst_slack -max
@@ -64,25 +62,14 @@ report_worst_slack -max
 # Count insertion from the core side of each clock's input pad, so the board's driver and the pad are left out
 set source_pads [dict create core u_pad_core_clk net_rx u_pad_net_rx_clk net_tx u_pad_net_ref_clk]
 foreach clock_name {core net_rx net_tx} {
-  set source [rise_arrival [get_pins [dict get $source_pads $clock_name]/p2c]]
-  set clock [get_clocks $clock_name]
   set arrivals {}
   set sink_names {}
   set register_arrivals {}
-  set sinks [get_pins -hierarchical -filter "is_register_clock == 1"]
-  foreach pin [concat $sinks [get_pins -hierarchical *u_macro/?_CLK]] {
-    set pin_clocks [get_property $pin clocks]
-    set names {}
-    foreach pin_clock $pin_clocks {
-      lappend names [get_name $pin_clock]
-    }
-    if {[lsearch -exact $names $clock_name] < 0} {
-      continue
-    }
-    set arrival [expr {[rise_arrival $pin] - $source}]
+  foreach row [clock_sinks $clock_name [get_pins [dict get $source_pads $clock_name]/p2c]] {
+    lassign $row name arrival memory
     lappend arrivals $arrival
-    lappend sink_names [get_full_name $pin]
-    if {![string match *u_macro/* [get_full_name $pin]]} {
+    lappend sink_names $name
+    if {!$memory} {
       lappend register_arrivals $arrival
     }
   }
@@ -107,38 +94,6 @@ foreach clock_name {core net_rx net_tx} {
 }
 
 # Hold each core memory clock pin 0.3 to 0.4 ns ahead of the flops at its data pins at the slow corner
-# A write-only port is measured against the flops that launch its address.
-proc flop_clock {iterm} {
-  set inst [$iterm getInst]
-  if {[$inst findITerm CLK] eq "NULL"} {
-    return ""
-  }
-  return [get_pins "[$inst getName]/CLK"]
-}
-
-proc launch_clock {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set clock [flop_clock $driver]
-    if {$clock ne ""} {
-      return $clock
-    }
-    if {![regexp {^sg13g2_(buf_|inv_|dlygate)} [[[$driver getInst] getMaster] getName]]} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return ""
-}
-
 # A tap outside the window passes as a miss only while the pending list names it
 set taps_listed 0
 set pending [file join [file dirname [file normalize [info script]]] .. signoff pending]
@@ -152,44 +107,13 @@ if {[file exists $pending]} {
   close $handle
 }
 
-set core_clock [get_clocks core]
-foreach pin [get_pins -hierarchical *u_macro/?_CLK] {
-  if {[lsearch -exact [get_property $pin clocks] $core_clock] < 0} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set memory [$iterm getInst]
-  set port [string index [[$iterm getMTerm] getName] 0]
-  set flops {}
-  foreach data [$memory getITerms] {
-    if {[string match "${port}_DOUT*" [[$data getMTerm] getName]] && [$data getNet] ne "NULL"} {
-      foreach load [[$data getNet] getITerms] {
-        if {[$load isInputSignal] && [flop_clock $load] ne ""} {
-          lappend flops [flop_clock $load]
-        }
-      }
-    }
-  }
-  if {[llength $flops] == 0} {
-    foreach data [$memory getITerms] {
-      if {[string match "${port}_ADDR*" [[$data getMTerm] getName]] && [$data getNet] ne "NULL"} {
-        set launch [launch_clock [$data getNet]]
-        if {$launch ne ""} {
-          lappend flops $launch
-        }
-      }
-    }
-  }
+foreach {pin flops} [memory_lead_pins] {
   set name [get_full_name $pin]
   if {[llength $flops] == 0} {
     check 0 "$name has no flops at its data or address pins"
     continue
   }
-  set total 0.0
-  foreach flop $flops {
-    set total [expr {$total + [rise_arrival $flop]}]
-  }
-  set early [expr {$total / [llength $flops] - [rise_arrival $pin]}]
+  set early [memory_lead $pin $flops]
   set text [format "%s %.3f ns ahead of its %d flops" $name $early [llength $flops]]
   if {$corner eq "slow" && !($early >= 0.3 && $early <= 0.4) && $taps_listed} {
     puts "  miss  $text, limit 0.3 to 0.4: listed in signoff/pending as memory_clock_taps"
