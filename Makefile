@@ -50,12 +50,13 @@ export FLOW_FAST_MACRO_LIBS := $(LAYOUT_SRAM_FAST) $(PHY_FAST)
 export FLOW_PLATFORM   := $(PLATFORM)
 export FLOW_HOOKS      := $(PNR_HOOKS)
 export FLOW_PYTHON     := $(PYTHON)
+export FLOW_OPENROAD   := openroad -no_init -no_splash -threads 1 -exit
 
 COMMON := flow/common.tcl $(PNR_HOOKS) tools/tools.mk $(FLOW_MACRO_LEFS) $(FLOW_SLOW_MACRO_LIBS) $(FLOW_FAST_MACRO_LIBS)
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn place cts route finish handoff handoff_check equiv bench xcheck scan_shift clock_check lane_skew memory_paths congestion_map signoff project_checks model tcl clean layout-picture FORCE
+.PHONY: all synth floorplan pdn place cts route taps finish handoff handoff_check equiv bench xcheck scan_shift clock_check lane_skew memory_paths congestion_map signoff project_checks model tcl clean layout-picture FORCE
 all: finish
 
 # Synthesis
@@ -97,8 +98,24 @@ $(eval $(call stage,place,$(BUILD)/pdn.odb,flow/place.tcl flow/scan.tcl flow/cha
 $(eval $(call stage,cts,$(BUILD)/place.odb,flow/cts.tcl flow/report.tcl $(SDC)))
 $(eval $(call stage,route,$(BUILD)/cts.odb,flow/route.tcl flow/route_repair.tcl flow/report.tcl $(SDC),route_repair))
 
+# Memory clock taps trimmed on the routes as sign-off extracts them, then hold at the fast corner alone
+TAPS_INPUTS := flow/taps.tcl flow/taps_fast.tcl flow/extract.tcl checks/clock_leads.tcl flow/report.tcl $(SDC)
+
+$(BUILD)/taps.key: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route.odb $(TAPS_INPUTS) $(COMMON) -- $(THREADS)
+
+$(BUILD)/taps.odb: $(BUILD)/taps.key
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "taps: started $$(date -u +%H:%M:%S)"
+	$(PNR_RUN) -log $(BUILD)/logs/taps.log flow/taps.tcl > /dev/null 2>&1 || (tail -30 $(BUILD)/logs/taps.log; exit 1)
+	$(PNR_RUN) -log $(BUILD)/logs/taps_fast.log flow/taps_fast.tcl > /dev/null 2>&1 || (tail -30 $(BUILD)/logs/taps_fast.log; exit 1)
+	@grep -hE "^taps: ([0-9]+ s|.* before .* after .*|(setup|hold) .*)$$" $(BUILD)/logs/taps.log $(BUILD)/logs/taps_fast.log
+	@echo "taps: done $$(date -u +%H:%M:%S)"
+
+taps: $(BUILD)/taps.odb
+
 # Fill and the merged GDS
-$(eval $(call stage,finish,$(BUILD)/route.odb,flow/finish.tcl))
+$(eval $(call stage,finish,$(BUILD)/taps.odb,flow/finish.tcl))
 
 $(BUILD)/$(TOP).gds: $(BUILD)/finish.odb flow/merge.py flow/fill.py
 	$(PYTHON) flow/merge.py $(BUILD)/$(TOP).def $(BUILD)/$(TOP).tmp.gds $(SRAM_GDS) > $(BUILD)/logs/merge.log 2>&1 || (tail -5 $(BUILD)/logs/merge.log; exit 1)
@@ -208,7 +225,7 @@ lane_skew:
 	done; test $$failed -eq 0
 
 # Memory read setup and input hold of one stage, for the records
-MEMORY_STAGE ?= route
+MEMORY_STAGE ?= taps
 
 memory_paths: $(BUILD)/$(MEMORY_STAGE).odb
 	MEMORY_STAGE=$(MEMORY_STAGE) $(PNR_RUN) -log $(BUILD)/logs/memory_paths.log flow/memory_paths.tcl > /dev/null

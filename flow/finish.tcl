@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-open_stage route
+open_stage taps
 
 # Fill every metal to the kit's density rules
 density_fill -rules $platform/fill.json

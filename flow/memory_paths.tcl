@@ -10,9 +10,9 @@ if {$stage ne "place"} {
 read_constraints
 
 # Take extracted wires after routing, estimates before
-if {$stage eq "route"} {
+if {$stage in {route taps}} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $build/route.$corner.spef
+    read_spef -corner $corner $build/$stage.$corner.spef
   }
 } else {
   estimate_parasitics -placement

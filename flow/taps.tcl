@@ -1,0 +1,587 @@
+# Memory clock taps trimmed on the routed layout
+
+source flow/common.tcl
+source flow/report.tcl
+source checks/clock_leads.tcl
+
+read_db $build/route.odb
+define_corners slow
+foreach lib [concat [list $stdcell_slow $io_slow] $::env(FLOW_SLOW_MACRO_LIBS)] {
+  read_liberty -corner slow $lib
+}
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Estimate the wires of a trial change from the extraction rules, as the clock tree stage does
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# Window of each lead and of the core skew at the slow corner, less the margins kept at sign-off (ns)
+# A pin is changed only when it lies outside the window less half the margins, and is then aimed at the
+# middle of the window less the whole margins, so a trim that lands a little off its estimate is not
+# changed again in the next round.
+set lead_low 0.3
+set lead_high 0.4
+set lead_margin 0.02
+set skew_limit 0.6
+set skew_margin 0.04
+set rounds 3
+
+# Extract the layout as sign-off does and time the slow corner on it
+# The layout tool's own extraction read the memory leads 5 to 17 ps longer than sign-off's and the core
+# skew 21 ps larger on the same layout, so the extraction runs in OpenROAD with sign-off's rules and cuts.
+proc signoff_parasitics {} {
+  global build
+  write_def $build/taps.extract.def
+  set ::env(EXTRACT_DEF) $build/taps.extract.def
+  set ::env(EXTRACT_PREFIX) $build/taps
+  exec {*}$::env(FLOW_OPENROAD) flow/extract.tcl > $build/logs/taps.extract.log 2>@1
+  file delete $build/taps.extract.def
+  read_spef $build/taps.slow.spef
+}
+
+# Measure each core memory pin's lead and the core clock's sink spread
+proc measure {} {
+  report_worst_slack -max -digits 3
+  set source [get_pins u_pad_core_clk/p2c]
+  set registers {}
+  set all {}
+  foreach row [clock_sinks core $source] {
+    lassign $row name arrival memory
+    lappend all $arrival
+    if {!$memory} {
+      lappend registers $arrival
+    }
+  }
+  set start [rise_arrival $source]
+  set pins {}
+  foreach {pin flops} [memory_lead_pins] {
+    if {[llength $flops] == 0} {
+      continue
+    }
+    set lead [memory_lead $pin $flops]
+    set name [get_full_name $pin]
+    set outputs [get_pins -quiet [string range $name 0 [string last / $name]][string index [file tail $name] 0]_DOUT*]
+    set read ""
+    if {[llength $outputs] > 0} {
+      set paths [find_timing_paths -through $outputs -path_delay max -group_path_count 1]
+      if {[llength $paths] > 0} {
+        set read [get_property [lindex $paths 0] slack]
+      }
+    }
+    dict set pins $name [list $pin $flops $lead [expr {[rise_arrival $pin] - $start + $lead}] $read]
+  }
+  set all [lsort -real $all]
+  set registers [lsort -real $registers]
+  return [dict create pins $pins low [lindex $all 0] high [lindex $all end] \
+            register_low [lindex $registers 0] register_high [lindex $registers end]]
+}
+
+proc print_measure {label figures} {
+  dict for {name row} [dict get $figures pins] {
+    puts [format "taps: %s %s %.3f ns ahead of its flops" $label $name [lindex $row 2]]
+  }
+  puts [format "taps: %s core skew %.3f ns over every sink, registers alone %.3f ns" $label \
+          [expr {[dict get $figures high] - [dict get $figures low]}] \
+          [expr {[dict get $figures register_high] - [dict get $figures register_low]}]]
+}
+
+# Work out the window of one pin's lead, narrowed where the lead would set the core skew
+proc lead_window {figures flop_time {share 1.0}} {
+  global lead_low lead_high lead_margin skew_limit skew_margin
+  set low [expr {$lead_low + $share * $lead_margin}]
+  set skew_high [expr {$flop_time - [dict get $figures register_high] + $skew_limit - $share * $skew_margin}]
+  set high [expr {min($lead_high - $share * $lead_margin, $skew_high)}]
+  if {$high < $low} {
+    set high $low
+  }
+  return [list $low $high]
+}
+
+# List the tap cells between a memory clock pin and its tree net, from the tree down
+proc tap_chain {clock} {
+  set chain {}
+  set net [[sta::sta_to_db_pin $clock] getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match memory_clock_tap_* [[$driver getInst] getName]]} {
+      break
+    }
+    set chain [linsert $chain 0 [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Find the free stretch of a row nearest a spot that takes a cell of a width, in database units
+# Filler cells mark the free sites of the routed rows. A buffer placed there is timed where it will stay,
+# while one left for the legalizer to place landed up to 35 um away and 0.03 ns off its estimate.
+proc list_fillers {} {
+  set ::fillers {}
+  set ::spots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend ::fillers [list [$box xMin] [$box yMin] [$box xMax] [$inst getOrient]]
+    }
+  }
+}
+
+proc free_spot {x y width} {
+  if {[dict exists $::spots "$x $y $width"]} {
+    return [dict get $::spots "$x $y $width"]
+  }
+  set block [ord::get_db_block]
+  set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set rows {}
+  foreach filler $::fillers {
+    lassign $filler x0 y0 x1 orient
+    if {abs($x0 - $x) < $reach && abs($y0 - $y) < $reach} {
+      dict lappend rows $y0 [list $x0 $x1 $orient]
+    }
+  }
+  set best ""
+  set best_distance 1e18
+  dict for {row_y pieces} $rows {
+    set stretches {}
+    foreach piece [lsort -integer -index 0 $pieces] {
+      lassign $piece x0 x1 orient
+      if {[llength $stretches] > 0 && [lindex $stretches end 1] == $x0} {
+        lset stretches end 1 $x1
+      } else {
+        lappend stretches $piece
+      }
+    }
+    foreach stretch $stretches {
+      lassign $stretch x0 x1 orient
+      if {$x1 - $x0 < $width} {
+        continue
+      }
+      set spot_x [expr {min(max($x, $x0), $x1 - $width)}]
+      set spot_x [expr {$x0 + ($spot_x - $x0) / $site * $site}]
+      set distance [expr {abs($spot_x - $x) + abs($row_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $spot_x $row_y $orient]
+      }
+    }
+  }
+  dict set ::spots "$x $y $width" $best
+  return $best
+}
+
+# Find a spot for a buffer on the wire to the pin, beside the pin's tap cell, halfway or near the pin
+proc tap_spot {iterm master place} {
+  set driver [[net_driver [$iterm getNet]] getInst]
+  lassign [$driver getLocation] x y
+  set pin [$iterm getBBox]
+  set share [dict get {tap 0.0 half 0.5 pin 1.0} $place]
+  set x [expr {round($x + $share * (([$pin xMin] + [$pin xMax]) / 2 - $x))}]
+  set y [expr {round($y + $share * (([$pin yMin] + [$pin yMax]) / 2 - $y))}]
+  set spot [free_spot $x $y [$master getWidth]]
+  if {$spot eq ""} {
+    return [concat [$driver getLocation] [$driver getOrient]]
+  }
+  return $spot
+}
+
+# Take out the filler cells under a cell
+proc take_spot {cell} {
+  set box [$cell getBBox]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set filler [$inst getBBox]
+    if {[$filler xMax] > [$box xMin] && [$filler xMin] < [$box xMax] && [$filler yMax] > [$box yMin] && [$filler yMin] < [$box yMax]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# Make one change to a pin's tap and return how to undo it
+# A change is a resize of one tap cell, a buffer added on the wire to the pin, or the last tap cell taken out.
+set trim_count 0
+
+proc apply_change {clock change} {
+  global trim_count
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin $clock]
+  lassign $change kind cell master place
+  switch $kind {
+    resize {
+      set old [$cell getMaster]
+      set kept [$cell isDoNotTouch]
+      $cell setDoNotTouch 0
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      $cell setDoNotTouch $kept
+      return [list resize $cell $old]
+    }
+    add {
+      incr trim_count
+      set name memory_clock_tap_trim_$trim_count
+      set old [$iterm getNet]
+      lassign [tap_spot $iterm [[ord::get_db] findMaster $master] $place] x y orient
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $old
+      [$buffer findITerm X] connect $net
+      $iterm connect $net
+      $buffer setOrient $orient
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      return [list add $buffer $net $old]
+    }
+    remove {
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [[$cell findITerm A] getNet]
+      return [list remove $cell $old]
+    }
+  }
+}
+
+proc undo_change {clock undo} {
+  set iterm [sta::sta_to_db_pin $clock]
+  switch [lindex $undo 0] {
+    resize {
+      lassign $undo kind cell old
+      set kept [$cell isDoNotTouch]
+      $cell setDoNotTouch 0
+      $cell swapMaster $old
+      $cell setDoNotTouch $kept
+    }
+    add {
+      lassign $undo kind buffer net old
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      $iterm connect $old
+    }
+    remove {
+      lassign $undo kind cell old
+      $iterm disconnect
+      $iterm connect $old
+    }
+  }
+}
+
+# List the changes open to a pin, single and paired with a buffer at the pin
+# Only the tap's own nets are changed. Resizing the first tap cell moves its pin on the tree net, whose
+# wires must then be laid again, and a trial that did so on four tree nets, the root among them, spread
+# the registers 0.11 ns further.
+set tap_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set added_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc pin_changes {clock} {
+  global tap_sizes added_sizes
+  set chain [tap_chain $clock]
+  set singles {}
+  foreach cell [lrange $chain 1 end] {
+    foreach master $tap_sizes {
+      if {$master ne [[$cell getMaster] getName]} {
+        lappend singles [list [list resize $cell $master]]
+      }
+    }
+  }
+  set adds {}
+  if {[llength $chain] > 0} {
+    foreach master $added_sizes {
+      foreach place {tap half pin} {
+        lappend adds [list add {} $master $place]
+      }
+    }
+  }
+  foreach add $adds {
+    lappend singles [list $add]
+  }
+  if {[llength $chain] > 1 && [llength [[[[lindex $chain end] findITerm X] getNet] getITerms]] == 2} {
+    lappend singles [list [list remove [lindex $chain end] {}]]
+  }
+  set pairs {}
+  foreach single $singles {
+    if {[lindex $single 0 0] eq "resize"} {
+      foreach add $adds {
+        lappend pairs [concat $single [list $add]]
+      }
+    }
+  }
+  return [list $singles $pairs]
+}
+
+# Estimate a pin's lead after a set of changes, from placement wires, then undo them
+proc try_changes {clock flops changes} {
+  set undos {}
+  foreach change $changes {
+    lappend undos [apply_change $clock $change]
+  }
+  estimate_parasitics -placement
+  set lead [memory_lead $clock $flops]
+  foreach undo [lreverse $undos] {
+    undo_change $clock $undo
+  }
+  return $lead
+}
+
+proc change_text {changes} {
+  set parts {}
+  foreach change $changes {
+    lassign $change kind cell master place
+    switch $kind {
+      resize {lappend parts "[$cell getName] to $master"}
+      add {lappend parts "$master added at the [dict get {tap "tap cell" half "middle of the wire" pin pin} $place]"}
+      remove {lappend parts "[$cell getName] taken out"}
+    }
+  }
+  return [join $parts ", "]
+}
+
+# Choose each pin's change on placement estimates, counted from its extracted lead
+# The estimate of each change is taken against the estimate of the pin as it stands, so only the
+# difference that the change makes is trusted, not the estimate's own error.
+# A pin that its last change brought nearer its aim is left there, since the estimates offered nothing
+# closer: one memory otherwise went back and forth between two taps each round.
+set changed {}
+
+proc choose_changes {figures} {
+  global changed
+  set chosen {}
+  set aims {}
+  dict for {name row} [dict get $figures pins] {
+    lassign $row clock flops lead flop_time
+    lassign [lead_window $figures $flop_time 0.5] low high
+    if {$lead >= $low && $lead <= $high} {
+      continue
+    }
+    lassign [lead_window $figures $flop_time] low high
+    set error [expr {abs($lead - ($low + $high) / 2)}]
+    if {[dict exists $changed $name] && $error < [dict get $changed $name]} {
+      puts [format "taps: %s %.3f ns, window %.3f to %.3f, kept as its last change left it" $name $lead $low $high]
+      continue
+    }
+    dict set aims $name [list $low $high]
+  }
+  if {[dict size $aims] == 0} {
+    return {}
+  }
+  estimate_parasitics -placement
+  list_fillers
+  dict for {name window} $aims {
+    lassign [dict get $figures pins $name] clock flops lead
+    lassign $window low high
+    set aim [expr {($low + $high) / 2}]
+    set base [memory_lead $clock $flops]
+    lassign [pin_changes $clock] singles pairs
+    set best ""
+    set best_error 1e9
+    foreach group [list $singles $pairs] {
+      if {$best_error <= ($high - $low) / 4} {
+        break
+      }
+      foreach changes $group {
+        set expected [expr {$lead + [try_changes $clock $flops $changes] - $base}]
+        set error [expr {abs($expected - $aim)}]
+        if {$error < $best_error} {
+          set best_error $error
+          set best [list $changes $expected]
+        }
+      }
+    }
+    if {$best eq "" || $best_error >= abs($lead - $aim)} {
+      puts [format "taps: %s %.3f ns, window %.3f to %.3f, no change comes closer" $name $lead $low $high]
+      continue
+    }
+    lassign $best changes expected
+    puts [format "taps: %s %.3f ns, window %.3f to %.3f, %s, expected %.3f ns" $name $lead $low $high \
+            [change_text $changes] $expected]
+    lappend chosen $clock $changes
+    dict set changed $name [expr {abs($lead - $aim)}]
+  }
+  estimate_parasitics -placement
+  return $chosen
+}
+
+# Take out the filler cells around a spot, so a changed cell has room beside it
+proc clear_fillers {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach_x [expr {30 * $dbu}]
+  set reach_y [expr {12 * $dbu}]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $x - $reach_x && [$box xMin] < $x + $reach_x && [$box yMax] > $y - $reach_y && [$box yMin] < $y + $reach_y} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# Place the changed cells with every other cell locked, then fill the rows again
+proc legalize {cells} {
+  set block [ord::get_db_block]
+  set free {}
+  foreach cell $cells {
+    dict set free [$cell getName] 1
+    set box [$cell getBBox]
+    clear_fillers [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set spots {}
+  foreach cell $cells {
+    lappend spots [$cell getLocation]
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach cell $cells spot $spots {
+    lassign $spot x y
+    lassign [$cell getLocation] new_x new_y
+    puts [format "taps: %s placed %.1f um from its spot" [$cell getName] \
+            [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron])}]]
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+}
+
+# Make the chosen changes, place them and route their nets again
+proc make_changes {chosen} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set cells {}
+  set nets {}
+  foreach {clock changes} $chosen {
+    foreach change $changes {
+      list_fillers
+      set undo [apply_change $clock $change]
+      switch [lindex $undo 0] {
+        resize {
+          set cell [lindex $undo 1]
+          lappend cells $cell
+        }
+        add {
+          set cell [lindex $undo 1]
+          take_spot $cell
+          lappend cells $cell
+        }
+        remove {
+          set cell [lindex $undo 1]
+          set net [[$cell findITerm X] getNet]
+          $cell setDoNotTouch 0
+          odb::dbInst_destroy $cell
+          odb::dbNet_destroy $net
+          lappend nets [[sta::sta_to_db_pin $clock] getNet]
+          set cell ""
+        }
+      }
+      if {$cell ne ""} {
+        foreach iterm [$cell getITerms] {
+          if {[lsearch {POWER GROUND} [$iterm getSigType]] < 0 && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+          }
+        }
+      }
+    }
+  }
+  legalize $cells
+
+  # Keep the taps from later repair
+  foreach cell $cells {
+    $cell setDoNotTouch 1
+  }
+
+  # Take the wires off the changed nets, so the router lays them afresh
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::build/reports/taps.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -droute_end_iter 64 -verbose 1
+}
+
+# Leave Metal2 room for pin access, as the route stage does
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Measure the routed layout
+set started [clock seconds]
+file delete $build/reports/taps.drc.rpt
+signoff_parasitics
+set before [measure]
+print_measure before $before
+
+# Trim the taps, a few rounds at most
+set figures $before
+for {set round 1} {$round <= $rounds} {incr round} {
+  set chosen [choose_changes $figures]
+  if {[llength $chosen] == 0} {
+    puts "taps: round $round, no pin left to change"
+    break
+  }
+  puts "taps: round $round, [expr {[llength $chosen] / 2}] pins changed"
+  make_changes $chosen
+  signoff_parasitics
+  set figures [measure]
+  print_measure "round $round" $figures
+}
+
+# Print each pin's lead and read setup before and after
+foreach name [dict keys [dict get $before pins]] {
+  lassign [dict get $before pins $name] pin flops old flop_time old_read
+  lassign [dict get $figures pins $name] pin flops new flop_time new_read
+  puts [format "taps: %-64s before %.3f after %.3f ns, read setup %s to %s" $name $old $new \
+          [format_ns $old_read] [format_ns $new_read]]
+}
+set skew [expr {[dict get $figures high] - [dict get $figures low]}]
+puts [format "taps: core skew before %.3f after %.3f ns" \
+        [expr {[dict get $before high] - [dict get $before low]}] $skew]
+puts "taps: [expr {[clock seconds] - $started}] s"
+
+# Write the slow corner's figures on sign-off's wires, to which the fast corner's session adds its own
+if {![file exists $build/reports/taps.drc.rpt]} {
+  file copy -force $build/reports/route.drc.rpt $build/reports/taps.drc.rpt
+}
+set outside 0
+dict for {name row} [dict get $figures pins] {
+  set lead [lindex $row 2]
+  if {$lead < $lead_low || $lead > $lead_high} {
+    incr outside
+  }
+}
+set lines {}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  lassign [clock_slacks $clock_name slow] worst total count
+  lappend lines "setup slow $clock_name wns [format_ns $worst] tns [format_ns $total] failing $count"
+}
+lappend lines "hold slow wns [format_ns [hold_slack slow]]" "drc [count_violations $build/reports/taps.drc.rpt]" \
+  [format "core skew slow %.3f" $skew] "leads outside $outside"
+set summary [open $build/reports/taps.summary.txt w]
+foreach line $lines {
+  puts "taps: $line"
+  puts $summary "taps: $line"
+}
+close $summary
+set report $build/reports/taps.timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay max -corner slow -through [get_pins *u_macro/*_DOUT*] -group_path_count 12 \
+  -endpoint_path_count 1 -format end -digits 3 >> $report
+
+save_stage taps
