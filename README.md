@@ -68,6 +68,7 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 | `bash .ci/run` | the CI run: sign-off lock, design, bench, coverage and mutants beside the flow at full size through detailed routing, then the early sign-off, the floorplan, slack and clock checks, and equivalence |
 | `make bench` | the twelve testbench runs |
 | `make route` | synthesis to detailed routing in `build/flow` |
+| `make taps` | the memory clock taps set again on the routed layout, on sign-off's extraction (the specification's clock tree section) |
 | `make signoff` | the whole chip to GDS, then `signoff run signoff/uhp_chip.toml` and the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make handoff`, `make handoff_check` | GDS, LEF, Liberty and SPEF at each corner, netlist and the SDC of each mode, and their read-back check |
 | `make lane_skew` | the per-lane skew report at each corner, on the sign-off parasitics |
