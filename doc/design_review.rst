@@ -8,8 +8,9 @@ second review, by reading only, followed once the interfaces between units were 
 specification were changed for every fault below. Where a fault was not fixed, the reason is given.
 
 The last column names what covers each fault. Bench runs are named by their ``+test=`` argument and run
-with ``make bench``. On the RTL and bench of 85d0420 all twelve runs pass (``latency_ns`` 180.354,
-``bulk_per_microframe`` 13 with both payloads, ``waiting_out_bulk_per_microframe`` 13). A bench run that fails later stands as a listed miss in
+with ``make bench``. On the RTL of 85d0420 with the bench of ef08296 all twelve runs pass (``latency_ns``
+180.354, ``bulk_per_microframe`` 13 with both payloads, ``waiting_out_bulk_per_microframe`` 13,
+``poll_place_worst`` 19). A bench run that fails later stands as a listed miss in
 ``signoff/pending`` with its reason. The Murphi models run with ``make model``. Where an entry says that a
 figure is not recorded yet, that part of the cover is still open.
 
@@ -283,9 +284,12 @@ their cause.
    * - 25
      - Four mutants survived and were said to be unreachable from the pins, without a reason for each.
      - low
-     - ``tb/README.rst`` gives each survivor its place and the reason no run saw it. One (mutant 19) is now
-       caught by a babble check in ``usb_errors``, and one (mutant 11) is an open miss of the bench.
-     - The ``mutants`` group of the sign-off run.
+     - ``tb/README.rst`` gives each survivor its place and the reason no run saw it. Mutant 19 is now
+       caught by a babble check in ``usb_errors``, and mutant 11 by a net_tx reset of a whole microframe
+       under the NAK load of ``priority``, which fills the link's result FIFO.
+     - The ``mutants`` group of the sign-off run, which caught 27 of 30 in run 18 (mutant 19 among them).
+       Mutant 11 was seen to fail ``priority`` with the mutant bench of run 18 and the bench of ef08296,
+       run by hand. No sign-off run has drawn it since.
    * - 26
      - The layout picture showed mostly the supply grid, and memories, cells and pads could not be told
        apart.
@@ -393,4 +397,9 @@ The change for finding 22 was reviewed by one reviewer who had only the requirem
        window there.
      - low
      - The window opens only from the second microframe start after reset.
-     - No run covers it (an open miss of the bench).
+     - Bench run ``priority`` (bench of ef08296). The core alone is reset under the NAK load after an
+       even number of SOFs, so that no false start is seen and the window first opens at the second SOF
+       after the port runs again. The polls of the second and third microframes must keep the order, and
+       did on the RTL. A copy of the scheduler that arms the window only at the second microframe start
+       failed it with a poll as token 39, 52.7 us after its SOF. A reset after an odd number of SOFs,
+       whose false start the chip ignores, is not run.
