@@ -4,7 +4,7 @@
 
 ![Routed layout of run 18: memories and the PHY outlined, standard cells grey, pad ring around](runs/layout.png)
 
-**Status: not signed off.** The last whole sign-off run (run 18, commit d56f47d, `runs/017_signoff.rst`) ended with SIGNOFF FAIL: 28 groups passed, DRC failed on four fill rules (global GatPoly density and the 5 um filler width on Metal2 to Metal4), and the register check is open on its listed row. The project's own checks after it passed 7 of 9: the sign-off verdict and the core clock skew at the slow corner (0.621 ns against 0.6) failed. The misses below stand in `signoff/pending` with their figures, or in the open list below; only SIGNOFF PASS is signed off. The figures on this page come from run 18 unless a row says otherwise; later commits change the fill script, the pending list, the recorded figures and documents only.
+**Status: not signed off.** The last whole sign-off run (run 18, commit d56f47d, `runs/017_signoff.rst`) ended with SIGNOFF FAIL: 28 groups passed, DRC failed on four fill rules (global GatPoly density and the 5 um filler width on Metal2 to Metal4), and the register check is open on its listed row. The project's own checks after it passed 7 of 9: the sign-off verdict and the core clock skew at the slow corner (0.621 ns against 0.6) failed. The misses below stand in `signoff/pending` with their figures, or in the open list below; only SIGNOFF PASS is signed off. The figures on this page come from run 18 unless a row says otherwise; later commits change the fill script, the pending list, the recorded figures, documents and the bench run `priority` only.
 
 **Die and floorplan.** The die is 2,852 um square (8.134e6 um2, under the goal of 8.15e6), and the core 2,211.8 x 2,211.3 um (4.89 mm2) at a starting utilization of 62.0%. Ten memories stand in facing pairs along the north and south core edges, the two UTMI buffers in a column along the west edge beside the PHY, and the network lane flops in a strip along the east edge (`runs/014_floorplan_square.rst`, `runs/015_die_goal.rst`).
 
@@ -53,7 +53,7 @@ Open and not judged by sign-off:
 - Global route overflow: 1,627 gcell edges, 136 of them in the gaps between memories, 132 of those in the corridor between the north UTMI buffer and the descriptor mirror (`runs/congestion_018.png`). The design review's finding 15 asks for none in the gaps. The router finished with no marker.
 - The hand-off check (`make handoff_check`) passes 6 of 7 steps on run 18's layout. The slow Liberty model reads transmit hold 0.266 ns worse than flat timing on five lanes, past the check's allowance of 0.25 ns: the model gets no credit for the clock path that the launch flops share with the forwarded clock, so it is pessimistic.
 - The bond pads meet their I/O cells where the kit's recommended pad rules (Pad.fR, with Pad.d1R, Pad.kR and Pad.gR) want a gap: 876 markers inside the pad cells, which sign-off does not count. Overlapping the pad with the cell broke Pad.gR and the TopVia2 enclosure; a gap with a bridge broke the router's maximum width rule and extraction.
-- Mutant 11 (a full result FIFO in the link) survives because no run fills that FIFO, and mutant 0 needs one cycle of alignment that the pins cannot steer (`tb/README.rst`). No run checks the scheduler window's first opening after a core reset alone (finding 37 of the design review).
+- Mutant 0 needs one cycle of alignment that the pins cannot steer (`tb/README.rst`). Mutant 11 (a full result FIFO in the link) survived run 18. The bench run `priority` now fills that FIFO with a net_tx reset under its NAK load and fails on the mutant when run by hand, but no sign-off run has drawn it since.
 - The routed repair runs without its limit repair, which stopped the layout tool with an internal error, so slew and capacitance limits rest on the margins kept in the repair on global routes.
 - Release 1.0 has not been made: no release run (`signoff run --release`) was done, since the chip is not signed off.
 
