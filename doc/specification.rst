@@ -48,7 +48,7 @@ once by ``CHANNELS`` in ``uhp_pkg`` (20, the top of the accepted range of 4 to 2
        of 20% for bulk and control. The first microframe start seen after a core reset opens no hold, because
        the synchronizer's reset value can make a false one. The testbench's priority run checks this order
        with every slot-table entry polled beside NAKing bulk and control transfers that keep the queue full,
-       and its waiting_out run checks that bulk IN keeps its pace beside a due interrupt OUT without data.
+       also in the second and third microframes after a core reset alone, and its waiting_out run checks that bulk IN keeps its pace beside a due interrupt OUT without data.
    * - ``host_channels``
      - core
      - ``CHANNELS`` context register sets (endpoint, toggle, split state, error count, retry state, byte
