@@ -288,8 +288,8 @@ their cause.
        caught by a babble check in ``usb_errors``, and mutant 11 by a net_tx reset of a whole microframe
        under the NAK load of ``priority``, which fills the link's result FIFO.
      - The ``mutants`` group of the sign-off run, which caught 27 of 30 in run 18 (mutant 19 among them).
-       Mutant 11 was seen to fail ``priority`` with the mutant bench of run 18 and the bench of ef08296,
-       run by hand. No sign-off run has drawn it since.
+       On the bench of ef08296 a partial sign-off run (``--only design,bench,mutants``) caught 28 of 30,
+       mutant 11 with ``priority``, and 16 of 20 in control logic.
    * - 26
      - The layout picture showed mostly the supply grid, and memories, cells and pads could not be told
        apart.

@@ -53,7 +53,7 @@ Open and not judged by sign-off:
 - Global route overflow: 1,627 gcell edges, 136 of them in the gaps between memories, 132 of those in the corridor between the north UTMI buffer and the descriptor mirror (`runs/congestion_018.png`). The design review's finding 15 asks for none in the gaps. The router finished with no marker.
 - The hand-off check (`make handoff_check`) passes 6 of 7 steps on run 18's layout. The slow Liberty model reads transmit hold 0.266 ns worse than flat timing on five lanes, past the check's allowance of 0.25 ns: the model gets no credit for the clock path that the launch flops share with the forwarded clock, so it is pessimistic.
 - The bond pads meet their I/O cells where the kit's recommended pad rules (Pad.fR, with Pad.d1R, Pad.kR and Pad.gR) want a gap: 876 markers inside the pad cells, which sign-off does not count. Overlapping the pad with the cell broke Pad.gR and the TopVia2 enclosure; a gap with a bridge broke the router's maximum width rule and extraction.
-- Mutant 0 needs one cycle of alignment that the pins cannot steer (`tb/README.rst`). Mutant 11 (a full result FIFO in the link) survived run 18. The bench run `priority` now fills that FIFO with a net_tx reset under its NAK load and fails on the mutant when run by hand, but no sign-off run has drawn it since.
+- Mutant 0 needs one cycle of alignment that the pins cannot steer (`tb/README.rst`). Mutant 11 (a full result FIFO in the link) survived run 18. The bench run `priority` now fills that FIFO with a net_tx reset under its NAK load, and a partial sign-off run on its bench (design, bench and mutants) caught it, 28 of 30 in all and 16 of 20 in control logic; no whole sign-off has run since.
 - The routed repair runs without its limit repair, which stopped the layout tool with an internal error, so slew and capacitance limits rest on the margins kept in the repair on global routes.
 - Release 1.0 has not been made: no release run (`signoff run --release`) was done, since the chip is not signed off.
 
