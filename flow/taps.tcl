@@ -200,6 +200,27 @@ proc take_spot {cell} {
   }
 }
 
+# Tell whether a tap cell is the first of its chain, the one on the tree net
+proc tree_tap {cell} {
+  set driver [net_driver [[$cell findITerm A] getNet]]
+  return [expr {$driver eq "NULL" || ![string match memory_clock_tap_* [[$driver getInst] getName]]}]
+}
+
+# Place a resized first tap cell on free sites nearest its old place, unless it fits in its own
+proc first_tap_spot {cell old} {
+  if {[[$cell getMaster] getWidth] <= [$old getWidth]} {
+    return
+  }
+  lassign [$cell getLocation] x y
+  set spot [free_spot $x $y [[$cell getMaster] getWidth]]
+  if {$spot ne ""} {
+    lassign $spot x y orient
+    $cell setOrient $orient
+    $cell setLocation $x $y
+    take_spot $cell
+  }
+}
+
 # Make one change to a pin's tap and return how to undo it
 # A change is a resize of one tap cell, a buffer added on the wire to the pin, or the last tap cell taken out.
 set trim_count 0
@@ -269,10 +290,11 @@ proc undo_change {clock undo} {
   }
 }
 
-# List the changes open to a pin, single and paired with a buffer at the pin
-# Only the tap's own nets are changed. Resizing the first tap cell moves its pin on the tree net, whose
-# wires must then be laid again, and a trial that did so on four tree nets, the root among them, spread
-# the registers 0.11 ns further.
+# List the changes open to a pin, single and paired with a buffer at the pin, and apart from them the
+# resizes of the first tap cell
+# Resizing the first tap cell moves its input pin on the tree net. Laying that net's wires again spread the
+# registers 0.11 ns further in a trial on four tree nets, so the net keeps its wires and the router adds
+# only a stub to the moved pin.
 set tap_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set added_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -309,7 +331,20 @@ proc pin_changes {clock} {
       }
     }
   }
-  return [list $singles $pairs]
+  set first {}
+  if {[llength $chain] > 0} {
+    set cell [lindex $chain 0]
+    foreach master $tap_sizes {
+      if {$master ne [[$cell getMaster] getName]} {
+        set resize [list resize $cell $master]
+        lappend first [list $resize]
+        foreach add $adds {
+          lappend first [list $resize $add]
+        }
+      }
+    }
+  }
+  return [list $singles $pairs $first]
 }
 
 # Estimate a pin's lead after a set of changes, from placement wires, then undo them
@@ -370,15 +405,21 @@ proc choose_changes {figures} {
   estimate_parasitics -placement
   list_fillers
   dict for {name window} $aims {
-    lassign [dict get $figures pins $name] clock flops lead
+    lassign [dict get $figures pins $name] clock flops lead flop_time
     lassign $window low high
+    lassign [lead_window $figures $flop_time 0.5] inner_low inner_high
     set aim [expr {($low + $high) / 2}]
     set base [memory_lead $clock $flops]
-    lassign [pin_changes $clock] singles pairs
+    lassign [pin_changes $clock] singles pairs first
     set best ""
     set best_error 1e9
-    foreach group [list $singles $pairs] {
+    foreach group [list $singles $pairs $first] kind {own own first} {
       if {$best_error <= ($high - $low) / 4} {
+        break
+      }
+
+      # Resize the first tap cell only for a pin that no change on its own nets brings inside the window
+      if {$kind eq "first" && $best ne "" && [lindex $best 1] >= $inner_low && [lindex $best 1] <= $inner_high} {
         break
       }
       foreach changes $group {
@@ -462,6 +503,7 @@ proc make_changes {chosen} {
   global_route -start_incremental
   set cells {}
   set nets {}
+  set trees {}
   foreach {clock changes} $chosen {
     foreach change $changes {
       list_fillers
@@ -470,6 +512,10 @@ proc make_changes {chosen} {
         resize {
           set cell [lindex $undo 1]
           lappend cells $cell
+          if {[tree_tap $cell]} {
+            first_tap_spot $cell [lindex $undo 2]
+            lappend trees [[$cell findITerm A] getNet]
+          }
         }
         add {
           set cell [lindex $undo 1]
@@ -504,6 +550,9 @@ proc make_changes {chosen} {
 
   # Take the wires off the changed nets, so the router lays them afresh
   foreach net [lsort -unique $nets] {
+    if {[lsearch -exact $trees $net] >= 0} {
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
