@@ -690,22 +690,23 @@ on the repeated trunk, 1.0 ns in the distribution to the shelves and 0.8 ns in t
 the slow corner. The SRAM clock pins are taken from a tap 0.3 to 0.4 ns earlier than their shelf flops,
 inside the 0.6 ns skew. That buys read time on the two-port macros and input hold on every SRAM.
 
-The clock tree stage sets each tap on placement estimates, aimed at 0.35 ns. The routed wires move the
-leads by up to 0.12 ns, so the taps stage (``make taps``, between routing and fill) sets them again on the
-routed layout. It extracts the routes as sign-off does, with the kit's rules and cut resistances and the
-slow corner's capacitance at 1.12 times the extracted value, and measures the leads and the skew as the
-project's clock check does. Each pin is aimed at the middle of a window of 0.32 to 0.38 ns, whose top is
-lowered where the pin would otherwise lie more than 0.56 ns before the latest register. A pin is changed
-only when it lies outside that window widened by half its margins (0.31 to 0.39 ns, and 0.58 ns for the
-skew), so a trim that lands a little off its estimate is not changed again. A pin that its last change
-brought nearer its aim is also left as it is. A change resizes a tap buffer, adds a buffer on the wire to
-the pin, or takes the last tap buffer out. The first tap buffer of each pin stays as built, because its
-tree net would have to be routed again, and a trial that did so on four tree nets spread the registers
-0.11 ns further. Each change is chosen on placement estimates, counted from the pin's extracted lead, and
-placed on free sites with every other cell locked. The changed nets are then routed again and the layout
-is extracted once more, for three rounds at most. A shorter lead costs read setup on the two-port macros,
-which the stage prints for each pin before and after, with the hold at the fast corner in a session of its
-own.
+The clock tree stage sets each tap on placement estimates, aimed at 0.35 ns. The routed wires move the leads
+by up to 0.12 ns, so the taps stage (``make taps``, between routing and fill) sets them again on the routed
+layout. It extracts the routes as sign-off does, with the kit's rules and cut resistances and the slow
+corner's capacitance at 1.12 times the extracted value, and measures the leads and the skew as the project's
+clock check does. Each pin is aimed at the middle of a window of 0.32 to 0.38 ns, whose top is lowered where
+the pin would otherwise lie more than 0.56 ns before the latest register. A pin is changed only when it lies
+outside that window widened by half its margins (0.31 to 0.39 ns, and 0.58 ns for the skew), so a trim that
+lands a little off its estimate is not changed again. A pin that its last change brought nearer its aim is
+also left as it is. A change resizes a tap buffer, adds a buffer on the wire to the pin, or takes the last tap
+buffer out. The first tap buffer, on the tree net, is resized only for a pin that no change on its own nets
+brings inside the window, because an added buffer moves a lead by 0.1 ns or more. A larger first buffer is
+placed on the nearest free sites, and the tree net keeps its wires, so the router adds only a short stub to
+the moved input pin. Routing the tree nets again instead spread the registers 0.11 ns further in a trial on
+four of them. Each change is chosen on placement estimates, counted from the pin's extracted lead, and placed
+on free sites with every other cell locked. The changed nets are then routed again and the layout is extracted
+once more, for three rounds at most. A shorter lead costs read setup on the two-port macros, which the stage
+prints for each pin before and after, with the hold at the fast corner in a session of its own.
 
 The layout of the last whole sign-off run (run 13 of the runs table, the same layout as run 12) measured
 these figures on the sign-off parasitics, from the core side of the clock pads:
