@@ -179,3 +179,23 @@ this table give the cause and fix of each run that decided something.
      - 0
      - 1,501,563
      - `019_fill.rst <019_fill.rst>`_
+   * - 20
+     - 4a4bc9b (netlist of run 18)
+     - taps, fill, whole sign-off
+     - +0.071
+     - 0
+     - +0.336
+     - 1,627
+     - 0
+     - 1,501,715
+     - `020_signoff.rst <020_signoff.rst>`_
+   * - 21
+     - 7c6a6d2, release 1.0
+     - clean clone to release sign-off
+     - +0.071
+     - 0
+     - +0.336
+     - 1,627
+     - 0
+     - 1,501,723
+     - `020_signoff.rst <020_signoff.rst>`_
