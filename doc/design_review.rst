@@ -129,11 +129,11 @@ First review
        registers and no macro clock pins. The project's own scripts measure insertion, skew over every
        sink (SRAM clock pins included) and lane skew at both corners, and fail the sign-off run when over.
      - ``checks/clock_check.tcl`` at both corners in CI and ``make signoff``, and ``make lane_skew``. On the
-       layout of run 18, with the sign-off parasitics: core insertion 2.415 ns, lane skew 0.023 ns
-       (receive) and 0.339 ns (transmit) at the slow corner, and 1.161, 0.027 and 0.099 ns at the fast
-       one. Open: the core skew over every sink is 0.621 ns at the slow corner (0.377 at fast), and seven
-       SRAM clock pins land 0.285 to 0.488 ns ahead of their flops, outside the 0.3 to 0.4 ns window. Both
-       stand in ``signoff/pending``.
+       released layout of run 21, with the sign-off parasitics: core insertion 2.425 ns, core skew over
+       every sink 0.563 ns, lane skew 0.023 ns (receive) and 0.336 ns (transmit) at the slow corner, and
+       1.166, 0.349, 0.027 and 0.098 ns at the fast one. All twelve SRAM clock pins land 0.325 to 0.362 ns
+       ahead of their flops, after the taps stage set them again on the routed layout
+       (``runs/020_signoff.rst``). Run 18 had read 0.621 ns of core skew and seven pins outside the window.
    * - 13
      - The cell ceiling (285,000) lies above the sign-off capacity of about 150,000. The latency goal
        (330.4 ns) did not match its own cycle sum (330.415 ns).
@@ -167,9 +167,10 @@ First review
        towards the centre, so each row has two gaps (``runs/014_floorplan_square.rst``).
      - ``make congestion_map`` counts global route overflow in the gaps between neighbouring SRAMs and
        draws it (``runs/congestion_018.png``, with the layout picture ``runs/layout.png``). Open: on the
-       layout of run 18, 136 of 1,627 overflowed gcell edges lie in the gaps, 132 of them in the corridor
-       between the north UTMI buffer and the descriptor mirror (``runs/017_signoff.rst``). The router
-       finished with no marker.
+       layout of run 18, and on the same routes in the release run 21, 136 of 1,627 overflowed gcell edges
+       lie in the gaps, 132 of them in the corridor between the north UTMI buffer and the descriptor mirror
+       (``runs/017_signoff.rst``). The router finished with no marker. Nine changes were tried at five
+       placer seeds and none was taken (``runs/gap_overflow.rst``).
 
 Second review
 -------------

@@ -7,9 +7,10 @@ clocks come in from the board, or from the PHY inside the chip, and each clock d
 pad. Port functions and register behaviour are in the interface document, and the internal plan in the
 specification.
 
-Figures named as run 18's come from the whole sign-off run of that number in the runs table (the layout of
-d56f47d, at the die area goal with the pinout below), and those named as run 13's from the earlier layout
-of 27fcd6d (RTL fd87108, a 3,070 um die with five scan chains). The die size and pad places follow the floorplan script, which derives them
+Figures named as run 21's come from the release run of release 1.0 (commit 7c6a6d2, signed off, at the
+die area goal with the pinout below), those named as run 18's from an earlier whole sign-off run of the
+same routes before the memory clock taps were trimmed again, and those named as run 13's from the earlier
+layout of 27fcd6d (RTL fd87108, a 3,070 um die with five scan chains). The die size and pad places follow the floorplan script, which derives them
 from the pad rows and the synthesized design each time it runs, so take them from the hand-off LEF of the
 release, never from this page.
 
@@ -52,7 +53,7 @@ The north side has no I/O supply pair. The pad cells' I/O supply rails run unbro
 cells, so the north pads take IOVDD and IOVSS from the pairs of the other three sides. Connect every
 supply pad: the static drop below assumes all of them.
 
-This is the pinout with four scan chains and no north I/O supply pair, which run 18 was laid out with.
+This is the pinout with four scan chains and no north I/O supply pair, which runs 18 to 21 were laid out with.
 Run 13 had five chains (``scan_in[4:0]``, ``scan_out[4:0]``, two of them in core) and an IOVDD and IOVSS
 pad on the north side.
 
@@ -97,13 +98,13 @@ The network port's timing is given at the pads. Each receive lane must be stable
 2.5 ns after each rising edge of ``net_rx_clk``. Each transmit lane is stable from 3.0 ns before to 3.0 ns
 after each rising edge of ``net_tx_clk``, with 5 pF on every output. Inside the chip, each lane's data delay
 less its clock delay lies within 0.6 ns of every other lane's at both corners. ``make lane_skew`` reports
-it, and on run 18's sign-off parasitics the spread was:
+it, and on run 21's sign-off parasitics the spread was:
 
 ============  =======  =======
 Lanes         Slow     Fast
 ============  =======  =======
 receive       0.023    0.027
-transmit      0.339    0.099
+transmit      0.336    0.098
 ============  =======  =======
 
 Resets
@@ -263,7 +264,7 @@ The read-back check runs each step in a fresh session:
   and without common-path credit, and the check prints the credit. The model's slack must lie within
   0.02 ns of flat timing without the credit, either way.
 
-On run 18's layout, with the hand-off script and check of commit 75ce709, every step passed. The
+On run 21's released layout every step passed again, with a transmit credit of at most 0.192 ns at slow and 0.090 ns at fast, and the model within +0.005 ns (slow) and +0.003 ns (fast) of flat timing without it. On run 18's layout, with the hand-off script and check of commit 75ce709, every step passed. The
 model's slack less flat timing without the credit:
 
 ===========================  ====================  ====================
@@ -331,7 +332,7 @@ Power and IR drop
 
 Sign-off estimates power from the activity of the bench's workload run, one bulk IN endpoint streamed
 at 13 transactions per microframe for 2.07 ms, in functional mode at the typical corner (1.2 V, 25 C).
-In run 18:
+In run 21:
 
 ======================================  ========
 Part                                    mW
@@ -345,7 +346,7 @@ pads                                    11.1
 ======================================  ========
 
 The activity comes from a simulation without cell delays, so glitch power is left out. Static IR drop in
-run 18, with ideal supplies at the core supply pads, was 9.2 mV (0.76%) on VDD and 7.3 mV (0.61%) on VSS,
+run 21, with ideal supplies at the core supply pads, was 9.2 mV (0.76%) on VDD and 7.3 mV (0.61%) on VSS,
 against a limit of 3%. The pads' own current and the I/O supplies were not analysed. Package and bond wire
 resistance come on top of these figures.
 
@@ -354,13 +355,12 @@ Known limitations and open items
 
 * The PHY views are assumptions (see `USB PHY views`_). Its power, density and timing are not those of a
   real PHY.
-* Sign-off's DRC failed in run 18 on the global GatPoly density and the filler width on Metal2 to Metal4.
-  The fill has been mended since, and no whole sign-off has run on it. The kit's recommended pad rules,
-  which sign-off does not count, gave 876 markers in run 18 where each bond pad meets its I/O cell.
-* Seven SRAM clock pins land outside their timing window at the slow corner, and the core clock skew is
-  0.621 ns against 0.6, listed as open in sign-off's pending list.
+* Sign-off does not count the kit's recommended pad rules, which gave 876 markers in run 21 where each
+  bond pad meets its I/O cell, and the kit's extra DRC rules were not run in the release run.
+* Global route overflow stays in the gap between the north UTMI buffer and the descriptor mirror, which
+  the routes cleared with no router marker.
 * No capture patterns exist for scan, and no tester program.
-* The pinout above is that of run 18's layout, which is not signed off.
+* The pinout above is that of release 1.0, which is signed off (run 21).
 
 Rebuilding the views
 --------------------

@@ -708,8 +708,8 @@ on free sites with every other cell locked. The changed nets are then routed aga
 once more, for three rounds at most. A shorter lead costs read setup on the two-port macros, which the stage
 prints for each pin before and after, with the hold at the fast corner in a session of its own.
 
-The layout of the last whole sign-off run (run 13 of the runs table, the same layout as run 12) measured
-these figures on the sign-off parasitics, from the core side of the clock pads:
+The release run (run 21 of the runs table, release 1.0) measured these figures on the sign-off
+parasitics, from the core side of the clock pads:
 
 .. list-table::
    :header-rows: 1
@@ -720,31 +720,31 @@ these figures on the sign-off parasitics, from the core side of the clock pads:
      - Fast
    * - core insertion
      - 3.5 ns
-     - 2.532 ns
-     - 1.145 ns
+     - 2.425 ns
+     - 1.166 ns
    * - core skew, every sink
      - 0.6 ns
-     - 0.539 ns
-     - 0.310 ns
+     - 0.563 ns
+     - 0.349 ns
    * - net_rx skew
      - 0.5 ns
-     - 0.047 ns
+     - 0.044 ns
      - 0.050 ns
    * - net_tx skew
      - 0.5 ns
-     - 0.078 ns
-     - 0.068 ns
+     - 0.053 ns
+     - 0.033 ns
    * - receive lane skew
      - 0.6 ns
-     - 0.030 ns
-     - 0.013 ns
+     - 0.023 ns
+     - 0.027 ns
    * - transmit lane skew
      - 0.6 ns
-     - 0.284 ns
-     - 0.080 ns
+     - 0.336 ns
+     - 0.098 ns
 
-Nine of the twelve SRAM clock pins land 0.313 to 0.396 ns ahead of their flops at the slow corner. Three
-land just under the window (0.272 to 0.297 ns) and are listed as open in the sign-off's pending list.
+All twelve SRAM clock pins land 0.325 to 0.362 ns ahead of their flops at the slow corner. The registers
+alone spread over 0.289 ns, so the core skew is set by the earliest SRAM pins.
 
 The network trees are small (a few hundred sinks each). Each receive lane's capture flop and each transmit
 lane's launch flop sits within 100 um of its pad, so the lane skew is set by routing, which is matched.
@@ -896,5 +896,5 @@ Known limitations
 * A periodic IN transaction needs a free slot of the interrupt ring, and the remote's 4 unused interrupt
   credits keep 4 slots aside. The fifth and later periodic IN polls of a microframe therefore wait for an
   earlier poll's result, and bulk and control transactions can go out between them.
-* Power and IR drop figures in the power section are the plan's estimates. Sign-off run 18 measured 94.4 mW
-  at the sustained workload and a static drop of 0.76% on VDD and 0.61% on VSS.
+* Power and IR drop figures in the power section are the plan's estimates. The release run (run 21)
+  measured 94.4 mW at the sustained workload and a static drop of 0.76% on VDD and 0.61% on VSS.
