@@ -140,10 +140,11 @@ stage 16 minutes, the taps stage 252 s). Then three jobs ran side by side on tha
      - 87,759, 0, 29 of 29
      - 87,759, 0, 29 of 29
 
-The register check of run 21 proved 12,858 of 13,127 registers' next states and let the other 269 compare
-points (the link command FIFO's storage among them) rest on 20,000 random cycles, which the rtl group
-allows and which passed. Run 20 had proved all 12,823. The difference in the count of registers between
-the two runs was not looked into.
+The register check of run 21 compared 13,127 next-state points over the same 12,823 registers, proved
+12,858 of them and let the other 269 (the link command FIFO's storage among them) rest on 64 random runs
+of 20,000 cycles, which found no difference. The rtl group allows that, and it passed. Run 20 proved
+every point of a netlist that differs from run 21's by one resized tap buffer. Run 21's two sign-off runs
+shared the machine, so a solver limit may have stopped earlier, but this was not checked.
 
 What the release run left out, by its own notes: the kit's extra DRC rules (a release of over 10,000
 cells), the 876 recommended pad rule markers inside the pad cells, the inside of the memories and the

@@ -46,7 +46,7 @@ Open, and not judged by sign-off:
 
 - Global route overflow: 1,627 gcell edges, 136 of them in the gaps between memories, 132 of those in the corridor between the north UTMI buffer and the descriptor mirror (`runs/congestion_018.png`, the same routes as run 21). The design review's finding 15 asks for none in the gaps. Nine changes were tried and none was taken (`runs/gap_overflow.rst`). The router finished with no marker.
 - The bond pads meet their I/O cells where the kit's recommended pad rules (Pad.fR, with Pad.d1R, Pad.kR and Pad.gR) want a gap: 876 markers inside the pad cells, which sign-off does not count. Overlapping the pad with the cell broke Pad.gR and the TopVia2 enclosure; a gap with a bridge broke the router's maximum width rule and extraction. The kit's extra DRC rules were not run, by sign-off's rule for a release of over 10,000 cells.
-- The register check of run 21 proved 12,858 of 13,127 registers' next states and let 269 compare points rest on random cycles, which passes. Run 20 proved all of them; the difference was not looked into.
+- The register check of run 21 proved 12,858 of 13,127 next-state points of the 12,823 registers and let 269 rest on 64 random runs of 20,000 cycles, which found no difference and pass. Run 20 proved every point; why run 21 did not was not found.
 - Mutants 0 and 17 survive, for reasons given in `tb/README.rst`. The four survivors of the control draw (91, 97, 106 and 109) have no answer yet. The bench's runs take about 44 s of CPU time in sign-off, over its 40 s guideline.
 - The flow's own timer, on the taps stage's parasitics, reads one core path at -0.119 ns that sign-off times at +0.102 ns, and the hand-off SPEF comes from the flow's extraction, not sign-off's. The cause was not found.
 - The routed repair runs without its limit repair, which stopped the layout tool with an internal error, so slew and capacitance limits rest on the margins kept in the repair on global routes.
