@@ -875,6 +875,89 @@ Timing budgets
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5% OCV, at the slow corner (1.08 V,
 125 C) for setup and at both corners for hold.
 
+Cell library revisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off times the standard cells with the copy of the kit's Liberty in the ihp-sg13g2 platform of
+OpenROAD-flow-scripts (revision 0.1.3). The flow's stages and the hand-off check read the kit's own Liberty
+under ``$PDK_ROOT/ihp-sg13g2/libs.ref`` (revision 0.1.4). Both give the same nominal pin capacitances, but
+revision 0.1.4 also gives each input's spread (``rise_capacitance_range`` and ``fall_capacitance_range``),
+where revision 0.1.3 sets every range to its nominal value. The timer loads late paths with the top of a
+range and early paths with its bottom. At the slow corner the top is 9% above nominal at the median pin and
+up to 65% above it, and the bottom is 9% below at the median pin.
+
+This is the whole difference between the taps stage's core setup slack on run 21's layout (-0.119 ns) and
+sign-off's (+0.102 ns), at the same endpoint (``take_entry[1]`` to
+``u_core.u_engine.u_order_tracker.u_requests.offer_bulk_done[8]``). The path was timed on the taps stage's
+layout with sign-off's slow SPEF (the same file the taps stage extracts), the functional SDC and the same
+macro views, in OpenROAD and in the layout tool:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard-cell Liberty
+     - OpenROAD (ns)
+     - Layout tool (ns)
+   * - kit, revision 0.1.4
+     - -0.118
+     - -0.119
+   * - platform, revision 0.1.3
+     - +0.102
+     - +0.102
+   * - 0.1.4 tables with 0.1.3 capacitances
+     - +0.103
+     - not run
+   * - 0.1.3 tables with 0.1.4 capacitances
+     - -0.118
+     - not run
+
+OpenROAD reads the same -0.118 ns on sign-off's own database of run 21 with the kit's Liberty. With the
+platform's copy it gives sign-off's report of the path to the fourth digit (0.1024 ns). The wire loads,
+derates, uncertainty, cells and clock tree are the same in every run. The delay tables that changed between
+the revisions move this path by 0.1 ps, so the pin capacitances alone make the 0.22 ns. Compared arc by arc
+in OpenROAD, revision 0.1.4 adds 0.1 to 2.7 fF to the load of every stage and up to 13 ps to its delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Revision 0.1.3 (ns)
+     - Revision 0.1.4 (ns)
+     - Slack change (ns)
+   * - Launch clock at ``take_entry[1]``
+     - 2.683
+     - 2.712
+     - -0.028
+   * - Data, clock pin to D (37 stages)
+     - 7.024
+     - 7.215
+     - -0.192
+   * - Capture clock at ``offer_bulk_done[8]``
+     - 10.229
+     - 10.200
+     - -0.029
+   * - Clock reconvergence pessimism
+     - 0.213
+     - 0.244
+     - +0.031
+   * - Setup time
+     - 0.398
+     - 0.400
+     - -0.002
+   * - Slack
+     - +0.102
+     - -0.118
+     - -0.220
+
+The flow's figure is the one to trust for this path. Revision 0.1.4 keeps the nominal values and adds the
+characterized spread. An input's capacitance depends on the state of the gate's other inputs, and a late
+path must assume the worst of it, so revision 0.1.3 understates the late load of every stage. By the kit's
+current Liberty, release 1.0 misses setup at this one endpoint by 0.118 ns at the slow corner, and every
+other endpoint meets setup there. Sign-off's pass of the path holds only for revision 0.1.3.
+
+The fast corner's two files differ in the same way. Early paths there take the bottom of each range on the
+kit's Liberty, so hold can read tighter than in sign-off. That comparison has not been run.
+
 Known limitations
 -----------------
 
