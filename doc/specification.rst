@@ -955,8 +955,27 @@ path must assume the worst of it, so revision 0.1.3 understates the late load of
 current Liberty, release 1.0 misses setup at this one endpoint by 0.118 ns at the slow corner, and every
 other endpoint meets setup there. Sign-off's pass of the path holds only for revision 0.1.3.
 
-The fast corner's two files differ in the same way. Early paths there take the bottom of each range on the
-kit's Liberty, so hold can read tighter than in sign-off. That comparison has not been run.
+Early paths take the bottom of each range, so hold also reads tighter on the kit's Liberty. The fast
+corner's two files differ in the same way. On the same layout and SPEF files, OpenROAD gives these worst
+hold slacks, those of revision 0.1.3 equal to sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Endpoint
+     - Revision 0.1.3 (ns)
+     - Revision 0.1.4 (ns)
+   * - slow
+     - ``u_core.u_utmi_tx_buf.g_512x32.u_macro/B_BM[13]``
+     - 0.138
+     - 0.110
+   * - fast
+     - ``u_core.u_engine.u_order_tracker.u_replay_rec.g_512x32.u_macro/A_DIN[21]``
+     - 0.054
+     - 0.041
+
+Hold is met on both revisions.
 
 Known limitations
 -----------------
