@@ -150,5 +150,7 @@ What the release run left out, by its own notes: the kit's extra DRC rules (a re
 cells), the 876 recommended pad rule markers inside the pad cells, the inside of the memories and the
 PHY, the pads' own current in IR drop, and antenna checks on the inputs of the bond pad, the output pad
 and the PHY, whose LEFs carry no gate area. The flow's own timer, on the taps stage's sign-off-style
-parasitics, reads one core path at -0.119 ns (``offer_bulk_done[8]``) that sign-off times at +0.102 ns;
-the cause was not found.
+parasitics, reads one core path at -0.119 ns (``offer_bulk_done[8]``) that sign-off times at +0.102 ns.
+The cause, found after the run, is the standard cell Liberty: sign-off reads the platform's revision 0.1.3
+and the flow the kit's revision 0.1.4, whose input capacitance ranges load late paths more (the
+specification's section on cell library revisions). The release is signed off on revision 0.1.3.
