@@ -40,7 +40,7 @@ Slow is 1.08 V and 125 C, fast 1.32 V and -40 C. Every figure below is from run 
 
 ## What is closed and what is open
 
-Closed in run 21: every sign-off group, among them DRC with no marker, LVS (29 of 29), routing with no signal above Metal5 and no router marker, antenna, crossings, equivalence of the final netlist with the synthesized one, the register check against the RTL, gate-level simulation, electrical limits (19 of 19), slack in both modes at every corner, power, IR drop, coverage (lines 97.2%, branches 96.1%), mutants (28 of 30 caught, 16 of 20 in control logic), the die area goal and the record of `runs/signoff.csv`, which now holds run 21's figures. All of the project's own checks passed: the floorplan and scan targets (62.0%), slack and router markers against the pending list, TopMetal2 spacing, clock and lane skew at both corners, DC current density, a four-state run after reset and a shift through all four routed scan chains. The hand-off views were built from the released layout and read back in 7 of 7 steps (`runs/handoff.rst` gives the check, run on run 18's layout). CI runs the bench, coverage and mutants beside the flow through detailed routing, then the early sign-off, the floorplan, slack and clock checks, and proves the routed netlist equal to the RTL.
+Closed in run 21: every sign-off group, among them DRC with no marker, LVS (29 of 29), routing with no signal above Metal5 and no router marker, antenna, crossings, equivalence of the final netlist with the synthesized one, the register check against the RTL, gate-level simulation, electrical limits (19 of 19), slack in both modes at every corner, power, IR drop, coverage (lines 97.2%, branches 96.1%), mutants (28 of 30 caught, 16 of 20 in control logic), the die area goal and the record of `runs/signoff.csv`, which now holds run 21's figures. All of the project's own checks passed: the floorplan and scan targets (62.0%), slack and router markers against the pending list, TopMetal2 spacing, clock and lane skew at both corners, DC current density, a four-state run after reset and a shift through all four routed scan chains. The hand-off views were built from the released layout and read back in 7 of 7 steps (`runs/handoff.rst` gives the check, run on run 18's layout). CI runs the bench, coverage and mutants beside the flow through detailed routing and the taps stage, then the early sign-off, the floorplan, slack and clock checks, and proves the final netlist before fill equal to the RTL.
 
 Open, and not judged by sign-off:
 
@@ -61,7 +61,7 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI run: sign-off lock, design, bench, coverage and mutants beside the flow at full size through detailed routing, then the early sign-off, the floorplan, slack and clock checks, and equivalence |
+| `bash .ci/run` | the CI run: sign-off lock, design, bench, coverage and mutants beside the flow at full size through detailed routing and the taps stage, then the early sign-off, the floorplan, slack and clock checks, and equivalence |
 | `make bench` | the twelve testbench runs |
 | `make route` | synthesis to detailed routing in `build/flow` |
 | `make taps` | the memory clock taps set again on the routed layout, on sign-off's extraction (the specification's clock tree section) |
