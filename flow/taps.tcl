@@ -590,6 +590,298 @@ for {set round 1} {$round <= $rounds} {incr round} {
   print_measure "round $round" $figures
 }
 
+# Repair setup at the slow corner on the same extraction
+# The routed repair works on the layout tool's own extraction. On sign-off's extraction, with the kit's
+# Liberty loading each late input at the top of its capacitance range, a core path can still miss, so the
+# endpoints under a small margin are repaired here. Each change is chosen on placement estimates counted
+# from the extracted slack, as the tap trim does.
+set setup_margin 0.02
+set repair_rounds 2
+set repair_stages 6
+set repair_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set repair_count 0
+
+# List the core endpoints under the margin, with their extracted slack
+proc late_endpoints {} {
+  global setup_margin
+  set ends {}
+  foreach path [find_timing_paths -path_group core -corner slow -path_delay max -slack_max $setup_margin \
+                  -group_path_count 20 -endpoint_path_count 1] {
+    dict set ends [get_property $path endpoint] [get_property $path slack]
+  }
+  return $ends
+}
+
+proc endpoint_slack {pin} {
+  set path [find_timing_paths -to $pin -corner slow -path_delay max]
+  return [get_property [lindex $path 0] slack]
+}
+
+# List the output pins of the slowest combinational stages of an endpoint's path, slowest first
+# Buffers added earlier in the same choice are left out, since they are taken out again before routing.
+proc late_stages {pin} {
+  global repair_stages
+  set path [lindex [find_timing_paths -to $pin -corner slow -path_delay max] 0]
+  set stages {}
+  set last ""
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$last ne "" && [get_property $point_pin direction] eq "output"} {
+      set iterm [sta::sta_to_db_pin $point_pin]
+      if {$iterm ne "NULL"} {
+        set inst [$iterm getInst]
+        if {![$inst isDoNotTouch] && ![[$inst getMaster] isSequential] && ![dict exists $::fresh [$inst getName]]
+            && [$iterm getNet] ne "NULL"
+            && [[$iterm getNet] getSigType] eq "SIGNAL" && [llength [[$iterm getNet] getBTerms]] == 0} {
+          lappend stages [list $iterm [expr {$arrival - $last}]]
+        }
+      }
+    }
+    set last $arrival
+  }
+  set outputs {}
+  foreach stage [lrange [lsort -real -decreasing -index 1 $stages] 0 [expr {$repair_stages - 1}]] {
+    lappend outputs [lindex $stage 0]
+  }
+  return $outputs
+}
+
+# List the sizes of a cell's family, by the drive suffix of its name
+proc cell_sizes {master} {
+  if {![regexp {^(.*)_[0-9]+$} [$master getName] -> stem]} {
+    return {}
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {[regexp "^${stem}_\[0-9\]+\$" [$other getName]] && [$other getName] ne [$master getName]} {
+        lappend sizes [$other getName]
+      }
+    }
+  }
+  return $sizes
+}
+
+# Find the middle of a net's loads, in database units
+proc load_middle {loads} {
+  set x 0
+  set y 0
+  foreach load $loads {
+    set box [$load getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+}
+
+# Make one repair and return how to undo it
+# A repair is a cell resized within its family, or a buffer that takes over every load of a stage's
+# output, placed on free sites beside the driver or amid the loads.
+proc apply_repair {change} {
+  global repair_count
+  set block [ord::get_db_block]
+  lassign $change kind target master place
+  switch $kind {
+    resize {
+      set old [$target getMaster]
+      $target swapMaster [[ord::get_db] findMaster $master]
+      return [list resize $target $old]
+    }
+    buffer {
+      incr repair_count
+      set name setup_repair_$repair_count
+      set old [$target getNet]
+      set loads {}
+      foreach iterm [$old getITerms] {
+        if {$iterm ne $target} {
+          lappend loads $iterm
+        }
+      }
+      set buffer_master [[ord::get_db] findMaster $master]
+      if {$place eq "driver"} {
+        set box [$target getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        lassign [load_middle $loads] x y
+      }
+      set spot [free_spot $x $y [$buffer_master getWidth]]
+      if {$spot eq ""} {
+        set spot [concat [[$target getInst] getLocation] R0]
+      }
+      lassign $spot x y orient
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      foreach load $loads {
+        $load disconnect
+        $load connect $net
+      }
+      [$buffer findITerm A] connect $old
+      [$buffer findITerm X] connect $net
+      $buffer setOrient $orient
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      return [list buffer $buffer $net $old $loads]
+    }
+  }
+}
+
+proc undo_repair {undo} {
+  global repair_count
+  switch [lindex $undo 0] {
+    resize {
+      lassign $undo kind cell old
+      $cell swapMaster $old
+    }
+    buffer {
+      lassign $undo kind buffer net old loads
+      foreach load $loads {
+        $load disconnect
+        $load connect $old
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr repair_count -1
+    }
+  }
+}
+
+proc repair_text {change} {
+  lassign $change kind target master place
+  if {$kind eq "resize"} {
+    return "[$target getName] [[$target getMaster] getName] to $master"
+  }
+  return "$master at the [dict get {driver driver loads {middle of the loads}} $place] of [[$target getInst] getName]/[[$target getMTerm] getName]"
+}
+
+# Estimate the worst slack of the late endpoints after the changes in hand, counted from their extracted slack
+proc repaired_slack {ends bases} {
+  set worst 1e9
+  dict for {pin slack} $ends {
+    set worst [expr {min($worst, $slack + [endpoint_slack $pin] - [dict get $bases $pin])}]
+  }
+  return $worst
+}
+
+# Choose repairs one at a time, each kept for the next, then undo them all for the routed pass
+proc choose_repairs {ends} {
+  global setup_margin
+  estimate_parasitics -placement
+  list_fillers
+  set bases {}
+  dict for {pin slack} $ends {
+    dict set bases $pin [endpoint_slack $pin]
+  }
+  set worst [repaired_slack $ends $bases]
+  set chosen {}
+  set undos {}
+  set ::fresh {}
+  while {$worst < $setup_margin && [llength $chosen] < 6} {
+    set pin [lindex [lsort -real -index 1 [lmap {pin slack} $ends {list $pin [expr {$slack + [endpoint_slack $pin] - [dict get $bases $pin]}]}]] 0 0]
+    set changes {}
+    foreach output [late_stages $pin] {
+      foreach master [cell_sizes [[$output getInst] getMaster]] {
+        lappend changes [list resize [$output getInst] $master]
+      }
+      foreach master $::repair_buffers {
+        foreach place {driver loads} {
+          lappend changes [list buffer $output $master $place]
+        }
+      }
+    }
+    set best ""
+    set best_slack $worst
+    foreach change $changes {
+      set undo [apply_repair $change]
+      estimate_parasitics -placement
+      set slack [repaired_slack $ends $bases]
+      undo_repair $undo
+      if {$slack > $best_slack + 0.001} {
+        set best $change
+        set best_slack $slack
+      }
+    }
+    if {$best eq ""} {
+      puts [format "taps: repair of %s found no change that gains" [get_full_name $pin]]
+      break
+    }
+    puts [format "taps: repair %s, expected worst slack %.3f ns" [repair_text $best] $best_slack]
+    lappend chosen $best
+    set undo [apply_repair $best]
+    if {[lindex $undo 0] eq "buffer"} {
+      dict set ::fresh [[lindex $undo 1] getName] 1
+    }
+    lappend undos $undo
+    set worst $best_slack
+  }
+  foreach undo [lreverse $undos] {
+    undo_repair $undo
+  }
+  estimate_parasitics -placement
+  return $chosen
+}
+
+# Make the chosen repairs, place them with every other cell locked and route their nets again
+proc make_repairs {chosen} {
+  global_route -start_incremental
+  set cells {}
+  set nets {}
+  foreach change $chosen {
+    list_fillers
+    set undo [apply_repair $change]
+    set cell [lindex $undo 1]
+    if {[lindex $undo 0] eq "resize"} {
+      first_tap_spot $cell [lindex $undo 2]
+    } else {
+      take_spot $cell
+    }
+    lappend cells $cell
+    foreach iterm [$cell getITerms] {
+      if {[lsearch {POWER GROUND} [$iterm getSigType]] < 0 && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  legalize [lsort -unique $cells]
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::build/reports/taps.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -droute_end_iter 64 -verbose 1
+}
+
+# Repair the late endpoints, two rounds at most
+set repair_started [clock seconds]
+read_spef $build/taps.slow.spef
+set repair_before [late_endpoints]
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  set ends [late_endpoints]
+  dict for {pin slack} $ends {
+    puts [format "taps: repair round %d, %s %.3f ns" $round [get_full_name $pin] $slack]
+  }
+  if {[dict size $ends] == 0} {
+    puts "taps: repair round $round, every core endpoint meets setup with [format %.3f $setup_margin] ns"
+    break
+  }
+  set chosen [choose_repairs $ends]
+  if {[llength $chosen] == 0} {
+    break
+  }
+  make_repairs $chosen
+  signoff_parasitics
+  set figures [measure]
+  print_measure "repair round $round" $figures
+}
+dict for {pin slack} $repair_before {
+  puts [format "taps: repair %s before %.3f after %.3f ns" [get_full_name $pin] $slack [endpoint_slack $pin]]
+}
+puts "taps: repair [expr {[clock seconds] - $repair_started}] s"
+
 # Print each pin's lead and read setup before and after
 foreach name [dict keys [dict get $before pins]] {
   lassign [dict get $before pins $name] pin flops old flop_time old_read
