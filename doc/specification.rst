@@ -706,7 +706,8 @@ the moved input pin. Routing the tree nets again instead spread the registers 0.
 four of them. Each change is chosen on placement estimates, counted from the pin's extracted lead, and placed
 on free sites with every other cell locked. The changed nets are then routed again and the layout is extracted
 once more, for three rounds at most. A shorter lead costs read setup on the two-port macros, which the stage
-prints for each pin before and after, with the hold at the fast corner in a session of its own.
+prints for each pin before and after, with the hold at the fast corner in a session of its own. After the
+trim, the stage also repairs core setup on the same extraction (see `Cell library revisions`_).
 
 The release run (run 21 of the runs table, release 1.0) measured these figures on the sign-off
 parasitics, from the core side of the clock pads:
@@ -976,6 +977,57 @@ hold slacks, those of revision 0.1.3 equal to sign-off's:
      - 0.041
 
 Hold is met on both revisions.
+
+The taps stage therefore repairs core setup by the kit's revision before the layout is filled. After the
+taps are trimmed, it lists the core endpoints whose slack at the slow corner, on the same extraction, is under
+0.02 ns. For the worst of them it tries every other drive size of the cells on the six slowest stages of its
+path, and a buffer of drive 4, 8 or 16 that takes over all loads of one of those stages, placed on free sites
+beside the driver or amid the loads. Each try is timed on placement estimates and counted from the extracted
+slack. The try that raises the worst of the listed endpoints most is kept, until they all clear 0.02 ns or
+six changes are made. The changed cells are then placed with every other cell locked, their nets are routed
+again and the layout is extracted once more, for two rounds at most.
+
+The stage was run again from run 21's routed layout with this repair. One round made five changes on the two
+paths from ``take_entry[1]``. A drive-4 buffer was added at the output of the ``and4_2`` that drove the 258 fF
+wire, and the ``and4_2`` was then reduced to ``and4_1``. Two drive-8 buffers were added at other stages, and
+one buffer was taken from drive 2 to 16. The repair took 93 s of the stage's 487 s. OpenROAD gives these worst
+slacks on the stage's SPEF files before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision 0.1.4, before (ns)
+     - Revision 0.1.4, after (ns)
+     - Revision 0.1.3, before (ns)
+     - Revision 0.1.3, after (ns)
+   * - setup, slow
+     - -0.118
+     - +0.038
+     - +0.102
+     - +0.253
+   * - hold, slow
+     - 0.110
+     - 0.110
+     - 0.138
+     - 0.138
+   * - hold, fast
+     - 0.041
+     - 0.041
+     - 0.054
+     - 0.054
+
+The repaired endpoint reads +0.487 ns on revision 0.1.4 and +0.701 ns on revision 0.1.3. The worst core path
+is now ``u_core.u_engine.u_parser.word_reg[2][9]`` to
+``u_core.u_engine.u_order_tracker.g_ring[0].u_ring.limit_reg[15]`` on both revisions. The repair leaves it
+because it clears the margin. A partial sign-off of the filled layout (parasitics, slack, electrical, routing,
+antenna and placement) passed every group, with setup +0.253 ns and hold +0.054 ns on revision 0.1.3. The
+project's clock check on that run's SPEF files passed at both corners, with the memory leads at 0.325 to
+0.362 ns and the core skew at 0.562 ns at the slow corner, as in run 21.
+
+Note that the stage's summary line for hold takes the first path of one group, a reset removal check (0.326 ns
+at the fast corner), and not the worst hold. The worst is the one that the fast corner's session prints at the
+top of its log (0.041 ns).
 
 Known limitations
 -----------------
