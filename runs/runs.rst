@@ -199,3 +199,13 @@ this table give the cause and fix of each run that decided something.
      - 0
      - 1,501,723
      - `020_signoff.rst <020_signoff.rst>`_
+   * - 22
+     - 3826549 (routes of run 21)
+     - taps with setup repair, fill, partial sign-off
+     - +0.071
+     - 0
+     - +0.336
+     - 1,627
+     - 0
+     - n/a
+     - `022_setup_repair.rst <022_setup_repair.rst>`_

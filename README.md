@@ -4,7 +4,7 @@
 
 ![Routed layout of release 1.0 (run 21): memories and the PHY outlined, standard cells grey, pad ring around](runs/layout.png)
 
-**Status: release 1.0, signed off.** Release 1.0 is commit 7c6a6d2. Its release run (run 21, `runs/020_signoff.rst`) started from a fresh clone with an empty build folder, built the chip to GDS, and ended SIGNOFF PASS both under `make signoff` (30 groups passed, frozen, levels, faults and record not applicable) and under `signoff run signoff/uhp_chip.toml --release` (31 groups passed). The project's own checks after it passed 9 of 9, `make handoff_check` passed 7 of 7 on its views, and the sign-off pending list is empty. Sign-off times the standard cells with the platform's Liberty revision 0.1.3; on the kit's newer revision 0.1.4 one core path misses setup by 0.118 ns, as the open list below says. The figures on this page come from run 21 unless a row says otherwise. Later commits change records and documents only.
+**Status: release 1.0, signed off.** Release 1.0 is commit 7c6a6d2. Its release run (run 21, `runs/020_signoff.rst`) started from a fresh clone with an empty build folder, built the chip to GDS, and ended SIGNOFF PASS both under `make signoff` (30 groups passed, frozen, levels, faults and record not applicable) and under `signoff run signoff/uhp_chip.toml --release` (31 groups passed). The project's own checks after it passed 9 of 9, `make handoff_check` passed 7 of 7 on its views, and the sign-off pending list is empty. Sign-off times the standard cells with the platform's Liberty revision 0.1.3; on the kit's newer revision 0.1.4 release 1.0 misses setup on one core path by 0.118 ns. After the release, the taps stage repairs that path (b68815e, run 22, `runs/022_setup_repair.rst`: worst setup +0.038 ns on revision 0.1.4, +0.253 ns on 0.1.3), checked by six sign-off groups and the clock check only. No whole sign-off has run on a layout after release 1.0. The figures on this page come from run 21 unless a row says otherwise. Later commits change records and documents only.
 
 **Die and floorplan.** The die is 2,852 um square (8.134e6 um2, under the goal of 8.15e6), and the core 2,211.8 x 2,211.3 um (4.89 mm2) at a starting utilization of 62.0%. Ten memories stand in facing pairs along the north and south core edges, the two UTMI buffers in a column along the west edge beside the PHY, and the network lane flops in a strip along the east edge (`runs/014_floorplan_square.rst`, `runs/015_die_goal.rst`).
 
@@ -48,7 +48,7 @@ Open, and not judged by sign-off:
 - The bond pads meet their I/O cells where the kit's recommended pad rules (Pad.fR, with Pad.d1R, Pad.kR and Pad.gR) want a gap: 876 markers inside the pad cells, which sign-off does not count. Overlapping the pad with the cell broke Pad.gR and the TopVia2 enclosure; a gap with a bridge broke the router's maximum width rule and extraction. The kit's extra DRC rules were not run, by sign-off's rule for a release of over 10,000 cells.
 - The register check of run 21 proved 12,858 of 13,127 next-state points of the 12,823 registers and let 269 rest on 64 random runs of 20,000 cycles, which found no difference and pass. Run 20 proved every point; why run 21 did not was not found.
 - Mutants 0 and 17 survive, for reasons given in `tb/README.rst`. The four survivors of the control draw (91, 97, 106 and 109) have no answer yet. The bench's runs take about 44 s of CPU time in sign-off, over its 40 s guideline.
-- Sign-off times the standard cells with the ORFS platform's copy of the kit's Liberty (revision 0.1.3), and the flow with the kit's own (revision 0.1.4), which adds each input pin's capacitance range. On revision 0.1.4, with sign-off's own parasitics, one core path misses setup at the slow corner by 0.118 ns (`take_entry[1]` to `offer_bulk_done[8]`, +0.102 ns on 0.1.3), and hold is met at +0.041 ns. Release 1.0 is signed off on revision 0.1.3 only (the specification's section on cell library revisions). The hand-off SPEF comes from the flow's extraction, not sign-off's.
+- Sign-off times the standard cells with the ORFS platform's copy of the kit's Liberty (revision 0.1.3), and the flow with the kit's own (revision 0.1.4), which adds each input pin's capacitance range. On revision 0.1.4, with sign-off's own parasitics, release 1.0 misses setup at the slow corner by 0.118 ns on one core path (`take_entry[1]` to `offer_bulk_done[8]`, +0.102 ns on 0.1.3), and meets hold at +0.041 ns (the specification's section on cell library revisions). The taps stage repairs it since b68815e, but that layout has had six sign-off groups and the clock check only (run 22). The hand-off SPEF comes from the flow's extraction, not sign-off's.
 - The flow's stage summaries report hold from the first path of one path group, so on run 21 they printed a reset removal check (0.326 ns at fast) where the worst hold is 0.041 ns.
 - The routed repair runs without its limit repair, which stopped the layout tool with an internal error, so slew and capacitance limits rest on the margins kept in the repair on global routes.
 - The PHY views are assumptions, and no capture patterns exist for scan (`doc/integration.rst`).
