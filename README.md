@@ -47,7 +47,7 @@ Open, and not judged by sign-off:
 - Global route overflow: 1,627 gcell edges, 136 of them in the gaps between memories, 132 of those in the corridor between the north UTMI buffer and the descriptor mirror (`runs/congestion_018.png`, the same routes as run 21). The design review's finding 15 asks for none in the gaps. Nine changes were tried and none was taken (`runs/gap_overflow.rst`). The router finished with no marker.
 - The bond pads meet their I/O cells where the kit's recommended pad rules (Pad.fR, with Pad.d1R, Pad.kR and Pad.gR) want a gap: 876 markers inside the pad cells, which sign-off does not count. Overlapping the pad with the cell broke Pad.gR and the TopVia2 enclosure; a gap with a bridge broke the router's maximum width rule and extraction. The kit's extra DRC rules were not run, by sign-off's rule for a release of over 10,000 cells.
 - The register check of run 21 proved 12,858 of 13,127 next-state points of the 12,823 registers and let 269 rest on 64 random runs of 20,000 cycles, which found no difference and pass. Run 20 proved every point; why run 21 did not was not found.
-- Mutants 0 and 17 survive, for reasons given in `tb/README.rst`. Of the four survivors of run 21's control draw, 91 and 109 are caught since by new checks in the runs `usb_errors` and `periodic` (a partial sign-off of design, bench and mutants on 5bcaa8e: 18 of 20 in control logic, 28 of 30 in all). Mutant 97 has no test, since no run lines up a descriptor load with channel 7's issue in one cycle, and 106 changes nothing the pins can see (`tb/README.rst`). The bench's runs take about 44 s of CPU time in sign-off, over its 40 s guideline.
+- Mutants 0 and 17 survive, for reasons given in `tb/README.rst`. Of the four survivors of run 21's control draw, 91 and 109 are caught since by new checks in the runs `usb_errors` and `periodic` (a partial sign-off of design, bench and mutants on 5bcaa8e: 18 of 20 in control logic, 28 of 30 in all). Mutant 97 has no test, since no run lines up a descriptor load with channel 7's issue in one cycle, and 106 changes nothing the pins can see (`tb/README.rst`). The bench's twelve runs take 31 to 44 s of CPU time, by the machine's load (31 s on an idle machine at 6009f57), against sign-off's guideline of 40 s.
 - Sign-off times the standard cells with the ORFS platform's copy of the kit's Liberty (revision 0.1.3), and the flow with the kit's own (revision 0.1.4), which adds each input pin's capacitance range. On revision 0.1.4, with sign-off's own parasitics, release 1.0 misses setup at the slow corner by 0.118 ns on one core path (`take_entry[1]` to `offer_bulk_done[8]`, +0.102 ns on 0.1.3), and meets hold at +0.041 ns (the specification's section on cell library revisions). The taps stage repairs it since b68815e, but that layout has had six sign-off groups and the clock check only (run 22). The hand-off SPEF comes from the flow's extraction, not sign-off's.
 - The flow's stage summaries report hold from the first path of one path group, so on run 21 they printed a reset removal check (0.326 ns at fast) where the worst hold is 0.041 ns.
 - The routed repair runs without its limit repair, which stopped the layout tool with an internal error, so slew and capacitance limits rest on the margins kept in the repair on global routes.
