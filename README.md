@@ -4,7 +4,7 @@
 
 ![Routed layout of release 1.0 (run 21): memories and the PHY outlined, standard cells grey, pad ring around](runs/layout.png)
 
-**Status: release 1.0, signed off.** Release 1.0 is commit 7c6a6d2. Its release run (run 21, `runs/020_signoff.rst`) started from a fresh clone with an empty build folder, built the chip to GDS, and ended SIGNOFF PASS both under `make signoff` (30 groups passed, frozen, levels, faults and record not applicable) and under `signoff run signoff/uhp_chip.toml --release` (31 groups passed). The project's own checks after it passed 9 of 9, `make handoff_check` passed 7 of 7 on its views, and the sign-off pending list is empty. Sign-off times the standard cells with the platform's Liberty revision 0.1.3; on the kit's newer revision 0.1.4 release 1.0 misses setup on one core path by 0.118 ns. After the release, the taps stage repairs that path (b68815e, run 22, `runs/022_setup_repair.rst`: worst setup +0.038 ns on revision 0.1.4, +0.253 ns on 0.1.3), checked by six sign-off groups and the clock check only. No whole sign-off has run on a layout after release 1.0. The figures on this page come from run 21 unless a row says otherwise. Later commits add the taps stage's setup repair (run 22), run CI through the taps stage, and change records and documents.
+**Status: release 1.0, signed off.** Release 1.0 is commit 7c6a6d2. Its release run (run 21, `runs/020_signoff.rst`) started from a fresh clone with an empty build folder, built the chip to GDS, and ended SIGNOFF PASS both under `make signoff` (30 groups passed, frozen, levels, faults and record not applicable) and under `signoff run signoff/uhp_chip.toml --release` (31 groups passed). The project's own checks after it passed 9 of 9, `make handoff_check` passed 7 of 7 on its views, and the sign-off pending list is empty. Sign-off times the standard cells with the platform's Liberty revision 0.1.3; on the kit's newer revision 0.1.4 release 1.0 misses setup on one core path by 0.118 ns. After the release, the taps stage repairs that path (b68815e, run 22, `runs/022_setup_repair.rst`: worst setup +0.038 ns on revision 0.1.4, +0.253 ns on 0.1.3), checked by six sign-off groups and the clock check only. No whole sign-off has run on a layout after release 1.0. The figures on this page come from run 21 unless a row says otherwise. Later commits add the taps stage's setup repair (run 22), bench checks for control mutants 91 and 109, and CI through the taps stage, and change records and documents; a local CI run of 56c524e passed 8 of 8 in 26 minutes.
 
 **Die and floorplan.** The die is 2,852 um square (8.134e6 um2, under the goal of 8.15e6), and the core 2,211.8 x 2,211.3 um (4.89 mm2) at a starting utilization of 62.0%. Ten memories stand in facing pairs along the north and south core edges, the two UTMI buffers in a column along the west edge beside the PHY, and the network lane flops in a strip along the east edge (`runs/014_floorplan_square.rst`, `runs/015_die_goal.rst`).
 
