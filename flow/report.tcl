@@ -16,12 +16,31 @@ proc clock_slacks {clock corner} {
   return [list $worst $total [llength $paths]]
 }
 
-proc hold_slack {corner} {
-  set first [find_timing_paths -corner $corner -path_delay min -group_path_count 1]
-  if {[llength $first] == 0} {
-    return ""
+# Find the worst hold over every path group, removal and gating checks included
+# The timer returns one path for each group, asynchronous first, so the first path is not the worst.
+proc worst_hold {corner} {
+  set worst [list "" "" ""]
+  foreach group [sta::path_group_names] {
+    set paths [find_timing_paths -path_group [list $group] -corner $corner -path_delay min -group_path_count 1]
+    if {[llength $paths] == 0} {
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    if {[lindex $worst 0] eq "" || $slack < [lindex $worst 0]} {
+      set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+      set worst [list $slack $group $endpoint]
+    }
   }
-  return [get_property [lindex $first 0] slack]
+  return $worst
+}
+
+# Give a corner's hold with its group and endpoint, the group's name as one word
+proc hold_line {corner} {
+  lassign [worst_hold $corner] slack group endpoint
+  if {$slack eq ""} {
+    return "hold $corner wns none"
+  }
+  return "hold $corner wns [format_ns $slack] group [string map {" " _} $group] endpoint $endpoint"
 }
 
 proc format_ns {value} {
@@ -66,7 +85,7 @@ proc report_stage {name {extra {}}} {
 
   # Report hold at both corners
   foreach corner {slow fast} {
-    set line "$name: hold $corner wns [format_ns [hold_slack $corner]]"
+    set line "$name: [hold_line $corner]"
     puts $line
     puts $summary $line
   }

@@ -911,7 +911,7 @@ foreach clock [all_clocks] {
   lassign [clock_slacks $clock_name slow] worst total count
   lappend lines "setup slow $clock_name wns [format_ns $worst] tns [format_ns $total] failing $count"
 }
-lappend lines "hold slow wns [format_ns [hold_slack slow]]" "drc [count_violations $build/reports/taps.drc.rpt]" \
+lappend lines [hold_line slow] "drc [count_violations $build/reports/taps.drc.rpt]" \
   [format "core skew slow %.3f" $skew] "leads outside $outside"
 set summary [open $build/reports/taps.summary.txt w]
 foreach line $lines {

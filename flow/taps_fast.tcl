@@ -30,7 +30,7 @@ puts [format "taps: fast core skew %.3f ns over every sink" $skew]
 
 # Add the fast corner's hold to the stage's figures
 set summary [open $build/reports/taps.summary.txt a]
-foreach line [list "hold fast wns [format_ns [hold_slack fast]]" [format "core skew fast %.3f" $skew]] {
+foreach line [list [hold_line fast] [format "core skew fast %.3f" $skew]] {
   puts "taps: $line"
   puts $summary "taps: $line"
 }
