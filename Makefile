@@ -76,8 +76,7 @@ $(FLOW_NETLIST): $(BUILD)/synth.key
 synth: $(FLOW_NETLIST)
 
 # Layout stages, each from the database of the one before
-# A stage may name a second script that improves its database in a session of its own. The routed repair
-# once stopped the layout tool with an internal error, so its session can fail without losing the routes.
+# A stage may name a second script that improves its database in a session of its own.
 define stage
 $(BUILD)/$(1).key: $(2) FORCE
 	@$$(STAMP) $$@ $(2) $(3) $(COMMON) -- $(THREADS)
@@ -86,7 +85,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).key
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@echo "$(1): started $$$$(date -u +%H:%M:%S)"
 	$$(PNR_RUN) -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1 || (tail -30 $(BUILD)/logs/$(1).log; exit 1)
-	$(if $(4),$$(PNR_RUN) -log $(BUILD)/logs/$(4).log flow/$(4).tcl > /dev/null 2>&1 || echo "$(1): $(4) stopped and the stage keeps its saved database (log $(BUILD)/logs/$(4).log)")
+	$(if $(4),$$(PNR_RUN) -log $(BUILD)/logs/$(4).log flow/$(4).tcl > /dev/null 2>&1 || (tail -30 $(BUILD)/logs/$(4).log; exit 1))
 	@echo "$(1): done $$$$(date -u +%H:%M:%S)"
 
 $(1): $(BUILD)/$(1).odb

@@ -75,6 +75,15 @@ listed here.
        net_txd[7] hold flat 1.102 credit 0.149 model 0.877 difference -0.076
        ns``; with the edited Liberty 10 transmit holds failed at -0.031 ns.
        Exit 1 from each step
+   * - the route stage's second session (the layout stage rule in the
+       ``Makefile``)
+     - ``flow/route_repair.tcl`` with one more extraction after the repair,
+       from a rules file that does not exist, run by ``make route`` from the
+       clock tree database of the current layout
+     - the session stopped on the missing file, the stage printed the last
+       lines of its log and ``make route`` exited 2, deleting ``route.odb``.
+       Under the earlier rule, which let that session fail, the same input
+       ended with exit 0 and the unrepaired route's report (setup -0.274 ns)
 
 The constraints set no slew limit on clock paths, so no clock-path slew script
 is run; sign-off's clocks check holds clock pins to 150 ps at the typical
