@@ -192,7 +192,7 @@ project_checks:
 	run "sign-off verdict" test "$$(cat $(BUILD)/signoff.status 2>/dev/null)" = 0; \
 	run "floorplan, utilization and scan targets" openroad -python -no_init -no_splash -exit checks/floorplan_check.py \
 	  --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/route.def --routed $(BUILD)/route.def; \
-	run "slack and router markers against the pending list" $(PYTHON) checks/flow_check.py $(BUILD)/reports/route.summary.txt signoff/pending; \
+	run "slack and router markers against the pending list" $(PYTHON) checks/flow_check.py $(BUILD)/reports/taps.summary.txt signoff/pending; \
 	run "TopMetal2 spacing" $(PYTHON) checks/topmetal2_check.py $(BUILD)/$(TOP).gds; \
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	  run "clock and lane skew at $$corner" env CHECK_CORNER=$${corner%%_*} CHECK_DEF=$(BUILD)/$(TOP).def \
