@@ -76,8 +76,7 @@ $(FLOW_NETLIST): $(BUILD)/synth.key
 synth: $(FLOW_NETLIST)
 
 # Layout stages, each from the database of the one before
-# A stage may name a second script that improves its database in a session of its own. The routed repair
-# once stopped the layout tool with an internal error, so its session can fail without losing the routes.
+# A stage may name a second script that improves its database in a session of its own.
 define stage
 $(BUILD)/$(1).key: $(2) FORCE
 	@$$(STAMP) $$@ $(2) $(3) $(COMMON) -- $(THREADS)
@@ -86,7 +85,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).key
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@echo "$(1): started $$$$(date -u +%H:%M:%S)"
 	$$(PNR_RUN) -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1 || (tail -30 $(BUILD)/logs/$(1).log; exit 1)
-	$(if $(4),$$(PNR_RUN) -log $(BUILD)/logs/$(4).log flow/$(4).tcl > /dev/null 2>&1 || echo "$(1): $(4) stopped and the stage keeps its saved database (log $(BUILD)/logs/$(4).log)")
+	$(if $(4),$$(PNR_RUN) -log $(BUILD)/logs/$(4).log flow/$(4).tcl > /dev/null 2>&1 || (tail -30 $(BUILD)/logs/$(4).log; exit 1))
 	@echo "$(1): done $$$$(date -u +%H:%M:%S)"
 
 $(1): $(BUILD)/$(1).odb
@@ -193,7 +192,7 @@ project_checks:
 	run "sign-off verdict" test "$$(cat $(BUILD)/signoff.status 2>/dev/null)" = 0; \
 	run "floorplan, utilization and scan targets" openroad -python -no_init -no_splash -exit checks/floorplan_check.py \
 	  --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/route.def --routed $(BUILD)/route.def; \
-	run "slack and router markers against the pending list" $(PYTHON) checks/flow_check.py $(BUILD)/reports/route.summary.txt signoff/pending; \
+	run "slack and router markers against the pending list" $(PYTHON) checks/flow_check.py $(BUILD)/reports/taps.summary.txt signoff/pending; \
 	run "TopMetal2 spacing" $(PYTHON) checks/topmetal2_check.py $(BUILD)/$(TOP).gds; \
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	  run "clock and lane skew at $$corner" env CHECK_CORNER=$${corner%%_*} CHECK_DEF=$(BUILD)/$(TOP).def \
