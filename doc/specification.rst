@@ -1025,9 +1025,13 @@ antenna and placement) passed every group, with setup +0.253 ns and hold +0.054 
 project's clock check on that run's SPEF files passed at both corners, with the memory leads at 0.325 to
 0.362 ns and the core skew at 0.562 ns at the slow corner, as in run 21.
 
-Note that the stage's summary line for hold takes the first path of one group, a reset removal check (0.326 ns
-at the fast corner), and not the worst hold. The worst is the one that the fast corner's session prints at the
-top of its log (0.041 ns).
+Each stage's summary gives the worst hold over every path group at both corners, with its group and endpoint.
+On the taps stage's layout that is 0.041 ns at the fast corner, at a replay record memory's data input. Up to
+run 22 the summary took the first path of one group instead, a reset removal check (0.326 ns at the fast corner).
+Note that the route stage times on the router's own extraction, which puts each bond pad on its port's net, so
+its summary reads a hold miss of 0.339 ns on the forwarded transmit lanes at the slow corner. The taps stage reads
++0.911 ns on the same path with sign-off's extraction, so the flow checks hold the taps stage's summary to the
+pending list.
 
 Known limitations
 -----------------
