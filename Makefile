@@ -124,14 +124,21 @@ $(BUILD)/$(TOP).gds: $(BUILD)/finish.odb flow/merge.py flow/fill.py
 finish: $(BUILD)/$(TOP).gds
 
 # Views for integration: GDS, LEF, Liberty and SPEF at each corner, netlist and SDC
-# Each corner is written in a session of its own, so no corner's delays leak into another's model.
+# The wires are extracted once as sign-off extracts them, and each corner is written in a session of its
+# own, so no corner's delays leak into another's model.
 handoff: finish
-	rm -rf $(BUILD)/handoff
+	rm -rf $(BUILD)/handoff $(BUILD)/handoff_work
+	@mkdir -p $(BUILD)/handoff_work
+	@echo "handoff: extraction started $$(date -u +%H:%M:%S)"
+	EXTRACT_DEF=$(BUILD)/$(TOP).def EXTRACT_PREFIX=$(BUILD)/handoff_work/$(TOP) $(FLOW_OPENROAD) flow/extract.tcl \
+	  > $(BUILD)/logs/handoff_extract.log 2>&1 || { tail -20 $(BUILD)/logs/handoff_extract.log; exit 1; }
+	@echo "handoff: extraction done $$(date -u +%H:%M:%S)"
 	for corner in slow fast; do \
 	  HANDOFF_CORNER=$$corner $(PNR_RUN) -log $(BUILD)/logs/handoff_$$corner.log flow/handoff.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/logs/handoff_$$corner.log; exit 1; }; \
-	  grep "^handoff:" $(BUILD)/logs/handoff_$$corner.log; \
+	  grep "^handoff" $(BUILD)/logs/handoff_$$corner.log; \
 	done
+	rm -f $(BUILD)/handoff_work/$(TOP).slow.spef $(BUILD)/handoff_work/$(TOP).fast.spef
 	cp $(SDC) $(BUILD)/handoff/$(TOP).func.sdc
 	cp $(SHIFT_SDC) $(BUILD)/handoff/$(TOP).shift.sdc
 	cp $(BUILD)/$(TOP).gds $(BUILD)/handoff/$(TOP).gds

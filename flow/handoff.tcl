@@ -39,14 +39,18 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 flow_hook_constraints
 
-# Extract with the flow's rules, scale capacitance to the corner and fold the bond pads into their nets
-# The rules hold one nominal model. Sign-off times slow with wire capacitance 12% up and fast with it 12%
-# down, so the views take the same through the SPEF's capacitance unit. The netlist leaves the bond pads
+# Take the corner's SPEF from the sign-off-like extraction, with the port nets from the flow's own
+# The sign-off-like extraction, written before this session, skips the net from each port through its pad
+# cell to its bond pad, a special net of abutting pins with no routed wire. The flow's rules extract those
+# nets, which are added under the corner's capacitance unit like the rest. The netlist leaves the bond pads
 # out, so their pins become inner nodes of the pad nets, or a reader of both would drop those nets' wires.
+# Keep this extraction after the Liberty is read: without it the layout tool gave each pad net 0.02 pF in
+# place of 1.64 pF on the same layout.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $work/$top.nominal.spef
-puts [exec $python flow/handoff_spef.py $work/$top.nominal.spef $out/$top.$corner.spef $capacitance_scale bondpad_70x70]
-file delete $work/$top.nominal.spef
+write_spef $work/$top.flow.spef
+puts [exec $python flow/handoff_spef.py $work/$top.$corner.spef $work/$top.flow.spef $out/$top.$corner.spef \
+        $capacitance_scale bondpad_70x70]
+file delete $work/$top.flow.spef
 read_spef $out/$top.$corner.spef
 
 # Write the corner's timing model
