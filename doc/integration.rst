@@ -9,8 +9,9 @@ specification.
 
 Figures named as run 21's come from the release run of release 1.0 (commit 7c6a6d2, signed off, at the
 die area goal with the pinout below), those named as run 18's from an earlier whole sign-off run of the
-same routes before the memory clock taps were trimmed again, and those named as run 13's from the earlier
-layout of 27fcd6d (RTL fd87108, a 3,070 um die with five scan chains). The die size and pad places follow the floorplan script, which derives them
+same routes before the memory clock taps were trimmed again, those named as 2e92189's from the views of
+that commit's layout, which has the setup repair of run 22 and no whole sign-off, and those named as run
+13's from the earlier layout of 27fcd6d (RTL fd87108, a 3,070 um die with five scan chains). The die size and pad places follow the floorplan script, which derives them
 from the pad rows and the synthesized design each time it runs, so take them from the hand-off LEF of the
 release, never from this page.
 
@@ -220,10 +221,12 @@ that corner's libraries alone. The views are built, never committed.
    * - ``uhp_chip.slow.lib``, ``uhp_chip.fast.lib``
      - Timing model of the chip's ports against its clocks at 1.08 V and 125 C, and at 1.32 V and -40 C.
    * - ``uhp_chip.slow.spef``, ``uhp_chip.fast.spef``
-     - Extracted wires of the layout with the flow's rules, wire capacitance 12% up at slow and 12% down
-       at fast, as sign-off times the corners. The bond pads are not in the netlist, so each bond pad's
-       pin is written as an inner node of its pad's net, which keeps the bond pad's capacitance and
-       resistance on that net.
+     - Extracted wires of the final layout as sign-off extracts them, with the kit's rules and cut
+       resistances, and wire capacitance 12% up at slow and 12% down at fast, as sign-off times the
+       corners. That extraction leaves out the 52 pad nets, from each signal port through its pad cell to
+       its bond pad, which have no routed wire, so these nets come from the flow's own extraction. The
+       bond pads are not in the netlist, so each bond pad's pin is written as an inner node of its pad's
+       net, which keeps the bond pad's capacitance and resistance on that net.
    * - ``uhp_chip.func.sdc``, ``uhp_chip.shift.sdc``
      - Copies of the two constraint files.
 
@@ -264,7 +267,9 @@ The read-back check runs each step in a fresh session:
   and without common-path credit, and the check prints the credit. The model's slack must lie within
   0.02 ns of flat timing without the credit, either way.
 
-On run 21's released layout every step passed again, with a transmit credit of at most 0.192 ns at slow and 0.090 ns at fast, and the model within +0.005 ns (slow) and +0.003 ns (fast) of flat timing without it. On run 18's layout, with the hand-off script and check of commit 75ce709, every step passed. The
+On 2e92189's layout, with the SPEF from sign-off's extraction, every step passed, with a transmit credit
+of at most 0.200 ns at slow and 0.103 ns at fast, and the model within +0.005 ns (slow) and +0.003 ns
+(fast) of flat timing without it. On run 21's released layout every step passed again, with a transmit credit of at most 0.192 ns at slow and 0.090 ns at fast, and the model within +0.005 ns (slow) and +0.003 ns (fast) of flat timing without it. On run 18's layout, with the hand-off script and check of commit 75ce709, every step passed. The
 model's slack less flat timing without the credit:
 
 ===========================  ====================  ====================
@@ -279,10 +284,16 @@ transmit, hold               0.000 to +0.001       +0.003
 The check does not compare the abstract's pin shapes with the layout's, read the GDS, or check the SPEF
 beyond its annotation of the ports' nets. The Liberty's arcs of the other ports (resets, SPI, scan,
 interrupt) are not compared, because the functional constraints bound those ports by maximum-delay
-exceptions, which flat timing applies and a model does not carry. The SPEF comes from the flow's
-extraction rules, not from sign-off's extraction, so its figures are not sign-off's. On run 18's layout,
-flat timing with the slow SPEF reads the core's worst setup slack as -0.196 ns (at
-``u_core.u_engine.u_order_tracker.u_requests.offer_bulk_done[8]``), where sign-off read +0.103 ns.
+exceptions, which flat timing applies and a model does not carry.
+
+Inside the chip the SPEF holds sign-off's parasitics, so flat timing with it gives sign-off's slack for
+the same Liberty. On 2e92189's layout it read the worst setup at slow as +0.038 ns, within 0.001 ns of
+sign-off's extraction alone, where the flow's extraction that the views held before read -0.062 ns. The
+pad nets are the exception. If you time the transmit lanes flat with the board drive of the functional
+constraints, each pad net's 1.84 pF at slow loads that drive. The falling edge of ``net_ref_clk``, which
+the forwarded clock starts from, then takes 2.55 ns through its input pad against 0.15 ns for the rising
+edge, and the lanes' hold at slow reads -0.435 ns on that layout, against +0.986 ns without the pad nets. The read-back check times without the
+board drive and reads the same hold as +0.979 ns.
 
 USB PHY views
 -------------
@@ -359,6 +370,11 @@ Known limitations and open items
   bond pad meets its I/O cell, and the kit's extra DRC rules were not run in the release run.
 * Global route overflow stays in the gap between the north UTMI buffer and the descriptor mirror, which
   the routes cleared with no router marker.
+* The pad nets of the hand-off SPEF come from the flow's extraction, at 1.64 pF each before the corner's
+  scaling, and sign-off's extraction has none. Whether that figure is right is open. The same
+  extraction gives a pad net 0.02 pF when it runs before the Liberty is read, and the technology LEF puts
+  the bond pad's 70 x 70 um Metal2 plate at about 0.1 pF. The transmit lanes' hold at slow depends on it
+  when you time them with the board drive (see `Hand-off views`_).
 * No capture patterns exist for scan, and no tester program.
 * The pinout above is that of release 1.0, which is signed off (run 21).
 
