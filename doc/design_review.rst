@@ -404,3 +404,84 @@ The change for finding 22 was reviewed by one reviewer who had only the requirem
        did on the RTL. A copy of the scheduler that arms the window only at the second microframe start
        failed it with a poll as token 39, 52.7 us after its SOF. A reset after an odd number of SOFs,
        whose false start the chip ignores, is not run.
+
+Review of revision 2
+--------------------
+
+Revision 2 releases ``spi_miso`` while ``spi_cs_n`` is high, so that the board's microcontroller can share
+its SPI bus, and reads 0x55485002 from the identity register. It is made as an ECO on release 1.1's layout.
+The change was reviewed by one reviewer who had only the requirements and the changed plan, with the SPI,
+reset and pad parts of the interface document and specification and the kit's data for the two pads. The
+reviewer worked an access right after another device's, the release after an access, each reset in the
+middle of a read, scan shift, power-up, the board's pull resistors and the constraints. Bit 31 was found
+valid about 766 ns ahead of the eighth falling edge at 10 MHz, and the line released at most 28 ns after
+``spi_cs_n`` rises at the slow corner, against 50 ns. The faults found are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 38
+     - The interface document still describes the line as driven at all times, 0 while ``spi_cs_n`` is
+       high and 0 in a core reset, and gives the old identity. A board or testbench written from it fails.
+     - medium
+     - The interface document and the specification give revision 2's behaviour beside release 1.1's,
+       with the turn-on and release times.
+     - The ``spi`` run of the patched testbench (``make eco_bench``).
+   * - 39
+     - The microcontroller ends an access to another device and lowers ``spi_cs_n`` at once. The plan's
+       enable (selected) drives the line 9 ns (fast) to 29 ns (slow) later, while the other device may
+       still be releasing it, and a read of this chip fights it for up to 40 ns.
+     - medium
+     - The pad is driven only in the data phase of a read, from the cycle after the command byte's eighth
+       rising edge shows a read, until ``spi_cs_n`` is seen high. It never drives in a write or in the
+       command byte.
+     - The ``spi`` run's monitor, which holds the line to its released level in the command byte and in
+       every write, and its reads at the minimum ``spi_cs_n`` high time with a second device on the line.
+   * - 40
+     - In scan shift the synchronizer and read-bit flops shift scan data, so the pad toggles between 0, 1
+       and high impedance, and its enable is unknown until the chains are loaded.
+     - medium
+     - The core gates the enable with ``test_mode``, so the line is released in shift and capture.
+     - The shift simulation through every chain, which checks that ``spi_miso`` is high impedance in
+       every shift cycle (``make eco_scan_shift``).
+   * - 41
+     - The new pad's data pin lies inside the old pad's pin span and its enable pin under the old routed
+       data wire, so routing only the new enable net can short it to the data wire or miss the data pin.
+     - medium
+     - The ECO stage takes the data net into the pad as changed, removes its wire at the pad and routes
+       it and the enable net to their own pins. DRC and LVS run on the ECO's GDS.
+     - The ECO sign-off's ``routing``, ``drc`` and ``lvs`` groups.
+   * - 42
+     - The two pads are not swappable in place by footprint: their Liberty footprints differ and the new
+       pad has a third signal pin.
+     - low
+     - The ECO stage replaces the instance's master at the same origin and orientation, connects the
+       three pins by name and stops if the origin or orientation differ.
+     - The ECO stage's own check, and the ECO sign-off's ``frozen`` group.
+   * - 43
+     - The line floats while no device drives it, and a floating ``spi_cs_n`` can select the chip while
+       the microcontroller boots.
+     - low
+     - The integration notes ask for a pull-down of about 47 kOhm (20 to 100 kOhm) on ``spi_miso`` and a
+       pull-up on ``spi_cs_n``. The four-state run after reset drives ``spi_cs_n`` high.
+     - The four-state run after reset on the patched copy (``make eco_xcheck``).
+   * - 44
+     - The identity's two changed bits are folded into the register read logic, so the ECO must rewire
+       existing gates as well as add cells.
+     - low
+     - The ECO stage names the gates it edits, and the equivalence tool proves the ECO's netlist equal to
+       the patched RTL.
+     - The ECO sign-off's ``equiv`` and ``rtl`` groups, and CI's equivalence step.
+   * - 45
+     - The plan's pad and scan counts differ from the built design's (five scan chains and 31 north pads
+       against four and 27).
+     - low
+     - None in this change. The specification and interface document give the built design's counts,
+       after the port change reviewed above.
+     - ``checks/floorplan_check.py``.
