@@ -172,6 +172,8 @@ xcheck:
 scan_shift: $(BUILD)/$(SCAN_STAGE).odb
 	SIM_RUN="$(SIM_RUN)" tb/scan_shift.sh $(BUILD)/$(SCAN_STAGE).v
 
+include eco/eco.mk
+
 # Sign-off and the project's own checks
 # The PHY views are rebuilt first, so sign-off can hold the committed ones to their generator.
 SIGNOFF_OUT := build/signoff/$(TOP)

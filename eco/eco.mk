@@ -1,0 +1,68 @@
+# Revision 2 ECO: patched sources, synthesis and checks
+
+# The ECO's RTL, bench and constraint changes are a patch on a copy of release 1.1's sources, so that the
+# release's own files and database stay as they are. Sign-off reads the copy through ECO_DESIGN, whose paths
+# point into build/eco/src from the project's root.
+ECO_BUILD  := build/eco
+ECO_SRC    := $(ECO_BUILD)/src
+ECO_PATCH  := eco/spi_miso.patch
+ECO_DESIGN := $(ECO_BUILD)/design.json
+ECO_COPIED := design.json $(sort $(wildcard rtl/* tb/* constraints/*))
+
+ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(SOURCES))
+ECO_SDC     := $(ECO_SRC)/$(SDC)
+ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
+
+.PHONY: eco_src eco_synth eco_bench eco_xcheck eco_scan_shift eco_equiv eco_equiv_job
+
+# Patched copy, made again only when a copied file, the patch or the design file's generator changes
+$(ECO_BUILD)/src.key: FORCE
+	@$(STAMP) $@ $(ECO_COPIED) $(ECO_PATCH) eco/design_file.py
+
+$(ECO_BUILD)/src.done: $(ECO_BUILD)/src.key
+	@echo "eco: copying $(words $(ECO_COPIED)) files to $(ECO_SRC) and applying $(ECO_PATCH)"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -p --parents $(ECO_COPIED) $(ECO_SRC)
+	cd $(ECO_SRC) && patch -p1 -s -F0 --no-backup-if-mismatch < $(abspath $(ECO_PATCH))
+	$(PYTHON) eco/design_file.py $(ECO_SRC) $(ECO_DESIGN)
+	@touch $@
+
+eco_src: $(ECO_BUILD)/src.done
+
+# Synthesis of the copy, with release 1.1's script and settings
+$(ECO_BUILD)/synth.key: $(ECO_BUILD)/src.done $(LAYOUT_SRAM_SLOW) $(LAYOUT_SRAM_FAST) FORCE
+	@$(STAMP) $@ $(ECO_SOURCES) $(ECO_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(FLOW_SLOW_MACRO_LIBS) $(FLOW_MACRO_LEFS) -- $(THREADS)
+
+$(ECO_NETLIST): export FLOW_SYNTH_DIR := $(ECO_BUILD)/synth
+$(ECO_NETLIST): export FLOW_SDC := $(ECO_SDC)
+$(ECO_NETLIST): export FLOW_SOURCES := $(ECO_SOURCES)
+$(ECO_NETLIST): $(ECO_BUILD)/synth.key
+	@mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/logs
+	@echo "eco synthesis: $(words $(ECO_SOURCES)) patched sources, $(ECO_SDC)"
+	$(SYNTH_RUN) > $(ECO_BUILD)/logs/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|worst slack)" $(ECO_BUILD)/logs/synth.log
+
+eco_synth: $(ECO_NETLIST)
+
+# Bench, four-state run after reset and scan shift on the copy
+ECO_BENCH := $(abspath $(ECO_BUILD))/bench
+
+eco_bench: $(ECO_BUILD)/src.done
+	BENCH_BUILD=$(ECO_BENCH) $(ECO_SRC)/tb/run.sh $(RUNS)
+
+eco_xcheck: $(ECO_BUILD)/src.done
+	BENCH_BUILD=$(ECO_BENCH) SIM_RUN="$(SIM_RUN)" $(ECO_SRC)/tb/xcheck.sh
+
+# The shift runs on the ECO layout's netlist, which holds the scan chains
+ECO_SCAN_NETLIST ?= $(ECO_BUILD)/$(TOP).v
+
+eco_scan_shift: $(ECO_BUILD)/src.done
+	BENCH_BUILD=$(ECO_BENCH) SIM_RUN="$(SIM_RUN)" $(ECO_SRC)/tb/scan_shift.sh $(abspath $(ECO_SCAN_NETLIST))
+
+# Equivalence of the copy's synthesized netlist with its RTL, by the equiv recipe in a make of its own
+eco_equiv: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory eco_equiv_job BUILD=$(ECO_BUILD) SOURCES="$(ECO_SOURCES)" EQUIV_STAGE=synth/$(TOP)
+
+eco_equiv_job:
+	@mkdir -p $(BUILD)/logs
+	$(equiv_recipe)
