@@ -14,6 +14,8 @@ text, listed = re.subn(rf"(module\s+\w+\s*\([^;]*?)\b{port}\b\s*,?", r"\1", text
 text = re.sub(r",(\s*)\)\s*;", r"\1);", text, count=1)
 # Tie the pads of that port low, as the RTL does before the chains are stitched
 text, tied = re.subn(rf"(u_pad_{port}_\d+\s*\([^;]*?\.c2p\s*\()[^)]*\)", r"\g<1>1'b0)", text, flags=re.S)
+# Take the supply pins off the analog pads, which the checker's black box declares without them
+text = re.sub(r"(sg13g2_IOPadAnalog\s+\w+\s*\()\s*(\.(iovdd|iovss|vdd|vss)\s*\([^)]*\)\s*,\s*)+", r"\1\n    ", text)
 if not (declared and listed and tied):
     sys.exit(f"drop_port.py: no output port {port} in {source}")
 with open(target, "w") as handle:

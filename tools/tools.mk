@@ -32,16 +32,19 @@ EQUIV_STAGE ?= place
 EQUIV_MODE  ?= replace
 EQUIV_DIR    = $(shell readlink -f $(BUILD))/equiv
 EQUIV_LIBS   = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(EQUIV_DIR)/io_logic.lib $(SRAM_SLOW)
+EQUIV_NETLIST = $(BUILD)/$(EQUIV_STAGE).v
+EQUIV_IO_LIB  = $(BUILD)/synth/io_slow_digital.lib
+EQUIV_LOGS    = $(BUILD)/logs
 EQUIV_CLOCKS = core_clk net_rx_clk net_ref_clk test_clk_core test_clk_utmi test_clk_rx test_clk_tx
 
 define equiv_recipe
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	grep -v "pad_cell : true\|is_pad : true\|pad_drivers\|bond_pads" $(BUILD)/synth/io_slow_digital.lib > $(EQUIV_DIR)/io_logic.lib
+	grep -v "pad_cell : true\|is_pad : true\|pad_drivers\|bond_pads" $(EQUIV_IO_LIB) > $(EQUIV_DIR)/io_logic.lib
 	$(PYTHON) tools/equiv_boxes.py $(filter %usb_phy.sv,$(SOURCES)) $(EQUIV_DIR)/boxes.v
 	$(SYNTH) ref --top $(TOP) --all-boxes $(foreach l,$(EQUIV_LIBS),--lib $(l)) --blackbox usb_phy --blackbox sg13g2_IOPadAnalog \
 	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/boxes.v $(filter-out %usb_phy.sv,$(SOURCES)) \
-	  > $(BUILD)/logs/equiv_ref.log 2>&1 || (grep ERROR $(BUILD)/logs/equiv_ref.log; exit 1)
-	$(PYTHON) tools/drop_port.py scan_out $(BUILD)/$(EQUIV_STAGE).v $(EQUIV_DIR)/in/net.v
+	  > $(EQUIV_LOGS)/equiv_ref.log 2>&1 || (grep ERROR $(EQUIV_LOGS)/equiv_ref.log; exit 1)
+	$(PYTHON) tools/drop_port.py scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -51,6 +54,7 @@ define equiv_recipe
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(EQUIV_LIBS),'$(abspath $(l))'))]" \
 	  "mode: $(EQUIV_MODE)" \
 	  "golden_x: dont_care" \
+	  "three_state: logic" \
 	  "coarse_cells: true" \
 	  "control_rule: off" \
 	  "clock: [$(subst $(space),$(comma) ,$(EQUIV_CLOCKS))]" \
