@@ -13,7 +13,7 @@ ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(SOURCES))
 ECO_SDC     := $(ECO_SRC)/$(SDC)
 ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
 
-.PHONY: eco_src eco_synth eco_bench eco_xcheck eco_scan_shift eco_equiv eco_equiv_job
+.PHONY: eco_src eco_synth eco_bench eco_xcheck eco_scan_shift eco_equiv
 
 # Patched copy, made again only when a copied file, the patch or the design file's generator changes
 $(ECO_BUILD)/src.key: FORCE
@@ -59,10 +59,11 @@ ECO_SCAN_NETLIST ?= $(ECO_BUILD)/$(TOP).v
 eco_scan_shift: $(ECO_BUILD)/src.done
 	BENCH_BUILD=$(ECO_BENCH) SIM_RUN="$(SIM_RUN)" $(ECO_SRC)/tb/scan_shift.sh $(abspath $(ECO_SCAN_NETLIST))
 
-# Equivalence of the copy's synthesized netlist with its RTL, by the equiv recipe in a make of its own
+# Equivalence of the copy's synthesized netlist with its RTL
+eco_equiv: SOURCES := $(ECO_SOURCES)
+eco_equiv: EQUIV_NETLIST := $(ECO_NETLIST)
+eco_equiv: EQUIV_IO_LIB := $(ECO_BUILD)/synth/io_slow_digital.lib
+eco_equiv: EQUIV_LOGS := $(ECO_BUILD)/logs
+eco_equiv: EQUIV_DIR = $(shell readlink -f $(ECO_BUILD))/equiv
 eco_equiv: $(ECO_NETLIST)
-	$(MAKE) --no-print-directory eco_equiv_job BUILD=$(ECO_BUILD) SOURCES="$(ECO_SOURCES)" EQUIV_STAGE=synth/$(TOP)
-
-eco_equiv_job:
-	@mkdir -p $(BUILD)/logs
 	$(equiv_recipe)
