@@ -1,8 +1,9 @@
 # Revision 2 ECO: patched sources, synthesis and checks
 
-# The ECO's RTL, bench and constraint changes are a patch on a copy of release 1.1's sources, so that the
-# release's own files and database stay as they are. Sign-off reads the copy through ECO_DESIGN, whose paths
-# point into build/eco/src from the project's root.
+# The ECO's RTL, testbench and constraint changes are a patch on a copy of release 1.1's sources, so that the
+# release's own files and database stay as they are. Sign-off reads a design file's paths from the project's
+# root, so the ECO's sign-off configuration takes design = "build/eco/design.json", which names the files of
+# the copy, and files.synth = "build/eco/synth/uhp_chip.v".
 ECO_BUILD  := build/eco
 ECO_SRC    := $(ECO_BUILD)/src
 ECO_PATCH  := eco/spi_miso.patch
@@ -13,7 +14,7 @@ ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(SOURCES))
 ECO_SDC     := $(ECO_SRC)/$(SDC)
 ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
 
-.PHONY: eco_src eco_synth eco_bench eco_xcheck eco_scan_shift eco_equiv
+.PHONY: eco_src eco_synth eco_bench eco_xcheck eco_scan_shift eco_spi_timing eco_equiv
 
 # Patched copy, made again only when a copied file, the patch or the design file's generator changes
 $(ECO_BUILD)/src.key: FORCE
@@ -58,6 +59,21 @@ ECO_SCAN_NETLIST ?= $(ECO_BUILD)/$(TOP).v
 
 eco_scan_shift: $(ECO_BUILD)/src.done
 	BENCH_BUILD=$(ECO_BENCH) SIM_RUN="$(SIM_RUN)" $(ECO_SRC)/tb/scan_shift.sh $(abspath $(ECO_SCAN_NETLIST))
+
+# Timing of the SPI read line's enable in each mode at each corner, on the synthesized netlist unless
+# ECO_TIMING_NETLIST (and ECO_TIMING_SPEF for one corner) name a layout's
+ECO_TIMING_NETLIST ?= $(ECO_NETLIST)
+
+eco_spi_timing: $(ECO_BUILD)/src.done $(ECO_TIMING_NETLIST)
+	@mkdir -p $(ECO_BUILD)/logs; failed=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  log=$(ECO_BUILD)/logs/spi_timing.$$mode.$$corner.log; \
+	  ECO_TIMING_MODE=$$mode ECO_TIMING_CORNER=$$corner ECO_TIMING_NETLIST=$(ECO_TIMING_NETLIST) \
+	    ECO_TIMING_SDC=$(ECO_SRC)/constraints/$$mode.sdc sta -no_init -no_splash -exit eco/spi_timing.tcl > $$log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	  grep "^spi timing" $$log || { echo "spi timing: $$mode $$corner stopped (log $$log)"; failed=$$((failed + 1)); }; \
+	done; done; \
+	test $$failed -eq 0
 
 # Equivalence of the copy's synthesized netlist with its RTL
 eco_equiv: SOURCES := $(ECO_SOURCES)
