@@ -8,7 +8,7 @@ ECO_BUILD  := build/eco
 ECO_SRC    := $(ECO_BUILD)/src
 ECO_PATCH  := eco/spi_miso.patch
 ECO_DESIGN := $(ECO_BUILD)/design.json
-ECO_COPIED := design.json $(sort $(wildcard rtl/* tb/* constraints/*))
+ECO_COPIED := design.json $(sort $(filter-out %.rst,$(wildcard rtl/* tb/* constraints/*)))
 
 ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(SOURCES))
 ECO_SDC     := $(ECO_SRC)/$(SDC)
