@@ -60,6 +60,12 @@ pad on the north side.
 The receive lanes' pads are grouped around ``net_rx_clk`` and the transmit lanes' pads around
 ``net_tx_clk``, and the lane skew inside the chip is measured from these pads (see `Clocks`_).
 
+Revision 2 of the chip puts ``spi_miso`` on the tri-state pad ``sg13g2_IOPadTriOut16mA`` in the same slot,
+with the same footprint, and drives it only in the data phase of a read, so other SPI devices can share the
+line. The line then floats between accesses. Fit a pull-down of 47 kOhm (20 to 100 kOhm) on ``spi_miso``
+and a pull-up of 10 to 100 kOhm on ``spi_cs_n``. The specification derives both, and the interface document
+gives the turn-on and release times.
+
 Clocks
 ------
 

@@ -16,7 +16,8 @@ Chip ports
 ----------
 
 Every signal passes through a pad cell. Inputs use ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut16mA``,
-and the USB lines ``sg13g2_IOPadAnalog``.
+and the USB lines ``sg13g2_IOPadAnalog``. Revision 2 of the chip puts ``spi_miso`` on the tri-state pad
+``sg13g2_IOPadTriOut16mA`` in the same place, so that other devices can share the line.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +57,8 @@ and the USB lines ``sg13g2_IOPadAnalog``.
      - out
      - north
      - core
-     - SPI read data, driven at all times, 0 while ``spi_cs_n`` is high
+     - SPI read data. Release 1.1 drives it at all times, 0 while ``spi_cs_n`` is high. Revision 2 drives
+       it only in the data phase of a read (see `Shared read line`_)
    * - ``mcu_irq_n``
      - out
      - north
@@ -170,7 +172,8 @@ behind it is in reset. The table gives what each reset alone does.
    * - ``rst_core_n``
      - Clears every register of the core: configuration and counters, requests, channels, sequence numbers,
        credits, replay records, slot free lists and the port state. SRAM contents (descriptor mirror, slot
-       table, data rings) are kept but are not valid after power-up. ``spi_miso`` is 0,
+       table, data rings) are kept but are not valid after power-up. ``spi_miso`` is 0 in release 1.1 and
+       at high impedance in revision 2,
        ``mcu_irq_n`` is high and the PHY ``RESET`` is high. ``CONFIG.enable`` is 0 afterwards, so no frame
        is executed or sent until you set it. The port starts again by re-initializing the link and waiting
        for a device.
@@ -202,7 +205,8 @@ behind it is in reset. The table gives what each reset alone does.
 After a reset ends, each port accepts an access in its first cycle:
 
 * SPI: an access whose ``spi_cs_n`` falls at or after the rise of ``rst_core_n`` is carried out. The port
-  treats ``spi_cs_n`` as high while the core is in reset.
+  treats ``spi_cs_n`` as high while the core is in reset. If ``rst_core_n`` rises while ``spi_cs_n`` is
+  low, the remaining clock cycles count as a new access, which writes nothing unless it has 40 cycles.
 * Network receive: a frame is received if ``net_rx_dv`` rises on or after the third rising edge of
   ``net_rx_clk`` after the later of ``rst_rx_n`` and ``rst_core_n`` rises. A frame that starts earlier is
   dropped without being counted.
@@ -222,8 +226,9 @@ A read returns the register value captured when the eighth rising edge (the last
 ``spi_miso`` carries bit 31 from the eighth falling edge on and changes after each later falling edge.
 A write takes effect within 6 core cycles after the fortieth rising edge. An access that ends with fewer
 than 40 rising edges writes nothing. Clock cycles after the fortieth are ignored and ``spi_miso`` is 0
-from the fortieth falling edge on. ``spi_miso`` returns to 0 within 4 core cycles after ``spi_cs_n``
-rises. Reading a register has no side effect.
+from the fortieth falling edge on. In release 1.1, ``spi_miso`` returns to 0 within 4 core cycles after
+``spi_cs_n`` rises. Revision 2 releases it instead (see `Shared read line`_). Reading a register has no
+side effect.
 
 .. list-table:: SPI timing at the pins
    :header-rows: 1
@@ -256,6 +261,66 @@ rises. Reading a register has no side effect.
 All three inputs pass two-flop synchronizers in the core clock, so the port adds about 3 core cycles
 (23.4 ns) before it sees an edge. The 40 ns output delay includes that.
 
+Shared read line
+~~~~~~~~~~~~~~~~
+
+In revision 2, ``spi_miso`` is driven only while the port sends read data, so the board can connect
+other SPI devices to the same line. The pad turns on once the port has seen the eighth rising edge of
+``spi_sclk`` in an access whose command bit 7 is 1, which is before the eighth falling edge, where bit 31
+starts. It stays on until the port sees ``spi_cs_n`` high. The data it drives is as in release 1.1: bit 31
+to bit 0, then 0 from the fortieth falling edge until the release. The command byte and every write
+leave the line to the board.
+
+.. list-table:: ``spi_miso`` in each state
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - State
+     - Release 1.1
+     - Revision 2
+   * - ``spi_cs_n`` high
+     - 0
+     - high impedance
+   * - Command byte, and every cycle of a write
+     - 0
+     - high impedance
+   * - Data phase of a read (eighth rising edge to ``spi_cs_n`` rising)
+     - read data, then 0
+     - read data, then 0
+   * - ``rst_core_n`` low
+     - 0
+     - high impedance
+   * - ``rst_utmi_n``, ``rst_rx_n`` or ``rst_tx_n`` low alone
+     - unaffected
+     - unaffected
+   * - ``test_mode`` 1 (scan shift and capture)
+     - follows the scan flops
+     - high impedance
+
+.. list-table:: Revision 2 timing at the pins
+   :header-rows: 1
+
+   * - Parameter
+     - Min
+     - Max
+   * - eighth ``spi_sclk`` rising edge of a read to ``spi_miso`` driven
+     - 15.6 ns
+     - 45 ns
+   * - ``spi_cs_n`` rising to ``spi_miso`` at high impedance
+     -
+     - 50 ns
+
+Another device may drive ``spi_miso`` from 50 ns after ``spi_cs_n`` rises until the eighth rising edge
+of the next read of this chip. Because the pad turns on at least 15.6 ns after that edge, a device whose
+select the microcontroller drops when it lowers ``spi_cs_n`` has the whole command byte (at least 750 ns
+at 10 MHz) to release the line. The specification derives both figures from the pads and the
+synchronizers.
+
+The line floats while no device drives it. Hold it with a pull-down of 47 kOhm (20 to 100 kOhm) to
+ground, which keeps the 0 that release 1.1 showed between accesses. Hold ``spi_cs_n`` high with a pull-up
+of 10 to 100 kOhm, so that a microcontroller whose pin is still an input while it boots does not select
+the chip.
+
 Register map
 ~~~~~~~~~~~~
 
@@ -275,7 +340,7 @@ table reads 0 and ignores writes.
      - ID
      - RO
      - 0x55485001
-     - Chip identity
+     - Chip identity: 0x55485001 in release 1.1, 0x55485002 in revision 2
    * - 0x01
      - CONFIG
      - RW

@@ -841,7 +841,7 @@ through the whole core in columns of 40 um, the falling-edge flops first. No cha
 of a synchronizer or on a transmit lane flop. A full load of the longest chain takes 449 us at 25 MHz. The
 core has one chain, not two, so that the north row fits the die (see `Floorplan`_).
 ``scan_en`` reaches its loads (every scan flop and clock gate) through a buffer tree. A scan shift simulation sends a pattern through
-every chain of the stitched netlist.
+every chain of the stitched netlist. In revision 2, ``test_mode`` also releases ``spi_miso`` (see `Revision 2: shared SPI read line`_).
 
 Timing budgets
 --------------
@@ -1028,6 +1028,177 @@ project's clock check on that run's SPEF files passed at both corners, with the 
 Note that the stage's summary line for hold takes the first path of one group, a reset removal check (0.326 ns
 at the fast corner), and not the worst hold. The worst is the one that the fast corner's session prints at the
 top of its log (0.041 ns).
+
+Revision 2: shared SPI read line
+--------------------------------
+
+Revision 2 lets the board share ``spi_miso`` with other SPI devices, which release 1.1 cannot do because it
+drives the line at all times. It is made as an ECO on release 1.1's routed layout. The RTL, testbench and
+constraint changes are one patch, ``eco/spi_miso.patch``, which ``make eco_src`` applies to a copy of the
+sources in ``build/eco/src``, so release 1.1's files still rebuild its own database. The interface document
+gives what the pins do in both.
+
+Enable of the read line
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_pad_spi_miso`` becomes the kit's ``sg13g2_IOPadTriOut16mA``, which has the footprint of the old
+``sg13g2_IOPadOut16mA`` (80 x 180 um) and one more pin, ``c2p_en``, and it stays in its slot of the north row.
+``spi_regs`` drives the enable as ``selected && read_access && bit_count >= 8``, so the pad turns on in the
+cycle after the port sees the eighth rising edge of a read and turns off when the chip select synchronizer
+shows ``spi_cs_n`` high. ``uhp_core`` gates it with ``!test_mode``. Every term comes from a flop that release
+1.1 already has (the second flop of the chip select synchronizer, ``command[7]`` and ``bit_count``), so no flop
+is added. The pad's data input keeps the registered read bit, which clears one cycle after ``selected`` falls,
+so a read cut short on a 1 goes from 1 to high impedance without a 0 pulse. The identity register reads
+0x55485002.
+
+The pad stays off through the command byte and through every write, because another device on the bus may
+still be releasing the line when ``spi_cs_n`` falls. Driving only the data phase of a read gives that device
+the whole command byte, at least 750 ns at 10 MHz.
+
+``make eco_synth`` synthesizes the copy with release 1.1's script and settings, 70,577 cells against release
+1.1's 70,135. The mapper restructures logic outside the change as well, so the layout ECO edits release 1.1's
+netlist in place instead of taking this one, and this netlist is the reference that its equivalence check
+compares against.
+
+Test mode and resets
+~~~~~~~~~~~~~~~~~~~~
+
+The pad is at high impedance whenever ``test_mode`` is 1, in scan shift and in capture. The enable's flops are
+on the core chain, so without the gate the pad would switch between 0, 1 and high impedance at up to 12.5 MHz
+while shifting, and the four-state shift simulation would see an unknown enable until the pattern reached
+those flops. A tester sees ``spi_miso`` at high impedance and masks it. Forcing the pad on in test mode would
+keep the pin observable, but it would drive a shared line during a board test.
+
+``rst_core_n`` clears the core at once, in functional mode by the asynchronous assertion of ``reset_sync`` and
+in test mode through its bypass. The chip select synchronizer then reads "not selected" and ``bit_count`` is
+0, so the pad is released within the reset's path delay, without a clock. ``rst_utmi_n``, ``rst_rx_n`` and
+``rst_tx_n`` do not reach ``spi_regs``, so a read goes on unchanged through each of them alone. At power-up
+the pad's state is defined once ``rst_core_n`` is low, which the interface document requires from power-up.
+
+Timing of the enable
+~~~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty gives these pad delays at the board load of 5 pF, with 0.1 ns at the pad's input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Arc of ``sg13g2_IOPadTriOut16mA``
+     - Slow (1.08 V, 3.0 V, 125 C)
+     - Fast (1.32 V, 3.6 V, -40 C)
+   * - ``c2p_en`` rising to ``pad`` driven 1 / 0 (enable)
+     - 3.51 / 3.25 ns
+     - 1.49 / 1.13 ns
+   * - ``c2p_en`` falling to ``pad`` released from 0 / 1 (disable)
+     - 2.07 / 2.65 ns
+     - 0.82 / 0.88 ns
+   * - ``c2p`` to ``pad`` rise / fall (``sg13g2_IOPadOut16mA`` in brackets)
+     - 3.52 / 3.42 ns (3.40 / 3.25)
+     - 1.48 / 1.20 ns (1.44 / 1.13)
+
+``make eco_spi_timing`` times the synthesized copy with ideal clocks and no wire parasitics. It gives the
+pad-to-synchronizer paths and the worst path from a flop through ``c2p_en`` to the line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Path (``make eco_spi_timing``, synthesized copy)
+     - Slow
+     - Fast
+   * - ``spi_cs_n`` to its first synchronizer flop
+     - 1.09 ns
+     - 0.45 ns
+   * - ``spi_sclk`` to its first synchronizer flop
+     - 1.02 ns
+     - 0.42 ns
+   * - Flop through ``c2p_en`` to ``spi_miso``, worst
+     - 5.10 ns
+     - 2.18 ns
+   * - Chip select synchronizer through ``c2p_en`` to ``spi_miso``
+     - 5.07 ns
+     - 2.17 ns
+   * - Earliest arrival at ``c2p_en`` after a clock edge
+     - 0.44 ns
+     - 0.19 ns
+
+A change of ``spi_cs_n`` reaches the first synchronizer flop after the input path t_in. The first clock edge
+at least a setup time later takes it, which is at most one core period T (7.8125 ns) later, and the second
+flop passes it one period after that. ``selected`` and the enable follow through gates only. The line is
+therefore released at most t_in + 2T + t_setup + t_enable after ``spi_cs_n`` rises. With the flop's largest
+setup time in the slow Liberty (0.83 ns) that is 1.09 + 15.63 + 0.83 + 5.07 = 22.6 ns at the slow corner. The
+constraints bound t_in and t_enable by one core period each (see below), so no layout that meets them can
+take the release past 7.81 + 15.63 + 0.83 + 7.81 = 32.1 ns, plus the core clock skew of at most 0.6 ns,
+against the 50 ns of the interface document.
+
+The eighth rising edge of ``spi_sclk`` passes its synchronizer in the same way, and ``bit_count`` and
+``command`` load at the next edge, so the pad drives at most t_in + 3T + t_setup + t_enable after that edge:
+1.02 + 23.44 + 0.83 + 5.10 = 30.4 ns at the slow corner, and 40.5 ns with the bounds of the constraints and
+the skew. Both are under the 45 ns minimum high time of ``spi_sclk``, so the pad drives before the eighth
+falling edge, and bit 31 follows as in release 1.1. The interface document gives 45 ns as the maximum. The
+earliest turn-on is two core periods after the edge plus the fast enable path, 15.63 + 0.19 + 1.13 = 17.0
+ns, and the interface document gives two core periods, 15.6 ns, as the minimum. The read data keep release
+1.1's path, whose pad arc is 0.12 ns longer on the tri-state pad at the slow corner, inside the 40 ns from a
+falling edge of ``spi_sclk`` to valid data.
+
+In functional mode the existing maximum delay of one core period to ``spi_miso`` already bounds every path
+through ``c2p_en``, because the pad's Liberty has three-state enable and disable arcs from ``c2p_en`` to
+``pad``. The worst of them has 2.72 ns of slack at the slow corner on the synthesized copy, and the
+constraint's reason now names the enable. In shift mode the case analysis on ``test_mode`` holds ``c2p_en``
+at 0, so the enable has no timing path and needs no constraint. The hold check to ``spi_miso`` stays cut in
+both modes, because the microcontroller samples the line on its own clock, and the earliest figures above
+take its place.
+
+Board pull resistors
+~~~~~~~~~~~~~~~~~~~~
+
+Nothing drives ``spi_miso`` while no device on the bus is selected, so the board must hold it with a
+resistor. A pull-down keeps the 0 that release 1.1 showed between accesses and that the chip drives after
+the fortieth falling edge. Its largest value is set by leakage. The disabled pad's own leakage is 0.3 nA
+(937 pW from the 3.0 V I/O supply at the slow corner), so the other devices set it. At 1 uA for each of five
+devices, 5 uA through 100 kOhm holds the idle line at 0.5 V and through 47 kOhm at 0.24 V, against a low
+input threshold of 0.99 V (0.3 of 3.3 V). Its smallest value keeps the resistor's current under a tenth of
+a weak 2 mA driver, which must still drive a 1: 3.3 V / 0.2 mA gives 16.5 kOhm. The recommended value is 47
+kOhm, and 20 to 100 kOhm works. With the 5 pF load and 47 kOhm the time constant is 235 ns, which only sets
+how fast the idle level returns, since a selected device always drives the data phase. ``spi_cs_n`` needs a
+pull-up of 10 to 100 kOhm, so that the chip is not selected while the microcontroller's pin is still an
+input.
+
+Verification of revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched testbench models the board's pull-down and a second device on the line. Its ``spi`` run checks
+that the chip leaves the line to the others outside the data phase of its reads, with the line pulled each
+way, also after reads that end on a 1, that the second device's bits read back unharmed, that reads at the
+minimum ``spi_cs_n`` high time of 100 ns return the right data, that the identity reads 0x55485002, and
+that each reset alone in the data phase of a read releases the line (core) or leaves the read intact. The
+shift simulation checks that ``spi_miso`` stays at high impedance in every shift cycle. The testbench's
+README lists these checks and the failures seen on release 1.1's RTL and netlist. These were run on the
+patched copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - Result
+   * - ``make eco_bench``
+     - 12 of 12 runs passed. The runs took 49.9 s of CPU time against 49.4 s for release 1.1's testbench,
+       both measured at once on a loaded machine (the ``spi`` run 2.9 s against 1.9 s). The sign-off bench
+       check on ``build/eco/design.json`` passed with 43 s for the runs, on the same machine.
+   * - ``make eco_xcheck``
+     - passed, no unknown chip output after reset
+   * - ``make eco_scan_shift`` on the ECO layout's netlist
+     - passed: chains of 11,252, 832, 298 and 444 flops, ``spi_miso`` at high impedance in every cycle.
+       On release 1.1's routed netlist the new check fails, with ``spi_miso`` driven in all 60,064 cycles.
+   * - ``make eco_spi_timing``
+     - passed in both modes at both corners, with the figures above
+   * - ``make eco_equiv``
+     - equivalent (exit 0 in 67 s): the equivalence tool proves the synthesized copy equal to the patched
+       RTL, with scan held off and three-state cells read as value and enable
+
+The ECO's sign-off configuration proves the final netlist equal to the synthesized copy.
 
 Known limitations
 -----------------
