@@ -45,7 +45,7 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth.key
 
 eco_synth: $(ECO_NETLIST)
 
-# Bench, four-state run after reset and scan shift on the copy
+# Bench (RUNS names some of its runs), four-state run after reset and scan shift on the copy
 ECO_BENCH := $(abspath $(ECO_BUILD))/bench
 
 eco_bench: $(ECO_BUILD)/src.done
@@ -61,14 +61,16 @@ eco_scan_shift: $(ECO_BUILD)/src.done
 	BENCH_BUILD=$(ECO_BENCH) SIM_RUN="$(SIM_RUN)" $(ECO_SRC)/tb/scan_shift.sh $(abspath $(ECO_SCAN_NETLIST))
 
 # Timing of the SPI read line's enable in each mode at each corner, on the synthesized netlist unless
-# ECO_TIMING_NETLIST (and ECO_TIMING_SPEF for one corner) name a layout's
+# ECO_TIMING_NETLIST names a layout's, with ECO_SPEF_DIR holding its slow_1p08V_125C.spef and fast_1p32V_m40C.spef
 ECO_TIMING_NETLIST ?= $(ECO_NETLIST)
+ECO_SPEF_DIR ?=
 
 eco_spi_timing: $(ECO_BUILD)/src.done $(ECO_TIMING_NETLIST)
 	@mkdir -p $(ECO_BUILD)/logs; failed=0; \
-	for mode in func shift; do for corner in slow fast; do \
-	  log=$(ECO_BUILD)/logs/spi_timing.$$mode.$$corner.log; \
-	  ECO_TIMING_MODE=$$mode ECO_TIMING_CORNER=$$corner ECO_TIMING_NETLIST=$(ECO_TIMING_NETLIST) \
+	for mode in func shift; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  log=$(ECO_BUILD)/logs/spi_timing.$$mode.$${corner%%_*}.log; \
+	  spef=$(if $(ECO_SPEF_DIR),ECO_TIMING_SPEF=$(ECO_SPEF_DIR)/$$corner.spef); \
+	  env $$spef ECO_TIMING_MODE=$$mode ECO_TIMING_CORNER=$${corner%%_*} ECO_TIMING_NETLIST=$(ECO_TIMING_NETLIST) \
 	    ECO_TIMING_SDC=$(ECO_SRC)/constraints/$$mode.sdc sta -no_init -no_splash -exit eco/spi_timing.tcl > $$log 2>&1 \
 	    || failed=$$((failed + 1)); \
 	  grep "^spi timing" $$log || { echo "spi timing: $$mode $$corner stopped (log $$log)"; failed=$$((failed + 1)); }; \
