@@ -269,7 +269,8 @@ other SPI devices to the same line. The pad turns on once the port has seen the 
 ``spi_sclk`` in an access whose command bit 7 is 1, which is before the eighth falling edge, where bit 31
 starts. It stays on until the port sees ``spi_cs_n`` high. The data it drives is as in release 1.1: bit 31
 to bit 0, then 0 from the fortieth falling edge until the release. The command byte and every write
-leave the line to the board.
+leave the line to the board. As for every output, the pad's state is defined only once ``rst_core_n`` has
+been low, which `Resets`_ asks for from power-up.
 
 .. list-table:: ``spi_miso`` in each state
    :header-rows: 1

@@ -1189,16 +1189,26 @@ patched copy:
        check on ``build/eco/design.json`` passed with 43 s for the runs, on the same machine.
    * - ``make eco_xcheck``
      - passed, no unknown chip output after reset
-   * - ``make eco_scan_shift`` on the ECO layout's netlist
+   * - ``make eco_scan_shift`` on the layout ECO stage's netlist
      - passed: chains of 11,252, 832, 298 and 444 flops, ``spi_miso`` at high impedance in every cycle.
        On release 1.1's routed netlist the new check fails, with ``spi_miso`` driven in all 60,064 cycles.
    * - ``make eco_spi_timing``
      - passed in both modes at both corners, with the figures above
+   * - ``make eco_spi_timing`` on the layout ECO stage's netlist and its extracted parasitics
+     - passed in both modes at both corners. At the slow corner the inputs reach their synchronizers in
+       1.99 ns (``spi_cs_n``) and 2.08 ns (``spi_sclk``), and the enable path reaches the line in 6.07 ns
+       with 1.75 ns of slack (2.61 ns at the fast corner), so the line is released at most 24.5 ns after
+       ``spi_cs_n`` rises and driven at most 32.4 ns after the eighth rising edge of ``spi_sclk``.
    * - ``make eco_equiv``
      - equivalent (exit 0 in 67 s): the equivalence tool proves the synthesized copy equal to the patched
-       RTL, with scan held off and three-state cells read as value and enable
+       RTL, with scan held off and three-state cells read as value and enable. With ``EQUIV_NETLIST`` naming the
+       layout ECO stage's netlist it proves that one equal to the patched RTL too (exit 0)
 
-The ECO's sign-off configuration proves the final netlist equal to the synthesized copy.
+A partial sign-off of design, bench, gate-level simulation, coverage and mutants on ``build/eco/design.json``,
+with an early layout of the ECO stage as the final netlist, passed: gate-level simulation 24 of 24 (1,783 s),
+line and branch coverage, and mutants 28 of 30 in all and 18 of 20 in control logic, with release 1.1's
+survivors (0, 17, 97 and 106). The ECO's sign-off configuration proves the final netlist equal to the
+synthesized copy.
 
 Known limitations
 -----------------
