@@ -174,6 +174,53 @@ scan_shift: $(BUILD)/$(SCAN_STAGE).odb
 
 include eco/eco.mk
 
+# ECO layout stage
+# The inputs whose logic differs between release 1.1's routed netlist and the patched copy's synthesis are
+# mended on the routed and filled database, with every cell of the release kept in its place.
+ECO_DIFF_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(FLOW_SLOW_MACRO_LIBS)
+
+.PHONY: eco eco_layout eco_layout_equiv
+
+$(ECO_BUILD)/diff.key: $(BUILD)/finish.odb $(ECO_NETLIST) FORCE
+	@$(STAMP) $@ $(BUILD)/finish.v $(BUILD)/$(TOP).def $(ECO_NETLIST) flow/eco_diff.py $(ECO_DIFF_LIBS)
+
+# The scan outputs are tied low in the RTL and driven by the chains in layout, so they are not compared
+$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/diff.key
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(PYTHON) flow/eco_diff.py --liberty $(ECO_DIFF_LIBS) --routed $(BUILD)/finish.v --def $(BUILD)/$(TOP).def \
+	  --new $(ECO_NETLIST) --ignore 'u_pad_scan_out_*' --patch $@ --report $(ECO_BUILD)/reports/patch.json \
+	  > $(ECO_BUILD)/logs/eco_diff.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_diff.log; exit 1)
+	@grep -E "differ|mended|change master|  (add|remove) " $(ECO_BUILD)/logs/eco_diff.log
+
+$(ECO_BUILD)/eco.key: $(ECO_BUILD)/patch.tcl FORCE
+	@$(STAMP) $@ $(BUILD)/finish.odb $(ECO_BUILD)/patch.tcl flow/eco.tcl flow/report.tcl $(SDC) $(COMMON) -- $(THREADS)
+
+$(ECO_BUILD)/finish.odb: $(ECO_BUILD)/eco.key
+	@echo "eco: started $$(date -u +%H:%M:%S)"
+	ECO_BUILD=$(ECO_BUILD) ECO_PATCH=$(ECO_BUILD)/patch.tcl $(PNR_RUN) -log $(ECO_BUILD)/logs/eco.log flow/eco.tcl > /dev/null 2>&1 \
+	  || (tail -30 $(ECO_BUILD)/logs/eco.log; exit 1)
+	@grep -E "^eco: ([0-9]|setup|hold|drc|slow|fast)" $(ECO_BUILD)/logs/eco.log
+	@echo "eco: done $$(date -u +%H:%M:%S)"
+
+$(ECO_BUILD)/$(TOP).gds: $(ECO_BUILD)/finish.odb flow/merge.py flow/fill.py
+	$(PYTHON) flow/merge.py $(ECO_BUILD)/$(TOP).def $(ECO_BUILD)/$(TOP).tmp.gds $(SRAM_GDS) > $(ECO_BUILD)/logs/merge.log 2>&1 \
+	  || (tail -5 $(ECO_BUILD)/logs/merge.log; exit 1)
+	mv $(ECO_BUILD)/$(TOP).tmp.gds $@
+
+eco_layout: $(ECO_BUILD)/finish.odb
+
+eco: $(ECO_BUILD)/$(TOP).gds
+
+# Equivalence of the ECO layout's netlist with the patched RTL
+eco_layout_equiv: SOURCES := $(ECO_SOURCES)
+eco_layout_equiv: EQUIV_NETLIST := $(ECO_BUILD)/$(TOP).v
+eco_layout_equiv: EQUIV_IO_LIB := $(ECO_BUILD)/synth/io_slow_digital.lib
+eco_layout_equiv: EQUIV_LOGS := $(ECO_BUILD)/logs
+eco_layout_equiv: EQUIV_DIR = $(shell readlink -f $(ECO_BUILD))/layout_equiv
+eco_layout_equiv: $(ECO_BUILD)/finish.odb
+	$(equiv_recipe)
+
 # Sign-off and the project's own checks
 # The PHY views are rebuilt first, so sign-off can hold the committed ones to their generator.
 SIGNOFF_OUT := build/signoff/$(TOP)
@@ -182,9 +229,12 @@ TECH_LEF    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 # Give SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv, for a commit
 SIGNOFF_ARGS ?=
 
-signoff: finish
+ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
+
+signoff: finish eco
 	$(PYTHON) views/make_phy_views.py --out build/views
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
+	signoff run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS); echo $$? > $(ECO_BUILD)/signoff.status
 	$(MAKE) -s project_checks
 
 # The project's own checks of the signed-off layout, each counted
@@ -193,6 +243,7 @@ project_checks:
 	run() { name=$$1; shift; echo "== $$name"; \
 	  if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$name: FAILED"; fi; }; \
 	run "sign-off verdict" test "$$(cat $(BUILD)/signoff.status 2>/dev/null)" = 0; \
+	run "ECO sign-off verdict" test "$$(cat $(ECO_BUILD)/signoff.status 2>/dev/null)" = 0; \
 	run "floorplan, utilization and scan targets" openroad -python -no_init -no_splash -exit checks/floorplan_check.py \
 	  --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/route.def --routed $(BUILD)/route.def; \
 	run "slack and router markers against the pending list" $(PYTHON) checks/flow_check.py $(BUILD)/reports/route.summary.txt signoff/pending; \
@@ -207,6 +258,9 @@ project_checks:
 	run "four-state run after reset" env BENCH_BUILD=$(abspath $(BUILD))/bench SIM_RUN="$(SIM_RUN)" tb/xcheck.sh; \
 	run "scan shift through the routed chains" env BENCH_BUILD=$(abspath $(BUILD))/bench SIM_RUN="$(SIM_RUN)" \
 	  tb/scan_shift.sh $(BUILD)/route.v; \
+	run "ECO TopMetal2 spacing" $(PYTHON) checks/topmetal2_check.py $(ECO_BUILD)/$(TOP).gds; \
+	run "ECO four-state run after reset" $(MAKE) -s eco_xcheck; \
+	run "ECO scan shift through the routed chains" $(MAKE) -s eco_scan_shift; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
