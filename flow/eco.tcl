@@ -16,36 +16,53 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(ECO_PATCH)
 
+# Extract each corner's wires and read them back for timing
+proc read_wires {name} {
+  global build platform
+  foreach corner {slow fast} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -corner [lsearch -exact {slow fast} $corner]
+    write_spef $build/$name.$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$name.$corner.spef
+  }
+}
+
 # Time the start on its extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_wires start
 report_stage start
 
-# Report the SPI paths that the change touches
-proc report_spi {name} {
-  global build
-  set report [open $build/reports/$name.spi.rpt w]
-  foreach corner {slow fast} {
-    foreach delay {max min} {
-      foreach pin {u_pad_spi_miso/c2p u_pad_spi_miso/c2p_en} {
-        if {[llength [get_pins -quiet $pin]] == 0} {
-          continue
-        }
+# Report the worst paths into each input that the patch moves, and those through the swapped pads' inputs
+proc report_changed {name} {
+  global build eco_pins eco_swaps
+  set pins {}
+  foreach change $eco_pins {
+    lappend pins [lindex $change 0]/[lindex $change 1]
+  }
+  foreach swap $eco_swaps {
+    foreach pin [get_pins -quiet [lindex $swap 0]/*] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  set report [open $build/reports/$name.changed.rpt w]
+  foreach pin [lsort -unique $pins] {
+    if {[llength [get_pins -quiet $pin]] == 0} {
+      continue
+    }
+    foreach corner {slow fast} {
+      foreach delay {max min} {
         set paths [find_timing_paths -through [get_pins $pin] -corner $corner -path_delay $delay]
         set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
-        puts "$name: spi $corner $delay through $pin slack $slack"
+        puts "$name: $corner $delay through $pin slack $slack"
         puts $report "$corner $delay through $pin slack $slack"
-      }
-      foreach register [get_cells -quiet {u_core.u_spi_regs.read_shift*}] {
-        set paths [find_timing_paths -to [get_pins [get_name $register]/D] -corner $corner -path_delay $delay]
-        if {[llength $paths]} {
-          puts $report "$corner $delay to [get_name $register]/D slack [format %.3f [get_property [lindex $paths 0] slack]]"
-        }
       }
     }
   }
   close $report
 }
-report_spi start
+report_changed start
 
 # Note each net's wiring, to count the nets that the router changes
 proc wiring {} {
@@ -381,9 +398,9 @@ dict for {name shape} $wiring_end {
 puts "eco: $rerouted nets routed again, [llength $touched] of them changed by the patch"
 
 # Time the result as the start was timed
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_wires finish
 report_stage eco [list "drc [count_violations $build/reports/eco.drc.rpt]"]
-report_spi eco
+report_changed eco
 
 save_stage finish
 file copy -force $build/finish.def $build/$top.def
