@@ -28,10 +28,12 @@ class Cell:
 
 def read_liberty(paths):
     cells = {}
+    fanouts = []
     for path in paths:
         with open(path) as handle:
             text = re.sub(r'/\*.*?\*/', '', handle.read(), flags=re.S)
         text = text.replace('\\\n', ' ')
+        fanouts.extend(float(value) for value in re.findall(r'default_max_fanout\s*:\s*([\d.]+)', text))
         stack = []
         cell = None
         for match in GROUP.finditer(text):
@@ -63,7 +65,7 @@ def read_liberty(paths):
                     cell.clocks.add(pin)
                 elif key == 'state_function':
                     cell.sequential = True
-    return cells
+    return cells, min(fanouts, default=float('inf'))
 
 
 def compile_function(text, mask):
@@ -389,8 +391,8 @@ def main():
     args = parser.parse_args()
 
     # Read the cells and both netlists
-    library = read_liberty(args.liberty)
-    print(f'eco_diff: {len(library)} cells in Liberty')
+    library, max_fanout = read_liberty(args.liberty)
+    print(f'eco_diff: {len(library)} cells in Liberty, fanout at most {max_fanout:g}')
     routed = Netlist(args.routed, library)
     places = read_places(args.def_file)
     new = Netlist(args.new, library)
@@ -413,6 +415,8 @@ def main():
                    if family(new.instances[name][0]) != family(routed.instances[name][0]))
 
     # Simulate both from the same values at registers, blocks and ports
+    # Random values find a difference, but equal signatures prove nothing. The equivalence tool proves
+    # the patched layout's netlist afterwards, so a wrong match shows up there.
     routed_sim = Simulator(routed, args.width, args.seed)
     new_sim = Simulator(new, args.width, args.seed)
     changed = []
@@ -448,12 +452,24 @@ def main():
             return float('inf')
         return abs(place[0] - anchor[0]) + abs(place[1] - anchor[1])
 
+    # A net at hand takes one more load only below the fanout limit, and clock nets take none
+    added_loads = defaultdict(int)
+
+    def usable(net):
+        return not net.startswith('clknet') and len(routed.loads.get(net, [])) + added_loads[net] < max_fanout
+
+    def add_cell(master, connections):
+        for pin_name, net in connections.items():
+            if pin_name in library[master].inputs:
+                added_loads[net] += 1
+        cells.append((f'eco_cell_{len(cells)}', master, connections))
+
     # Of equal signals at hand, take the one driven nearest the changed input
     def realize(net):
         if net in made:
             return made[net]
         value = new_sim.value(net)
-        candidates = [candidate for candidate in by_value.get(value, []) if not candidate.startswith('clknet')]
+        candidates = [candidate for candidate in by_value.get(value, []) if usable(candidate)]
         if candidates and value not in (0, new_sim.mask):
             made[net] = min(candidates, key=lambda candidate: (distance(candidate), candidate))
             return made[net]
@@ -467,7 +483,7 @@ def main():
             connections[input_pin] = realize(pins[input_pin])
         output = f'eco_net_{len(cells)}'
         connections[pin] = output
-        cells.append((f'eco_cell_{len(cells)}', master, connections))
+        add_cell(master, connections)
         made[net] = output
         return output
 
@@ -479,7 +495,7 @@ def main():
         old_net = routed.instances[name][1].get(pin)
         if old_net is not None:
             cones[(name, pin)] = [candidate for candidate in cone(routed, old_net, args.pool)[1:]
-                                  if candidate in routed.driver and not candidate.startswith('clknet')]
+                                  if candidate in routed.driver]
     reconnect = []
     for name, pin, net, why in changed:
         old_net = routed.instances[name][1].get(pin)
@@ -489,6 +505,7 @@ def main():
             for other, nets in cones.items():
                 if other != (name, pin):
                     pool.extend(candidate for candidate in nets if candidate not in pool and candidate != old_net)
+            pool = [candidate for candidate in pool if usable(candidate)]
             values = {candidate: routed_sim.value(candidate) for candidate in pool}
             patch = mend(old_net, routed_sim.value(old_net), new_sim.value(net), pool, values, gates,
                          routed_sim.mask)
@@ -498,7 +515,7 @@ def main():
                 connections = {pin_name: inner if value is None else value for pin_name, value in connections.items()}
                 inner = f'eco_net_{len(cells)}'
                 connections[output] = inner
-                cells.append((f'eco_cell_{len(cells)}', master, connections))
+                add_cell(master, connections)
             print(f'eco_diff:   {name}/{pin} mended by {" and ".join(master for master, _, _ in patch)}')
             reconnect.append((name, pin, inner))
             continue
@@ -514,7 +531,7 @@ def main():
         source = realize(net)
         if master.startswith('sg13g2_IOPad'):
             output = f'eco_net_{len(cells)}'
-            cells.append((f'eco_cell_{len(cells)}', args.pad_buffer, {'A': source, 'X': output}))
+            add_cell(args.pad_buffer, {'A': source, 'X': output})
             source = output
         reconnect.append((name, pin, source))
 
