@@ -91,7 +91,9 @@ foreach inst [$block getInsts] {
 }
 set touched {}
 
-# Swap pad masters in their slots, wires kept to their pins
+# Swap pad masters in their slots
+# The bond pad's net keeps its wiring, but the core side is routed again, since the new master's pins have
+# other shapes (the tri-state pad's c2p is narrower, and its c2p_en lies where the old c2p was).
 foreach swap $eco_swaps {
   lassign $swap name master_name
   set old [$block findInst $name]
@@ -134,9 +136,7 @@ proc free_spot {x y width {reach_um 20}} {
   set reach [expr {$reach_um * $dbu}]
   set rows {}
   foreach filler $fillers {
-    if {[catch {$filler getBBox} box]} {
-      continue
-    }
+    set box [$filler getBBox]
     if {abs([$box xMin] - $x) < $reach && abs([$box yMin] - $y) < $reach} {
       dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$filler getOrient]]
     }
