@@ -186,19 +186,19 @@ $(ECO_BUILD)/diff.key: $(BUILD)/finish.odb $(ECO_NETLIST) FORCE
 	@$(STAMP) $@ $(BUILD)/finish.v $(BUILD)/$(TOP).def $(ECO_NETLIST) flow/eco_diff.py $(ECO_DIFF_LIBS)
 
 # The scan outputs are tied low in the RTL and driven by the chains in layout, so they are not compared
-$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/diff.key
+$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/diff.key
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	$(PYTHON) flow/eco_diff.py --liberty $(ECO_DIFF_LIBS) --routed $(BUILD)/finish.v --def $(BUILD)/$(TOP).def \
-	  --new $(ECO_NETLIST) --ignore 'u_pad_scan_out_*' --patch $@ --report $(ECO_BUILD)/reports/patch.json \
+	  --new $(ECO_NETLIST) --ignore 'u_pad_scan_out_*' --edits $@ --report $(ECO_BUILD)/reports/edits.json \
 	  > $(ECO_BUILD)/logs/eco_diff.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_diff.log; exit 1)
 	@grep -E "differ|mended|change master|  (add|remove) " $(ECO_BUILD)/logs/eco_diff.log
 
-$(ECO_BUILD)/eco.key: $(ECO_BUILD)/patch.tcl FORCE
-	@$(STAMP) $@ $(BUILD)/finish.odb $(ECO_BUILD)/patch.tcl flow/eco.tcl flow/report.tcl $(SDC) $(COMMON) -- $(THREADS)
+$(ECO_BUILD)/eco.key: $(ECO_BUILD)/edits.tcl FORCE
+	@$(STAMP) $@ $(BUILD)/finish.odb $(ECO_BUILD)/edits.tcl flow/eco.tcl flow/report.tcl $(SDC) $(COMMON) -- $(THREADS)
 
 $(ECO_BUILD)/finish.odb: $(ECO_BUILD)/eco.key
 	@echo "eco: started $$(date -u +%H:%M:%S)"
-	ECO_BUILD=$(ECO_BUILD) ECO_PATCH=$(ECO_BUILD)/patch.tcl $(PNR_RUN) -log $(ECO_BUILD)/logs/eco.log flow/eco.tcl > /dev/null 2>&1 \
+	ECO_BUILD=$(ECO_BUILD) ECO_EDITS=$(ECO_BUILD)/edits.tcl $(PNR_RUN) -log $(ECO_BUILD)/logs/eco.log flow/eco.tcl > /dev/null 2>&1 \
 	  || (tail -30 $(ECO_BUILD)/logs/eco.log; exit 1)
 	@grep -E "^eco: ([0-9]|setup|hold|drc|slow|fast)" $(ECO_BUILD)/logs/eco.log
 	@echo "eco: done $$(date -u +%H:%M:%S)"

@@ -14,7 +14,7 @@ file mkdir $build/reports
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-source $::env(ECO_PATCH)
+source $::env(ECO_EDITS)
 
 # Extract each corner's wires and read them back for timing
 proc read_wires {name} {
