@@ -209,3 +209,13 @@ this table give the cause and fix of each run that decided something.
      - 0
      - n/a
      - `022_setup_repair.rst <022_setup_repair.rst>`_
+   * - 23
+     - 2e92189 with the revision 2 patch, as an ECO
+     - ECO on the finished layout, partial sign-off
+     - +0.171
+     - 0
+     - +0.054 (sign-off)
+     - n/a
+     - 0
+     - 1,501,891
+     - `023_eco.rst <023_eco.rst>`_
