@@ -194,11 +194,12 @@ $(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/diff.key
 	@grep -E "differ|mended|change master|  (add|remove) " $(ECO_BUILD)/logs/eco_diff.log
 
 $(ECO_BUILD)/eco.key: $(ECO_BUILD)/edits.tcl FORCE
-	@$(STAMP) $@ $(BUILD)/finish.odb $(ECO_BUILD)/edits.tcl flow/eco.tcl flow/report.tcl $(SDC) $(COMMON) -- $(THREADS)
+	@$(STAMP) $@ $(BUILD)/finish.odb $(ECO_BUILD)/edits.tcl flow/eco.tcl flow/report.tcl $(ECO_SDC) $(COMMON) -- $(THREADS)
 
+# The stage is timed with the patched copy's constraints
 $(ECO_BUILD)/finish.odb: $(ECO_BUILD)/eco.key
 	@echo "eco: started $$(date -u +%H:%M:%S)"
-	ECO_BUILD=$(ECO_BUILD) ECO_EDITS=$(ECO_BUILD)/edits.tcl $(PNR_RUN) -log $(ECO_BUILD)/logs/eco.log flow/eco.tcl > /dev/null 2>&1 \
+	FLOW_SDC=$(ECO_SDC) ECO_BUILD=$(ECO_BUILD) ECO_EDITS=$(ECO_BUILD)/edits.tcl $(PNR_RUN) -log $(ECO_BUILD)/logs/eco.log flow/eco.tcl > /dev/null 2>&1 \
 	  || (tail -30 $(ECO_BUILD)/logs/eco.log; exit 1)
 	@grep -E "^eco: ([0-9]|setup|hold|drc|slow|fast)" $(ECO_BUILD)/logs/eco.log
 	@echo "eco: done $$(date -u +%H:%M:%S)"

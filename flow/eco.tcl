@@ -360,42 +360,51 @@ foreach name $locked {
   }
 }
 
-# Clear the fill beside the new wires
-# The new wires add metal where the fill goes, so the density windows keep their share without new fill.
+# Count the nets whose wiring changed, those the router moved aside too
+set wiring_end [wiring]
+set rerouted {}
+dict for {name shape} $wiring_end {
+  if {![dict exists $wiring_start $name] || [dict get $wiring_start $name] ne $shape} {
+    lappend rerouted [$block findNet $name]
+  }
+}
+puts "eco: [llength $rerouted] nets routed again, [llength $touched] of them changed by the patch"
+
+# Clear the fill within the fill rules' distance of every rerouted wire
+# The router keeps only the metal spacing from fill, which the kit's fill rules (M4Fil.c) break. The new
+# wires add metal where the fill goes, so the density windows keep their share without new fill.
+set margins {}
+set handle [open $platform/fill.json]
+foreach line [split [read $handle] \n] {
+  regexp {"name"\s*:\s*"([^"]+)"} $line -> fill_layer
+  if {[regexp {"space_to_non_fill"\s*:\s*([0-9.]+)} $line -> space]} {
+    dict set margins $fill_layer [expr {round($space * $dbu)}]
+  }
+}
+close $handle
 set boxes {}
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  $shapes begin $wire
+foreach net $rerouted {
+  $shapes begin [$net getWire]
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
-      set via [$shape getTechVia]
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
       set layers [list [$via getBottomLayer] [$via getTopLayer]]
     } else {
       set layers [list [$shape getTechLayer]]
     }
     foreach layer $layers {
-      set margin [$layer getSpacing]
+      if {![dict exists $margins [$layer getName]]} {
+        continue
+      }
+      set margin [dict get $margins [$layer getName]]
       lappend boxes [list [$layer getName] [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
                        [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
     }
   }
 }
-puts "eco: [clear_fill $boxes] fill shapes cleared beside the new wires"
-
-# Count the nets whose wiring changed
-set wiring_end [wiring]
-set rerouted 0
-dict for {name shape} $wiring_end {
-  if {![dict exists $wiring_start $name] || [dict get $wiring_start $name] ne $shape} {
-    incr rerouted
-  }
-}
-puts "eco: $rerouted nets routed again, [llength $touched] of them changed by the patch"
+puts "eco: [clear_fill $boxes] fill shapes cleared beside the rerouted wires"
 
 # Time the result as the start was timed
 read_wires finish
