@@ -27,7 +27,7 @@ except = [
   "FILLER_*",                            # row fill cells give way to the new gates
   "ECO_FILLER_*",                        # and fill the rest of the freed sites
 ]
-reason = "the ECO adds a few gates beside the SPI block, swaps the MISO pad in its slot and routes only the changed nets; the wires below TopMetal1 change along those nets"
+reason = "the ECO adds a few gates beside the SPI block, swaps the MISO pad in its slot and routes only the changed nets, so the wires below TopMetal1 change along those nets"
 
 # Bounds of the ECO's own change
 # The change needs eight cells: two for each identity bit, three for the pad's enable and one to drive its
