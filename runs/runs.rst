@@ -219,3 +219,13 @@ this table give the cause and fix of each run that decided something.
      - 0
      - 1,501,891
      - `023_eco.rst <023_eco.rst>`_
+   * - 24
+     - b7f2d5e (release 1.1)
+     - GDS, whole sign-off and release sign-off
+     - +0.036 (0.1.4)
+     - 0
+     - +0.041 (0.1.4)
+     - 1,627
+     - 0
+     - 1,501,819
+     - `024_release.rst <024_release.rst>`_

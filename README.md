@@ -2,9 +2,9 @@
 
 `uhp_chip` is the device end of a USB 2.0 KVM extender, built in IHP SG13G2 with a 128 MHz core. It runs a local high-speed USB host through a UTMI+ Level 3 PHY (a black-box macro) and ships every transaction result to a remote virtual root hub as a raw Ethernet frame on an 8-bit forwarded-clock port; the remote's requests come back the same way. A board microcontroller configures it over SPI. The chip has four asynchronous clock domains (core 128 MHz, utmi 30 MHz, net_rx and net_tx 100 MHz), 12 SRAMs, a pad ring and full scan. It is one flat level, so flat timing across levels of a hierarchy does not apply.
 
-![Routed layout of release 1.0 (run 21): memories and the PHY outlined, standard cells grey, pad ring around](runs/layout.png)
+![Routed layout of release 1.1 (run 24): memories and the PHY outlined, standard cells grey, pad ring around](runs/layout.png)
 
-**Status: release 1.0, signed off.** Release 1.0 is commit 7c6a6d2. Its release run (run 21, `runs/020_signoff.rst`) started from a fresh clone with an empty build folder, built the chip to GDS, and ended SIGNOFF PASS both under `make signoff` (30 groups passed, frozen, levels, faults and record not applicable) and under `signoff run signoff/uhp_chip.toml --release` (31 groups passed). The project's own checks after it passed 9 of 9, `make handoff_check` passed 7 of 7 on its views, and the sign-off pending list is empty. Sign-off times the standard cells with the platform's Liberty revision 0.1.3; on the kit's newer revision 0.1.4 release 1.0 misses setup on one core path by 0.118 ns. After the release, the taps stage repairs that path (b68815e, run 22, `runs/022_setup_repair.rst`: worst setup +0.038 ns on revision 0.1.4, +0.253 ns on 0.1.3), checked by six sign-off groups and the clock check only. No whole sign-off has run on a layout after release 1.0. The figures on this page come from run 21 unless a row says otherwise. Later commits add the taps stage's setup repair (run 22), bench checks for control mutants 91 and 109, and CI through the taps stage, and change records and documents; a local CI run of 56c524e passed 8 of 8 in 26 minutes.
+**Status: release 1.1, signed off.** Release 1.1 is commit b7f2d5e. Its release run (run 24, `runs/024_release.rst`) started from a fresh clone with an empty build folder and built the chip to GDS in 23 minutes. `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF PASS (30 groups passed; frozen, levels, faults and record not applicable) and the project's own checks after it passed 9 of 9. `signoff run signoff/uhp_chip.toml --release` then ended SIGNOFF PASS (31 groups passed), and `make handoff` with `make handoff_check` passed 7 of 7. The sign-off pending list is empty. Release 1.1 has release 1.0's RTL. It adds the taps stage's setup repair, so that the core meets setup on the kit's cell library revision 0.1.4 (+0.036 ns) as well as on the platform's revision 0.1.3 that sign-off reads (+0.253 ns), bench cases that catch mutants 0, 91, 97 and 109, stage summaries that give the worst hold over every path group, a hand-off SPEF from sign-off's extraction, and a route stage that fails on any stop of its repair session. Release 1.0 is commit 7c6a6d2, signed off in the same way by run 21 (`runs/020_signoff.rst`). The figures on this page come from run 24 unless a row says otherwise.
 
 **Die and floorplan.** The die is 2,852 um square (8.134e6 um2, under the goal of 8.15e6), and the core 2,211.8 x 2,211.3 um (4.89 mm2) at a starting utilization of 62.0%. Ten memories stand in facing pairs along the north and south core edges, the two UTMI buffers in a column along the west edge beside the PHY, and the network lane flops in a strip along the east edge (`runs/014_floorplan_square.rst`, `runs/015_die_goal.rst`).
 
@@ -17,18 +17,18 @@
 
 ## Targets and results
 
-Slow is 1.08 V and 125 C, fast 1.32 V and -40 C. Every figure below is from run 21.
+Slow is 1.08 V and 125 C, fast 1.32 V and -40 C. Every figure below is from run 24, release 1.1.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Core clock 7.8125 ns at the slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.102 ns, both modes, all corners | sign-off `slack` |
+| Core clock 7.8125 ns at the slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.253 ns, both modes, all corners (+0.036 ns on the kit's cell library revision 0.1.4, taps stage) | sign-off `slack` |
 | Hold, 50 ps uncertainty, slow and fast corners | hold slack +0.054 ns | same |
 | Latency, end of a good USB data packet to the first frame byte: at most 330.415 ns | 180.35 ns | bench run `latency` in sign-off `bench` |
 | Sustained bulk traffic: at least 13 transactions of 512 bytes per microframe | 13, also with random payload | bench run `workload` |
 | Periodic polls in their microframe, ahead of bulk and control | every poll in its microframe, the last 30.3 us after the SOF, also after a core reset alone | bench run `priority` |
 | Lane skew within 0.6 ns at both corners | receive 0.023 / 0.027 ns, transmit 0.336 / 0.098 ns (slow / fast) | `make clock_check` on the sign-off parasitics; `make lane_skew` writes the per-lane report at each corner (`runs/lane_skew.rst`) |
 | Core clock insertion at most 3.5 ns from its pad | 2.425 / 1.166 ns | `make clock_check` |
-| Core clock skew at most 0.6 ns over every sink, SRAM clock pins included | 0.563 / 0.349 ns; registers alone 0.289 ns at slow | same |
+| Core clock skew at most 0.6 ns over every sink, SRAM clock pins included | 0.562 / 0.349 ns; registers alone 0.289 ns at slow | same |
 | SRAM clock pins 0.3 to 0.4 ns ahead of their flops (slow) | 12 of 12, at 0.325 to 0.362 ns | same |
 | Network clock skew at most 0.5 ns | net_rx 0.044 / 0.050 ns, net_tx 0.053 / 0.033 ns | same |
 | Starting utilization 62% | 62.0% | `checks/floorplan_check.py` |
@@ -36,21 +36,23 @@ Slow is 1.08 V and 125 C, fast 1.32 V and -40 C. Every figure below is from run 
 | Static IR drop at most 3% per rail | 0.76% on VDD (9.17 mV), 0.61% on VSS, with the pads as sources | sign-off `ir` |
 | Grid within the LEF's DC current density limits | passes; worst segment 36% of the Metal1 limit | `checks/current_density.py` in `make signoff` |
 | Power at the sustained workload | 94.4 mW | sign-off `power` |
-| Planned size about 95,000 cells, channel count 4 to 20 | 70,104 synthesized cells at CHANNELS = 20 (the top of the range), 87,759 after layout | synthesis and sign-off `placement` |
+| Planned size about 95,000 cells, channel count 4 to 20 | 70,104 synthesized cells at CHANNELS = 20 (the top of the range), 87,762 after layout | sign-off `size` and `placement` |
+
+The synthesized cell count is sign-off's `size` figure. Synthesis prints 70,135 for the same netlist because it also counts the 12 memories, the PHY and the 18 supply pads, which sign-off leaves out. Sign-off judges its size limit on 65,056 cells, without the buffers, the digital pads and the tie cells (`tools/README.rst`).
 
 ## What is closed and what is open
 
-Closed in run 21: every sign-off group, among them DRC with no marker, LVS (29 of 29), routing with no signal above Metal5 and no router marker, antenna, crossings, equivalence of the final netlist with the synthesized one, the register check against the RTL, gate-level simulation, electrical limits (19 of 19), slack in both modes at every corner, power, IR drop, coverage (lines 97.2%, branches 96.1%), mutants (28 of 30 caught, 16 of 20 in control logic), the die area goal and the record of `runs/signoff.csv`, which now holds run 21's figures. All of the project's own checks passed: the floorplan and scan targets (62.0%), slack and router markers against the pending list, TopMetal2 spacing, clock and lane skew at both corners, DC current density, a four-state run after reset and a shift through all four routed scan chains. The hand-off views were built from the released layout and read back in 7 of 7 steps (`runs/handoff.rst` gives the check, run on run 18's layout). CI runs the bench, coverage and mutants beside the flow through detailed routing and the taps stage, then the early sign-off, the floorplan, slack and clock checks, and proves the final netlist before fill equal to the RTL.
+Closed in run 24: every sign-off group, among them DRC with no marker, LVS (29 of 29), routing with no signal above Metal5 and no router marker, antenna, crossings, equivalence of the final netlist with the synthesized one, the register check against the RTL (12,823 of 12,823 next states proved in both sign-off runs), gate-level simulation, electrical limits (19 of 19), slack in both modes at every corner, power, IR drop, coverage (lines 97.4%, branches 96.3%), mutants (29 of 30 caught, 19 of 20 in control logic), the die area goal and the record of `runs/signoff.csv`, which now holds run 24's figures. All of the project's own checks passed: the floorplan and scan targets (62.0%), slack and router markers against the pending list, TopMetal2 spacing, clock and lane skew at both corners, DC current density, a four-state run after reset and a shift through all four routed scan chains. The hand-off views were built from the released layout and read back in 7 of 7 steps (`runs/handoff.rst`). CI runs the bench, coverage and mutants beside the flow through detailed routing and the taps stage, then the early sign-off, the floorplan, slack and clock checks, proves the final netlist before fill equal to the RTL, and applies the revision 2 ECO below.
 
 Open, and not judged by sign-off:
 
-- Global route overflow: 1,627 gcell edges, 136 of them in the gaps between memories, 132 of those in the corridor between the north UTMI buffer and the descriptor mirror (`runs/congestion_018.png`, the same routes as run 21). The design review's finding 15 asks for none in the gaps. Nine changes were tried and none was taken (`runs/gap_overflow.rst`). The router finished with no marker.
+- Global route overflow: 1,627 gcell edges, 136 of them in the gaps between memories, 132 of those in the corridor between the north UTMI buffer and the descriptor mirror (`runs/congestion_018.png`, the same routes as runs 21 and 24). The design review's finding 15 asks for none in the gaps. Nine changes were tried and none was taken (`runs/gap_overflow.rst`). The router finished with no marker.
 - The bond pads meet their I/O cells where the kit's recommended pad rules (Pad.fR, with Pad.d1R, Pad.kR and Pad.gR) want a gap: 876 markers inside the pad cells, which sign-off does not count. Overlapping the pad with the cell broke Pad.gR and the TopVia2 enclosure; a gap with a bridge broke the router's maximum width rule and extraction. The kit's extra DRC rules were not run, by sign-off's rule for a release of over 10,000 cells.
-- The register check of run 21 proved 12,858 of 13,127 next-state points of the 12,823 registers and let 269 rest on 64 random runs of 20,000 cycles, which found no difference and pass. Run 20 proved every point; why run 21 did not was not found.
-- Mutants 0 and 17 survive, for reasons given in `tb/README.rst`. Of the four survivors of run 21's control draw, 91 and 109 are caught since by new checks in the runs `usb_errors` and `periodic` (a partial sign-off of design, bench and mutants on 5bcaa8e: 18 of 20 in control logic, 28 of 30 in all). Mutant 97 has no test, since no run lines up a descriptor load with channel 7's issue in one cycle, and 106 changes nothing the pins can see (`tb/README.rst`). The bench's twelve runs take 31 to 44 s of CPU time, by the machine's load (31 s on an idle machine at 6009f57), against sign-off's guideline of 40 s.
-- Sign-off times the standard cells with the ORFS platform's copy of the kit's Liberty (revision 0.1.3), and the flow with the kit's own (revision 0.1.4), which adds each input pin's capacitance range. On revision 0.1.4, with sign-off's own parasitics, release 1.0 misses setup at the slow corner by 0.118 ns on one core path (`take_entry[1]` to `offer_bulk_done[8]`, +0.102 ns on 0.1.3), and meets hold at +0.041 ns (the specification's section on cell library revisions). The taps stage repairs it since b68815e, but that layout has had six sign-off groups and the clock check only (run 22). The hand-off SPEF comes from the flow's extraction, not sign-off's.
-- The flow's stage summaries report hold from the first path of one path group, so on run 21 they printed a reset removal check (0.326 ns at fast) where the worst hold is 0.041 ns.
-- The routed repair runs without its limit repair, which stopped the layout tool with an internal error, so slew and capacitance limits rest on the margins kept in the repair on global routes.
+- Mutants 17 (all) and 106 (control) survive. Each changes nothing the pins can see, for the reasons that `tb/README.rst` gives. The bench's twelve runs take 31 to 48 s of CPU time, by the machine's load, against sign-off's guideline of 40 s. Sign-off gave no note on their time in run 24. The cover points that show the runs for mutants 0 and 97 reach their cases are bound in by `tb/run.sh` (`make bench`) only, because sign-off's bench must not reach inside the chip.
+- Sign-off times the standard cells with the ORFS platform's copy of the kit's Liberty (revision 0.1.3), and the flow with the kit's own (revision 0.1.4), which adds each input pin's capacitance range (the specification's section on cell library revisions). Release 1.1 meets setup on both, but its slack on revision 0.1.4 (+0.036 ns) is the taps stage's, from OpenROAD on sign-off's extraction, and not a sign-off figure.
+- The hand-off SPEF takes the 52 pad nets from the flow's extraction, which gives each about 1.64 pF, while sign-off's extraction has none. Under the SDC's board drive that load turns the transmit lanes' hold at the slow corner into a miss of 0.435 ns in flat timing of the hand-off views, where the same timing without the pad nets reads +0.986 ns. The bond pad's plates on Metal2 to TopMetal2 are one net, so only the lowest faces the substrate, and the technology LEF puts that plate near 0.1 pF. Which figure holds is not settled (`runs/handoff.rst`).
+- The route stage's summary reads a hold miss of 0.339 ns on the forwarded transmit lanes at the slow corner, because the router's extraction puts each bond pad on its port's net. The taps stage reads +0.911 ns on the same path with sign-off's extraction, and the flow checks read the taps stage's summary.
+- The routed repair runs without its limit repair, which stopped the layout tool with an internal error in run 17 (`tools/README.rst`), so slew and capacitance limits rest on the margins kept in the repair on global routes. The route stage now fails if that session stops at all.
 - The PHY views are assumptions, and no capture patterns exist for scan (`doc/integration.rst`).
 
 The documents are in `doc/`: the specification, the interface document, the protocol models, the design review table and the integration notes for package and board (`doc/integration.rst`). Runs and their records are in `runs/`, with a table in `runs/runs.rst`.
@@ -61,11 +63,13 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI run: sign-off lock, design, bench, coverage and mutants beside the flow at full size through detailed routing and the taps stage, then the early sign-off, the floorplan, slack and clock checks, and equivalence |
+| `bash .ci/run` | the CI run: sign-off lock, design, bench, coverage and mutants beside the flow at full size through detailed routing and the taps stage, then the early sign-off, the floorplan, slack and clock checks, equivalence, the revision 2 ECO stage and the equivalence of its netlist with the patched RTL |
 | `make bench` | the twelve testbench runs |
 | `make route` | synthesis to detailed routing in `build/flow` |
 | `make taps` | the memory clock taps set again on the routed layout, on sign-off's extraction (the specification's clock tree section) |
-| `make signoff` | the whole chip to GDS, then `signoff run signoff/uhp_chip.toml` and the project's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | release 1.1 and the revision 2 ECO to GDS, then `signoff run` on `signoff/uhp_chip.toml` and `signoff/uhp_chip_eco.toml` and the project's own checks of both layouts; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make eco` | the revision 2 ECO on release 1.1's finished layout in `build/eco`, from the patched copy of the sources (`eco/spi_miso.patch`) |
+| `make eco_bench`, `make eco_xcheck`, `make eco_scan_shift`, `make eco_equiv`, `make eco_layout_equiv` | the testbench, the four-state run, the shift simulation and the equivalence proofs on the patched copy and the ECO's netlist |
 | `make handoff`, `make handoff_check` | GDS, LEF, Liberty and SPEF at each corner, netlist and the SDC of each mode, and their read-back check |
 | `make lane_skew` | the per-lane skew report at each corner, on the sign-off parasitics |
 | `make memory_paths`, `make congestion_map` | SRAM read setup and input hold, and global route overflow by region, for the records |
