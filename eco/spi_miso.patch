@@ -12,17 +12,29 @@ index 60a02f7..8840b82 100644
  set_max_delay $max_crossing -ignore_clock_latency -to $async_outputs
  set_false_path -hold -to $async_outputs
 diff --git a/constraints/shift.sdc b/constraints/shift.sdc
-index 6910bf0..11e9e9d 100644
+index 6910bf0..6afea5c 100644
 --- a/constraints/shift.sdc
 +++ b/constraints/shift.sdc
-@@ -99,6 +99,7 @@ set_false_path -hold -from $rx_lanes
+@@ -98,10 +98,17 @@ set_max_delay $max_crossing -ignore_clock_latency -from $rx_lanes
+ set_false_path -hold -from $rx_lanes
  
  # Asynchronous outputs
- # The board microcontroller samples MISO and the interrupt on its own clock.
-+# Test mode holds MISO's pad enable low, so the line is released and its enable has no path in this mode.
- set async_outputs [get_ports {spi_miso mcu_irq_n}]
+-# The board microcontroller samples MISO and the interrupt on its own clock.
+-set async_outputs [get_ports {spi_miso mcu_irq_n}]
++# The board microcontroller samples the interrupt on its own clock.
++set async_outputs [get_ports {mcu_irq_n}]
  set_max_delay $max_crossing -ignore_clock_latency -to $async_outputs
  set_false_path -hold -to $async_outputs
++
++# SPI read line
++# Test mode holds MISO's pad enable low, so the line is released and no path reaches it in this mode. It
++# takes the scan outputs' budget, so that a change that drives it while testing is timed.
++set_output_delay -clock core -max 10.0 [get_ports spi_miso]
++set_output_delay -clock core -min 0.0 [get_ports spi_miso]
++
+ # The forwarded transmit clock is not defined in shift, so the transmit lanes and the clock pin get a plain bound.
+ set tx_pins [get_ports {net_txd[*] net_tx_en net_tx_er net_tx_clk}]
+ set_max_delay $max_crossing -ignore_clock_latency -to $tx_pins
 diff --git a/rtl/spi_regs.sv b/rtl/spi_regs.sv
 index 6a38867..8b39cd0 100644
 --- a/rtl/spi_regs.sv
@@ -356,7 +368,7 @@ index fa942a5..3ea7fd5 100644
    // Register addresses
    localparam int REG_ID = 'h00;
 diff --git a/tb/uhp_tb_runs.svh b/tb/uhp_tb_runs.svh
-index fb36744..bbf7d7c 100644
+index a337086..e5acc6c 100644
 --- a/tb/uhp_tb_runs.svh
 +++ b/tb/uhp_tb_runs.svh
 @@ -51,6 +51,79 @@
