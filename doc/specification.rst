@@ -1149,10 +1149,13 @@ falling edge of ``spi_sclk`` to valid data.
 In functional mode the existing maximum delay of one core period to ``spi_miso`` already bounds every path
 through ``c2p_en``, because the pad's Liberty has three-state enable and disable arcs from ``c2p_en`` to
 ``pad``. The worst of them has 2.72 ns of slack at the slow corner on the synthesized copy, and the
-constraint's reason now names the enable. In shift mode the case analysis on ``test_mode`` holds ``c2p_en``
-at 0, so the enable has no timing path and needs no constraint. The hold check to ``spi_miso`` stays cut in
-both modes, because the microcontroller samples the line on its own clock, and the earliest figures above
-take its place.
+constraint's reason now names the enable. In functional mode the hold check to ``spi_miso`` stays cut,
+because the microcontroller samples the line on its own clock, and the earliest figures above take its
+place. In shift mode the case analysis on ``test_mode`` holds ``c2p_en`` at 0, so no timing path reaches
+``spi_miso`` and the maximum delay of functional mode would bound nothing. Sign-off's check that every
+output has a bound failed on that, so in shift mode ``spi_miso`` takes the scan outputs' output delays
+against the core test clock (10 ns and 0 ns). They time nothing today, but they time any later change that
+drives the line while testing.
 
 Board pull resistors
 ~~~~~~~~~~~~~~~~~~~~
