@@ -211,7 +211,7 @@ this table give the cause and fix of each run that decided something.
      - `022_setup_repair.rst <022_setup_repair.rst>`_
    * - 23
      - 2e92189 with the revision 2 patch, as an ECO
-     - ECO on the finished layout, partial sign-off
+     - ECO on the finished layout, partial sign-off with DRC and LVS
      - +0.171
      - 0
      - +0.054 (sign-off)
