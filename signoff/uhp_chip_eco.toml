@@ -200,6 +200,12 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# The SPI read line while shifting, released by test mode and held to the scan outputs' budget
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
