@@ -186,7 +186,7 @@ include eco/eco.mk
 ECO_DIFF_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(FLOW_SLOW_MACRO_LIBS)
 
-.PHONY: eco eco_layout eco_layout_equiv
+.PHONY: eco eco_layout eco_layout_equiv eco_handoff eco_handoff_check eco-picture
 
 $(ECO_BUILD)/diff.key: $(BUILD)/finish.odb $(ECO_NETLIST) FORCE
 	@$(STAMP) $@ $(BUILD)/finish.v $(BUILD)/$(TOP).def $(ECO_NETLIST) flow/eco_diff.py $(ECO_DIFF_LIBS)
@@ -227,6 +227,29 @@ eco_layout_equiv: EQUIV_LOGS := $(ECO_BUILD)/logs
 eco_layout_equiv: EQUIV_DIR = $(shell readlink -f $(ECO_BUILD))/layout_equiv
 eco_layout_equiv: $(ECO_BUILD)/finish.odb
 	$(equiv_recipe)
+
+# Hand-off views of the ECO's layout, with the patched copy's constraints
+# The hand-off recipe runs again with the ECO's folder as its build folder, on the layout tool's copies of
+# the memory views that the release's flow wrote.
+eco_handoff: eco
+	mkdir -p $(ECO_BUILD)/libs
+	cp $(LAYOUT_SRAM_SLOW) $(LAYOUT_SRAM_FAST) $(ECO_BUILD)/libs/
+	$(MAKE) handoff BUILD=$(ECO_BUILD) SDC=$(ECO_SDC) SHIFT_SDC=$(ECO_SRC)/constraints/shift.sdc \
+	  -o $(ECO_BUILD)/$(TOP).gds -o $(ECO_BUILD)/finish.odb
+
+eco_handoff_check:
+	$(MAKE) handoff_check BUILD=$(ECO_BUILD)
+
+# Picture of the ECO's layout, its new cells, the swapped pad and the new nets' wires in red
+ECO_MARKED := u_pad_spi_miso $(foreach n,0 1 2 3 4 5 6 7,eco_cell_$(n) net:eco_net_$(n))
+
+eco-picture: $(ECO_BUILD)/$(TOP).gds
+	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/$(TOP).def PICTURE_PNG=$(ECO_BUILD)/reports/eco.png \
+	PICTURE_WIRES=false PICTURE_PIXELS=1000 openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1
+	$(PYTHON) flow/eco_picture.py $(ECO_BUILD)/$(TOP).def $(ECO_BUILD)/reports/eco.marks.mvg 1000 $(ECO_MARKED)
+	convert $(ECO_BUILD)/reports/eco.png -background none mvg:$(ECO_BUILD)/reports/eco.png.mvg -composite \
+	  mvg:$(ECO_BUILD)/reports/eco.marks.mvg -composite -colors 64 PNG8:runs/eco_layout.png
 
 # Sign-off and the project's own checks
 # The PHY views are rebuilt first, so sign-off can hold the committed ones to their generator.
