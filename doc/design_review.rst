@@ -461,9 +461,9 @@ valid about 766 ns ahead of the eighth falling edge at 10 MHz, and the line rele
      - The two pads are not swappable in place by footprint: their Liberty footprints differ and the new
        pad has a third signal pin.
      - low
-     - The ECO stage replaces the instance's master at the same origin and orientation, connects the
-       three pins by name and stops if the origin or orientation differ.
-     - The ECO stage's own check, and the ECO sign-off's ``frozen`` group.
+     - The ECO stage creates the instance again with the new master at the old origin and orientation
+       and connects its three pins by name.
+     - The ECO sign-off's ``drc``, ``lvs`` and ``placement`` groups on the ECO's GDS and layout.
    * - 43
      - The line floats while no device drives it, and a floating ``spi_cs_n`` can select the chip while
        the microcontroller boots.
