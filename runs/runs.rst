@@ -229,3 +229,13 @@ this table give the cause and fix of each run that decided something.
      - 0
      - 1,501,819
      - `024_release.rst <024_release.rst>`_
+   * - 25
+     - 80cc144, ECO on run 24's database
+     - ECO, whole ECO sign-off (record not yet written)
+     - +0.253 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - n/a
+     - 0
+     - 1,501,891
+     - `025_eco_signoff.rst <025_eco_signoff.rst>`_

@@ -6,6 +6,8 @@
 
 **Status: release 1.1, signed off.** Release 1.1 is commit b7f2d5e. Its release run (run 24, `runs/024_release.rst`) started from a fresh clone with an empty build folder and built the chip to GDS in 23 minutes. `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF PASS (30 groups passed; frozen, levels, faults and record not applicable) and the project's own checks after it passed 9 of 9. `signoff run signoff/uhp_chip.toml --release` then ended SIGNOFF PASS (31 groups passed), and `make handoff` with `make handoff_check` passed 7 of 7. The sign-off pending list is empty. Release 1.1 has release 1.0's RTL. It adds the taps stage's setup repair, so that the core meets setup on the kit's cell library revision 0.1.4 (+0.036 ns) as well as on the platform's revision 0.1.3 that sign-off reads (+0.253 ns), bench cases that catch mutants 0, 91, 97 and 109, stage summaries that give the worst hold over every path group, a hand-off SPEF from sign-off's extraction, and a route stage that fails on any stop of its repair session. Release 1.0 is commit 7c6a6d2, signed off in the same way by run 21 (`runs/020_signoff.rst`). The figures on this page come from run 24 unless a row says otherwise.
 
+**Revision 2, not yet released.** Revision 2 releases `spi_miso` while `spi_cs_n` is high, so that the board's microcontroller can share its SPI bus, and reads 0x55485002 from the identity register (the interface document's SPI port section and the specification's revision 2 sections; the design review's findings 38 to 45). It is a functional ECO on release 1.1's routed and filled database. The RTL, testbench and constraint changes are `eco/spi_miso.patch`, which make applies to a copy, so that `make` still rebuilds release 1.1. `make eco` adds 8 cells beside the SPI block, swaps the MISO pad for the kit's tri-state pad in its slot, and moves and removes no cell (`runs/023_eco.rst`, and `runs/eco_layout.png` for the changed cells and wires). Run 25 (`runs/025_eco_signoff.rst`) applied it to a copy of run 24's database: `signoff run signoff/uhp_chip_eco.toml` passed 31 groups, among them frozen (8 cells added, 0 removed or moved, 1 resized, 24 nets routed again), DRC, LVS, equivalence and the register check against the patched RTL, with setup +0.253 ns and hold +0.054 ns. It failed `record`, because `runs/signoff.csv` had no rows for the ECO yet; a partial run with `--record` wrote them afterwards. The ECO's own checks and the read-back of its hand-off views (7 of 7) passed. `make signoff` from a clean checkout, which rebuilds release 1.1 and the ECO and signs off both, has not run, so there is no release 1.2 yet.
+
 **Die and floorplan.** The die is 2,852 um square (8.134e6 um2, under the goal of 8.15e6), and the core 2,211.8 x 2,211.3 um (4.89 mm2) at a starting utilization of 62.0%. Ten memories stand in facing pairs along the north and south core edges, the two UTMI buffers in a column along the west edge beside the PHY, and the network lane flops in a strip along the east edge (`runs/014_floorplan_square.rst`, `runs/015_die_goal.rst`).
 
 **RTL after the freeze.** The RTL was frozen at fd87108. The freeze was lifted for four changes, each with its reason and check:
