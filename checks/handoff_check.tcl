@@ -277,6 +277,57 @@ if {$step eq "flat"} {
   set missing [unannotated_ports]
   check [expr {[llength $missing] == 0}] "$top.$corner.spef annotates the nets of all [llength [get_ports *]] ports in full[expr {[llength $missing] ? ", but not those of [llength $missing]: [join [lrange $missing 0 9] {, }]" : ""}]"
 
+  # Read the capacitance unit
+  set handle [open $views/$top.$corner.spef]
+  set unit ""
+  while {[gets $handle line] >= 0 && $unit eq ""} {
+    regexp {^\*C_UNIT ([0-9.]+) PF} $line -> unit
+  }
+  close $handle
+
+  # Sum the bond pad's plates by layer
+  set plates {}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach mpin [[[[ord::get_db] findMaster bondpad_70x70] findMTerm pad] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      set width [expr {[$box getDX] / double($dbu)}]
+      set height [expr {[$box getDY] / double($dbu)}]
+      set level [$layer getRoutingLevel]
+      if {![dict exists $plates $level]} {
+        dict set plates $level 0.0
+      }
+      dict set plates $level [expr {[dict get $plates $level] + $width * $height * [$layer getCapacitance] \
+        + 2 * ($width + $height) * [$layer getEdgeCapacitance]}]
+    }
+  }
+  if {$unit eq "" || [dict size $plates] == 0} {
+    check 0 "$top.$corner.spef has a capacitance unit in pF and bondpad_70x70 has plates"
+    finish
+  }
+
+  # Hold each port's wire capacitance between the bond pad's lowest plate alone and all its plates apart
+  # A conductor's capacitance grows with the conductor and is at most the sum of its parts', so these bound
+  # the bond pad whatever the fringe of its stack. Both take the SPEF's capacitance unit.
+  set lower [expr {$unit * [dict get $plates [lindex [lsort -integer [dict keys $plates]] 0]]}]
+  set upper [expr {$unit * [tcl::mathop::+ {*}[dict values $plates]]}]
+  set outside {}
+  foreach port [get_ports *] {
+    set text [captured [list report_net -digits 4 [get_name $port]]]
+    if {![regexp {Wire capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> least most]} {
+      lappend outside "[get_name $port] none"
+      continue
+    }
+    if {$most eq ""} {
+      set most $least
+    }
+    if {$least < $lower || $most > $upper} {
+      lappend outside "[get_name $port] [expr {$least == $most ? $least : "$least-$most"}]"
+    }
+  }
+  check [expr {[llength $outside] == 0}] [format "wire capacitance of all %d port nets within %.4f to %.4f pF%s" \
+    [llength [get_ports *]] $lower $upper [expr {[llength $outside] ? ", but not of [llength $outside]: [join [lrange $outside 0 4] {, }]" : ""}]]
+
   # Time each port with common-path credit and again without it
   # A model has no clock path inside to share, so it can only match flat timing without the credit.
   # The credit is written beside each slack, so that the model step can state it.

@@ -39,18 +39,48 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 flow_hook_constraints
 
-# Take the corner's SPEF from the sign-off-like extraction, with the port nets from the flow's own
+# Take the corner's SPEF from the sign-off-like extraction, with the pad nets added
 # The sign-off-like extraction, written before this session, skips the net from each port through its pad
-# cell to its bond pad, a special net of abutting pins with no routed wire. The flow's rules extract those
-# nets, which are added under the corner's capacitance unit like the rest. The netlist leaves the bond pads
-# out, so their pins become inner nodes of the pad nets, or a reader of both would drop those nets' wires.
-# Keep this extraction after the Liberty is read: without it the layout tool gave each pad net 0.02 pF in
-# place of 1.64 pF on the same layout.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $work/$top.flow.spef
-puts [exec $python flow/handoff_spef.py $work/$top.$corner.spef $work/$top.flow.spef $out/$top.$corner.spef \
-        $capacitance_scale bondpad_70x70]
-file delete $work/$top.flow.spef
+# cell to its bond pad, a special net of abutting pins with no routed wire. The layout tool's own extraction
+# counts each of the bond pad's six stacked plates against the substrate and gave such a net 1.64 pF, so
+# the nets are written from the bond pad's plates and the kit's layer capacitance instead.
+set pad_table $work/pad_nets.$corner.txt
+set handle [open $pad_table w]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set pins {}
+  set bond ""
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "bondpad_70x70"} {
+      set bond $iterm
+    } else {
+      lappend pins $iterm
+    }
+  }
+  if {$bond eq "" || [llength $pins] != 1} {
+    error "handoff: port [$bterm getName] has [llength $pins] pad cell pins and [expr {$bond eq "" ? 0 : 1}] bond pad"
+  }
+  set pad [lindex $pins 0]
+
+  # Measure the gap between the bond pad and its pad cell, in um
+  set bond_box [[$bond getInst] getBBox]
+  set pad_box [[$pad getInst] getBBox]
+  set dx [expr {max(0, [$bond_box xMin] - [$pad_box xMax], [$pad_box xMin] - [$bond_box xMax])}]
+  set dy [expr {max(0, [$bond_box yMin] - [$pad_box yMax], [$pad_box yMin] - [$bond_box yMax])}]
+  set gap [expr {hypot($dx, $dy) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set wires [expr {[llength [$net getSWires]] + ([$net getWire] ne "NULL")}]
+  puts $handle [join [list [$bterm getName] [$bterm getIoType] \
+    [[$pad getInst] getName] [[[$pad getInst] getMaster] getName] [[$pad getMTerm] getName] [[$pad getMTerm] getIoType] \
+    [[$bond getInst] getName] [[[$bond getInst] getMaster] getName] [[$bond getMTerm] getName] $gap $wires]]
+}
+close $handle
+
+# Add the pad nets to the sign-off-like SPEF
+puts [exec $python flow/handoff_spef.py $work/$top.$corner.spef $pad_table $out/$top.$corner.spef \
+        $capacitance_scale $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $platform/lef/bondpad_70x70.lef]
 read_spef $out/$top.$corner.spef
 
 # Write the corner's timing model
