@@ -230,9 +230,10 @@ that corner's libraries alone. The views are built, never committed.
      - Extracted wires of the final layout as sign-off extracts them, with the kit's rules and cut
        resistances, and wire capacitance 12% up at slow and 12% down at fast, as sign-off times the
        corners. That extraction leaves out the 52 pad nets, from each signal port through its pad cell to
-       its bond pad, which have no routed wire, so these nets come from the flow's own extraction. The
-       bond pads are not in the netlist, so each bond pad's pin is written as an inner node of its pad's
-       net, which keeps the bond pad's capacitance and resistance on that net.
+       its bond pad, which have no routed wire. Each is written with its bond pad's capacitance from the
+       technology LEF, 0.1645 pF before the corner's scaling, on an inner node at the bond pad's centre,
+       because the netlist has no bond pad. The rest of the net lies inside the pad cell, whose Liberty
+       covers it.
    * - ``uhp_chip.func.sdc``, ``uhp_chip.shift.sdc``
      - Copies of the two constraint files.
 
@@ -240,7 +241,7 @@ The timing models are written from the functional constraints without the board'
 that cell names the slow library and its delay would count into every input arc. Use them under the
 same constraints, derates included. Their setup and hold arcs already carry the 5% on-chip variation,
 which a cell-delay derate leaves alone, and their delay arcs take the derate where you time them. Each
-output pin of a model has the capacitance of its pad's net (1.84 pF at slow and 1.44 pF at fast), which
+output pin of a model has the capacitance of its pad's net (0.184 pF at slow and 0.145 pF at fast), which
 your timer adds to the board load that you set on the port. The models hold no arc of the shift mode,
 and no typical corner is written.
 
@@ -267,7 +268,9 @@ The read-back check runs each step in a fresh session:
   equal the netlist's ports in name and direction, its size equals the layout's die, and the netlist's
   instances equal the layout's, counted by cell.
 * Each mode's SDC applies to the netlist without an unmatched object.
-* Each corner's SPEF annotates the net of every port of the netlist in full.
+* Each corner's SPEF annotates the net of every port of the netlist in full, with a wire capacitance
+  between that of the bond pad's Metal2 plate alone and that of its six plates counted apart, each from
+  the technology LEF under the file's capacitance unit (0.113 to 0.387 pF at slow).
 * Each corner's Liberty, in a wrapper of the same ports and under the same constraints, gives each network
   lane's setup and hold slack. Flat timing of the netlist with that corner's SPEF gives the same slack with
   and without common-path credit, and the check prints the credit. The model's slack must lie within
@@ -295,11 +298,12 @@ exceptions, which flat timing applies and a model does not carry.
 Inside the chip the SPEF holds sign-off's parasitics, so flat timing with it gives sign-off's slack for
 the same Liberty. On 2e92189's layout it read the worst setup at slow as +0.038 ns, within 0.001 ns of
 sign-off's extraction alone, where the flow's extraction that the views held before read -0.062 ns. The
-pad nets are the exception. If you time the transmit lanes flat with the board drive of the functional
-constraints, each pad net's 1.84 pF at slow loads that drive. The falling edge of ``net_ref_clk``, which
-the forwarded clock starts from, then takes 2.55 ns through its input pad against 0.15 ns for the rising
-edge, and the lanes' hold at slow reads -0.435 ns on that layout, against +0.986 ns without the pad nets. The read-back check times without the
-board drive and reads the same hold as +0.979 ns.
+pad nets are the exception, since sign-off's extraction has none. If you time the transmit lanes flat
+with the board drive of the functional constraints, the pad net of ``net_ref_clk`` (0.184 pF at slow)
+loads that drive. The falling edge, which the forwarded clock starts from, then takes 1.01 ns through the
+input pad against 0.15 ns for the rising edge, and the lanes' hold at slow reads +0.866 ns on release
+1.1's layout, against +0.986 ns without the pad nets. The read-back check times without the board drive
+and reads the same hold as +1.047 ns with common-path credit.
 
 USB PHY views
 -------------
@@ -376,11 +380,10 @@ Known limitations and open items
   bond pad meets its I/O cell, and the kit's extra DRC rules were not run in the release run.
 * Global route overflow stays in the gap between the north UTMI buffer and the descriptor mirror, which
   the routes cleared with no router marker.
-* The pad nets of the hand-off SPEF come from the flow's extraction, at 1.64 pF each before the corner's
-  scaling, and sign-off's extraction has none. Whether that figure is right is open. The same
-  extraction gives a pad net 0.02 pF when it runs before the Liberty is read, and the technology LEF puts
-  the bond pad's 70 x 70 um Metal2 plate at about 0.1 pF. The transmit lanes' hold at slow depends on it
-  when you time them with the board drive (see `Hand-off views`_).
+* The bond pad's capacitance in the hand-off SPEF is worked out from the technology LEF, not extracted,
+  and counts the edge of every plate, which overstates the fringe of the pad's side wall. The true figure
+  lies between 0.101 and 0.345 pF before the corner's scaling, and the transmit lanes' hold at slow under
+  the board drive reads +0.705 ns at the upper end (see `Hand-off views`_).
 * No capture patterns exist for scan, and no tester program.
 * The pinout above is that of release 1.0, which is signed off (run 21).
 

@@ -75,6 +75,19 @@ listed here.
        net_txd[7] hold flat 1.102 credit 0.149 model 0.877 difference -0.076
        ns``; with the edited Liberty 10 transmit holds failed at -0.031 ns.
        Exit 1 from each step
+   * - ``checks/handoff_check.tcl``, pad net capacitance between the bond
+       pad's bounds
+     - release 1.1's hand-off views, whose pad nets came from the flow's
+       extraction
+     - ``FAIL wire capacitance of all 52 port nets within 0.1134 to 0.3870
+       pF, but not of 52: core_clk 1.8352``, and the same at fast, so ``make
+       handoff_check`` passed 5 of 7 and exited 2
+   * - ``flow/handoff_spef.py``
+     - a pad table with a gap of 5 um between ``u_pad_net_ref_clk`` and its
+       bond pad, and the finished hand-off SPEF given as the sign-off one
+     - ``net_ref_clk has 0 wires and a gap of 5 um between u_pad_net_ref_clk
+       and IO_BOND_u_pad_net_ref_clk, which the bond pad model leaves out``
+       and ``the pad net core_clk is already in``, exit 1 each
    * - the route stage's second session (the layout stage rule in the
        ``Makefile``)
      - ``flow/route_repair.tcl`` with one more extraction after the repair,

@@ -1,6 +1,191 @@
 Hand-off views
 ==============
 
+Pad nets from the bond pad
+--------------------------
+
+``make handoff`` and ``make handoff_check`` on a copy of release 1.1's build (run 24's finished layout), at
+four threads, with ``-o`` on the finished database and GDS so that no layout stage ran again.
+
+Cause
+~~~~~
+
+In release 1.1's hand-off SPEF every one of the 52 pad nets carried 1.638 to 1.641 pF, the same on every
+side of the die and for inputs, outputs and analog pads alike. The flow's extraction was run again on the
+same DEF with the bond pad's pin changed in a copy of its LEF, and the net of ``net_txd[4]`` read:
+
+=====================================  ==========
+Bond pad pin in the LEF                pF
+=====================================  ==========
+Metal2 to TopMetal2 (as released)      1.641
+the same, without its obstructions     1.641
+Metal2 alone                           0.416
+Metal3 alone                           0.394
+Metal4 alone                           0.421
+Metal5 alone                           0.408
+TopMetal1 alone                        0.059
+TopMetal2 alone                        0.045
+=====================================  ==========
+
+The extraction takes each of the bond pad's six 70 x 70 um plates as a wire of its own against the
+substrate and adds them up. In the layout the plates are one net, joined by the via arrays of the bond
+pad cell, so each plate above Metal2 faces only its own net below it. The final GDS has nothing else
+under the bond pads, no Metal1 and no fill. The pad cell's pin (70 x 3 um on Metal2 to TopMetal2) and the
+port's Metal5 stub lie inside the pad cell, whose Liberty already covers them. Run before the pad
+Liberty is read, the same extraction gives the net 0.019 pF, which is no closer.
+
+Fix
+~~~
+
+``flow/handoff.tcl`` no longer runs the flow's extraction. It lists each signal port's pad cell and bond
+pad from the database, with the gap between the two cells and the wires of the net, and
+``flow/handoff_spef.py`` writes each pad net from the kit's technology LEF. It refuses a gap or a wire,
+since the net would then carry metal that this model leaves out. On this layout every bond pad abuts its
+pad cell and no pad net has a wire. The bond pad's capacitance is the Metal2 plate's area term and the
+edge term of all six plates:
+
+===========  ==============  ===============  ===============
+Plate        CPERSQDIST      EDGECAPACITANCE  Counted (pF)
+             x 4,900 um2     x 280 um
+===========  ==============  ===============  ===============
+Metal2       0.0887          0.0125           0.1012
+Metal3       0.0588          0.0125           0.0125
+Metal4       0.0438          0.0126           0.0126
+Metal5       0.0349          0.0122           0.0122
+TopMetal1    0.0276          0.0142           0.0142
+TopMetal2    0.0158          0.0117           0.0117
+total        0.2696          0.0758           0.1645
+===========  ==============  ===============  ===============
+
+Each plate's edge is counted because the stack's side wall faces the substrate beyond the pad, and
+taking every plate's edge overstates that fringe. The true figure lies between the Metal2 plate alone,
+0.101 pF, and all six plates counted apart, 0.345 pF, because a conductor's capacitance is at least that
+of any part of it and at most the sum of its parts'. The net's nodes are its port, the bond pad's centre,
+which carries the capacitance, and the pad cell's pin. Each resistor is half a square of the six plates in
+parallel, 0.0032 ohm. The script printed::
+
+   handoff_spef: bondpad_70x70 plates Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2, Metal2 area
+   4900 um2 x 1.81e-05 = 0.0887 pF, edges 0.0758 pF, total 0.1645 pF, 0.0032 ohm from centre to edge
+   handoff_spef: build/flow/handoff/uhp_chip.slow.spef from build/flow/handoff_work/uhp_chip.slow.spef
+   at 1.12 PF, with 52 pad nets from build/flow/handoff_work/pad_nets.slow.txt, 0 names added to the map,
+   52 bond pads left out of it
+
+Under the corner's capacitance unit a pad net is 0.184 pF at slow and 0.145 pF at fast, and so is each
+output pin's capacitance in the timing models, against 1.837 and 1.444 pF before. Both SPEF files equal
+release 1.1's hand-off SPEF line for line up to the pad nets, but for the date. ``make handoff`` took
+1 min 8 s and 1 min 18 s in two runs, since its sessions no longer extract, and ``make handoff_check``
+passed 7 of 7 steps in 1 min 26 s. Its flat step
+now also holds each port's wire capacitance between the two bounds above under the file's unit::
+
+   ok    wire capacitance of all 52 port nets within 0.1134 to 0.3870 pF
+
+The model less flat timing without the common-path credit was at most +0.006 ns at slow and +0.003 ns
+at fast.
+
+Timing
+~~~~~~
+
+OpenROAD timed the hand-off netlist flat as in the comparison below, with ``constraints/func.sdc`` and its
+board drive, the kit's Liberty (revision 0.1.4) and propagated clocks, once with each SPEF: release 1.1's,
+the new one, the new one without its 52 pad nets (sign-off's extraction alone), and the new one with each
+pad net at the upper bound of 0.345 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, check, endpoint (ns)
+     - Release 1.1 SPEF
+     - New SPEF
+     - Sign-off's extraction alone
+     - Upper bound
+   * - slow setup, ``g_ring[0].u_ring.limit_reg[15]``
+     - +0.038
+     - +0.038
+     - +0.038
+     - +0.038
+   * - slow setup, ``u_requests.offer_bulk_done[11]``
+     - +0.053
+     - +0.053
+     - +0.053
+     - +0.053
+   * - slow setup, ``net_txd[1]``
+     - +2.268
+     - +1.176
+     - +1.082
+     - +1.311
+   * - slow hold, ``net_txd[4]``
+     - -0.435
+     - +0.866
+     - +0.986
+     - +0.705
+   * - slow hold, ``u_utmi_tx_buf`` ``B_BM[13]``
+     - +0.110
+     - +0.110
+     - +0.110
+     - +0.110
+   * - slow hold, ``u_desc_mirror`` ``A_BM[6]``
+     - +0.130
+     - +0.130
+     - +0.130
+     - +0.130
+   * - fast setup, ``net_txd[1]``
+     - +1.866
+     - +1.521
+     - +1.488
+     - +1.562
+   * - fast setup, ``u_deframer.line_data[6]`` from ``net_rxd[6]``
+     - +1.729
+     - +2.183
+     - +2.228
+     - +2.130
+   * - fast hold, ``u_replay_rec`` ``A_DIN[21]``
+     - +0.041
+     - +0.041
+     - +0.041
+     - +0.041
+   * - fast hold, ``u_replay_rec`` ``A_DIN[14]``
+     - +0.054
+     - +0.054
+     - +0.054
+     - +0.054
+   * - fast hold, ``net_txd[4]``
+     - +0.858
+     - +1.277
+     - +1.318
+     - +1.228
+
+With the new SPEF the worst hold at slow is inside the chip again (``B_BM[13]``, +0.110 ns), and the
+transmit lanes' worst hold is +0.866 ns. The change comes from the board drive on ``net_ref_clk``. With
+1.84 pF on its pad net the falling edge reached the input pad with a slew of 2.62 ns and took 2.55 ns
+through it. With 0.18 pF the slew is 0.54 ns and the pad takes 1.01 ns, while the rising edge takes
+0.15 ns either way. The forwarded clock starts from that falling edge, so it now comes about 1.5 ns
+earlier, which gives the lanes' hold what it takes from their setup: setup falls from +2.268 to
++1.176 ns at slow, and ``net_txd[1]`` becomes the chip's worst setup at fast. The receive lanes gain
+setup for the same reason at their own input pads. Inside the chip no figure moved.
+
+Bad inputs
+~~~~~~~~~~
+
+Release 1.1's hand-off views fail the new bound at both corners, and ``make handoff_check`` ended with
+5 of 7 and exit 2::
+
+   FAIL  wire capacitance of all 52 port nets within 0.1134 to 0.3870 pF, but not of 52: core_clk 1.8352,
+   mcu_irq_n 1.8352, net_ref_clk 1.8352, net_rx_clk 1.8374, net_rx_dv 1.8374
+
+``flow/handoff_spef.py`` exited 1 on a pad table with a gap of 5 um between ``u_pad_net_ref_clk`` and its
+bond pad (``net_ref_clk has 0 wires and a gap of 5 um``) and on the finished hand-off SPEF given as the
+sign-off one (``the pad net core_clk is already in``).
+
+Not checked
+~~~~~~~~~~~
+
+No sign-off ran, and none needs to, because sign-off's extraction has no pad nets. The extractions with
+the changed LEF and the timing table came from sessions of their own, not from a make target, and the
+table used the kit's Liberty rather than the platform's revision 0.1.3. The coupling between neighbouring
+bond pads, about 0.002 pF a pair in the flow's extraction, is left out. The bond pad's capacitance was
+worked out from the technology LEF, not extracted, so the check holds only its bounds. ``make
+eco_handoff``, which runs the same scripts, was not run.
+
 SPEF from the sign-off extraction
 ---------------------------------
 

@@ -52,7 +52,7 @@ Open, and not judged by sign-off:
 - The bond pads meet their I/O cells where the kit's recommended pad rules (Pad.fR, with Pad.d1R, Pad.kR and Pad.gR) want a gap: 876 markers inside the pad cells, which sign-off does not count. Overlapping the pad with the cell broke Pad.gR and the TopVia2 enclosure; a gap with a bridge broke the router's maximum width rule and extraction. The kit's extra DRC rules were not run, by sign-off's rule for a release of over 10,000 cells.
 - Mutants 17 (all) and 106 (control) survive. Each changes nothing the pins can see, for the reasons that `tb/README.rst` gives. The bench's twelve runs take 31 to 48 s of CPU time, by the machine's load, against sign-off's guideline of 40 s. Sign-off gave no note on their time in run 24. The cover points that show the runs for mutants 0 and 97 reach their cases are bound in by `tb/run.sh` (`make bench`) only, because sign-off's bench must not reach inside the chip.
 - Sign-off times the standard cells with the ORFS platform's copy of the kit's Liberty (revision 0.1.3), and the flow with the kit's own (revision 0.1.4), which adds each input pin's capacitance range (the specification's section on cell library revisions). Release 1.1 meets setup on both, but its slack on revision 0.1.4 (+0.036 ns) is the taps stage's, from OpenROAD on sign-off's extraction, and not a sign-off figure.
-- The hand-off SPEF takes the 52 pad nets from the flow's extraction, which gives each about 1.64 pF, while sign-off's extraction has none. Under the SDC's board drive that load turns the transmit lanes' hold at the slow corner into a miss of 0.435 ns in flat timing of the hand-off views, where the same timing without the pad nets reads +0.986 ns. The bond pad's plates on Metal2 to TopMetal2 are one net, so only the lowest faces the substrate, and the technology LEF puts that plate near 0.1 pF. Which figure holds is not settled (`runs/handoff.rst`).
+- Release 1.1's hand-off SPEF took the 52 pad nets from the flow's extraction, which counts each of the bond pad's six stacked plates against the substrate and gave each net 1.64 pF. `make handoff` now writes each pad net from its bond pad and the technology LEF (0.1645 pF before the corner's scaling). On a copy of release 1.1's build, flat timing of the hand-off views under the SDC's board drive reads the transmit lanes' hold at slow as +0.866 ns in place of -0.435 ns (`runs/handoff.rst`). The views delivered with release 1.1 keep the old pad nets.
 - The route stage's summary reads a hold miss of 0.339 ns on the forwarded transmit lanes at the slow corner, because the router's extraction puts each bond pad on its port's net. The taps stage reads +0.911 ns on the same path with sign-off's extraction, and the flow checks read the taps stage's summary.
 - The routed repair runs without its limit repair, which stopped the layout tool with an internal error in run 17 (`tools/README.rst`), so slew and capacitance limits rest on the margins kept in the repair on global routes. The route stage now fails if that session stops at all.
 - The PHY views are assumptions, and no capture patterns exist for scan (`doc/integration.rst`).
