@@ -186,7 +186,7 @@ include eco/eco.mk
 ECO_DIFF_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(FLOW_SLOW_MACRO_LIBS)
 
-.PHONY: eco eco_layout eco_layout_equiv eco_handoff eco_handoff_check eco-picture
+.PHONY: eco eco_layout eco_layout_equiv eco_handoff eco_handoff_check eco-picture antenna_strict eco_antenna_strict antenna_strict_test
 
 $(ECO_BUILD)/diff.key: $(BUILD)/finish.odb $(ECO_NETLIST) FORCE
 	@$(STAMP) $@ $(BUILD)/finish.v $(BUILD)/$(TOP).def $(ECO_NETLIST) flow/eco_diff.py $(ECO_DIFF_LIBS)
@@ -239,6 +239,20 @@ eco_handoff: eco
 
 eco_handoff_check:
 	$(MAKE) handoff_check BUILD=$(ECO_BUILD)
+
+# Strict antenna deck on the GDS, about 26 minutes on one thread each
+antenna_strict: finish
+	checks/antenna_strict.sh $(BUILD)/$(TOP).gds $(TOP) $(BUILD)/antenna_strict
+
+eco_antenna_strict: eco
+	checks/antenna_strict.sh $(ECO_BUILD)/$(TOP).gds $(TOP) $(ECO_BUILD)/antenna_strict
+
+# Show that the strict deck flags a floating plate on a gate
+antenna_strict_test:
+	@mkdir -p $(BUILD)/antenna_bad
+	$(PYTHON) checks/antenna_bad.py $(BUILD)/antenna_bad/antenna_bad.gds
+	checks/antenna_strict.sh $(BUILD)/antenna_bad/antenna_bad.gds antenna_bad $(BUILD)/antenna_bad; \
+	  status=$$?; test $$status -eq 1 || { echo "antenna_strict_test: exit $$status, expected markers (1)"; exit 1; }
 
 # Picture of the ECO's layout, its new cells, the swapped pad and the new nets' wires in red
 ECO_MARKED := u_pad_spi_miso $(foreach n,0 1 2 3 4 5 6 7,eco_cell_$(n) net:eco_net_$(n))
