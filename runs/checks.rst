@@ -88,6 +88,12 @@ listed here.
      - ``net_ref_clk has 0 wires and a gap of 5 um between u_pad_net_ref_clk
        and IO_BOND_u_pad_net_ref_clk, which the bond pad model leaves out``
        and ``the pad net core_clk is already in``, exit 1 each
+   * - ``checks/antenna_strict.sh`` (``make antenna_strict_test``)
+     - ``checks/antenna_bad.py``'s GDS, an ``sg13g2_inv_1`` with 1,490 um2 of
+       floating Metal1 on its input and no driver
+     - ``Ant.b_Metal1 2 markers`` and the same on every higher layer, ``31
+       rules, 14 markers``, exit 1. Given a report path that the deck could not
+       write, the script exited 2 with ``the deck wrote no report``
    * - the route stage's second session (the layout stage rule in the
        ``Makefile``)
      - ``flow/route_repair.tcl`` with one more extraction after the repair,
