@@ -92,8 +92,8 @@ listed here.
      - ``checks/antenna_bad.py``'s GDS, an ``sg13g2_inv_1`` with 1,490 um2 of
        floating Metal1 on its input and no driver
      - ``Ant.b_Metal1 2 markers`` and the same on every higher layer, ``31
-       rules, 14 markers``, exit 1. Given a report path that the deck could not
-       write, the script exited 2 with ``the deck wrote no report``
+       rules, 14 markers``, exit 1. Given a GDS file that does not exist, the
+       deck stopped and the script exited 2 with ``the deck stopped``
    * - the route stage's second session (the layout stage rule in the
        ``Makefile``)
      - ``flow/route_repair.tcl`` with one more extraction after the repair,
