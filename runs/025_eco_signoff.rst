@@ -81,4 +81,5 @@ models within 0.006 ns of flat timing at slow and 0.004 ns at fast).
 layout: the enable's 1.6 mm wire runs from the buffer beside the SPI block to the pad in the north row.
 
 Not run: ``make signoff`` from a clean checkout, which rebuilds release 1.1 and the ECO and signs off both,
-so revision 2 is not yet a release. The kit's extra DRC rules were left out as in run 24.
+so revision 2 is not yet a release. The DRC group ran the kit's 862 rules with the extra ones; only a
+``--release`` run leaves the extra rules out.

@@ -239,3 +239,13 @@ this table give the cause and fix of each run that decided something.
      - 0
      - 1,501,891
      - `025_eco_signoff.rst <025_eco_signoff.rst>`_
+   * - 26
+     - 46ed328, release 1.2 (release 1.1 and its ECO)
+     - GDS of both, whole sign-off of both, release runs
+     - +0.253 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 1,627
+     - 0
+     - 1,501,891
+     - `026_release.rst <026_release.rst>`_
