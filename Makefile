@@ -254,16 +254,25 @@ antenna_strict_test:
 	checks/antenna_strict.sh $(BUILD)/antenna_bad/antenna_bad.gds antenna_bad $(BUILD)/antenna_bad; \
 	  status=$$?; test $$status -eq 1 || { echo "antenna_strict_test: exit $$status, expected markers (1)"; exit 1; }
 
-# Picture of the ECO's layout, its new cells, the swapped pad and the new nets' wires in red
+# Pictures of the ECO's layout and of the swapped pad's corner, with the new cells, the pad and the new
+# nets' wires in red
 ECO_MARKED := u_pad_spi_miso $(foreach n,0 1 2 3 4 5 6 7,eco_cell_$(n) net:eco_net_$(n))
 
 eco-picture: $(ECO_BUILD)/$(TOP).gds
 	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/$(TOP).def PICTURE_PNG=$(ECO_BUILD)/reports/eco.png \
 	PICTURE_WIRES=false PICTURE_PIXELS=1000 openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1
-	$(PYTHON) flow/eco_picture.py $(ECO_BUILD)/$(TOP).def $(ECO_BUILD)/reports/eco.marks.mvg 1000 $(ECO_MARKED)
+	$(PYTHON) flow/eco_picture.py $(ECO_BUILD)/$(TOP).def $(ECO_BUILD)/reports/eco.png.area \
+	  $(ECO_BUILD)/reports/eco.marks.mvg 1000 $(ECO_MARKED)
 	convert $(ECO_BUILD)/reports/eco.png -background none mvg:$(ECO_BUILD)/reports/eco.png.mvg -composite \
 	  mvg:$(ECO_BUILD)/reports/eco.marks.mvg -composite -colors 64 PNG8:runs/eco_layout.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/$(TOP).def PICTURE_PNG=$(ECO_BUILD)/reports/eco_pad.png \
+	PICTURE_AROUND=u_pad_spi_miso PICTURE_SPAN=400 PICTURE_WIRES=true PICTURE_PIXELS=1000 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/logs/picture_pad.log 2>&1
+	$(PYTHON) flow/eco_picture.py $(ECO_BUILD)/$(TOP).def $(ECO_BUILD)/reports/eco_pad.png.area \
+	  $(ECO_BUILD)/reports/eco_pad.marks.mvg 1000 $(ECO_MARKED)
+	convert $(ECO_BUILD)/reports/eco_pad.png -background none mvg:$(ECO_BUILD)/reports/eco_pad.marks.mvg -composite \
+	  -colors 64 PNG8:runs/eco_pad.png
 
 # Sign-off and the project's own checks
 # The PHY views are rebuilt first, so sign-off can hold the committed ones to their generator.

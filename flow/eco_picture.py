@@ -6,8 +6,8 @@ import sys
 
 
 def read_def(path, nets, cells):
-    """Return the die box, the places of the named cells and the wire segments of the named nets."""
-    die = None
+    """Return the database units, the places of the named cells and the wire segments of the named nets."""
+    units = None
     places = {}
     segments = {}
     section = None
@@ -15,9 +15,8 @@ def read_def(path, nets, cells):
     with open(path) as layout:
         for line in layout:
             text = line.strip()
-            if text.startswith("DIEAREA"):
-                numbers = [int(value) for value in re.findall(r"-?\d+", text)]
-                die = (numbers[0], numbers[1], numbers[2], numbers[3])
+            if text.startswith("UNITS DISTANCE MICRONS"):
+                units = int(text.split()[3])
             elif text.startswith(("COMPONENTS", "NETS")):
                 section = text.split()[0]
             elif text.startswith("END "):
@@ -43,17 +42,21 @@ def read_def(path, nets, cells):
                         points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
                     if len(points) > 1:
                         segments.setdefault(net, []).append(points)
-    if die is None:
-        sys.exit(f"eco_picture: no DIEAREA in {path}")
-    return die, places, segments
+    if units is None:
+        sys.exit(f"eco_picture: no UNITS in {path}")
+    return units, places, segments
 
 
 def main():
-    layout, overlay, pixels = sys.argv[1:4]
-    marked = sys.argv[4:]
+    layout, area_file, overlay, pixels = sys.argv[1:5]
+    marked = sys.argv[5:]
     cells = {name for name in marked if not name.startswith("net:")}
     nets = {name[4:] for name in marked if name.startswith("net:")}
-    die, places, segments = read_def(layout, nets, cells)
+    units, places, segments = read_def(layout, nets, cells)
+
+    # Take the picture's frame, in um, from the picture script
+    with open(area_file) as handle:
+        frame = [round(float(value) * units) for value in handle.read().split()]
 
     # Check that every name was found
     missing = sorted(cells - set(places)) + sorted(nets - set(segments))
@@ -61,10 +64,10 @@ def main():
         sys.exit(f"eco_picture: not placed or not routed in {layout}: {', '.join(missing)}")
 
     # Draw wires and cells in the picture's pixel frame
-    scale = int(pixels) / (die[2] - die[0])
+    scale = int(pixels) / (frame[2] - frame[0])
 
     def pixel(point):
-        return (round((point[0] - die[0]) * scale), round((die[3] - point[1]) * scale))
+        return (round((point[0] - frame[0]) * scale), round((frame[3] - point[1]) * scale))
 
     with open(overlay, "w") as handle:
         handle.write(f"viewbox 0 0 {pixels} {pixels}\n")
@@ -75,6 +78,9 @@ def main():
         for name in sorted(places):
             x, y = pixel(places[name])
             handle.write(f"fill none stroke red stroke-width 3 circle {x},{y} {x + 9},{y}\n")
+            if name.startswith("u_pad"):
+                handle.write(f"fill white stroke none font 'DejaVu-Sans-Bold' font-size 14 "
+                             f"text {x + 14},{y + 24} '{name}'\n")
     print(f"eco_picture: {len(places)} cells and {sum(len(s) for s in segments.values())} wire pieces of "
           f"{len(segments)} nets marked in {overlay}")
 

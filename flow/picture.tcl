@@ -18,6 +18,21 @@ set x0 [expr {[$die xMin] / double($units)}]
 set y0 [expr {[$die yMin] / double($units)}]
 set x1 [expr {[$die xMax] / double($units)}]
 set y1 [expr {[$die yMax] / double($units)}]
+
+# Narrow the picture to a square of PICTURE_SPAN um around one instance, on request
+if {[info exists ::env(PICTURE_AROUND)]} {
+  set box [[$block findInst $::env(PICTURE_AROUND)] getBBox]
+  set half [expr {$::env(PICTURE_SPAN) / 2.0}]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  set x0 [expr {max($x0, min($x1 - 2 * $half, $cx - $half))}]
+  set y0 [expr {max($y0, min($y1 - 2 * $half, $cy - $half))}]
+  set x1 [expr {$x0 + 2 * $half}]
+  set y1 [expr {$y0 + 2 * $half}]
+}
+set handle [open $::env(PICTURE_PNG).area w]
+puts $handle "$x0 $y0 $x1 $y1"
+close $handle
 set resolution [expr {($x1 - $x0) / $::env(PICTURE_PIXELS)}]
 
 # Draw cells, macros and pads, with signal wires only on request and never the supply grid

@@ -109,6 +109,11 @@ layout, whose clock tree the frozen check holds unchanged. The ECO's own project
 spacing, the four-state run of the patched RTL after reset and the shift through the four chains of the
 ECO's netlist.
 
+``make eco-picture`` drew ``runs/eco_layout.png`` again from this run's ECO layout, with the pad's name,
+and ``runs/eco_pad.png``, a 400 um square around the swapped pad with the signal wires: the pad stands in
+its old slot between its neighbours in the north row, and the enable's new wire (red) leaves its pin
+towards the SPI block.
+
 What was left out
 -----------------
 

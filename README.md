@@ -4,7 +4,7 @@
 
 ![Routed layout of release 1.1 (run 24): memories and the PHY outlined, standard cells grey, pad ring around. Release 1.2 adds 8 cells and the tri-state MISO pad to it (runs/eco_layout.png).](runs/layout.png)
 
-**Status: release 1.2, signed off.** Release 1.2 is commit 351b46d, revision 2 of the chip. It releases `spi_miso` while `spi_cs_n` is high, so that the board's microcontroller can share its SPI bus, and reads 0x55485002 from the identity register (the interface document's SPI port section, the specification's revision 2 sections and the design review's findings 38 to 45). It is a functional ECO on release 1.1's routed and filled database: `make eco` adds 8 cells beside the SPI block, swaps the MISO pad for the kit's tri-state pad in its slot, routes 24 nets again and moves and removes no cell (`runs/023_eco.rst`, `runs/eco_layout.png`). The RTL, testbench and constraint changes are `eco/spi_miso.patch`, which make applies to a copy, so that `make` still rebuilds release 1.1. Its release run (run 26, `runs/026_release.rst`) started from a fresh clone of 46ed328 with an empty build folder, rebuilt release 1.1's layout and the ECO with final DEF files equal byte for byte to those of runs 24 and 25, and `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF PASS on both configurations (`signoff/uhp_chip.toml` with 30 groups passed, `signoff/uhp_chip_eco.toml` with 31, its frozen check against release 1.1 among them), with the project's checks of both layouts passing 13 of 13. At the release commit, which changes no layout input, `signoff run --release` on each configuration ended SIGNOFF PASS (31 groups passed for release 1.1, 32 for the ECO, the record check among them with 21 of 21 figures) and the hand-off views of both layouts were built and read back in 7 of 7 steps each. The sign-off pending list is empty. The figures on this page come from run 26 unless a row says otherwise.
+**Status: release 1.2, signed off.** Release 1.2 is commit 351b46d, revision 2 of the chip. It releases `spi_miso` while `spi_cs_n` is high, so that the board's microcontroller can share its SPI bus, and reads 0x55485002 from the identity register (the interface document's SPI port section, the specification's revision 2 sections and the design review's findings 38 to 45). It is a functional ECO on release 1.1's routed and filled database: `make eco` adds 8 cells beside the SPI block, swaps the MISO pad for the kit's tri-state pad in its slot, routes 24 nets again and moves and removes no cell (`runs/023_eco.rst`, `runs/eco_layout.png`, and `runs/eco_pad.png` around the pad). The RTL, testbench and constraint changes are `eco/spi_miso.patch`, which make applies to a copy, so that `make` still rebuilds release 1.1. Its release run (run 26, `runs/026_release.rst`) started from a fresh clone of 46ed328 with an empty build folder, rebuilt release 1.1's layout and the ECO with final DEF files equal byte for byte to those of runs 24 and 25, and `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF PASS on both configurations (`signoff/uhp_chip.toml` with 30 groups passed, `signoff/uhp_chip_eco.toml` with 31, its frozen check against release 1.1 among them), with the project's checks of both layouts passing 13 of 13. At the release commit, which changes no layout input, `signoff run --release` on each configuration ended SIGNOFF PASS (31 groups passed for release 1.1, 32 for the ECO, the record check among them with 21 of 21 figures) and the hand-off views of both layouts were built and read back in 7 of 7 steps each. The sign-off pending list is empty. The figures on this page come from run 26 unless a row says otherwise.
 
 Earlier releases: release 1.1 is commit b7f2d5e (run 24, `runs/024_release.rst`), with release 1.0's RTL, the taps stage's setup repair for the kit's cell library revision 0.1.4 and bench cases for four more mutants. Release 1.0 is commit 7c6a6d2 (run 21, `runs/020_signoff.rst`). Release 1.1's hand-off views carry pad nets of 1.64 pF from the flow's extraction; release 1.2's carry 0.1645 pF from the bond pad (`runs/handoff.rst`).
 
