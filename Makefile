@@ -178,74 +178,28 @@ xcheck:
 scan_shift: $(BUILD)/$(SCAN_STAGE).odb
 	SIM_RUN="$(SIM_RUN)" tb/scan_shift.sh $(BUILD)/$(SCAN_STAGE).v
 
-include eco/eco.mk
+# Timing of the SPI read line's enable in each mode at each corner, on the synthesized netlist unless
+# SPI_TIMING_NETLIST names a layout's, with SPI_SPEF_DIR holding its slow_1p08V_125C.spef and fast_1p32V_m40C.spef
+SPI_TIMING_NETLIST ?= $(BUILD)/synth/$(TOP).v
+SPI_SPEF_DIR ?=
 
-# ECO layout stage
-# The inputs whose logic differs between release 1.1's routed netlist and the patched copy's synthesis are
-# mended on the routed and filled database, with every cell of the release kept in its place.
-ECO_DIFF_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(FLOW_SLOW_MACRO_LIBS)
+.PHONY: spi_timing antenna_strict antenna_strict_test
 
-.PHONY: eco eco_layout eco_layout_equiv eco_handoff eco_handoff_check eco-picture antenna_strict eco_antenna_strict antenna_strict_test
-
-$(ECO_BUILD)/diff.key: $(BUILD)/finish.odb $(ECO_NETLIST) FORCE
-	@$(STAMP) $@ $(BUILD)/finish.v $(BUILD)/$(TOP).def $(ECO_NETLIST) flow/eco_diff.py $(ECO_DIFF_LIBS)
-
-# The scan outputs are tied low in the RTL and driven by the chains in layout, so they are not compared
-$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/diff.key
-	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	$(PYTHON) flow/eco_diff.py --liberty $(ECO_DIFF_LIBS) --routed $(BUILD)/finish.v --def $(BUILD)/$(TOP).def \
-	  --new $(ECO_NETLIST) --ignore 'u_pad_scan_out_*' --edits $@ --report $(ECO_BUILD)/reports/edits.json \
-	  > $(ECO_BUILD)/logs/eco_diff.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_diff.log; exit 1)
-	@grep -E "differ|mended|change master|  (add|remove) " $(ECO_BUILD)/logs/eco_diff.log
-
-$(ECO_BUILD)/eco.key: $(ECO_BUILD)/edits.tcl FORCE
-	@$(STAMP) $@ $(BUILD)/finish.odb $(ECO_BUILD)/edits.tcl flow/eco.tcl flow/report.tcl $(ECO_SDC) $(COMMON) -- $(THREADS)
-
-# The stage is timed with the patched copy's constraints
-$(ECO_BUILD)/finish.odb: $(ECO_BUILD)/eco.key
-	@echo "eco: started $$(date -u +%H:%M:%S)"
-	FLOW_SDC=$(ECO_SDC) ECO_BUILD=$(ECO_BUILD) ECO_EDITS=$(ECO_BUILD)/edits.tcl $(PNR_RUN) -log $(ECO_BUILD)/logs/eco.log flow/eco.tcl > /dev/null 2>&1 \
-	  || (tail -30 $(ECO_BUILD)/logs/eco.log; exit 1)
-	@grep -E "^eco: ([0-9]|setup|hold|drc|slow|fast)" $(ECO_BUILD)/logs/eco.log
-	@echo "eco: done $$(date -u +%H:%M:%S)"
-
-$(ECO_BUILD)/$(TOP).gds: $(ECO_BUILD)/finish.odb flow/merge.py flow/fill.py
-	$(PYTHON) flow/merge.py $(ECO_BUILD)/$(TOP).def $(ECO_BUILD)/$(TOP).tmp.gds $(SRAM_GDS) > $(ECO_BUILD)/logs/merge.log 2>&1 \
-	  || (tail -5 $(ECO_BUILD)/logs/merge.log; exit 1)
-	mv $(ECO_BUILD)/$(TOP).tmp.gds $@
-
-eco_layout: $(ECO_BUILD)/finish.odb
-
-eco: $(ECO_BUILD)/$(TOP).gds
-
-# Equivalence of the ECO layout's netlist with the patched RTL
-eco_layout_equiv: SOURCES := $(ECO_SOURCES)
-eco_layout_equiv: EQUIV_NETLIST := $(ECO_BUILD)/$(TOP).v
-eco_layout_equiv: EQUIV_IO_LIB := $(ECO_BUILD)/synth/io_slow_digital.lib
-eco_layout_equiv: EQUIV_LOGS := $(ECO_BUILD)/logs
-eco_layout_equiv: EQUIV_DIR = $(shell readlink -f $(ECO_BUILD))/layout_equiv
-eco_layout_equiv: $(ECO_BUILD)/finish.odb
-	$(equiv_recipe)
-
-# Hand-off views of the ECO's layout, with the patched copy's constraints
-# The hand-off recipe runs again with the ECO's folder as its build folder, on the layout tool's copies of
-# the memory views that the release's flow wrote.
-eco_handoff: eco
-	mkdir -p $(ECO_BUILD)/libs
-	cp $(LAYOUT_SRAM_SLOW) $(LAYOUT_SRAM_FAST) $(ECO_BUILD)/libs/
-	$(MAKE) handoff BUILD=$(ECO_BUILD) SDC=$(ECO_SDC) SHIFT_SDC=$(ECO_SRC)/constraints/shift.sdc \
-	  -o $(ECO_BUILD)/$(TOP).gds -o $(ECO_BUILD)/finish.odb
-
-eco_handoff_check:
-	$(MAKE) handoff_check BUILD=$(ECO_BUILD)
+spi_timing: $(SPI_TIMING_NETLIST)
+	@mkdir -p $(BUILD)/logs; failed=0; \
+	for mode in func shift; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  log=$(BUILD)/logs/spi_timing.$$mode.$${corner%%_*}.log; \
+	  spef=$(if $(SPI_SPEF_DIR),SPI_TIMING_SPEF=$(SPI_SPEF_DIR)/$$corner.spef); \
+	  env $$spef SPI_TIMING_MODE=$$mode SPI_TIMING_CORNER=$${corner%%_*} SPI_TIMING_NETLIST=$(SPI_TIMING_NETLIST) \
+	    SPI_TIMING_SDC=constraints/$$mode.sdc sta -no_init -no_splash -exit checks/spi_timing.tcl > $$log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	  grep "^spi timing" $$log || { echo "spi timing: $$mode $$corner stopped (log $$log)"; failed=$$((failed + 1)); }; \
+	done; done; \
+	test $$failed -eq 0
 
 # Strict antenna deck on the GDS, about 26 minutes on one thread each
 antenna_strict: finish
 	checks/antenna_strict.sh $(BUILD)/$(TOP).gds $(TOP) $(BUILD)/antenna_strict
-
-eco_antenna_strict: eco
-	checks/antenna_strict.sh $(ECO_BUILD)/$(TOP).gds $(TOP) $(ECO_BUILD)/antenna_strict
 
 # Show that the strict deck flags a floating plate on a gate
 antenna_strict_test:
@@ -253,26 +207,6 @@ antenna_strict_test:
 	$(PYTHON) checks/antenna_bad.py $(BUILD)/antenna_bad/antenna_bad.gds
 	checks/antenna_strict.sh $(BUILD)/antenna_bad/antenna_bad.gds antenna_bad $(BUILD)/antenna_bad; \
 	  status=$$?; test $$status -eq 1 || { echo "antenna_strict_test: exit $$status, expected markers (1)"; exit 1; }
-
-# Pictures of the ECO's layout and of the swapped pad's corner, with the new cells, the pad and the new
-# nets' wires in red
-ECO_MARKED := u_pad_spi_miso $(foreach n,0 1 2 3 4 5 6 7,eco_cell_$(n) net:eco_net_$(n))
-
-eco-picture: $(ECO_BUILD)/$(TOP).gds
-	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/$(TOP).def PICTURE_PNG=$(ECO_BUILD)/reports/eco.png \
-	PICTURE_WIRES=false PICTURE_PIXELS=1000 openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1
-	$(PYTHON) flow/eco_picture.py $(ECO_BUILD)/$(TOP).def $(ECO_BUILD)/reports/eco.png.area \
-	  $(ECO_BUILD)/reports/eco.marks.mvg 1000 $(ECO_MARKED)
-	convert $(ECO_BUILD)/reports/eco.png -background none mvg:$(ECO_BUILD)/reports/eco.png.mvg -composite \
-	  mvg:$(ECO_BUILD)/reports/eco.marks.mvg -composite -colors 64 PNG8:runs/eco_layout.png
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/$(TOP).def PICTURE_PNG=$(ECO_BUILD)/reports/eco_pad.png \
-	PICTURE_AROUND=u_pad_spi_miso PICTURE_SPAN=400 PICTURE_WIRES=true PICTURE_PIXELS=1000 \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/logs/picture_pad.log 2>&1
-	$(PYTHON) flow/eco_picture.py $(ECO_BUILD)/$(TOP).def $(ECO_BUILD)/reports/eco_pad.png.area \
-	  $(ECO_BUILD)/reports/eco_pad.marks.mvg 1000 $(ECO_MARKED)
-	convert $(ECO_BUILD)/reports/eco_pad.png -background none mvg:$(ECO_BUILD)/reports/eco_pad.marks.mvg -composite \
-	  -colors 64 PNG8:runs/eco_pad.png
 
 # Sign-off and the project's own checks
 # The PHY views are rebuilt first, so sign-off can hold the committed ones to their generator.
@@ -282,12 +216,9 @@ TECH_LEF    := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 # Give SIGNOFF_ARGS=--record to write the run's figures to runs/signoff.csv, for a commit
 SIGNOFF_ARGS ?=
 
-ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
-
-signoff: finish eco
+signoff: finish
 	$(PYTHON) views/make_phy_views.py --out build/views
 	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
-	signoff run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS); echo $$? > $(ECO_BUILD)/signoff.status
 	$(MAKE) -s project_checks
 
 # The project's own checks of the signed-off layout, each counted
@@ -296,7 +227,6 @@ project_checks:
 	run() { name=$$1; shift; echo "== $$name"; \
 	  if "$$@"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$name: FAILED"; fi; }; \
 	run "sign-off verdict" test "$$(cat $(BUILD)/signoff.status 2>/dev/null)" = 0; \
-	run "ECO sign-off verdict" test "$$(cat $(ECO_BUILD)/signoff.status 2>/dev/null)" = 0; \
 	run "floorplan, utilization and scan targets" openroad -python -no_init -no_splash -exit checks/floorplan_check.py \
 	  --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/route.def --routed $(BUILD)/route.def; \
 	run "slack and router markers against the pending list" $(PYTHON) checks/flow_check.py $(BUILD)/reports/taps.summary.txt signoff/pending; \
@@ -311,9 +241,6 @@ project_checks:
 	run "four-state run after reset" env BENCH_BUILD=$(abspath $(BUILD))/bench SIM_RUN="$(SIM_RUN)" tb/xcheck.sh; \
 	run "scan shift through the routed chains" env BENCH_BUILD=$(abspath $(BUILD))/bench SIM_RUN="$(SIM_RUN)" \
 	  tb/scan_shift.sh $(BUILD)/route.v; \
-	run "ECO TopMetal2 spacing" $(PYTHON) checks/topmetal2_check.py $(ECO_BUILD)/$(TOP).gds; \
-	run "ECO four-state run after reset" $(MAKE) -s eco_xcheck; \
-	run "ECO scan shift through the routed chains" $(MAKE) -s eco_scan_shift; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

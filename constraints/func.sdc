@@ -108,6 +108,8 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # Asynchronous outputs
 # The board microcontroller samples MISO and the interrupt on its own clock, at 10 MHz or less.
+# The bound on MISO also holds the path from the chip select synchronizer through the pad's enable, which must
+# release the shared line within 50 ns of spi_cs_n rising.
 set async_outputs [get_ports {spi_miso mcu_irq_n}]
 set_max_delay $max_crossing -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs

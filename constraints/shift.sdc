@@ -98,10 +98,17 @@ set_max_delay $max_crossing -ignore_clock_latency -from $rx_lanes
 set_false_path -hold -from $rx_lanes
 
 # Asynchronous outputs
-# The board microcontroller samples MISO and the interrupt on its own clock.
-set async_outputs [get_ports {spi_miso mcu_irq_n}]
+# The board microcontroller samples the interrupt on its own clock.
+set async_outputs [get_ports {mcu_irq_n}]
 set_max_delay $max_crossing -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs
+
+# SPI read line
+# Test mode holds MISO's pad enable low, so the line is released and no path reaches it in this mode. It
+# takes the scan outputs' budget, so that a change that drives it while testing is timed.
+set_output_delay -clock core -max 10.0 [get_ports spi_miso]
+set_output_delay -clock core -min 0.0 [get_ports spi_miso]
+
 # The forwarded transmit clock is not defined in shift, so the transmit lanes and the clock pin get a plain bound.
 set tx_pins [get_ports {net_txd[*] net_tx_en net_tx_er net_tx_clk}]
 set_max_delay $max_crossing -ignore_clock_latency -to $tx_pins

@@ -1,7 +1,7 @@
 # SPI read line timing of a netlist at one corner and mode
 
-set corner $::env(ECO_TIMING_CORNER)
-set mode $::env(ECO_TIMING_MODE)
+set corner $::env(SPI_TIMING_CORNER)
+set mode $::env(SPI_TIMING_MODE)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Read the cells, pads and macros of the corner
@@ -17,16 +17,16 @@ if {$corner eq "slow"} {
 foreach lib $macro_libs {
   read_liberty $lib
 }
-read_verilog $::env(ECO_TIMING_NETLIST)
+read_verilog $::env(SPI_TIMING_NETLIST)
 link_design $::env(FLOW_TOP)
-if {[info exists ::env(ECO_TIMING_SPEF)]} {
+if {[info exists ::env(SPI_TIMING_SPEF)]} {
   set ::clock_tree_built 1
-  read_sdc $::env(ECO_TIMING_SDC)
-  read_spef $::env(ECO_TIMING_SPEF)
+  read_sdc $::env(SPI_TIMING_SDC)
+  read_spef $::env(SPI_TIMING_SPEF)
 } else {
-  read_sdc $::env(ECO_TIMING_SDC)
+  read_sdc $::env(SPI_TIMING_SDC)
 }
-puts "spi timing: $corner corner, $mode mode, $::env(ECO_TIMING_NETLIST)"
+puts "spi timing: $corner corner, $mode mode, $::env(SPI_TIMING_NETLIST)"
 
 # Find the pad's enable and the synchronizers of chip select and clock
 set enable_pin [get_pins u_pad_spi_miso/c2p_en]
