@@ -31,7 +31,7 @@ puts "spi timing: $corner corner, $mode mode, $::env(SPI_TIMING_NETLIST)"
 # Find the pad's enable and the synchronizers of chip select and clock
 set enable_pin [get_pins u_pad_spi_miso/c2p_en]
 set line [get_ports spi_miso]
-set cs_last [get_cells -hierarchical *u_spi_regs.u_cs_n_sync.stage2_reg*]
+set enable_flop [get_cells -hierarchical *u_spi_regs.read_enable\$*]
 set inputs {}
 foreach {port sync} {spi_cs_n u_cs_n_sync spi_sclk u_sclk_sync} {
   set flop [get_cells -hierarchical *u_spi_regs.$sync.stage1_reg*]
@@ -39,8 +39,8 @@ foreach {port sync} {spi_cs_n u_cs_n_sync spi_sclk u_sclk_sync} {
     lappend inputs $port [get_pins -of_objects $flop -filter "direction == input && name == D"]
   }
 }
-if {[llength $enable_pin] != 1 || [llength $cs_last] != 1 || [llength $inputs] != 4} {
-  puts "spi timing: FAIL the pad's enable or a synchronizer is missing"
+if {[llength $enable_pin] != 1 || [llength $enable_flop] != 1 || [llength $inputs] != 4} {
+  puts "spi timing: FAIL the pad's enable, its flop or a synchronizer is missing"
   exit 1
 }
 
@@ -76,13 +76,13 @@ if {[llength $worst] == 0} {
   if {$slack < 0} {
     incr failures
   }
-  set release [find_timing_paths -from $cs_last -through $enable_pin -to $line -path_delay max]
+  set release [find_timing_paths -from $enable_flop -through $enable_pin -to $line -path_delay max]
   if {[llength $release] == 0} {
-    puts "spi timing: no path from the chip select synchronizer through the enable"
+    puts "spi timing: no path from the enable's flop through the pad"
     incr failures
   }
   foreach path $release {
-    puts [format "spi timing: chip select synchronizer to the line by %.3f ns" [sta::time_sta_ui [$path data_arrival_time]]]
+    puts [format "spi timing: enable flop to the line by %.3f ns" [sta::time_sta_ui [$path data_arrival_time]]]
   }
 }
 if {$failures > 0} {
