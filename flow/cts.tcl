@@ -192,6 +192,26 @@ proc core_port {flops} {
   return 0
 }
 
+# Tell whether a clock net lies below a clock gate
+# A memory clock pin hung below a gate would be gated with that bank, so such nets are never taps.
+proc behind_gate {net} {
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      return 1
+    }
+    if {![string match sg13g2_buf* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # Cells a tap may string from a tree net to the pin
 # Weak buffers and delay cells are left out, since their slow edges made taps land up to 0.07 ns from
 # their estimates once routed.
@@ -231,7 +251,7 @@ proc choose_tap {clock flops target tolerance {nets {}}} {
         break
       }
       set driven [clock_arrival [net_driver $net]]
-      if {[net_loads $net] >= 8 || $driven > $target - $highest || $driven < $target - $lowest} {
+      if {[net_loads $net] >= 8 || $driven > $target - $highest || $driven < $target - $lowest || [behind_gate $net]} {
         continue
       }
       foreach chain $chains {
