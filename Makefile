@@ -183,7 +183,7 @@ scan_shift: $(BUILD)/$(SCAN_STAGE).odb
 SPI_TIMING_NETLIST ?= $(BUILD)/synth/$(TOP).v
 SPI_SPEF_DIR ?=
 
-.PHONY: spi_timing antenna_strict antenna_strict_test
+.PHONY: spi_timing antenna_strict antenna_strict_test gating_report gate_activity
 
 spi_timing: $(SPI_TIMING_NETLIST)
 	@mkdir -p $(BUILD)/logs; failed=0; \
@@ -266,6 +266,20 @@ MEMORY_STAGE ?= taps
 memory_paths: $(BUILD)/$(MEMORY_STAGE).odb
 	MEMORY_STAGE=$(MEMORY_STAGE) $(PNR_RUN) -log $(BUILD)/logs/memory_paths.log flow/memory_paths.tcl > /dev/null
 	cat $(BUILD)/reports/$(MEMORY_STAGE).memory_paths.txt
+
+# Flops behind clock gates by domain, and each gate's flops and their spread, for the records
+GATING_STAGE ?= cts
+
+gating_report: $(BUILD)/$(GATING_STAGE).odb
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	CHECK_DEF=$(BUILD)/$(GATING_STAGE).def GATING_REPORT=$(BUILD)/reports/$(GATING_STAGE).gating.tsv \
+	  openroad -no_init -no_splash -exit checks/clock_gating.tcl > $(BUILD)/logs/gating_report.log 2>&1 \
+	  || (tail -5 $(BUILD)/logs/gating_report.log; exit 1)
+	@grep -v "^\[" $(BUILD)/logs/gating_report.log
+
+# Share of clock edges that each gate passed in sign-off's workload
+gate_activity:
+	$(PYTHON) checks/gate_activity.py $(SIGNOFF_OUT)/activity/activity.tcl
 
 # Global route overflow by region and its map, for the records
 congestion_map: $(BUILD)/route.odb
