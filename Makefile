@@ -56,7 +56,7 @@ COMMON := flow/common.tcl $(PNR_HOOKS) tools/tools.mk $(FLOW_MACRO_LEFS) $(FLOW_
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn place cts route taps finish handoff handoff_check equiv bench xcheck scan_shift clock_check lane_skew memory_paths congestion_map signoff project_checks model tcl clean layout-picture FORCE
+.PHONY: all synth floorplan pdn place cts route taps finish handoff handoff_check handoff_board equiv bench xcheck scan_shift clock_check lane_skew memory_paths congestion_map signoff project_checks model tcl clean layout-picture FORCE
 all: finish
 
 # Synthesis
@@ -160,6 +160,21 @@ handoff_check:
 	  run "timing model $$corner" HANDOFF_STEP=model HANDOFF_CORNER=$$corner; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Flat timing of the hand-off views under the board drive, each corner in a session of its own
+# It needs the views alone, so it can time a copy of another build's hand-off folder given as BUILD.
+handoff_board: $(FLOW_SLOW_MACRO_LIBS) $(FLOW_FAST_MACRO_LIBS)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports; failed=0; \
+	for corner in slow fast; do \
+	  log=$(BUILD)/logs/handoff_board.$$corner.log; start=$$(date +%s); \
+	  HANDOFF_CORNER=$$corner HANDOFF_VIEWS=$(HANDOFF_VIEWS) HANDOFF_REPORT=$(BUILD)/reports/handoff_board.$$corner.txt \
+	    openroad -no_init -no_splash -exit checks/handoff_board.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^handoff board|^  FAIL" $$log; \
+	  grep -q "^handoff board: $$corner done" $$log || { tail -5 $$log; status=1; }; \
+	  echo "handoff board: $$corner took $$(($$(date +%s) - start)) s, exit $$status, log $$log"; \
+	  test $$status -eq 0 || failed=$$((failed + 1)); \
+	done; \
 	test $$failed -eq 0
 
 # Equivalence of the last layout netlist with the RTL

@@ -428,3 +428,126 @@ No whole sign-off was run, and the hand-off SPEF was not compared with
 sign-off's extraction. The flat timing that the check reads comes from the
 flow's extraction rules: on the slow SPEF it reads the core's worst setup slack
 as -0.196 ns, where sign-off read +0.103 ns on its own parasitics.
+
+Flat timing under the board drive
+---------------------------------
+
+``make handoff_board`` times the hand-off netlist flat at the slow and the fast corner, each in an
+OpenROAD session of its own. It reads ``uhp_chip.v`` and the corner's SPEF from ``$(BUILD)/handoff``,
+the kit's cell and IO pad Liberty (revision 0.1.4), the memory and PHY views of the flow and
+``constraints/func.sdc`` with propagated clocks. The SDC carries the board drive itself
+(``set_driving_cell -lib_cell sg13g2_buf_4`` on every input and ``set_load 5.0`` pF on every output),
+the same driver and load that sign-off applies to every port, so the script adds none. It writes the
+applied constraints back and fails unless all 30 inputs have that driver and all 17 outputs 5000 fF.
+It also fails on a missing file, a session that stops, a port whose net the SPEF leaves wholly or partly
+unannotated, and any negative slack. The target needs the views alone and builds no layout stage, so
+another build's views can be timed through ``BUILD``::
+
+   make handoff_board BUILD=/var/cache/uhp_wt/handoff_board/rel12
+
+Each corner writes ``$(BUILD)/reports/handoff_board.<corner>.txt`` with the worst setup and hold of every
+path group and the worst paths from the inputs and to the outputs, and prints one line for each::
+
+   handoff board: slow hold net_tx_fwd +0.866 ns at net_txd[4]
+   handoff board: slow took 65 s, exit 0, log /var/cache/uhp_wt/handoff_board/rel12/logs/handoff_board.slow.log
+
+On release 1.2's views (the ECO layout, revision 2) both corners passed, in 65 s at slow and 68 s at fast
+(67 s and 71 s in a run before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, group
+     - Slow endpoint
+     - Slow (ns)
+     - Fast endpoint
+     - Fast (ns)
+   * - setup, core
+     - ``g_ring[0].u_ring.limit_reg[15]``
+     - +0.037
+     - ``g_ring[1].u_ring.credit_next_reg[15]``
+     - +4.488
+   * - setup, net_rx
+     - ``u_deframer.line_data[6]`` from ``net_rxd[6]``
+     - +2.085
+     - the same
+     - +2.183
+   * - setup, net_tx
+     - ``u_frame_tx1.b_rdata_reg[3]``
+     - +1.906
+     - ``u_frame_tx1.b_rdata_reg[19]``
+     - +6.862
+   * - setup, net_tx_fwd
+     - ``net_txd[1]``
+     - +1.176
+     - the same
+     - +1.521
+   * - setup, utmi
+     - ``u_utmi_link.result_reg[25]``
+     - +11.550
+     - the same
+     - +16.819
+   * - setup, path delay
+     - ``mcu_irq_n``
+     - +1.376
+     - ``spi_miso``
+     - +5.169
+   * - setup, asynchronous
+     - ``u_txbuf_port.mem_write`` ``RESET_B``
+     - +3.933
+     - the same
+     - +5.879
+   * - hold, core
+     - ``u_utmi_tx_buf`` ``B_BM[13]``
+     - +0.110
+     - ``u_replay_rec`` ``A_DIN[21]``
+     - +0.041
+   * - hold, net_rx
+     - ``u_frame_rx0`` ``A_DIN[12]``
+     - +0.239
+     - ``u_frame_rx0`` ``A_BM[13]``
+     - +0.087
+   * - hold, net_tx
+     - ``u_frame_tx0`` ``B_ADDR[5]``
+     - +0.293
+     - ``u_frame_tx1`` ``B_ADDR[1]``
+     - +0.051
+   * - hold, net_tx_fwd
+     - ``net_txd[4]``
+     - +0.866
+     - the same
+     - +1.277
+   * - hold, utmi
+     - ``u_utmi_rx_buf`` ``A_DIN[20]``
+     - +0.311
+     - ``u_utmi_rx_buf`` ``A_DIN[23]``
+     - +0.110
+   * - hold, asynchronous
+     - ``g_release_sync[1]`` ``stage1_reg``
+     - +0.906
+     - the same
+     - +0.326
+   * - hold from the inputs
+     - ``net_rx_dv`` to ``u_deframer.line_valid``
+     - +1.304
+     - the same
+     - +1.950
+
+The worst input setup path is that of ``net_rxd[6]`` and the worst output paths are the transmit lanes'
+in the rows above. Where the figures overlap the table of the new SPEF in "Timing" above, they are the
+same to the picosecond but for the core's worst setup at slow, +0.037 ns against +0.038 ns. Release
+1.1's views, timed the same way, give +0.038 ns there and every other figure of that table, the
+transmit lanes' hold at slow at +0.866 ns among them. Between the two releases the path delay group
+moved most, from +1.441 to +1.376 ns at slow (``mcu_irq_n``) and from +5.235 ns (``scan_out[0]``) to
++5.169 ns at fast, and three other figures at slow moved by 0.001 ns.
+
+A copy of release 1.2's views whose slow SPEF lacks the pad net of ``net_txd[4]``, and which has no fast
+SPEF, failed with exit 2::
+
+   FAIL  uhp_chip.slow.spef annotates the nets of all 52 ports in full, but not those of 1: net_txd[4]
+   FAIL  21 input files present, missing: .../bad/handoff/uhp_chip.fast.spef
+
+The annotation report names a net by its driver, which for an output port is the pad cell's pin
+(``u_pad_net_txd_4/pad``), so the script looks up each port's drivers. Compared by the port's name
+alone, as the read-back check's flat step does, the missing net passed, and the lane's hold at slow
+read +0.838 ns. No sign-off ran on these views.
