@@ -121,10 +121,18 @@ proc unannotated_ports {} {
   foreach line [split $text \n] {
     lappend names [string trim $line]
   }
+  # The report names each net by its driver, which for an output port is the pad cell's pin
   set missing {}
   foreach port [get_ports *] {
-    if {[lsearch -exact $names [get_name $port]] >= 0} {
-      lappend missing [get_name $port]
+    set drivers [list [get_name $port]]
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_name $port]] -filter "direction != input"] {
+      lappend drivers [get_full_name $pin]
+    }
+    foreach driver $drivers {
+      if {[lsearch -exact $names $driver] >= 0} {
+        lappend missing [get_name $port]
+        break
+      }
     }
   }
   return $missing
