@@ -264,13 +264,14 @@ All three inputs pass two-flop synchronizers in the core clock, so the port adds
 Shared read line
 ~~~~~~~~~~~~~~~~
 
-In revision 2, ``spi_miso`` is driven only while the port sends read data, so the board can connect
-other SPI devices to the same line. The pad turns on once the port has seen the eighth rising edge of
+In revision 2, ``spi_miso`` is driven only while the port sends read data, so the board can connect other
+SPI devices to the same line. The pad turns on once the port has seen the eighth rising edge of
 ``spi_sclk`` in an access whose command bit 7 is 1, which is before the eighth falling edge, where bit 31
-starts. It stays on until the port sees ``spi_cs_n`` high. The data it drives is as in release 1.1: bit 31
-to bit 0, then 0 from the fortieth falling edge until the release. The command byte and every write
-leave the line to the board. As for every output, the pad's state is defined only once ``rst_core_n`` has
-been low, which `Resets`_ asks for from power-up.
+starts. It stays on for one core cycle after the port sees ``spi_cs_n`` high. The data it drives is as in
+release 1.1: bit 31 to bit 0, then 0 from the fortieth falling edge until the release. A read cut short
+keeps its last bit on the line until the release, so a line at 1 goes to high impedance with no 0 between.
+The command byte and every write leave the line to the board. As for every output, the pad's state is
+defined only once ``rst_core_n`` has been low, which `Resets`_ asks for from power-up.
 
 .. list-table:: ``spi_miso`` in each state
    :header-rows: 1

@@ -1037,47 +1037,55 @@ Revision 2: shared SPI read line
 --------------------------------
 
 Revision 2 lets the board share ``spi_miso`` with other SPI devices, which release 1.1 cannot do because it
-drives the line at all times. It is made as an ECO on release 1.1's routed layout. The RTL, testbench and
-constraint changes are one patch, ``eco/spi_miso.patch``, which ``make eco_src`` applies to a copy of the
-sources in ``build/eco/src``, so release 1.1's files still rebuild its own database. The interface document
-gives what the pins do in both.
+drives the line at all times. The interface document gives what the pins do in both revisions. Release 1.2
+(run 26) carried revision 2 as an ECO on release 1.1's routed layout, with an enable made of gates, and the
+layout figures below that come from it are marked as run 26's.
 
 Enable of the read line
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``u_pad_spi_miso`` becomes the kit's ``sg13g2_IOPadTriOut16mA``, which has the footprint of the old
-``sg13g2_IOPadOut16mA`` (80 x 180 um) and one more pin, ``c2p_en``, and it stays in its slot of the north row.
-``spi_regs`` drives the enable as ``selected && read_access && bit_count >= 8``, so the pad turns on in the
-cycle after the port sees the eighth rising edge of a read and turns off when the chip select synchronizer
-shows ``spi_cs_n`` high. ``uhp_core`` gates it with ``!test_mode``. Every term comes from a flop that release
-1.1 already has (the second flop of the chip select synchronizer, ``command[7]`` and ``bit_count``), so no flop
-is added. The pad's data input keeps the registered read bit, which clears one cycle after ``selected`` falls,
-so a read cut short on a 1 goes from 1 to high impedance without a 0 pulse. The identity register reads
-0x55485002.
+``u_pad_spi_miso`` is the kit's ``sg13g2_IOPadTriOut16mA``, which has the footprint of
+``sg13g2_IOPadOut16mA`` (80 x 180 um) and one more pin, ``c2p_en``. It keeps release 1.1's slot in the north
+row. The enable comes from the flop ``read_enable`` in ``spi_regs``, which is set while the port is
+selected in the data phase of a read. At the core edge where the port takes the eighth rising edge of
+``spi_sclk`` (``bit_count`` 7 and ``sclk_rise``), ``bit_count`` becomes 8, ``command`` loads the command
+byte, and ``read_enable`` loads that byte's read bit (``shift_in[6]``, which becomes ``command[7]``) and
+``selected``. At every other edge it loads ``selected && command[7] && bit_count >= 8``. ``uhp_core``
+gates the flop's output with ``!test_mode`` before the pad.
+
+The pad therefore turns on in the cycle after the port sees the eighth rising edge of a read, as the
+gates across ``selected``, ``command[7]`` and ``bit_count`` did in release 1.2. It turns off one core cycle
+after the chip select synchronizer shows ``spi_cs_n`` high, which is one cycle later than those gates. The
+enable is a flop because of a write that follows a read. ``command[7]`` still holds the read's 1 through
+the write's command byte, and it falls at the same edge at which ``bit_count`` reaches 8, so the AND of the
+two could pulse high while another device drives the line, which the interface document allows until the
+eighth rising edge of this chip's next read. ``read_enable`` takes the new command's read bit at that edge
+and cannot pulse.
+
+The pad's data input is the registered read bit ``miso_bit``. While ``selected`` is low and ``read_enable``
+is still 1, ``miso_bit`` holds its value, and it clears to 0 only in the cycle after the pad has turned
+off. A read cut short on a 1 therefore goes from 1 to high impedance with no 0 pulse. The identity
+register reads 0x55485002.
 
 The pad stays off through the command byte and through every write, because another device on the bus may
 still be releasing the line when ``spi_cs_n`` falls. Driving only the data phase of a read gives that device
 the whole command byte, at least 750 ns at 10 MHz.
 
-``make eco_synth`` synthesizes the copy with release 1.1's script and settings, 70,577 cells against release
-1.1's 70,135. The mapper restructures logic outside the change as well, so the layout ECO edits release 1.1's
-netlist in place instead of taking this one, and this netlist is the reference that its equivalence check
-compares against.
-
 Test mode and resets
 ~~~~~~~~~~~~~~~~~~~~
 
-The pad is at high impedance whenever ``test_mode`` is 1, in scan shift and in capture. The enable's flops are
-on the core chain, so without the gate the pad would switch between 0, 1 and high impedance at up to 12.5 MHz
-while shifting, and the four-state shift simulation would see an unknown enable until the pattern reached
-those flops. A tester sees ``spi_miso`` at high impedance and masks it. Forcing the pad on in test mode would
-keep the pin observable, but it would drive a shared line during a board test.
+The pad is at high impedance whenever ``test_mode`` is 1, in scan shift and in capture. ``read_enable`` and
+the flops that feed it are on the core chain, so without the gate the pad would switch between 0, 1 and
+high impedance at up to 12.5 MHz while shifting, and the four-state shift simulation would see an unknown
+enable until the pattern reached those flops. A tester sees ``spi_miso`` at high impedance and masks it.
+Forcing the pad on in test mode would keep the pin observable, but it would drive a shared line during a
+board test.
 
 ``rst_core_n`` clears the core at once, in functional mode by the asynchronous assertion of ``reset_sync`` and
-in test mode through its bypass. The chip select synchronizer then reads "not selected" and ``bit_count`` is
-0, so the pad is released within the reset's path delay, without a clock. ``rst_utmi_n``, ``rst_rx_n`` and
-``rst_tx_n`` do not reach ``spi_regs``, so a read goes on unchanged through each of them alone. At power-up
-the pad's state is defined once ``rst_core_n`` is low, which the interface document requires from power-up.
+in test mode through its bypass. ``read_enable`` resets to 0 asynchronously, so the pad is released within
+the reset's path delay, without a clock. ``rst_utmi_n``, ``rst_rx_n`` and ``rst_tx_n`` do not reach
+``spi_regs``, so a read goes on unchanged through each of them alone. At power-up the pad's state is
+defined once ``rst_core_n`` is low, which the interface document requires from power-up.
 
 Timing of the enable
 ~~~~~~~~~~~~~~~~~~~~
@@ -1101,61 +1109,63 @@ The kit's Liberty gives these pad delays at the board load of 5 pF, with 0.1 ns 
      - 3.52 / 3.42 ns (3.40 / 3.25)
      - 1.48 / 1.20 ns (1.44 / 1.13)
 
-``make eco_spi_timing`` times the synthesized copy with ideal clocks and no wire parasitics. It gives the
-pad-to-synchronizer paths and the worst path from a flop through ``c2p_en`` to the line:
+``make spi_timing`` times the synthesized netlist with ideal clocks and no wire parasitics, in both modes
+at both corners. Give ``SPI_TIMING_NETLIST`` and ``SPI_SPEF_DIR`` to time a layout's netlist with its
+extracted parasitics instead. It reports the pad-to-synchronizer paths and the path from ``read_enable``
+through ``c2p_en`` to the line, and it fails if no flop drives the enable:
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Path (``make eco_spi_timing``, synthesized copy)
+   * - Path (``make spi_timing``, synthesized netlist)
      - Slow
      - Fast
-   * - ``spi_cs_n`` to its first synchronizer flop
-     - 1.09 ns
-     - 0.45 ns
-   * - ``spi_sclk`` to its first synchronizer flop
-     - 1.02 ns
-     - 0.42 ns
-   * - Flop through ``c2p_en`` to ``spi_miso``, worst
-     - 5.10 ns
-     - 2.18 ns
-   * - Chip select synchronizer through ``c2p_en`` to ``spi_miso``
-     - 5.07 ns
-     - 2.17 ns
+   * - ``spi_cs_n`` to its first synchronizer flop (t_in)
+     - 1.092 ns
+     - 0.446 ns
+   * - ``spi_sclk`` to its first synchronizer flop (t_in)
+     - 1.021 ns
+     - 0.422 ns
+   * - ``read_enable`` through ``c2p_en`` to ``spi_miso`` (t_enable), the worst path through the enable
+     - 4.467 ns, slack 3.345 ns
+     - 1.904 ns, slack 5.908 ns
    * - Earliest arrival at ``c2p_en`` after a clock edge
-     - 0.44 ns
-     - 0.19 ns
+     - 0.399 ns
+     - 0.173 ns
 
 A change of ``spi_cs_n`` reaches the first synchronizer flop after the input path t_in. The first clock edge
 at least a setup time later takes it, which is at most one core period T (7.8125 ns) later, and the second
-flop passes it one period after that. ``selected`` and the enable follow through gates only. The line is
-therefore released at most t_in + 2T + t_setup + t_enable after ``spi_cs_n`` rises. With the flop's largest
-setup time in the slow Liberty (0.83 ns) that is 1.09 + 15.63 + 0.83 + 5.07 = 22.6 ns at the slow corner. The
-constraints bound t_in and t_enable by one core period each (see below), so no layout that meets them can
-take the release past 7.81 + 15.63 + 0.83 + 7.81 = 32.1 ns, plus the core clock skew of at most 0.6 ns,
-against the 50 ns of the interface document.
+flop passes it one period after that, so ``selected`` falls. ``read_enable`` loads the 0 at the next edge. The
+line is therefore released at most t_in + 3T + t_setup + t_enable after ``spi_cs_n`` rises. With the flop's
+largest setup time in the slow Liberty (0.83 ns) that is 1.09 + 23.44 + 0.83 + 4.47 = 29.8 ns at the slow
+corner. The constraints bound t_in and t_enable by one core period each (see below), so no layout that
+meets them can take the release past 7.81 + 23.44 + 0.83 + 7.81 = 39.9 ns, or 40.5 ns with the core clock
+skew of at most 0.6 ns, against the 50 ns of the interface document.
 
-The eighth rising edge of ``spi_sclk`` passes its synchronizer in the same way, and ``bit_count`` and
-``command`` load at the next edge, so the pad drives at most t_in + 3T + t_setup + t_enable after that edge:
-1.02 + 23.44 + 0.83 + 5.10 = 30.4 ns at the slow corner, and 40.5 ns with the bounds of the constraints and
-the skew. Both are under the 45 ns minimum high time of ``spi_sclk``, so the pad drives before the eighth
-falling edge, and bit 31 follows as in release 1.1. The interface document gives 45 ns as the maximum. The
-earliest turn-on is two core periods after the edge plus the fast enable path, 15.63 + 0.19 + 1.13 = 17.0
-ns, and the interface document gives two core periods, 15.6 ns, as the minimum. The read data keep release
-1.1's path, whose pad arc is 0.12 ns longer on the tri-state pad at the slow corner, inside the 40 ns from a
-falling edge of ``spi_sclk`` to valid data.
+The eighth rising edge of ``spi_sclk`` passes its synchronizer in the same way, and ``bit_count``,
+``command`` and ``read_enable`` load at the next edge, so the pad drives at most t_in + 3T + t_setup +
+t_enable after that edge: 1.02 + 23.44 + 0.83 + 4.47 = 29.8 ns at the slow corner, and 40.5 ns with the
+bounds of the constraints and the skew. Both are under the 45 ns minimum high time of ``spi_sclk``, so the
+pad drives before the eighth falling edge, and bit 31 follows as in release 1.1. The interface document
+gives 45 ns as the maximum. The earliest turn-on is two core periods after the edge plus the fast enable
+path, 15.63 + 0.17 + 1.13 = 16.9 ns, and the interface document gives two core periods, 15.6 ns, as the
+minimum. The read data keep release 1.1's path, whose pad arc is 0.12 ns longer on the tri-state pad at the
+slow corner, inside the 40 ns from a falling edge of ``spi_sclk`` to valid data.
 
-In functional mode the existing maximum delay of one core period to ``spi_miso`` already bounds every path
-through ``c2p_en``, because the pad's Liberty has three-state enable and disable arcs from ``c2p_en`` to
-``pad``. The worst of them has 2.72 ns of slack at the slow corner on the synthesized copy, and the
-constraint's reason now names the enable. In functional mode the hold check to ``spi_miso`` stays cut,
-because the microcontroller samples the line on its own clock, and the earliest figures above take its
-place. In shift mode the case analysis on ``test_mode`` holds ``c2p_en`` at 0, so no timing path reaches
-``spi_miso`` and the maximum delay of functional mode would bound nothing. Sign-off's check that every
-output has a bound failed on that, so in shift mode ``spi_miso`` takes the scan outputs' output delays
-against the core test clock (10 ns and 0 ns). They time nothing today, but they time any later change that
-drives the line while testing.
+In functional mode the maximum delay of one core period to ``spi_miso`` bounds every path through
+``c2p_en``, because the pad's Liberty has three-state enable and disable arcs from ``c2p_en`` to ``pad``.
+The hold check to ``spi_miso`` stays cut, because the microcontroller samples the line on its own clock,
+and the earliest figures above take its place. In shift mode the case analysis on ``test_mode`` holds
+``c2p_en`` at 0, so no timing path reaches ``spi_miso`` and the maximum delay of functional mode would bound
+nothing. Sign-off's check that every output has a bound fails on that, so in shift mode ``spi_miso``
+takes the scan outputs' output delays against the core test clock (10 ns and 0 ns). They time nothing
+today, but they time any later change that drives the line while testing.
+
+Release 1.2's layout (run 26), with the combinational enable, gave these figures with its extracted
+parasitics at the slow corner: ``spi_cs_n`` and ``spi_sclk`` reached their synchronizers in 1.99 ns and
+2.08 ns, and the path from the chip select synchronizer through the enable reached the line in 6.07 ns with
+1.75 ns of slack (2.61 ns at the fast corner). No layout with the enable flop has been timed yet.
 
 Board pull resistors
 ~~~~~~~~~~~~~~~~~~~~
@@ -1175,47 +1185,38 @@ input.
 Verification of revision 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patched testbench models the board's pull-down and a second device on the line. Its ``spi`` run checks
-that the chip leaves the line to the others outside the data phase of its reads, with the line pulled each
-way, also after reads that end on a 1, that the second device's bits read back unharmed, that reads at the
+The testbench models the board's pull-down and a second device on the line. Its ``spi`` run checks that
+the chip leaves the line to the others outside the data phase of its reads, with the line pulled each way,
+also after reads that end on a 1, that the second device's bits read back unharmed, that reads at the
 minimum ``spi_cs_n`` high time of 100 ns return the right data, that the identity reads 0x55485002, and
 that each reset alone in the data phase of a read releases the line (core) or leaves the read intact. The
 shift simulation checks that ``spi_miso`` stays at high impedance in every shift cycle. The testbench's
-README lists these checks and the failures seen on release 1.1's RTL and netlist. These were run on the
-patched copy:
+README lists these checks and the failures seen on release 1.1's RTL and netlist. A pulse of the enable
+between two clock edges cannot show in the RTL simulation, so ``make spi_timing`` checks that a flop drives
+the enable. It fails on release 1.2's netlist, whose enable comes from gates.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Command
-     - Result
-   * - ``make eco_bench``
-     - 12 of 12 runs passed. The runs took 49.9 s of CPU time against 49.4 s for release 1.1's testbench,
-       both measured at once on a loaded machine (the ``spi`` run 2.9 s against 1.9 s). The sign-off bench
-       check on ``build/eco/design.json`` passed with 43 s for the runs, on the same machine.
-   * - ``make eco_xcheck``
-     - passed, no unknown chip output after reset
-   * - ``make eco_scan_shift`` on the layout ECO stage's netlist
-     - passed: chains of 11,252, 832, 298 and 444 flops, ``spi_miso`` at high impedance in every cycle.
-       On release 1.1's routed netlist the new check fails, with ``spi_miso`` driven in all 60,064 cycles.
-   * - ``make eco_spi_timing``
-     - passed in both modes at both corners, with the figures above
-   * - ``make eco_spi_timing`` on the layout ECO stage's netlist and its extracted parasitics
-     - passed in both modes at both corners. At the slow corner the inputs reach their synchronizers in
-       1.99 ns (``spi_cs_n``) and 2.08 ns (``spi_sclk``), and the enable path reaches the line in 6.07 ns
-       with 1.75 ns of slack (2.61 ns at the fast corner), so the line is released at most 24.5 ns after
-       ``spi_cs_n`` rises and driven at most 32.4 ns after the eighth rising edge of ``spi_sclk``.
-   * - ``make eco_equiv``
-     - equivalent (exit 0 in 67 s): the equivalence tool proves the synthesized copy equal to the patched
-       RTL, with scan held off and three-state cells read as value and enable. With ``EQUIV_NETLIST`` naming the
-       layout ECO stage's netlist it proves that one equal to the patched RTL too (exit 0)
+     - What it checks
+   * - ``make bench``
+     - the twelve runs, the ``spi`` run's shared line checks among them
+   * - ``make xcheck``
+     - no unknown chip output after reset, ``spi_miso`` included
+   * - ``make scan_shift``
+     - a pattern through every chain of a layout's netlist, with ``spi_miso`` at high impedance in every
+       cycle. On release 1.1's routed netlist this check fails, with ``spi_miso`` driven in all 60,064 cycles.
+   * - ``make spi_timing``
+     - the figures above, in both modes at both corners
+   * - ``make equiv``
+     - the layout's netlist proved equal to the RTL, with scan held off and three-state cells read as value
+       and enable
 
-A partial sign-off of design, bench, gate-level simulation, coverage and mutants on ``build/eco/design.json``,
-with an early layout of the ECO stage as the final netlist, passed: gate-level simulation 24 of 24 (1,783 s),
-line and branch coverage, and mutants 28 of 30 in all and 18 of 20 in control logic, with release 1.1's
-survivors (0, 17, 97 and 106). The ECO's sign-off configuration proves the final netlist equal to the
-synthesized copy.
+On the sources with the enable flop, ``make bench`` passes 12 of 12 runs, ``make xcheck`` passes and ``make
+spi_timing`` passes in both modes at both corners. ``make scan_shift`` and ``make equiv`` need a layout. The
+shift and the equivalence last passed on release 1.2's layout (run 26), whose enable is made of gates.
 
 Known limitations
 -----------------

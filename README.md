@@ -4,7 +4,7 @@
 
 ![Routed layout of release 1.1 (run 24): memories and the PHY outlined, standard cells grey, pad ring around. Release 1.2 adds 8 cells and the tri-state MISO pad to it (runs/eco_layout.png).](runs/layout.png)
 
-**Status: release 1.2, signed off.** Release 1.2 is commit 351b46d, revision 2 of the chip. It releases `spi_miso` while `spi_cs_n` is high, so that the board's microcontroller can share its SPI bus, and reads 0x55485002 from the identity register (the interface document's SPI port section, the specification's revision 2 sections and the design review's findings 38 to 45). It is a functional ECO on release 1.1's routed and filled database: `make eco` adds 8 cells beside the SPI block, swaps the MISO pad for the kit's tri-state pad in its slot, routes 24 nets again and moves and removes no cell (`runs/023_eco.rst`, `runs/eco_layout.png`, and `runs/eco_pad.png` around the pad). The RTL, testbench and constraint changes are `eco/spi_miso.patch`, which make applies to a copy, so that `make` still rebuilds release 1.1. Its release run (run 26, `runs/026_release.rst`) started from a fresh clone of 46ed328 with an empty build folder, rebuilt release 1.1's layout and the ECO with final DEF files equal byte for byte to those of runs 24 and 25, and `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF PASS on both configurations (`signoff/uhp_chip.toml` with 30 groups passed, `signoff/uhp_chip_eco.toml` with 31, its frozen check against release 1.1 among them), with the project's checks of both layouts passing 13 of 13. At the release commit, which changes no layout input, `signoff run --release` on each configuration ended SIGNOFF PASS (31 groups passed for release 1.1, 32 for the ECO, the record check among them with 21 of 21 figures) and the hand-off views of both layouts were built and read back in 7 of 7 steps each. The sign-off pending list is empty. The figures on this page come from run 26 unless a row says otherwise.
+**Status: release 1.2, signed off.** Release 1.2 is commit 351b46d, revision 2 of the chip. It releases `spi_miso` while `spi_cs_n` is high, so that the board's microcontroller can share its SPI bus, and reads 0x55485002 from the identity register (the interface document's SPI port section, the specification's revision 2 sections and the design review's findings 38 to 45). It is a functional ECO on release 1.1's routed and filled database: the ECO stage added 8 cells beside the SPI block, swapped the MISO pad for the kit's tri-state pad in its slot, routed 24 nets again and moved and removed no cell (`runs/023_eco.rst`, `runs/eco_layout.png`, and `runs/eco_pad.png` around the pad). At 351b46d the RTL, testbench and constraint changes were a patch that make applied to a copy of the sources, and `make signoff` in a clean checkout of that commit rebuilds both layouts. The sources on main hold revision 2 directly, with the read line's enable driven from a flop (the specification's revision 2 sections). Its release run (run 26, `runs/026_release.rst`) started from a fresh clone of 46ed328 with an empty build folder, rebuilt release 1.1's layout and the ECO with final DEF files equal byte for byte to those of runs 24 and 25, and `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF PASS on both configurations (`signoff/uhp_chip.toml` with 30 groups passed, `signoff/uhp_chip_eco.toml` with 31, its frozen check against release 1.1 among them), with the project's checks of both layouts passing 13 of 13. At the release commit, which changes no layout input, `signoff run --release` on each configuration ended SIGNOFF PASS (31 groups passed for release 1.1, 32 for the ECO, the record check among them with 21 of 21 figures) and the hand-off views of both layouts were built and read back in 7 of 7 steps each. The sign-off pending list is empty. The figures on this page come from run 26 unless a row says otherwise.
 
 Earlier releases: release 1.1 is commit b7f2d5e (run 24, `runs/024_release.rst`), with release 1.0's RTL, the taps stage's setup repair for the kit's cell library revision 0.1.4 and bench cases for four more mutants. Release 1.0 is commit 7c6a6d2 (run 21, `runs/020_signoff.rst`). Release 1.1's hand-off views carry pad nets of 1.64 pF from the flow's extraction; release 1.2's carry 0.1645 pF from the bond pad (`runs/handoff.rst`).
 
@@ -46,7 +46,7 @@ The synthesized cell count is sign-off's `size` figure. For release 1.2 it comes
 
 ## What is closed and what is open
 
-Closed in run 26, on both configurations: every sign-off group, among them DRC with no marker (862 rules, the kit's extra ones included), LVS (29 of 29 for release 1.1, 30 of 30 for the ECO), routing with no signal above Metal5 and no router marker, antenna, crossings, equivalence of the final netlist with the synthesized one, the register check against the RTL (12,823 of 12,823 next states proved; for the ECO against the patched RTL), gate-level simulation, electrical limits (19 of 19), slack in both modes at every corner, power, IR drop, coverage (lines 97.4%, branches 96.3%), mutants (29 of 30 caught, 19 of 20 in control logic), the die area goal, the frozen check of the ECO against release 1.1's layout with its goals, and the record of `runs/signoff.csv`. All 13 of the project's own checks passed: the floorplan and scan targets (62.0%), slack and router markers against the pending list, TopMetal2 spacing, clock and lane skew at both corners, DC current density, a four-state run after reset and a shift through all four routed scan chains on release 1.1's layout, and TopMetal2 spacing, the four-state run and the shift through the chains on the ECO's. The hand-off views of both layouts were built and read back in 7 of 7 steps (`runs/handoff.rst`). The strict antenna deck, which also judges the memories' inputs, found no marker on either GDS (`runs/antenna_strict.rst`, outside `make signoff` and CI for its 29 minutes). CI runs the bench, coverage and mutants beside the flow through detailed routing and the taps stage, then the early sign-off, the floorplan, slack and clock checks, proves the final netlist before fill equal to the RTL, applies the revision 2 ECO and proves its netlist equal to the patched RTL.
+Closed in run 26, on both configurations: every sign-off group, among them DRC with no marker (862 rules, the kit's extra ones included), LVS (29 of 29 for release 1.1, 30 of 30 for the ECO), routing with no signal above Metal5 and no router marker, antenna, crossings, equivalence of the final netlist with the synthesized one, the register check against the RTL (12,823 of 12,823 next states proved; for the ECO against the patched RTL), gate-level simulation, electrical limits (19 of 19), slack in both modes at every corner, power, IR drop, coverage (lines 97.4%, branches 96.3%), mutants (29 of 30 caught, 19 of 20 in control logic), the die area goal, the frozen check of the ECO against release 1.1's layout with its goals, and the record of `runs/signoff.csv`. All 13 of the project's own checks passed: the floorplan and scan targets (62.0%), slack and router markers against the pending list, TopMetal2 spacing, clock and lane skew at both corners, DC current density, a four-state run after reset and a shift through all four routed scan chains on release 1.1's layout, and TopMetal2 spacing, the four-state run and the shift through the chains on the ECO's. The hand-off views of both layouts were built and read back in 7 of 7 steps (`runs/handoff.rst`). The strict antenna deck, which also judges the memories' inputs, found no marker on either GDS (`runs/antenna_strict.rst`, outside `make signoff` and CI for its 29 minutes). CI runs the bench, coverage and mutants beside the flow through detailed routing and the taps stage, then the early sign-off, the floorplan, slack and clock checks, and proves the final netlist before fill equal to the RTL. At release 1.2 it also applied the revision 2 ECO and proved its netlist equal to the patched RTL.
 
 Open, and not judged by sign-off:
 
@@ -67,15 +67,15 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI run: sign-off lock, design, bench, coverage and mutants beside the flow at full size through detailed routing and the taps stage, then the early sign-off, the floorplan, slack and clock checks, equivalence, the revision 2 ECO stage and the equivalence of its netlist with the patched RTL |
+| `bash .ci/run` | the CI run: sign-off lock, design, bench, coverage and mutants beside the flow at full size through detailed routing and the taps stage, then the early sign-off, the floorplan, slack and clock checks and the equivalence of the last stage's netlist with the RTL |
 | `make bench` | the twelve testbench runs |
 | `make route` | synthesis to detailed routing in `build/flow` |
 | `make taps` | the memory clock taps set again on the routed layout, on sign-off's extraction (the specification's clock tree section) |
-| `make signoff` | release 1.1 and the revision 2 ECO to GDS, then `signoff run` on `signoff/uhp_chip.toml` and `signoff/uhp_chip_eco.toml` and the project's own checks of both layouts; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make eco` | the revision 2 ECO on release 1.1's finished layout in `build/eco`, from the patched copy of the sources (`eco/spi_miso.patch`) |
-| `make eco_bench`, `make eco_xcheck`, `make eco_scan_shift`, `make eco_equiv`, `make eco_layout_equiv` | the testbench, the four-state run, the shift simulation and the equivalence proofs on the patched copy and the ECO's netlist |
-| `make handoff`, `make handoff_check` | GDS, LEF, Liberty and SPEF at each corner, netlist and the SDC of each mode, and their read-back check; `make eco_handoff` and `make eco_handoff_check` give the same for the ECO's layout, release 1.2 |
-| `make antenna_strict`, `make eco_antenna_strict` | the strict antenna deck on each GDS (about 30 minutes); `make antenna_strict_test` runs it on a bad input |
+| `make signoff` | the layout to GDS, then `signoff run` on `signoff/uhp_chip.toml` and the project's own checks of the layout; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. In a clean checkout of 351b46d it rebuilds release 1.2 |
+| `make xcheck`, `make scan_shift`, `make equiv` | the four-state run after reset, a shift through every chain of a layout's netlist (`SCAN_STAGE`, `place` by default) and the equivalence of a layout's netlist with the RTL (`EQUIV_STAGE`, `place` by default) |
+| `make spi_timing` | timing of the SPI read line's enable in both modes at both corners, on the synthesized netlist, or on a layout's with `SPI_TIMING_NETLIST` and `SPI_SPEF_DIR` (the specification's timing of the enable) |
+| `make handoff`, `make handoff_check` | GDS, LEF, Liberty and SPEF at each corner, netlist and the SDC of each mode, and their read-back check |
+| `make antenna_strict` | the strict antenna deck on the GDS (about 30 minutes); `make antenna_strict_test` runs it on a bad input |
 | `make lane_skew` | the per-lane skew report at each corner, on the sign-off parasitics |
 | `make memory_paths`, `make congestion_map` | SRAM read setup and input hold, and global route overflow by region, for the records |
 | `make layout-picture` | `runs/layout.png` from the routed layout |
