@@ -159,6 +159,12 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# The SPI read line while shifting, released by test mode and held to the scan outputs' budget
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -171,3 +177,8 @@ reason = "scan flops and chains are added in layout; the RTL has the scan ports 
 mode = "func"
 # The PHY's core-supply draw is an estimate for a UTMI+ PHY in high-speed operation, since its Liberty has no power.
 macro_mw.usb_phy = 5.0
+
+# Power at the sustained workload, with the register banks behind clock gates
+[[goal]]
+figure = "power_mw"
+max = 70
