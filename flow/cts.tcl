@@ -12,10 +12,22 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # 0.30 ns apart once routed and extracted, which left no room for the memory taps.
 set_extraction_rules_file $platform/rcx_patterns.rules
 
+# Keep one clock mux for each domain and the forwarded clock's inverter, which the constraints and checks follow
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {u_(core|utmi|rx|tx)_clk_mux\.u_mux$|u_tx_clk_fwd\.} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Build every tree at a fanout of 8 or less, the library's limit
-# Clock muxes and gates are not copied, so each domain keeps the one mux that the constraints and checks follow.
+# A clock gate whose flops spread is copied beside each group of them, so that its branch stays short.
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.1 -no_gate_clones
+  -root_buf sg13g2_buf_16 -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.1 -clone_clock_gates
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {u_(core|utmi|rx|tx)_clk_mux\.u_mux$|u_tx_clk_fwd\.} [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 
 # Read the constraints again so port budgets follow the built trees
 set ::clock_tree_built 1
