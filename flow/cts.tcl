@@ -21,8 +21,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Build every tree at a fanout of 8 or less, the library's limit
 # A clock gate whose flops spread is copied beside each group of them, so that its branch stays short.
-clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.1 -clone_clock_gates
+# The weakest buffer is left out and leaf clusters are kept to 40 um, because the gated branches' leaves
+# drifted up to 0.2 ns once routed and spread the registers over 0.39 ns.
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 -sink_clustering_size 8 -sink_clustering_max_diameter 40 -max_skew 0.05 -clone_clock_gates
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {u_(core|utmi|rx|tx)_clk_mux\.u_mux$|u_tx_clk_fwd\.} [$inst getName]]} {
     $inst setDoNotTouch 0
@@ -472,9 +474,19 @@ memory_clock_taps 0.35 0.02
 detailed_placement
 estimate_parasitics -placement
 
+# Give the memory inputs the taps stage's room as hold margin
+# Once routed, the taps stage moves a memory clock pin up to about 0.2 ns later, which takes that much of
+# its inputs' hold, so the repair holds them against a clock uncertainty of 0.25 ns in place of 0.05 ns.
+set memory_clock_pins {}
+foreach {inst port clock} [memory_ports] {
+  lappend memory_clock_pins [sta::db_to_sta_pin $clock]
+}
+set_clock_uncertainty -hold 0.25 $memory_clock_pins
+
 protect_transmit_lanes
 repair_timing -setup -hold -hold_margin 0.1
 detailed_placement
+unset_clock_uncertainty -hold $memory_clock_pins
 check_placement
 
 # Trim the taps on the legal placement

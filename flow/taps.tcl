@@ -381,12 +381,28 @@ proc change_text {changes} {
 # closer: one memory otherwise went back and forth between two taps each round.
 set changed {}
 
+# Scale each pin's estimates by what its last change did once routed
+# A long tap wire through a crowded gap moved its pin twice as far as the placement estimate said, so the
+# pin went back and forth across its window.
+set predicted {}
+set gains {}
+
 proc choose_changes {figures} {
-  global changed
+  global changed predicted gains
   set chosen {}
   set aims {}
   dict for {name row} [dict get $figures pins] {
     lassign $row clock flops lead flop_time
+    if {[dict exists $predicted $name]} {
+      lassign [dict get $predicted $name] before step used
+      if {abs($step) >= 0.02} {
+        set gain [expr {min(3.0, max(0.5, $used * ($lead - $before) / $step))}]
+        dict set gains $name $gain
+        puts [format "taps: %s moved %.3f ns for an estimate of %.3f ns, later estimates scaled by %.2f" \
+                $name [expr {$lead - $before}] $step $gain]
+      }
+      dict unset predicted $name
+    }
     lassign [lead_window $figures $flop_time 0.5] low high
     if {$lead >= $low && $lead <= $high} {
       continue
@@ -410,6 +426,7 @@ proc choose_changes {figures} {
     lassign [lead_window $figures $flop_time 0.5] inner_low inner_high
     set aim [expr {($low + $high) / 2}]
     set base [memory_lead $clock $flops]
+    set gain [expr {[dict exists $gains $name] ? [dict get $gains $name] : 1.0}]
     lassign [pin_changes $clock] singles pairs first
     set best ""
     set best_error 1e9
@@ -423,7 +440,7 @@ proc choose_changes {figures} {
         break
       }
       foreach changes $group {
-        set expected [expr {$lead + [try_changes $clock $flops $changes] - $base}]
+        set expected [expr {$lead + $gain * ([try_changes $clock $flops $changes] - $base)}]
         set error [expr {abs($expected - $aim)}]
         if {$error < $best_error} {
           set best_error $error
@@ -440,6 +457,7 @@ proc choose_changes {figures} {
             [change_text $changes] $expected]
     lappend chosen $clock $changes
     dict set changed $name [expr {abs($lead - $aim)}]
+    dict set predicted $name [list $lead [expr {$expected - $lead}] $gain]
   }
   estimate_parasitics -placement
   return $chosen
@@ -596,7 +614,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # endpoints under a small margin are repaired here. Each change is chosen on placement estimates counted
 # from the extracted slack, as the tap trim does.
 set setup_margin 0.02
-set repair_rounds 2
+set repair_rounds 4
 set repair_stages 6
 set repair_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set repair_count 0
