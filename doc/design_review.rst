@@ -485,3 +485,101 @@ valid about 766 ns ahead of the eighth falling edge at 10 MHz, and the line rele
      - None in this change. The specification and interface document give the built design's counts,
        after the port change reviewed above.
      - ``checks/floorplan_check.py``.
+
+Review of the clock gating
+--------------------------
+
+Release 2.0 puts the register banks that hold their value in most cycles behind clock gates, to bring the
+power at the sustained workload under 70 mW. The gating plan was reviewed by one reviewer who had only the
+requirements and the plan, with the kit's Liberty and models of ``sg13g2_slgcp_1``, the scan flops and
+``sg13g2_IOPadTriOut16mA``. The reviewer worked an enable's timing at a gate placed early in the tree, a bank
+with a synchronous clear, each domain's reset alone in mid-traffic, the four-state run after reset, scan
+shift and capture, the memory clock taps, the testbench's time and the plan's power arithmetic, and answered
+whether revision 2's ``spi_miso`` enable, a combination of three core flops and ``test_mode``, can drive the
+pad for a moment while another device owns the line. The faults found are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 46
+     - The plan credits each gated flop with almost all of its 5.4 uW. The Liberty's clock pin energy of
+       ``sg13g2_sdfrbpq_1`` with D equal to Q gives 2.75 uW at 128 MHz, so 6,000 flops gated at 10% duty
+       would save 23 mW and miss 70 mW.
+     - high
+     - Not a fault of the power figure that sign-off reports. Its power run reads 5.45 uW of internal power
+       on an idle ungated flop (``u_spi_regs.address_done``) and none on the channel contexts whose gates
+       stay shut, so the saving is taken from sign-off's power run on the gated layout, not from the
+       Liberty's clock pin alone.
+     - Sign-off ``power`` on the release layout, and the before-and-after table in the power record.
+   * - 47
+     - A 10% duty holds only for the core datapath. The USB side is busy for about 121 of the 125 us of a
+       microframe, so banks opened by a shared busy bit save little.
+     - low
+     - Each gate's enable is the OR of its bank's write conditions, taken as exactly as its timing allows.
+       ``checks/gate_activity.py`` lists the share of clock edges each gate passes in sign-off's workload.
+     - ``make gate_activity`` on sign-off's activity.
+   * - 48
+     - Flops next to an SRAM behind a gate move away from the memory's clock tap, which must lead them by
+       0.3 to 0.4 ns. A tap taken below the gate would also gate the memory's clock.
+     - high
+     - The memory ports' access registers, which launch every SRAM input, and the read data registers stay
+       on the free clock. The tree stage never takes a memory clock tap from a net below a gate. A first
+       layout with the memory ports gated put ``u_utmi_tx_buf`` 0.11 ns late against its flops, and its
+       tree stage was stopped.
+     - The tree and taps stages' lead report (12 of 12 pins in the window) and the clock check.
+   * - 49
+     - Rule 5 gives no number. With the gate's clock pin Δ ahead of its flops, an enable has about
+       5.9 ns of logic at Δ = 0.5 ns and 5.6 ns at Δ = 0.9 ns, and Δ grows with the bank's size.
+     - low
+     - The rule is a slack. Every enable comes from flops through a short cone and is timed at the gate's
+       clock pin by the clock gating checks of the flow and of sign-off.
+     - Sign-off ``timing`` (clock gating setup and hold in both modes).
+   * - 50
+     - An enable whose source flops leave reset later than its bank loses the bank's first write.
+     - medium
+     - Every enable comes from flops of the bank's own reset domain. Gates whose banks reset asynchronously
+       also open while the reset is low, so a reset held from power-up clears them in simulation too.
+     - The ``resets`` run (each reset alone in mid-traffic, at the minimum length, from a random start).
+   * - 51
+     - In the kit's models an unknown enable makes the gated clock unknown, and each gated flop whose D
+       differs from Q goes unknown. A behavioural latch would hide that.
+     - low
+     - ``clock_gate`` instantiates the kit's cell in the RTL too, so the four-state run uses the same model.
+       Every enable comes from reset flops.
+     - ``make xcheck`` (four-state run after reset), sign-off ``gatesim``.
+   * - 52
+     - Each gated clock costs the testbench simulator about 4.8 ns a gate a core cycle; 200 gates would
+       take the bench far past its 40 s guideline.
+     - medium
+     - Gates are few and large, one to seven a unit. Merged banks keep each enable the OR of the old ones.
+     - The bench's CPU time in the power record.
+   * - 53
+     - A mutant that widens or forces an enable changes no register value, so no test can catch it.
+     - low
+     - Sign-off replaces a mutant that a proof shows changes no output, which covers a widened enable. A
+       survivor stands in ``signoff/pending`` with its reason.
+     - Sign-off ``mutants``.
+   * - 54
+     - Revision 2's pad enable is ``selected && read_access && bit_count >= 8``. In a write that follows a
+       read, ``command[7]`` falls and ``bit_count`` reaches 8 at the same clock edge, so the AND can pulse
+       high. The interface lets another device drive the line until the eighth rising edge of this chip's
+       next read, so the pulse can meet that device's drive.
+     - high
+     - The enable is a flop, ``read_enable``, which loads the command's read bit at the same edge as the
+       command, so the pad turns on as before. It turns off one core cycle after the port sees
+       ``spi_cs_n`` high, and the read bit is held for that cycle. ``test_mode`` still releases the pad.
+       The reviewer's other case, ``spi_cs_n`` rising 8 ns after the eighth rising edge, breaks the 50 ns
+       from the last falling edge that the interface document asks for.
+     - The ``spi`` run, and ``make spi_timing``, which fails where no flop drives the enable.
+   * - 55
+     - The plan does not say that ``bit_count`` stops while the chip is not selected, so it could count
+       another device's transfer and enable the pad at the next selection.
+     - low
+     - Not a fault of the design: ``bit_count`` is held at 0 while ``spi_cs_n`` is high and stops at 63.
+     - The ``spi`` run, with a second device's transfer between two reads.

@@ -752,6 +752,92 @@ lane's launch flop sits within 100 um of its pad, so the lane skew is set by rou
 The project's own scripts measure core insertion, skew over every sink and lane skew at both corners, and
 fail the sign-off run when one is over.
 
+Clock gating
+------------
+
+The chip must draw at most 70 mW at the sustained workload (see `Sustained workload`_), as sign-off's power
+check reads it at the typical corner. Release 1.2 drew 94.4 mW there, 73 mW of it in registers and clock
+buffers, because only the channel contexts sat behind clock gates while the datapath is busy for about 13 x 128
+of the 16,000 core cycles of a microframe. Release 2.0 clocks most register banks only in the cycles in which
+they can change.
+
+Every gate is a ``clock_gate`` wrapper around the kit's ``sg13g2_slgcp_1``. Its latch is open while the
+clock is low and passes ``enable | scan_en``, so the gated clock has no glitch, and in scan shift every gated
+flop is clocked. The rules are these:
+
+* One gate drives a bank of registers that change on a common condition: a table's field group, a FIFO's
+  words, a held header, a configuration group. Banks are large because the testbench's simulator pays about
+  0.45 s of CPU time for each gated clock over all runs.
+* The enable is the OR of the bank's write conditions, or a coarser term from a flop that covers them where
+  a condition is deep (an OUT table lookup, a 32-way compare). The registers keep their own conditions, so a
+  gated register is written in exactly the cycles it was written before and no latency changes.
+* A synchronous clear is in the enable. A bank whose flops reset asynchronously also opens while its reset
+  is low, because a simulator applies a reset held from power-up only at a clock edge. Every enable comes
+  from flops of the bank's own reset domain.
+* Not gated: synchronizers, reset synchronizers, timers and counters that run most cycles, registers that
+  load in every cycle, the network capture and launch flops beside their pads, the UTMI flops that face the
+  PHY, and the memory ports' access and read data registers. The memory clock taps must lead those by 0.3
+  to 0.4 ns, and a tap taken below a gate would gate the memory's clock with its port. The tree stage
+  takes no tap below a gate.
+
+.. list-table:: Clock gates by unit (the layout's netlist, ``make gating_report``)
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Flops behind them
+   * - ``u_engine.u_order_tracker`` (request table fields, counts and states, ring records, sequence and
+       replay numbers)
+     - 7
+     - 2,704
+   * - ``u_engine.u_channels`` contexts
+     - 20
+     - 2,460
+   * - ``u_engine.u_channels`` states, commands, results and link queue
+     - 4
+     - 1,123
+   * - ``u_framer`` (held headers, header shifter, payload word, frame count)
+     - 4
+     - 806
+   * - ``u_engine.u_parser`` and ``u_engine.u_builder`` (header words, skid, reports, frame records)
+     - 4
+     - 719
+   * - ``u_engine.u_out_slots`` and ``u_engine.u_out_copy`` skid
+     - 2
+     - 640
+   * - ``u_deframer`` (header fields, length, captured status, counters)
+     - 4
+     - 321
+   * - ``u_cmd_fifo`` and ``u_result_fifo`` words
+     - 2
+     - 340
+   * - ``u_utmi_link`` (command queue, current transaction)
+     - 2
+     - 230
+   * - ``u_spi_regs`` (configuration, shift and write data)
+     - 2
+     - 224
+   * - ``u_engine.u_in_stream`` and ``u_engine.u_scheduler``
+     - 2
+     - 66
+   * - Total
+     - 53
+     - 9,633 of 12,827
+
+By domain, 79% of the core's 11,253 flops sit behind a gate, 39% of the utmi domain's 832, 50% of net_rx's
+298 and 61% of net_tx's 444. The memories are clocked freely, and each is selected only for an access. In the
+sustained workload the chip enables read as follows (sign-off's activity on release 1.2's layout, share of
+the run with the enable high, port A then port B of the two-port macros): ``u_utmi_rx_buf`` 36.8% and 8.6%,
+``u_frame_tx0`` and ``u_frame_tx1`` 4.3% and 5.5%, ``u_frame_rx0`` and ``u_frame_rx1`` 2.3% and 0.2%,
+``u_bulk_ring`` 8.6%, the order tracker's records 0.07%, ``u_slot_table`` 0.05%, ``u_desc_mirror`` under
+0.01%, and ``u_intr_ring`` and ``u_utmi_tx_buf`` never.
+
+The tree builder puts each gate's flops on a branch below it and balances the gated branches against the
+free ones, the memory clock taps included. It copies a gate whose flops spread, beside each group of them.
+The enable's setup is checked at the gate's clock pin, which lies up to about 0.8 ns ahead of its flops, and
+sign-off checks it in both modes. ``make gate_activity`` lists the share of clock edges that each gate
+passes in sign-off's workload.
+
 Power grid
 ----------
 
