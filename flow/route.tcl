@@ -46,6 +46,25 @@ foreach west $macros {
   }
 }
 
+# Put a diode beside each clock mux's test clock input
+# The test clock nets are kept from repair from the placement on, and the antenna repair inserts no diode, so
+# the utmi test clock's Metal5 wire from its pad broke the antenna ratio at its mux (208.8 against 200).
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+foreach domain {core utmi rx tx} {
+  set net [[[$block findInst u_pad_test_clk_$domain] findITerm p2c] getNet]
+  set mux [$block findInst u_core.u_${domain}_clk_mux.u_mux]
+  set cell [odb::dbInst_create $block $diode test_clock_diode_$domain]
+  $net setDoNotTouch 0
+  [$cell findITerm A] connect $net
+  $net setDoNotTouch 1
+  lassign [$mux getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
 # Route globally, repair on the routes' wires, then route again around the moved cells
 global_route -congestion_report_file $build/reports/route.congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
