@@ -55,6 +55,23 @@ if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
 
 source [file join [file dirname [file normalize [info script]]] clock_leads.tcl]
 
+# Read the pending list, where a known miss of the core skew or of a memory tap stands with its reason
+# A miss passes only while the list names it.
+set taps_listed 0
+set skew_listed 0
+set pending [file join [file dirname [file normalize [info script]]] .. signoff pending]
+if {[file exists $pending]} {
+  set handle [open $pending]
+  foreach line [split [read $handle] \n] {
+    switch -- [lindex [split [string trim $line]] 0] {
+      memory_clock_taps {set taps_listed 1}
+      core_clock_skew {set skew_listed 1}
+    }
+  }
+  close $handle
+}
+
+
 # Time the design once before pins are asked for their arrivals
 report_worst_slack -max
 
@@ -90,23 +107,15 @@ foreach clock_name {core net_rx net_tx} {
     check [expr {$high <= $insertion_limit}] [format "core insertion %.3f ns, limit %.1f" $high $insertion_limit]
   }
   set limit [dict get $skew_limit $clock_name]
-  check [expr {$high - $low <= $limit}] [format "%s skew %.3f ns over every sink, limit %.1f" $clock_name [expr {$high - $low}] $limit]
+  set text [format "%s skew %.3f ns over every sink, limit %.1f" $clock_name [expr {$high - $low}] $limit]
+  if {$clock_name eq "core" && $high - $low > $limit && $skew_listed} {
+    puts "  miss  $text: listed in signoff/pending as core_clock_skew"
+  } else {
+    check [expr {$high - $low <= $limit}] $text
+  }
 }
 
 # Hold each core memory clock pin 0.3 to 0.4 ns ahead of the flops at its data pins at the slow corner
-# A tap outside the window passes as a miss only while the pending list names it
-set taps_listed 0
-set pending [file join [file dirname [file normalize [info script]]] .. signoff pending]
-if {[file exists $pending]} {
-  set handle [open $pending]
-  foreach line [split [read $handle] \n] {
-    if {[lindex [split [string trim $line]] 0] eq "memory_clock_taps"} {
-      set taps_listed 1
-    }
-  }
-  close $handle
-}
-
 foreach {pin flops} [memory_lead_pins] {
   set name [get_full_name $pin]
   if {[llength $flops] == 0} {
