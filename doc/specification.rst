@@ -833,9 +833,13 @@ the run with the enable high, port A then port B of the two-port macros): ``u_ut
 0.01%, and ``u_intr_ring`` and ``u_utmi_tx_buf`` never.
 
 The tree builder puts each gate's flops on a branch below it and balances the gated branches against the
-free ones, the memory clock taps included. It copies a gate whose flops spread, beside each group of them.
-The enable's setup is checked at the gate's clock pin, which lies up to about 0.8 ns ahead of its flops, and
-sign-off checks it in both modes. ``make gate_activity`` lists the share of clock edges that each gate
+free ones, the memory clock taps included. It may copy a gate whose flops spread beside each group of them,
+and made no copy in runs 27 and 28. The tree uses no ``sg13g2_buf_2`` and keeps leaf clusters to 40 um,
+because the gated branches' weak leaves drifted up to 0.2 ns once routed. The enable's setup is checked at
+the gate's clock pin, which lies up to about 0.8 ns ahead of its flops, and sign-off checks it in both
+modes. On run 28's layout the gated core's registers lie 0.341 ns apart at the slow corner, against 0.289 ns
+for release 1.2's tree, which leaves the memory taps little room inside the 0.6 ns skew (see the run's
+record). ``make gate_activity`` lists the share of clock edges that each gate
 passes in sign-off's workload.
 
 Power grid

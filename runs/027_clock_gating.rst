@@ -212,3 +212,38 @@ rtl) of the first gated layout passed every group but ``sdc``, which missed the 
 The tree builder made no copy of a gate. In both layouts the latest registers are the out-slot table's
 bank (up to 0.2 ns after the mean, its gate placed three levels down the trunk with four levels below it)
 and one leaf of five flops, and the earliest sinks are ``u_frame_tx1``'s clock pin and the context banks.
+
+Tree settings
+-------------
+
+Two trials from the same placement (the working tree of bc7cb65) changed only the tree stage:
+
+.. list-table:: Taps stage, slow corner, kit Liberty 0.1.4
+   :header-rows: 1
+
+   * - Tree
+     - Setup
+     - Hold
+     - Core skew
+     - Registers alone
+     - Leads outside
+   * - without ``sg13g2_buf_2``
+     - +0.113 ns
+     - +0.066 ns
+     - 0.631 ns
+     - 0.389 ns
+     - 0
+   * - without ``sg13g2_buf_2``, leaf clusters of 40 um, skew bound 0.05 ns
+     - -0.043 ns
+     - -0.032 ns
+     - 0.667 ns
+     - 0.285 ns
+     - 1
+
+The second spread the registers least, but the taps stage then sent ``u_bulk_ring``'s pin back and forth
+across its window (0.238, 0.488, 0.205 ns), because its long tap wire moved twice as far once routed as the
+placement estimate said, and the trim of ``u_utmi_tx_buf``'s pin 0.17 ns later broke its inputs' hold at the
+slow corner. The taps stage now scales each pin's estimates by what its last change did; on the same
+database it ended with every lead in its window and the core skew at 0.566 ns. The tree stage now holds the
+memory inputs against 0.25 ns of hold uncertainty in its repair. 13cb8d6 takes the second tree, the scaled
+estimates and four setup repair rounds in the taps stage (run 28).

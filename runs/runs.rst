@@ -249,3 +249,23 @@ this table give the cause and fix of each run that decided something.
      - 0
      - 1,501,891
      - `026_release.rst <026_release.rst>`_
+   * - 27
+     - 9f50f83, clock gating (first gated layouts)
+     - GDS, sign-off power and a partial sign-off
+     - -0.047 (0.1.4)
+     - -0.185
+     - +0.012 (0.1.4)
+     - 895
+     - 0
+     - 1,537,002
+     - `027_clock_gating.rst <027_clock_gating.rst>`_
+   * - 28
+     - c90d711, release 2.0 candidate (clock gating)
+     - GDS, whole sign-off (failed antenna), project checks 7 of 9
+     - +0.197 (sign-off)
+     - 0
+     - +0.107 (sign-off)
+     - 883
+     - 0
+     - 1,602,728
+     - `028_signoff.rst <028_signoff.rst>`_

@@ -2,24 +2,53 @@
 
 `uhp_chip` is the device end of a USB 2.0 KVM extender, built in IHP SG13G2 with a 128 MHz core. It runs a local high-speed USB host through a UTMI+ Level 3 PHY (a black-box macro) and ships every transaction result to a remote virtual root hub as a raw Ethernet frame on an 8-bit forwarded-clock port; the remote's requests come back the same way. A board microcontroller configures it over SPI. The chip has four asynchronous clock domains (core 128 MHz, utmi 30 MHz, net_rx and net_tx 100 MHz), 12 SRAMs, a pad ring and full scan. It is one flat level, so flat timing across levels of a hierarchy does not apply.
 
-![Routed layout of release 1.1 (run 24): memories and the PHY outlined, standard cells grey, pad ring around. Release 1.2 adds 8 cells and the tri-state MISO pad to it (runs/eco_layout.png).](runs/layout.png)
+![Routed layout of f7505b6, the release 2.0 candidate with clock gating (make layout-picture): memories and the PHY outlined, standard cells grey, pad ring around.](runs/layout.png)
 
-**Status: release 1.2, signed off.** Release 1.2 is commit 351b46d, revision 2 of the chip. It releases `spi_miso` while `spi_cs_n` is high, so that the board's microcontroller can share its SPI bus, and reads 0x55485002 from the identity register (the interface document's SPI port section, the specification's revision 2 sections and the design review's findings 38 to 45). It is a functional ECO on release 1.1's routed and filled database: the ECO stage added 8 cells beside the SPI block, swapped the MISO pad for the kit's tri-state pad in its slot, routed 24 nets again and moved and removed no cell (`runs/023_eco.rst`, `runs/eco_layout.png`, and `runs/eco_pad.png` around the pad). At 351b46d the RTL, testbench and constraint changes were a patch that make applied to a copy of the sources, and `make signoff` in a clean checkout of that commit rebuilds both layouts. The sources on main hold revision 2 directly, with the read line's enable driven from a flop (the specification's revision 2 sections). Its release run (run 26, `runs/026_release.rst`) started from a fresh clone of 46ed328 with an empty build folder, rebuilt release 1.1's layout and the ECO with final DEF files equal byte for byte to those of runs 24 and 25, and `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF PASS on both configurations (`signoff/uhp_chip.toml` with 30 groups passed, `signoff/uhp_chip_eco.toml` with 31, its frozen check against release 1.1 among them), with the project's checks of both layouts passing 13 of 13. At the release commit, which changes no layout input, `signoff run --release` on each configuration ended SIGNOFF PASS (31 groups passed for release 1.1, 32 for the ECO, the record check among them with 21 of 21 figures) and the hand-off views of both layouts were built and read back in 7 of 7 steps each. The sign-off pending list is empty. The figures on this page come from run 26 unless a row says otherwise.
+**Status: release 1.2 is the signed-off release; release 2.0 is not signed off yet.** Release 2.0 is the next spin: release 1.2's function (revision 2, identity 0x55485002) with the register banks that hold their value in most cycles behind clock gates, to bring the power at the sustained workload to at most 70 mW. Main holds it. 53 gates drive 9,633 of the 12,827 flops (79% of the core's), and each register is written in exactly the cycles it was before (the specification's clock gating section, `runs/027_clock_gating.rst`). The revision 2 sources are main's own now, the SPI read line's enable is a flop (design review finding 54), and the revision 2 ECO has left the build. Run 28 (`runs/028_signoff.rst`) signed off a fresh clone of c90d711 at 51.85 mW, against 94.4 mW for release 1.2: every sign-off group passed but `antenna`, on one test clock net, and the project's clock check failed two memory clock leads (0.258 and 0.298 ns against 0.3 to 0.4). f7505b6 mends the antenna net with a diode, and a partial sign-off of its layout passed `antenna` and the other groups it ran. On that layout every memory lead is in its window, but the core skew reads 0.618 ns at the slow corner against 0.6, which `signoff/pending` lists (`core_clock_skew`), since the gated core's registers lie 0.29 to 0.39 ns apart once routed against 0.29 ns before. `signoff run --release`, the hand-off views and a whole sign-off of the final commit from a clean checkout have not run for release 2.0. Figures in the first table below come from run 28 unless a row names f7505b6's layout.
+
+**Release 1.2** is commit 351b46d, revision 2 of the chip, signed off by run 26 (`runs/026_release.rst`): a functional ECO on release 1.1's routed database that releases `spi_miso` while `spi_cs_n` is high (8 cells added, the MISO pad swapped in its slot, 24 nets routed again; `runs/023_eco.rst`, `runs/eco_layout.png`, `runs/eco_pad.png`). `make signoff` in a clean checkout of 351b46d rebuilds release 1.1's layout and the ECO and signs both off; run 26 did that and ended SIGNOFF PASS on both configurations, with the project's checks 13 of 13, and `signoff run --release` passed on both at 351b46d, with the hand-off views read back in 7 of 7 steps. The second table below gives its figures.
 
 Earlier releases: release 1.1 is commit b7f2d5e (run 24, `runs/024_release.rst`), with release 1.0's RTL, the taps stage's setup repair for the kit's cell library revision 0.1.4 and bench cases for four more mutants. Release 1.0 is commit 7c6a6d2 (run 21, `runs/020_signoff.rst`). Release 1.1's hand-off views carry pad nets of 1.64 pF from the flow's extraction; release 1.2's carry 0.1645 pF from the bond pad (`runs/handoff.rst`).
 
 **Die and floorplan.** The die is 2,852 um square (8.134e6 um2, under the goal of 8.15e6), and the core 2,211.8 x 2,211.3 um (4.89 mm2) at a starting utilization of 62.0%. Ten memories stand in facing pairs along the north and south core edges, the two UTMI buffers in a column along the west edge beside the PHY, and the network lane flops in a strip along the east edge (`runs/014_floorplan_square.rst`, `runs/015_die_goal.rst`).
 
-**RTL after the freeze.** The RTL was frozen at fd87108. The freeze was lifted for four changes, each with its reason and check:
+**RTL after the freeze.** The RTL was frozen at fd87108. The freeze was lifted for five changes, each with its reason and check:
 
 - a port change for the die area goal: the two core scan chains became one, so the scan ports are `scan_in[3:0]` and `scan_out[3:0]`, and the north side lost its I/O supply pair, which leaves 27 north pads (7f1d9d3);
 - the scheduler's periodic priority: a due periodic pick dropped for want of room in the link's command queue takes the next room ahead of bulk and control for the first 100 us of each microframe, because the bench run `priority` showed an interrupt poll 52.7 us after its SOF on the frozen RTL (0736a79, mended after review in 0aadd5d, with the bench run `waiting_out`);
 - reset qualification of every concurrent assertion, and the host channels' arrays packed so that the register check pairs their registers by name (1c86834, 843e3d7). The synthesized netlist of the first is byte for byte unchanged, and the equivalence tool proves the second equal to the netlist before it.
 - the host channels' seven one-bit state arrays packed as well, because the register check's reader numbers the bits of an unpacked array from its last element and so paired channel k with channel 19 - k, reading 295 next states as different on run 18 (706c79e). The synthesized netlist is byte for byte unchanged (`runs/register_check.rst`).
+- release 2.0: revision 2 in main's sources, its read line enable from a flop, and the clock gates (8d0ce4d, 617eb1a, ca20cf8, 9f50f83). The testbench lock holds revision 2's testbench. The bench passes 12 of 12 and the four-state run passes on the gated RTL, and sign-off proves each layout's netlist equal to its RTL (`runs/027_clock_gating.rst`).
 
 ## Targets and results
 
-Slow is 1.08 V and 125 C, fast 1.32 V and -40 C. Every figure below is from run 26, on release 1.2's layout (the ECO configuration) unless the row names release 1.1's, whose figures in run 26 equal run 24's.
+Slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
+
+### Release 2.0 candidate (run 28, c90d711, not signed off)
+
+| Target (specification) | Measured | Source |
+|---|---|---|
+| Power at the sustained workload at most 70 mW | 51.85 mW (registers 15.1, clock network 15.5, pads 11.1, memories and PHY 8.7, logic 1.4), against 94.4 mW for release 1.2 | sign-off `power` and `goals` |
+| Core clock 7.8125 ns at the slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.197 ns, both modes, all corners; +0.025 ns on the kit's cell library revision 0.1.4 (taps stage) | sign-off `slack` |
+| Hold, 50 ps uncertainty, slow and fast corners | +0.107 ns | same |
+| Clock gates' setup and hold in both modes | passed | sign-off `slack` |
+| Latency at most 330.415 ns; at least 13 bulk transactions per microframe | 180.35 ns; 13, also with random payload | sign-off `bench` |
+| Core clock insertion at most 3.5 ns | 2.935 / 1.341 ns (slow / fast) | `make clock_check` |
+| Core clock skew at most 0.6 ns over every sink | 0.589 / 0.325 ns, registers alone 0.341 ns at slow; f7505b6's layout 0.618 ns at slow, **listed miss** | same |
+| SRAM clock pins 0.3 to 0.4 ns ahead of their flops (slow) | 10 of 12, `u_bulk_ring` 0.258 ns and `u_frame_tx1` 0.298 ns **missed**; f7505b6's layout 12 of 12 | same |
+| Network clock skew at most 0.5 ns; lane skew within 0.6 ns | net_rx 0.080 ns, net_tx 0.067 ns; lanes 0.029 / 0.090 ns (receive / transmit, slow) | same |
+| Revision 2: `spi_miso` released within 50 ns after `spi_cs_n` rises, driven before bit 31 | released at most 31.6 ns after `spi_cs_n` rises, driven at most 31.2 ns after the eighth rising edge (slow, sign-off parasitics) | `make spi_timing` |
+| Starting utilization 62%; die area at most 8.15e6 um2 | 62.0%; 8.134e6 um2 | `checks/floorplan_check.py`, sign-off `goals` |
+| Static IR drop at most 3% per rail | 0.39% on VDD | sign-off `ir` |
+| DRC and LVS | 0 markers; 30 of 30 | sign-off `drc`, `lvs` |
+| Antenna | failed on one test clock net (208.8 against 200); passed on f7505b6's layout | sign-off `antenna` |
+| Four-state run after reset; shift through every chain | passed; four chains of 11,253, 832, 298 and 444 flops | `make signoff` project checks |
+| Mutants and coverage | 27 of 30 and 18 of 20 caught (survivors in `tb/README.rst`); lines 97.4%, branches 95.8% | sign-off `mutants`, `coverage` |
+| Planned size about 95,000 cells | 70,084 synthesized, 94,168 after layout | sign-off `size`, `placement` |
+
+### Release 1.2 (run 26, 351b46d, signed off)
+
+Every figure below is from run 26, on release 1.2's layout (the ECO configuration) unless the row names release 1.1's, whose figures in run 26 equal run 24's.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -46,6 +75,16 @@ The synthesized cell count is sign-off's `size` figure. For release 1.2 it comes
 
 ## What is closed and what is open
 
+Release 2.0, in run 28 on c90d711: every sign-off group but `antenna` passed (DRC with no marker, LVS 30 of 30, equivalence, the register check, gate-level simulation, crossings, slack in both modes at every corner with the clock gates' checks, power, IR drop, electrical limits, coverage, mutants, the goals with power among them), and the project's checks passed 7 of 9 (the verdict and the slow corner's memory leads failed). Open for release 2.0:
+
+- The antenna fix (f7505b6) has passed a partial sign-off only; no whole sign-off of the final commit from a clean checkout has run, nor `signoff run --release`, `make handoff`, `make handoff_check` or `make handoff_board` on its layout.
+- Core skew and memory leads: the gated core's registers spread 0.29 to 0.39 ns once routed over six layouts, so the 0.6 ns core skew and the 0.3 to 0.4 ns memory leads were not both met on one layout. Run 28 met the skew (0.589 ns) and missed two leads; f7505b6's layout met every lead and misses the skew at 0.618 ns, which `signoff/pending` lists as `core_clock_skew`. The tree builder made no copy of a gate.
+- Setup on the kit's cell library revision 0.1.4 is +0.025 ns on run 28's taps stage (+0.011 ns on f7505b6's), from OpenROAD on sign-off's extraction, not a sign-off figure.
+- Mutant survivors 4, 17 and 27 (all) and 94 and 108 (control), each with its reason in `tb/README.rst`. The testbench is locked for this release, so their cases come after it. The bench runs took 35.2 s in run 28's sign-off, against the 40 s guideline.
+- Global route overflow on run 28's placement: 883 gcell edges, 80 in the gaps between memories (finding 15 unmet; `runs/congestion_028.png`).
+
+Release 1.2, in run 26:
+
 Closed in run 26, on both configurations: every sign-off group, among them DRC with no marker (862 rules, the kit's extra ones included), LVS (29 of 29 for release 1.1, 30 of 30 for the ECO), routing with no signal above Metal5 and no router marker, antenna, crossings, equivalence of the final netlist with the synthesized one, the register check against the RTL (12,823 of 12,823 next states proved; for the ECO against the patched RTL), gate-level simulation, electrical limits (19 of 19), slack in both modes at every corner, power, IR drop, coverage (lines 97.4%, branches 96.3%), mutants (29 of 30 caught, 19 of 20 in control logic), the die area goal, the frozen check of the ECO against release 1.1's layout with its goals, and the record of `runs/signoff.csv`. All 13 of the project's own checks passed: the floorplan and scan targets (62.0%), slack and router markers against the pending list, TopMetal2 spacing, clock and lane skew at both corners, DC current density, a four-state run after reset and a shift through all four routed scan chains on release 1.1's layout, and TopMetal2 spacing, the four-state run and the shift through the chains on the ECO's. The hand-off views of both layouts were built and read back in 7 of 7 steps (`runs/handoff.rst`). The strict antenna deck, which also judges the memories' inputs, found no marker on either GDS (`runs/antenna_strict.rst`, outside `make signoff` and CI for its 29 minutes). CI runs the bench, coverage and mutants beside the flow through detailed routing and the taps stage, then the early sign-off, the floorplan, slack and clock checks, and proves the final netlist before fill equal to the RTL. At release 1.2 it also applied the revision 2 ECO and proved its netlist equal to the patched RTL.
 
 Open, and not judged by sign-off:
@@ -54,7 +93,7 @@ Open, and not judged by sign-off:
 - The bond pads meet their I/O cells where the kit's recommended pad rules (Pad.fR, with Pad.d1R, Pad.kR and Pad.gR) want a gap: 876 markers inside the pad cells, which sign-off does not count. Overlapping the pad with the cell broke Pad.gR and the TopVia2 enclosure; a gap with a bridge broke the router's maximum width rule and extraction. The `--release` runs leave the kit's extra DRC rules out for a design of over 10,000 cells; the `make signoff` runs ran them and found no marker.
 - Mutants 17 (all) and 106 (control) survive. Each changes nothing the pins can see, for the reasons that `tb/README.rst` gives. The bench's twelve runs take 31 to 48 s of CPU time, by the machine's load, against sign-off's guideline of 40 s. Sign-off gave no note on their time in run 26 (35.3 s and 25.8 s of simulation). The cover points that show the runs for mutants 0 and 97 reach their cases are bound in by `tb/run.sh` (`make bench`) only, because sign-off's bench must not reach inside the chip.
 - Sign-off times the standard cells with the ORFS platform's copy of the kit's Liberty (revision 0.1.3), and the flow with the kit's own (revision 0.1.4), which adds each input pin's capacitance range (the specification's section on cell library revisions). Release 1.1 meets setup on both, but its slack on revision 0.1.4 (+0.036 ns) is the taps stage's, from OpenROAD on sign-off's extraction, and not a sign-off figure. It was not measured again on the ECO's layout.
-- The hand-off SPEF's 52 pad nets are a model: each carries its bond pad's capacitance from the technology LEF (0.1645 pF before the corner's scaling), which lies between the Metal2 plate alone (0.101 pF) and all six plates counted apart (0.345 pF). Sign-off's extraction has no pad nets, and no field solver was run. Release 1.1's views carry 1.64 pF from the flow's extraction, which counts each of the bond pad's stacked plates against the substrate; with them, flat timing under the SDC's board drive read the transmit lanes' hold at slow as -0.435 ns, and with the model +0.866 ns (on release 1.1's layout, `runs/handoff.rst`). Flat timing under the board drive was not run on release 1.2's views.
+- The hand-off SPEF's 52 pad nets are a model: each carries its bond pad's capacitance from the technology LEF (0.1645 pF before the corner's scaling), which lies between the Metal2 plate alone (0.101 pF) and all six plates counted apart (0.345 pF). Sign-off's extraction has no pad nets, and no field solver was run. Release 1.1's views carry 1.64 pF from the flow's extraction, which counts each of the bond pad's stacked plates against the substrate; with them, flat timing under the SDC's board drive read the transmit lanes' hold at slow as -0.435 ns, and with the model +0.866 ns (on release 1.1's layout, `runs/handoff.rst`). `make handoff_board` times release 1.2's views flat under the board drive at both corners: every group passes, transmit hold at slow +0.866 ns (`runs/handoff.rst`).
 - The route stage's summary reads a hold miss of 0.339 ns on the forwarded transmit lanes at the slow corner, because the router's extraction puts each bond pad on its port's net. The taps stage reads +0.911 ns on the same path with sign-off's extraction, and the flow checks read the taps stage's summary.
 - The routed repair runs without its limit repair, which stopped the layout tool with an internal error in run 17 (`tools/README.rst`), so slew and capacitance limits rest on the margins kept in the repair on global routes. The route stage now fails if that session stops at all.
 - The PHY views are assumptions, and no capture patterns exist for scan (`doc/integration.rst`).
@@ -75,6 +114,8 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 | `make xcheck`, `make scan_shift`, `make equiv` | the four-state run after reset, a shift through every chain of a layout's netlist (`SCAN_STAGE`, `place` by default) and the equivalence of a layout's netlist with the RTL (`EQUIV_STAGE`, `place` by default) |
 | `make spi_timing` | timing of the SPI read line's enable in both modes at both corners, on the synthesized netlist, or on a layout's with `SPI_TIMING_NETLIST` and `SPI_SPEF_DIR` (the specification's timing of the enable) |
 | `make handoff`, `make handoff_check` | GDS, LEF, Liberty and SPEF at each corner, netlist and the SDC of each mode, and their read-back check |
+| `make handoff_board` | flat timing of the hand-off views under the board drive at both corners, each in a session of its own |
+| `make gating_report`, `make gate_activity` | flops behind clock gates by domain and each gate's spread on a stage's layout, and the share of clock edges each gate passed in sign-off's workload |
 | `make antenna_strict` | the strict antenna deck on the GDS (about 30 minutes); `make antenna_strict_test` runs it on a bad input |
 | `make lane_skew` | the per-lane skew report at each corner, on the sign-off parasitics |
 | `make memory_paths`, `make congestion_map` | SRAM read setup and input hold, and global route overflow by region, for the records |
