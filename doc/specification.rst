@@ -1255,7 +1255,10 @@ today, but they time any later change that drives the line while testing.
 Release 1.2's layout (run 26), with the combinational enable, gave these figures with its extracted
 parasitics at the slow corner: ``spi_cs_n`` and ``spi_sclk`` reached their synchronizers in 1.99 ns and
 2.08 ns, and the path from the chip select synchronizer through the enable reached the line in 6.07 ns with
-1.75 ns of slack (2.61 ns at the fast corner). No layout with the enable flop has been timed yet.
+1.75 ns of slack (2.61 ns at the fast corner). Run 28's layout, with the enable flop and the clock gates,
+gave 1.88 ns and 1.45 ns to the synchronizers and 5.46 ns from the enable flop to the line with 2.35 ns of
+slack (5.54 ns at the fast corner), so the line is released at most 1.88 + 23.44 + 0.83 + 5.46 = 31.6 ns
+after ``spi_cs_n`` rises and driven at most 1.45 + 23.44 + 0.83 + 5.46 = 31.2 ns after the eighth rising edge.
 
 Board pull resistors
 ~~~~~~~~~~~~~~~~~~~~
@@ -1305,8 +1308,8 @@ the enable. It fails on release 1.2's netlist, whose enable comes from gates.
        and enable
 
 On the sources with the enable flop, ``make bench`` passes 12 of 12 runs, ``make xcheck`` passes and ``make
-spi_timing`` passes in both modes at both corners. ``make scan_shift`` and ``make equiv`` need a layout. The
-shift and the equivalence last passed on release 1.2's layout (run 26), whose enable is made of gates.
+spi_timing`` passes in both modes at both corners. On run 28's layout the shift passed through all four
+chains, and sign-off proved the layout's netlist equal to the synthesized one and to the RTL.
 
 Known limitations
 -----------------
