@@ -123,8 +123,36 @@ them in the gaps between memories (136), 54 in the corridor between ``u_utmi_rx_
 and 26 between ``u_utmi_tx_buf`` and ``u_completion_rec``; 52 more lie beside the PHY. The design review's
 finding 15 asks for none in the gaps, so it stays unmet. The router finished with no marker.
 
+Hand-off views
+--------------
+
+In the same folder, ``make handoff`` built the views of run 28's layout, ``make handoff_check`` read them back
+in 7 of 7 steps, and ``make handoff_board`` timed them flat under the board drive (kit Liberty 0.1.4, hand-off
+SPEF, propagated clocks), with no negative slack at either corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slow
+     - Fast
+   * - core setup
+     - +0.026 ns (``offer_ctl_remaining[7]``)
+     - +4.471 ns
+   * - core hold
+     - +0.286 ns
+     - +0.084 ns
+   * - transmit lanes (``net_tx_fwd``) setup / hold
+     - +1.258 / +0.932 ns
+     - +1.518 / +1.308 ns
+   * - receive inputs setup / hold
+     - +1.798 / +1.438 ns
+     - +2.081 / +2.006 ns
+   * - utmi, net_rx, net_tx hold
+     - +0.385 / +0.386 / +0.388 ns
+     - +0.105 / +0.105 / +0.110 ns
+
 Not run
 -------
 
-``signoff run --release``, the hand-off views and their checks, and a whole sign-off of f7505b6 from a clean
-checkout. ``runs/signoff.csv`` keeps release 1.2's figures, because run 28 did not sign off.
+``signoff run --release``, and a whole sign-off of f7505b6 from a clean checkout with its hand-off views. ``runs/signoff.csv`` keeps release 1.2's figures, because run 28 did not sign off.

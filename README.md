@@ -4,7 +4,7 @@
 
 ![Routed layout of f7505b6, the release 2.0 candidate with clock gating (make layout-picture): memories and the PHY outlined, standard cells grey, pad ring around.](runs/layout.png)
 
-**Status: release 1.2 is the signed-off release; release 2.0 is not signed off yet.** Release 2.0 is the next spin: release 1.2's function (revision 2, identity 0x55485002) with the register banks that hold their value in most cycles behind clock gates, to bring the power at the sustained workload to at most 70 mW. Main holds it. 53 gates drive 9,633 of the 12,827 flops (79% of the core's), and each register is written in exactly the cycles it was before (the specification's clock gating section, `runs/027_clock_gating.rst`). The revision 2 sources are main's own now, the SPI read line's enable is a flop (design review finding 54), and the revision 2 ECO has left the build. Run 28 (`runs/028_signoff.rst`) signed off a fresh clone of c90d711 at 51.85 mW, against 94.4 mW for release 1.2: every sign-off group passed but `antenna`, on one test clock net, and the project's clock check failed two memory clock leads (0.258 and 0.298 ns against 0.3 to 0.4). f7505b6 mends the antenna net with a diode, and a partial sign-off of its layout passed `antenna` and the other groups it ran. On that layout every memory lead is in its window, but the core skew reads 0.618 ns at the slow corner against 0.6, which `signoff/pending` lists (`core_clock_skew`), since the gated core's registers lie 0.29 to 0.39 ns apart once routed against 0.29 ns before. `signoff run --release`, the hand-off views and a whole sign-off of the final commit from a clean checkout have not run for release 2.0. Figures in the first table below come from run 28 unless a row names f7505b6's layout.
+**Status: release 1.2 is the signed-off release; release 2.0 is not signed off yet.** Release 2.0 is the next spin: release 1.2's function (revision 2, identity 0x55485002) with the register banks that hold their value in most cycles behind clock gates, to bring the power at the sustained workload to at most 70 mW. Main holds it. 53 gates drive 9,633 of the 12,827 flops (79% of the core's), and each register is written in exactly the cycles it was before (the specification's clock gating section, `runs/027_clock_gating.rst`). The revision 2 sources are main's own now, the SPI read line's enable is a flop (design review finding 54), and the revision 2 ECO has left the build. Run 28 (`runs/028_signoff.rst`) signed off a fresh clone of c90d711 at 51.85 mW, against 94.4 mW for release 1.2: every sign-off group passed but `antenna`, on one test clock net, and the project's clock check failed two memory clock leads (0.258 and 0.298 ns against 0.3 to 0.4). f7505b6 mends the antenna net with a diode, and a partial sign-off of its layout passed `antenna` and the other groups it ran. On that layout every memory lead is in its window, but the core skew reads 0.618 ns at the slow corner against 0.6, which `signoff/pending` lists (`core_clock_skew`), since the gated core's registers lie 0.29 to 0.39 ns apart once routed against 0.29 ns before. `signoff run --release` and a whole sign-off of the final commit from a clean checkout have not run for release 2.0; the hand-off views of run 28's layout were built and read back, and pass flat timing under the board drive at both corners. Figures in the first table below come from run 28 unless a row names f7505b6's layout.
 
 **Release 1.2** is commit 351b46d, revision 2 of the chip, signed off by run 26 (`runs/026_release.rst`): a functional ECO on release 1.1's routed database that releases `spi_miso` while `spi_cs_n` is high (8 cells added, the MISO pad swapped in its slot, 24 nets routed again; `runs/023_eco.rst`, `runs/eco_layout.png`, `runs/eco_pad.png`). `make signoff` in a clean checkout of 351b46d rebuilds release 1.1's layout and the ECO and signs both off; run 26 did that and ended SIGNOFF PASS on both configurations, with the project's checks 13 of 13, and `signoff run --release` passed on both at 351b46d, with the hand-off views read back in 7 of 7 steps. The second table below gives its figures.
 
@@ -77,7 +77,7 @@ The synthesized cell count is sign-off's `size` figure. For release 1.2 it comes
 
 Release 2.0, in run 28 on c90d711: every sign-off group but `antenna` passed (DRC with no marker, LVS 30 of 30, equivalence, the register check, gate-level simulation, crossings, slack in both modes at every corner with the clock gates' checks, power, IR drop, electrical limits, coverage, mutants, the goals with power among them), and the project's checks passed 7 of 9 (the verdict and the slow corner's memory leads failed). Open for release 2.0:
 
-- The antenna fix (f7505b6) has passed a partial sign-off only; no whole sign-off of the final commit from a clean checkout has run, nor `signoff run --release`, `make handoff`, `make handoff_check` or `make handoff_board` on its layout.
+- The antenna fix (f7505b6) has passed a partial sign-off only; no whole sign-off of the final commit from a clean checkout has run, nor `signoff run --release`. The hand-off views were built and read back (7 of 7) on run 28's layout, and flat timing under the board drive passed at both corners there (transmit hold +0.932 ns slow, core hold +0.084 ns fast), not on f7505b6's.
 - Core skew and memory leads: the gated core's registers spread 0.29 to 0.39 ns once routed over six layouts, so the 0.6 ns core skew and the 0.3 to 0.4 ns memory leads were not both met on one layout. Run 28 met the skew (0.589 ns) and missed two leads; f7505b6's layout met every lead and misses the skew at 0.618 ns, which `signoff/pending` lists as `core_clock_skew`. The tree builder made no copy of a gate.
 - Setup on the kit's cell library revision 0.1.4 is +0.025 ns on run 28's taps stage (+0.011 ns on f7505b6's), from OpenROAD on sign-off's extraction, not a sign-off figure.
 - Mutant survivors 4, 17 and 27 (all) and 94 and 108 (control), each with its reason in `tb/README.rst`. The testbench is locked for this release, so their cases come after it. The bench runs took 35.2 s in run 28's sign-off, against the 40 s guideline.
