@@ -123,6 +123,42 @@ them in the gaps between memories (136), 54 in the corridor between ``u_utmi_rx_
 and 26 between ``u_utmi_tx_buf`` and ``u_completion_rec``; 52 more lie beside the PHY. The design review's
 finding 15 asks for none in the gaps, so it stays unmet. The router finished with no marker.
 
+Tree trials after the run
+-------------------------
+
+Three more trials of the tree stage on f7505b6's placement, at eight threads, each through the taps stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree change
+     - Global route overflow
+     - Registers alone
+     - Core skew (slow)
+     - Leads outside
+     - Setup (0.1.4) / fast hold
+   * - non-default rules on every level above the leaves
+     - 2,436
+     - 0.496 ns
+     - 0.736 ns
+     - 2
+     - +0.075 / -0.021 ns
+   * - the same with leaf clusters of 30 um
+     - 4,830
+     - 0.404 ns
+     - 0.643 ns
+     - 4
+     - +0.051 / +0.004 ns
+   * - six sinks a leaf cluster in place of eight
+     - 476
+     - 0.322 ns
+     - 0.569 ns
+     - 1
+     - +0.033 / +0.026 ns
+
+The wider clock wires crowded the routing and spread the registers further. Smaller clusters brought the
+skew under its target but left one memory lead outside its window, so none of the three was taken.
+
 Hand-off views
 --------------
 
