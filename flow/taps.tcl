@@ -581,6 +581,116 @@ proc make_changes {chosen} {
     -droute_end_iter 64 -verbose 1
 }
 
+
+# Speed up the tree's late branches before the taps are trimmed
+# Once routed, the long upper nets of a few core branches came out later than the tree builder estimated:
+# on one layout 548 registers below one trunk buffer were clocked up to 0.37 ns after the earliest ones,
+# while every memory clock pin must lead its flops by 0.3 ns within a core skew of 0.6 ns, which leaves
+# the registers about 0.26 ns. Each tree buffer on the way to a register later than the earliest register
+# plus that aim is sized up one step, where every register below it stays clear of the earliest by the
+# guard, so no register becomes the new earliest. The buffers keep their input wires, as a resized tap cell
+# does, and their output nets are routed again. One round brought the registers from 0.320 to 0.271 ns
+# apart on one layout and from 0.368 to 0.325 ns on another; a second round, which sizes the same
+# branches' upper buffers again, spread them by 0.036 and 0.034 ns more, so there is one round. Taking
+# single buffers out of late branches instead gained 0.043 ns on the second layout and nothing on the first.
+set branch_aim 0.26
+set branch_guard 0.12
+set branch_rounds 1
+set branch_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc tree_buffer {inst} {
+  return [expr {[string match clkbuf_* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+# List each tree buffer with the earliest and latest register below it
+proc branch_spans {figures} {
+  set spans {}
+  set source [get_pins u_pad_core_clk/p2c]
+  foreach row [clock_sinks core $source] {
+    lassign $row name arrival memory
+    if {$memory} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set key [$inst getName]
+      if {[dict exists $spans $key]} {
+        lassign [dict get $spans $key] low high
+        dict set spans $key [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+      } else {
+        dict set spans $key [list $arrival $arrival]
+      }
+      set input NULL
+      foreach pin {A CLK A0} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL"} {
+          break
+        }
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return $spans
+}
+
+proc speed_branches {figures} {
+  global branch_aim branch_guard branch_sizes
+  set low [dict get $figures register_low]
+  set aim [expr {$low + $branch_aim}]
+  set spans [branch_spans $figures]
+  set block [ord::get_db_block]
+  set chosen {}
+  dict for {name span} $spans {
+    lassign $span first last
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![tree_buffer $inst] || $last <= $aim || $first < $low + $branch_guard} {
+      continue
+    }
+    set size [lsearch -exact $branch_sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $branch_sizes] - 1} {
+      continue
+    }
+    lappend chosen $inst [lindex $branch_sizes [expr {$size + 1}]]
+  }
+  puts [format "taps: branches later than %.3f ns, [expr {[llength $chosen] / 2}] tree buffers sized up" $aim]
+  if {[llength $chosen] == 0} {
+    return 0
+  }
+  global_route -start_incremental
+  set cells {}
+  set nets {}
+  foreach {inst master} $chosen {
+    list_fillers
+    set old [$inst getMaster]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $kept
+    first_tap_spot $inst $old
+    lappend cells $inst
+    lappend nets [[$inst findITerm X] getNet]
+  }
+  legalize $cells
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::build/reports/taps.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -droute_end_iter 64 -verbose 1
+  return [expr {[llength $chosen] / 2}]
+}
+
 # Leave Metal2 room for pin access, as the route stage does
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -592,9 +702,17 @@ file delete $build/reports/taps.drc.rpt
 signoff_parasitics
 set before [measure]
 print_measure before $before
+set figures $before
+for {set round 1} {$round <= $branch_rounds} {incr round} {
+  if {[speed_branches $figures] == 0} {
+    break
+  }
+  signoff_parasitics
+  set figures [measure]
+  print_measure "branch round $round" $figures
+}
 
 # Trim the taps, a few rounds at most
-set figures $before
 for {set round 1} {$round <= $rounds} {incr round} {
   set chosen [choose_changes $figures]
   if {[llength $chosen] == 0} {
