@@ -354,21 +354,21 @@ Power and IR drop
 Sign-off estimates power from the activity of the bench's workload run, one bulk IN endpoint streamed
 at 13 transactions per microframe for 2.07 ms, in functional mode at the typical corner (1.2 V, 25 C).
 Release 2.0 clocks most register banks through clock gates (see the specification's clock gating
-section). Run 28 measured it on the gated layout, beside run 21's figures for the ungated release:
+section). Run 29 measured release 2.0's layout, beside run 21's figures for the ungated release:
 
 ======================================  ========  ========
-Part                                    Run 21    Run 28
+Part                                    Run 21    Run 29
 ======================================  ========  ========
-total (mW)                              94.4      51.9
-clock network                           21.7      15.5
+total (mW)                              94.4      51.4
+clock network                           21.7      15.4
 registers                               51.6      15.1
-combinational logic                     1.2       1.4
+combinational logic                     1.2       1.1
 memories and the PHY (5 mW assumed)     8.7       8.7
 pads                                    11.1      11.1
 ======================================  ========  ========
 
 The activity comes from a simulation without cell delays, so glitch power is left out. Static IR drop in
-run 28, with ideal supplies at the core supply pads, was 4.7 mV (0.39%) on VDD (run 21: 9.2 mV, 0.76%),
+run 29, with ideal supplies at the core supply pads, was 4.6 mV (0.38%) on VDD (run 21: 9.2 mV, 0.76%),
 against a limit of 3%. The pads' own current and the I/O supplies were not analysed. Package and bond wire
 resistance come on top of these figures. A workload with more traffic opens the gates more often; the
 ungated figure of run 21 is close to the core's draw with every gate open.

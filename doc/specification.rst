@@ -834,13 +834,16 @@ the run with the enable high, port A then port B of the two-port macros): ``u_ut
 
 The tree builder puts each gate's flops on a branch below it and balances the gated branches against the
 free ones, the memory clock taps included. It may copy a gate whose flops spread beside each group of them,
-and made no copy in runs 27 and 28. The tree uses no ``sg13g2_buf_2`` and keeps leaf clusters to 40 um,
-because the gated branches' weak leaves drifted up to 0.2 ns once routed. The enable's setup is checked at
-the gate's clock pin, which lies up to about 0.8 ns ahead of its flops, and sign-off checks it in both
-modes. On run 28's layout the gated core's registers lie 0.341 ns apart at the slow corner, against 0.289 ns
-for release 1.2's tree, which leaves the memory taps little room inside the 0.6 ns skew (see the run's
-record). ``make gate_activity`` lists the share of clock edges that each gate
-passes in sign-off's workload.
+and made no copy in runs 27 to 29. The tree uses no ``sg13g2_buf_2`` and keeps leaf clusters to six sinks
+and 40 um, because the gated branches' weak leaves drifted up to 0.2 ns once routed. The enable's setup is
+checked at the gate's clock pin, which lies up to about 0.8 ns ahead of its flops, and sign-off checks it in
+both modes. Once routed, the gated core's registers lay 0.29 to 0.39 ns apart at the slow corner over the
+gated layouts, against 0.289 ns for release 1.2's tree, and the memory taps need the registers within about
+0.26 ns to lead their flops by 0.3 ns inside the 0.6 ns skew. A few late branches cause most of the spread:
+their long upper nets come out slower once routed than the tree builder estimated. So the taps stage, before
+it trims the memory taps, sizes up by one step each tree buffer on the way to a register more than 0.26 ns
+after the earliest, where every register below that buffer lies at least 0.12 ns after the earliest (run 29's
+record). ``make gate_activity`` lists the share of clock edges that each gate passes in sign-off's workload.
 
 Power grid
 ----------
@@ -1258,7 +1261,9 @@ parasitics at the slow corner: ``spi_cs_n`` and ``spi_sclk`` reached their synch
 1.75 ns of slack (2.61 ns at the fast corner). Run 28's layout, with the enable flop and the clock gates,
 gave 1.88 ns and 1.45 ns to the synchronizers and 5.46 ns from the enable flop to the line with 2.35 ns of
 slack (5.54 ns at the fast corner), so the line is released at most 1.88 + 23.44 + 0.83 + 5.46 = 31.6 ns
-after ``spi_cs_n`` rises and driven at most 1.45 + 23.44 + 0.83 + 5.46 = 31.2 ns after the eighth rising edge.
+after ``spi_cs_n`` rises and driven at most 1.45 + 23.44 + 0.83 + 5.46 = 31.2 ns after the eighth rising edge. Run 29's layout (release 2.0) gave 2.19 ns and 1.62 ns to the synchronizers and 5.47 ns from the enable flop
+to the line with 2.35 ns of slack (5.51 ns at the fast corner): released at most 31.9 ns after ``spi_cs_n``
+rises and driven at most 31.4 ns after the eighth rising edge.
 
 Board pull resistors
 ~~~~~~~~~~~~~~~~~~~~
@@ -1308,8 +1313,8 @@ the enable. It fails on release 1.2's netlist, whose enable comes from gates.
        and enable
 
 On the sources with the enable flop, ``make bench`` passes 12 of 12 runs, ``make xcheck`` passes and ``make
-spi_timing`` passes in both modes at both corners. On run 28's layout the shift passed through all four
-chains, and sign-off proved the layout's netlist equal to the synthesized one and to the RTL.
+spi_timing`` passes in both modes at both corners. On the layouts of runs 28 and 29 the shift passed through
+all four chains, and sign-off proved the layout's netlist equal to the synthesized one and to the RTL.
 
 Known limitations
 -----------------

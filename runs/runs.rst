@@ -269,3 +269,13 @@ this table give the cause and fix of each run that decided something.
      - 0
      - 1,602,728
      - `028_signoff.rst <028_signoff.rst>`_
+   * - 29
+     - d22e932, release 2.0 (clock gating)
+     - GDS, whole sign-off, project checks 9 of 9
+     - +0.224 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 476
+     - 0
+     - 1,582,703
+     - `029_release.rst <029_release.rst>`_

@@ -2,9 +2,9 @@
 
 `uhp_chip` is the device end of a USB 2.0 KVM extender, built in IHP SG13G2 with a 128 MHz core. It runs a local high-speed USB host through a UTMI+ Level 3 PHY (a black-box macro) and ships every transaction result to a remote virtual root hub as a raw Ethernet frame on an 8-bit forwarded-clock port; the remote's requests come back the same way. A board microcontroller configures it over SPI. The chip has four asynchronous clock domains (core 128 MHz, utmi 30 MHz, net_rx and net_tx 100 MHz), 12 SRAMs, a pad ring and full scan. It is one flat level, so flat timing across levels of a hierarchy does not apply.
 
-![Routed layout of f7505b6, the release 2.0 candidate with clock gating (make layout-picture): memories and the PHY outlined, standard cells grey, pad ring around.](runs/layout.png)
+![Routed layout of run 29 (d22e932), release 2.0 with clock gating (make layout-picture): memories and the PHY outlined, standard cells grey, pad ring around.](runs/layout.png)
 
-**Status: release 1.2 is the signed-off release; release 2.0 is not signed off yet.** Release 2.0 is the next spin: release 1.2's function (revision 2, identity 0x55485002) with the register banks that hold their value in most cycles behind clock gates, to bring the power at the sustained workload to at most 70 mW. Main holds it. 53 gates drive 9,633 of the 12,827 flops (79% of the core's), and each register is written in exactly the cycles it was before (the specification's clock gating section, `runs/027_clock_gating.rst`). The revision 2 sources are main's own now, the SPI read line's enable is a flop (design review finding 54), and the revision 2 ECO has left the build. Run 28 (`runs/028_signoff.rst`) signed off a fresh clone of c90d711 at 51.85 mW, against 94.4 mW for release 1.2: every sign-off group passed but `antenna`, on one test clock net, and the project's clock check failed two memory clock leads (0.258 and 0.298 ns against 0.3 to 0.4). f7505b6 mends the antenna net with a diode, and a partial sign-off of its layout passed `antenna` and the other groups it ran. On that layout every memory lead is in its window, but the core skew reads 0.618 ns at the slow corner against 0.6, which `signoff/pending` lists (`core_clock_skew`), since the gated core's registers lie 0.29 to 0.39 ns apart once routed against 0.29 ns before. `signoff run --release` and a whole sign-off of the final commit from a clean checkout have not run for release 2.0; the hand-off views of run 28's layout were built and read back, and pass flat timing under the board drive at both corners. Figures in the first table below come from run 28 unless a row names f7505b6's layout.
+**Status: release 2.0 is signed off by run 29 from a clean checkout of d22e932; its release run (`signoff run --release`) has not run yet, so release 1.2 stays the released chip until it has.** Release 2.0 is release 1.2's function (revision 2, identity 0x55485002) with the register banks that hold their value in most cycles behind clock gates, to bring the power at the sustained workload to at most 70 mW. 53 gates drive 9,633 of the 12,827 flops (79% of the core's), and each register is written in exactly the cycles it was before (the specification's clock gating section, `runs/027_clock_gating.rst`). The revision 2 sources are main's own, the SPI read line's enable is a flop (design review finding 54), and the revision 2 ECO has left the build. Run 29 (`runs/029_release.rst`) ran `make signoff THREADS=8 SIGNOFF_ARGS="--record -j 12"` in a fresh clone of d22e932 with an empty build folder: SIGNOFF PASS (30 groups, DRC and LVS among them) and the project's checks 9 of 9, at 51.45 mW against 94.4 mW for release 1.2. The core skew (0.574 ns) and every memory clock lead (0.309 to 0.392 ns) are met on one layout, which runs 27 and 28 had not reached: the tree now uses leaf clusters of six sinks, and the taps stage sizes up the tree buffers of the late core branches once before it trims the memory taps. `runs/signoff.csv` holds run 29's figures. Figures in the first table below come from run 29.
 
 **Release 1.2** is commit 351b46d, revision 2 of the chip, signed off by run 26 (`runs/026_release.rst`): a functional ECO on release 1.1's routed database that releases `spi_miso` while `spi_cs_n` is high (8 cells added, the MISO pad swapped in its slot, 24 nets routed again; `runs/023_eco.rst`, `runs/eco_layout.png`, `runs/eco_pad.png`). `make signoff` in a clean checkout of 351b46d rebuilds release 1.1's layout and the ECO and signs both off; run 26 did that and ended SIGNOFF PASS on both configurations, with the project's checks 13 of 13, and `signoff run --release` passed on both at 351b46d, with the hand-off views read back in 7 of 7 steps. The second table below gives its figures.
 
@@ -24,27 +24,26 @@ Earlier releases: release 1.1 is commit b7f2d5e (run 24, `runs/024_release.rst`)
 
 Slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
 
-### Release 2.0 candidate (run 28, c90d711, not signed off)
+### Release 2.0 (run 29, d22e932)
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| Power at the sustained workload at most 70 mW | 51.85 mW (registers 15.1, clock network 15.5, pads 11.1, memories and PHY 8.7, logic 1.4), against 94.4 mW for release 1.2 | sign-off `power` and `goals` |
-| Core clock 7.8125 ns at the slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.197 ns, both modes, all corners; +0.025 ns on the kit's cell library revision 0.1.4 (taps stage) | sign-off `slack` |
-| Hold, 50 ps uncertainty, slow and fast corners | +0.107 ns | same |
+| Power at the sustained workload at most 70 mW | 51.45 mW (registers 15.1, clock network 15.4, pads 11.1, memories and PHY 8.7, logic 1.1), against 94.4 mW for release 1.2 (registers 51.6, clock network 21.8); flops behind gates: core 79%, utmi 39%, net_rx 50%, net_tx 61% | sign-off `power` and `goals`; `make gating_report` |
+| Core clock 7.8125 ns at the slow corner, 5% OCV, 3% setup uncertainty | setup slack +0.224 ns, both modes, all corners; +0.030 ns on the kit's cell library revision 0.1.4 (taps stage) | sign-off `slack` |
+| Hold, 50 ps uncertainty, slow and fast corners | +0.056 ns | same |
 | Clock gates' setup and hold in both modes | passed | sign-off `slack` |
 | Latency at most 330.415 ns; at least 13 bulk transactions per microframe | 180.35 ns; 13, also with random payload | sign-off `bench` |
-| Core clock insertion at most 3.5 ns | 2.935 / 1.341 ns (slow / fast) | `make clock_check` |
-| Core clock skew at most 0.6 ns over every sink | 0.589 / 0.325 ns, registers alone 0.341 ns at slow; f7505b6's layout 0.618 ns at slow, **listed miss** | same |
-| SRAM clock pins 0.3 to 0.4 ns ahead of their flops (slow) | 10 of 12, `u_bulk_ring` 0.258 ns and `u_frame_tx1` 0.298 ns **missed**; f7505b6's layout 12 of 12 | same |
-| Network clock skew at most 0.5 ns; lane skew within 0.6 ns | net_rx 0.080 ns, net_tx 0.067 ns; lanes 0.029 / 0.090 ns (receive / transmit, slow) | same |
-| Revision 2: `spi_miso` released within 50 ns after `spi_cs_n` rises, driven before bit 31 | released at most 31.6 ns after `spi_cs_n` rises, driven at most 31.2 ns after the eighth rising edge (slow, sign-off parasitics) | `make spi_timing` |
+| Core clock insertion at most 3.5 ns | 2.632 / 1.302 ns (slow / fast) | `make clock_check` |
+| Core clock skew at most 0.6 ns over every sink | 0.574 / 0.395 ns, registers alone 0.278 ns at slow | same |
+| SRAM clock pins 0.3 to 0.4 ns ahead of their flops (slow) | 12 of 12, at 0.309 to 0.392 ns | same |
+| Network clock skew at most 0.5 ns; lane skew within 0.6 ns | net_rx 0.066 / 0.072 ns, net_tx 0.080 / 0.068 ns; lanes 0.030 / 0.098 ns (receive / transmit) at slow, 0.014 / 0.032 ns at fast | same |
+| Revision 2: `spi_miso` released within 50 ns after `spi_cs_n` rises, driven before bit 31 | released at most 31.9 ns after `spi_cs_n` rises, driven at most 31.4 ns after the eighth rising edge (slow, sign-off parasitics) | `make spi_timing` |
 | Starting utilization 62%; die area at most 8.15e6 um2 | 62.0%; 8.134e6 um2 | `checks/floorplan_check.py`, sign-off `goals` |
-| Static IR drop at most 3% per rail | 0.39% on VDD | sign-off `ir` |
-| DRC and LVS | 0 markers; 30 of 30 | sign-off `drc`, `lvs` |
-| Antenna | failed on one test clock net (208.8 against 200); passed on f7505b6's layout | sign-off `antenna` |
+| Static IR drop at most 3% per rail; DC current density | 0.38% on VDD; every grid segment within its LEF limit | sign-off `ir`; `checks/current_density.py` |
+| DRC, LVS and antenna | 0 markers (862 rules); 30 of 30; passed | sign-off `drc`, `lvs`, `antenna` |
 | Four-state run after reset; shift through every chain | passed; four chains of 11,253, 832, 298 and 444 flops | `make signoff` project checks |
 | Mutants and coverage | 27 of 30 and 18 of 20 caught (survivors in `tb/README.rst`); lines 97.4%, branches 95.8% | sign-off `mutants`, `coverage` |
-| Planned size about 95,000 cells | 70,084 synthesized, 94,168 after layout | sign-off `size`, `placement` |
+| Planned size about 95,000 cells | 70,084 synthesized, 91,464 after layout | sign-off `size`, `placement` |
 
 ### Release 1.2 (run 26, 351b46d, signed off)
 
@@ -75,13 +74,14 @@ The synthesized cell count is sign-off's `size` figure. For release 1.2 it comes
 
 ## What is closed and what is open
 
-Release 2.0, in run 28 on c90d711: every sign-off group but `antenna` passed (DRC with no marker, LVS 30 of 30, equivalence, the register check, gate-level simulation, crossings, slack in both modes at every corner with the clock gates' checks, power, IR drop, electrical limits, coverage, mutants, the goals with power among them), and the project's checks passed 7 of 9 (the verdict and the slow corner's memory leads failed). Open for release 2.0:
+Release 2.0, in run 29 on d22e932 (fresh clone, empty build folder): every sign-off group passed (DRC with no marker on 862 rules, the kit's extra ones included, LVS 30 of 30, antenna, routing, equivalence, the register check, gate-level simulation, crossings, slack in both modes at every corner with the clock gates' checks, power, IR drop, electrical limits, coverage, mutants, and the goals with power at most 70 mW among them), and the project's checks passed 9 of 9: the verdict, the floorplan and scan targets, slack and router markers against the pending list (which lists nothing), TopMetal2 spacing, clock and lane skew at both corners (core skew 0.574 ns and every memory lead in its window), DC current density, the four-state run and the shift through all four routed chains. `signoff/pending` holds no row. Open for release 2.0:
 
-- The antenna fix (f7505b6) has passed a partial sign-off only; no whole sign-off of the final commit from a clean checkout has run, nor `signoff run --release`. The hand-off views were built and read back (7 of 7) on run 28's layout, and flat timing under the board drive passed at both corners there (transmit hold +0.932 ns slow, core hold +0.084 ns fast), not on f7505b6's.
-- Core skew and memory leads: the gated core's registers spread 0.29 to 0.39 ns once routed over six layouts, so the 0.6 ns core skew and the 0.3 to 0.4 ns memory leads were not both met on one layout. Run 28 met the skew (0.589 ns) and missed two leads; f7505b6's layout met every lead and misses the skew at 0.618 ns, which `signoff/pending` lists as `core_clock_skew`. The tree builder made no copy of a gate.
-- Setup on the kit's cell library revision 0.1.4 is +0.025 ns on run 28's taps stage (+0.011 ns on f7505b6's), from OpenROAD on sign-off's extraction, not a sign-off figure.
-- Mutant survivors 4, 17 and 27 (all) and 94 and 108 (control), each with its reason in `tb/README.rst`. The testbench is locked for this release, so their cases come after it. The bench runs took 35.2 s in run 28's sign-off, against the 40 s guideline.
-- Global route overflow on run 28's placement: 883 gcell edges, 80 in the gaps between memories (finding 15 unmet; `runs/congestion_028.png`).
+- `signoff run --release` has not run at a commit with run 29's record, and the hand-off views of run 29's layout are not recorded yet.
+- The memory leads keep little margin: `u_bulk_ring` and `u_frame_rx1` lead their flops by 0.309 ns against the 0.3 ns floor, and the core skew has 0.026 ns to spare. The registers lie 0.278 ns apart, against 0.289 ns for release 1.2's ungated tree.
+- The tree builder made no copy of a gate, though it may (the specification's clock gating section): each gate drives its whole bank from one place.
+- Setup on the kit's cell library revision 0.1.4 is +0.030 ns on the taps stage, from OpenROAD on sign-off's extraction, not a sign-off figure.
+- Mutant survivors 4, 17 and 27 (all) and 94 and 108 (control), each with its reason in `tb/README.rst`. The testbench is locked for this release, so their cases come after it; `signoff/pending` holds no row for them because the mutants group passed its bars and sign-off takes no row under which nothing fails. The bench runs took 37.4 s of simulation in run 29's sign-off, against the 40 s guideline.
+- Global route overflow: 476 gcell edges, 14 of them in the gaps between memories (finding 15 unmet; `runs/congestion_029.png`). The router finished with no marker.
 
 Release 1.2, in run 26:
 
