@@ -163,7 +163,7 @@ byte) or from a routed layout of it, at eight threads unless noted:
      - not routed
      - not routed
      - not routed
-     - the tree builder could not keep the distance (CTS-0945), made 6,296 and 6,342 core buffers and estimated
+     - the tree builder did not keep the distance (its log, in ``tools/README.rst``), made 6,296 and 6,342 core buffers and estimated
        an insertion of 4.57 to 4.72 ns against the 3.5 ns target; both stopped in the tree stage
    * - f7505b6's routed layout, taps stage sizing the late branches' tree buffers in two rounds (four threads)
      - 0.368, 0.325 after one round, 0.359 after two / 0.359
@@ -196,3 +196,56 @@ The sizing raises each tree buffer on the way to a register more than 0.26 ns af
 (``sg13g2_buf_4`` to ``_8`` to ``_16``), where every register below that buffer lies at least 0.12 ns after
 the earliest, so the earliest register does not move. In the taken trial it sized 22 buffers. A second
 round sizes the upper buffers of the same branches again, and their larger inputs slow the nets above them.
+
+Release run
+-----------
+
+``runs/signoff.csv`` with run 29's figures was committed as c048645, which changes no layout input
+(``make finish`` in the run's folder remade nothing). From 08:26 to 08:55, at c048645 in the same folder,
+``signoff run signoff/uhp_chip.toml --release --out build/signoff/release -j 12`` ended SIGNOFF PASS, the
+record check comparing 21 figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lvs          30 of 30 items passed, 1050 s
+   PASS  rtl          6 of 6 items passed, 1250 s
+   PASS  mutants      2 of 2 items passed, 1404 s
+   PASS  drc          3 of 3 items passed, 1721 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS uhp_chip: 31 passed; not applicable: frozen, levels, faults
+
+The ``make signoff`` run above ran the kit's extra rules on the same GDS and found no marker.
+
+Hand-off views
+--------------
+
+In the same folder, after the run and from the same layout, ``make handoff`` built the views (08:25 to 08:29),
+``make handoff_check`` read them back in 7 of 7 steps, and ``make handoff_board`` timed them flat under the
+board drive (kit Liberty 0.1.4, hand-off SPEF, propagated clocks), with no negative slack at either corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slow
+     - Fast
+   * - core setup
+     - +0.031 ns (``poll_remaining[13]``)
+     - +4.431 ns
+   * - core hold
+     - +0.260 ns
+     - +0.026 ns (``u_mosi_sync.stage2_reg``, scan input)
+   * - transmit lanes (``net_tx_fwd``) setup / hold
+     - +1.253 / +0.932 ns
+     - +1.518 / +1.307 ns
+   * - receive inputs setup / hold
+     - +1.783 / +1.452 ns
+     - +2.073 / +2.013 ns
+   * - utmi, net_rx, net_tx hold
+     - +0.388 / +0.384 / +0.389 ns
+     - +0.103 / +0.102 / +0.109 ns
+
+The fast corner's core hold here (+0.026 ns, kit Liberty 0.1.4) is the taps stage's figure on the same path;
+sign-off reads +0.056 ns on its own Liberty and extraction.

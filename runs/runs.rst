@@ -270,8 +270,8 @@ this table give the cause and fix of each run that decided something.
      - 1,602,728
      - `028_signoff.rst <028_signoff.rst>`_
    * - 29
-     - d22e932, release 2.0 (clock gating)
-     - GDS, whole sign-off, project checks 9 of 9
+     - d22e932, release 2.0 (clock gating; released as c048645)
+     - GDS, whole sign-off, project checks 9 of 9, release run
      - +0.224 (sign-off)
      - 0
      - +0.056 (sign-off)

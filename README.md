@@ -4,7 +4,7 @@
 
 ![Routed layout of run 29 (d22e932), release 2.0 with clock gating (make layout-picture): memories and the PHY outlined, standard cells grey, pad ring around.](runs/layout.png)
 
-**Status: release 2.0 is signed off by run 29 from a clean checkout of d22e932; its release run (`signoff run --release`) has not run yet, so release 1.2 stays the released chip until it has.** Release 2.0 is release 1.2's function (revision 2, identity 0x55485002) with the register banks that hold their value in most cycles behind clock gates, to bring the power at the sustained workload to at most 70 mW. 53 gates drive 9,633 of the 12,827 flops (79% of the core's), and each register is written in exactly the cycles it was before (the specification's clock gating section, `runs/027_clock_gating.rst`). The revision 2 sources are main's own, the SPI read line's enable is a flop (design review finding 54), and the revision 2 ECO has left the build. Run 29 (`runs/029_release.rst`) ran `make signoff THREADS=8 SIGNOFF_ARGS="--record -j 12"` in a fresh clone of d22e932 with an empty build folder: SIGNOFF PASS (30 groups, DRC and LVS among them) and the project's checks 9 of 9, at 51.45 mW against 94.4 mW for release 1.2. The core skew (0.574 ns) and every memory clock lead (0.309 to 0.392 ns) are met on one layout, which runs 27 and 28 had not reached: the tree now uses leaf clusters of six sinks, and the taps stage sizes up the tree buffers of the late core branches once before it trims the memory taps. `runs/signoff.csv` holds run 29's figures. Figures in the first table below come from run 29.
+**Status: release 2.0 is commit c048645, signed off by run 29 (`runs/029_release.rst`).** Release 2.0 is release 1.2's function (revision 2, identity 0x55485002) with the register banks that hold their value in most cycles behind clock gates, to bring the power at the sustained workload to at most 70 mW. 53 gates drive 9,633 of the 12,827 flops (79% of the core's), and each register is written in exactly the cycles it was before (the specification's clock gating section, `runs/027_clock_gating.rst`). The revision 2 sources are main's own, the SPI read line's enable is a flop (design review finding 54), and the revision 2 ECO has left the build. Run 29 (`runs/029_release.rst`) ran `make signoff THREADS=8 SIGNOFF_ARGS="--record -j 12"` in a fresh clone of d22e932 with an empty build folder: SIGNOFF PASS (30 groups, DRC and LVS among them) and the project's checks 9 of 9, at 51.45 mW against 94.4 mW for release 1.2. The core skew (0.574 ns) and every memory clock lead (0.309 to 0.392 ns) are met on one layout, which runs 27 and 28 had not reached: the tree now uses leaf clusters of six sinks, and the taps stage sizes up the tree buffers of the late core branches once before it trims the memory taps. `runs/signoff.csv` holds run 29's figures, committed as c048645, where `signoff run --release` then ended SIGNOFF PASS (31 groups, the record 21 of 21), and the hand-off views of run 29's layout were built, read back in 7 of 7 steps and timed flat under the board drive at both corners with no negative slack. Release 1.2 (351b46d) is the release before it. Figures in the first table below come from run 29.
 
 **Release 1.2** is commit 351b46d, revision 2 of the chip, signed off by run 26 (`runs/026_release.rst`): a functional ECO on release 1.1's routed database that releases `spi_miso` while `spi_cs_n` is high (8 cells added, the MISO pad swapped in its slot, 24 nets routed again; `runs/023_eco.rst`, `runs/eco_layout.png`, `runs/eco_pad.png`). `make signoff` in a clean checkout of 351b46d rebuilds release 1.1's layout and the ECO and signs both off; run 26 did that and ended SIGNOFF PASS on both configurations, with the project's checks 13 of 13, and `signoff run --release` passed on both at 351b46d, with the hand-off views read back in 7 of 7 steps. The second table below gives its figures.
 
@@ -24,7 +24,7 @@ Earlier releases: release 1.1 is commit b7f2d5e (run 24, `runs/024_release.rst`)
 
 Slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
 
-### Release 2.0 (run 29, d22e932)
+### Release 2.0 (run 29, c048645, signed off)
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -74,9 +74,9 @@ The synthesized cell count is sign-off's `size` figure. For release 1.2 it comes
 
 ## What is closed and what is open
 
-Release 2.0, in run 29 on d22e932 (fresh clone, empty build folder): every sign-off group passed (DRC with no marker on 862 rules, the kit's extra ones included, LVS 30 of 30, antenna, routing, equivalence, the register check, gate-level simulation, crossings, slack in both modes at every corner with the clock gates' checks, power, IR drop, electrical limits, coverage, mutants, and the goals with power at most 70 mW among them), and the project's checks passed 9 of 9: the verdict, the floorplan and scan targets, slack and router markers against the pending list (which lists nothing), TopMetal2 spacing, clock and lane skew at both corners (core skew 0.574 ns and every memory lead in its window), DC current density, the four-state run and the shift through all four routed chains. `signoff/pending` holds no row. Open for release 2.0:
+Release 2.0, in run 29 on d22e932 (fresh clone, empty build folder) and its release run at c048645: every sign-off group passed (DRC with no marker on 862 rules, the kit's extra ones included, LVS 30 of 30, antenna, routing, equivalence, the register check, gate-level simulation, crossings, slack in both modes at every corner with the clock gates' checks, power, IR drop, electrical limits, coverage, mutants, and the goals with power at most 70 mW among them), and the project's checks passed 9 of 9: the verdict, the floorplan and scan targets, slack and router markers against the pending list (which lists nothing), TopMetal2 spacing, clock and lane skew at both corners (core skew 0.574 ns and every memory lead in its window), DC current density, the four-state run and the shift through all four routed chains. `signoff/pending` holds no row. Open for release 2.0:
 
-- `signoff run --release` has not run at a commit with run 29's record, and the hand-off views of run 29's layout are not recorded yet.
+- `signoff run --release` leaves the kit's extra DRC rules out for a design of over 10,000 cells; the `make signoff` run ran them on the same GDS and found no marker.
 - The memory leads keep little margin: `u_bulk_ring` and `u_frame_rx1` lead their flops by 0.309 ns against the 0.3 ns floor, and the core skew has 0.026 ns to spare. The registers lie 0.278 ns apart, against 0.289 ns for release 1.2's ungated tree.
 - The tree builder made no copy of a gate, though it may (the specification's clock gating section): each gate drives its whole bank from one place.
 - Setup on the kit's cell library revision 0.1.4 is +0.030 ns on the taps stage, from OpenROAD on sign-off's extraction, not a sign-off figure.
@@ -110,7 +110,7 @@ You need the installed sign-off command `signoff`, which is the project's sign-o
 | `make bench` | the twelve testbench runs |
 | `make route` | synthesis to detailed routing in `build/flow` |
 | `make taps` | the memory clock taps set again on the routed layout, on sign-off's extraction (the specification's clock tree section) |
-| `make signoff` | the layout to GDS, then `signoff run` on `signoff/uhp_chip.toml` and the project's own checks of the layout; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. In a clean checkout of 351b46d it rebuilds release 1.2 |
+| `make signoff` | the layout to GDS, then `signoff run` on `signoff/uhp_chip.toml` and the project's own checks of the layout; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. In a clean checkout of c048645 it rebuilds release 2.0, of 351b46d release 1.2 |
 | `make xcheck`, `make scan_shift`, `make equiv` | the four-state run after reset, a shift through every chain of a layout's netlist (`SCAN_STAGE`, `place` by default) and the equivalence of a layout's netlist with the RTL (`EQUIV_STAGE`, `place` by default) |
 | `make spi_timing` | timing of the SPI read line's enable in both modes at both corners, on the synthesized netlist, or on a layout's with `SPI_TIMING_NETLIST` and `SPI_SPEF_DIR` (the specification's timing of the enable) |
 | `make handoff`, `make handoff_check` | GDS, LEF, Liberty and SPEF at each corner, netlist and the SDC of each mode, and their read-back check |
