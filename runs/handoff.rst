@@ -551,3 +551,13 @@ The annotation report names a net by its driver, which for an output port is the
 (``u_pad_net_txd_4/pad``), so the script looks up each port's drivers. Compared by the port's name
 alone, as the read-back check's flat step does, the missing net passed, and the lane's hold at slow
 read +0.838 ns. No sign-off ran on these views.
+
+Release 2.0's views
+~~~~~~~~~~~~~~~~~~~
+
+Run 29's layout (release 2.0, c048645) has views built by ``make handoff`` in the release run's folder,
+read back by ``make handoff_check`` in 7 of 7 steps (the model step's 40 port slacks at fast within
+0.001 ns of flat timing less the common-path credit) and timed by ``make handoff_board`` with no negative
+slack at either corner: transmit lanes' hold +0.932 ns at slow and +1.307 ns at fast, core hold +0.026 ns at
+fast on a scan input, core setup +0.031 ns at slow (the table in ``029_release.rst``). Their pad nets are
+the bond pad model above.
