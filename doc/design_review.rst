@@ -532,7 +532,8 @@ pad for a moment while another device owns the line. The faults found are these.
        on the free clock. The tree stage never takes a memory clock tap from a net below a gate. A first
        layout with the memory ports gated put ``u_utmi_tx_buf`` 0.11 ns late against its flops, and its
        tree stage was stopped.
-     - The tree and taps stages' lead report (12 of 12 pins in the window) and the clock check.
+     - The tree and taps stages' lead report (12 of 12 pins in the window) and the clock check; on release
+       2.0's layout (run 29) 12 of 12 pins lead their flops by 0.309 to 0.392 ns with the core skew at 0.574 ns.
    * - 49
      - Rule 5 gives no number. With the gate's clock pin Δ ahead of its flops, an enable has about
        5.9 ns of logic at Δ = 0.5 ns and 5.6 ns at Δ = 0.9 ns, and Δ grows with the bank's size.
