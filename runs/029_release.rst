@@ -249,3 +249,10 @@ board drive (kit Liberty 0.1.4, hand-off SPEF, propagated clocks), with no negat
 
 The fast corner's core hold here (+0.026 ns, kit Liberty 0.1.4) is the taps stage's figure on the same path;
 sign-off reads +0.056 ns on its own Liberty and extraction.
+
+Other checks of the release
+---------------------------
+
+``make antenna_strict`` on the same GDS (09:41 to 10:09): 31 rules, 0 markers (``antenna_strict.rst``).
+``.ci/run`` in a fresh clone of 79b6d52 with an empty home folder passed 8 of 8 in 1,894 s; its taps stage
+read the core skew 0.574 ns, as run 29 did.

@@ -38,3 +38,14 @@ Run on one thread each, side by side, beside a sign-off run, on the GDS files of
 Each chip run took 29 minutes and 5.6 GB. The memories' GDS holds their transistors, so their input
 gates were judged. The PHY is an empty cell in the GDS, so nets into it carry no gate and were not
 judged. The check is not part of ``make signoff`` or CI because of its run time.
+
+Release 2.0's GDS (run 29's layout, c048645) was checked the same way in the release run's folder, from
+09:41 to 10:09 (``make antenna_strict``):
+
+.. code-block:: text
+
+   antenna_strict: .../b/flow/uhp_chip.gds, top cell uhp_chip, started 09:41:40
+   antenna_strict: done 10:09:45
+   antenna_strict: 31 rules, 0 markers
+
+The diodes that the route stage places beside the clock muxes' test clock inputs are in this GDS.

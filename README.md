@@ -74,7 +74,7 @@ The synthesized cell count is sign-off's `size` figure. For release 1.2 it comes
 
 ## What is closed and what is open
 
-Release 2.0, in run 29 on d22e932 (fresh clone, empty build folder) and its release run at c048645: every sign-off group passed (DRC with no marker on 862 rules, the kit's extra ones included, LVS 30 of 30, antenna, routing, equivalence, the register check, gate-level simulation, crossings, slack in both modes at every corner with the clock gates' checks, power, IR drop, electrical limits, coverage, mutants, and the goals with power at most 70 mW among them), and the project's checks passed 9 of 9: the verdict, the floorplan and scan targets, slack and router markers against the pending list (which lists nothing), TopMetal2 spacing, clock and lane skew at both corners (core skew 0.574 ns and every memory lead in its window), DC current density, the four-state run and the shift through all four routed chains. `signoff/pending` holds no row. Open for release 2.0:
+Release 2.0, in run 29 on d22e932 (fresh clone, empty build folder) and its release run at c048645: every sign-off group passed (DRC with no marker on 862 rules, the kit's extra ones included, LVS 30 of 30, antenna, routing, equivalence, the register check, gate-level simulation, crossings, slack in both modes at every corner with the clock gates' checks, power, IR drop, electrical limits, coverage, mutants, and the goals with power at most 70 mW among them), and the project's checks passed 9 of 9: the verdict, the floorplan and scan targets, slack and router markers against the pending list (which lists nothing), TopMetal2 spacing, clock and lane skew at both corners (core skew 0.574 ns and every memory lead in its window), DC current density, the four-state run and the shift through all four routed chains. `signoff/pending` holds no row. The strict antenna deck found no marker on release 2.0's GDS (`runs/antenna_strict.rst`, outside `make signoff` and CI). CI (`.ci/run`) passed 8 of 8 in a fresh clone of 79b6d52, with the same layout through the taps stage. Open for release 2.0:
 
 - `signoff run --release` leaves the kit's extra DRC rules out for a design of over 10,000 cells; the `make signoff` run ran them on the same GDS and found no marker.
 - The memory leads keep little margin: `u_bulk_ring` and `u_frame_rx1` lead their flops by 0.309 ns against the 0.3 ns floor, and the core skew has 0.026 ns to spare. The registers lie 0.278 ns apart, against 0.289 ns for release 1.2's ungated tree.
