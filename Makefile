@@ -364,5 +364,3 @@ spare-picture:
 	$(MAKE) picture-route PICTURE_WIRES=false PICTURE_PIXELS=1000 PICTURE_SPARES=1
 	convert $(BUILD)/reports/route.png -background none mvg:$(BUILD)/reports/route.png.mvg -composite -colors 64 PNG8:runs/spares.png
 
-# Revision 3 on a patched copy of the sources
-include eco/eco.mk

@@ -341,9 +341,9 @@ table reads 0 and ignores writes.
    * - 0x00
      - ID
      - RO
-     - 0x55485002
-     - Chip identity: 0x55485002 in revision 2 (releases 1.2 to 2.1), 0x55485001 in release 1.1. The low byte
-       comes from metal-programmable revision cells.
+     - 0x55485003
+     - Chip identity: 0x55485003 in revision 3, 0x55485002 in revision 2 (releases 1.2 to 2.1), 0x55485001 in
+       release 1.1. The low byte comes from metal-programmable revision cells.
    * - 0x01
      - CONFIG
      - RW
@@ -495,7 +495,9 @@ it rises.
    * - 4
      - Receive frame dropped for a bad CRC
    * - 5
-     - Receive frame dropped for another reason
+     - Receive frame dropped for its length, for ``net_rx_er`` or for want of a free buffer. From
+       revision 3 on, a frame refused for its destination or type counts in RX_DROPPED but does not set
+       this bit.
    * - 8
      - A message was refused and reported with status PROTOCOL, or a frame was too short for its body
        length
@@ -1070,7 +1072,7 @@ Where requests meet
    * - A frame arriving while both receive buffers are full
      - Dropped and counted in RX_DROPPED. The remote resends it.
    * - An address or type rejection and another receive drop in one core cycle
-     - RX_DROPPED rises by 2 and IRQ_STATUS bit 5 is set once.
+     - RX_DROPPED rises by 2, and IRQ_STATUS bit 5 is set by the other drop.
    * - A refused message while 4 reports already wait
      - Not accepted in sequence. The remote sends it again.
    * - A reset of one domain during a transfer between two domains

@@ -812,7 +812,7 @@ connected.
 Revision cells
 ~~~~~~~~~~~~~~
 
-The identity's low byte (``0x02`` in ``0x55485002``) comes from ``revision_cells``, a wrapper of eight pairs
+The identity's low byte (``0x03`` in ``0x55485003``) comes from ``revision_cells``, a wrapper of eight pairs
 of one ``sg13g2_tiehi`` and one ``sg13g2_tielo``. Only the cell that the wrapper's ``VALUE`` names drives the
 bit, which feeds one gate of the register read multiplexer. The other cell of the pair stays in the netlist
 with its output open. Synthesis keeps all sixteen cells as written, and the layout flow marks them and the
@@ -1454,7 +1454,7 @@ Verification of revision 2
 The testbench models the board's pull-down and a second device on the line. Its ``spi`` run checks that
 the chip leaves the line to the others outside the data phase of its reads, with the line pulled each way,
 also after reads that end on a 1, that the second device's bits read back unharmed, that reads at the
-minimum ``spi_cs_n`` high time of 100 ns return the right data, that the identity reads 0x55485002, and
+minimum ``spi_cs_n`` high time of 100 ns return the right data, that the identity reads ``CHIP_ID``, and
 that each reset alone in the data phase of a read releases the line (core) or leaves the read intact. The
 shift simulation checks that ``spi_miso`` stays at high impedance in every shift cycle. The testbench's
 README lists these checks and the failures seen on release 1.1's RTL and netlist. A pulse of the enable
@@ -1483,6 +1483,26 @@ the enable. It fails on release 1.2's netlist, whose enable comes from gates.
 On the sources with the enable flop, ``make bench`` passes 12 of 12 runs, ``make xcheck`` passes and ``make
 spi_timing`` passes in both modes at both corners. On the layouts of runs 28 and 29 the shift passed through
 all four chains, and sign-off proved the layout's netlist equal to the synthesized one and to the RTL.
+
+Revision 3: receive drop event
+------------------------------
+
+In revision 3, a frame that the core refuses for its destination address or its Ethernet type no longer
+sets IRQ_STATUS bit 5. RX_DROPPED still counts it. Bit 5 still sets for a frame dropped for its length, for
+``net_rx_er`` or for want of a free buffer, and the identity reads 0x55485003.
+
+``eth_deframer`` drops a frame in one of two places. The net_rx side drops a frame of illegal length, one
+with ``net_rx_er`` or one that found no free buffer, and flips ``drop_toggle``. The core side sees the
+synchronized flip as ``drop_edge``, and ``drop_event`` is ``drop_edge && !link_down``. The core side also
+refuses a handed-over frame whose captured destination or type differs from the registers, which sets
+``frame_rejected`` for one cycle. RX_DROPPED adds both, and ``rx_events[1]``, which ``uhp_core`` passes on as
+``stat_event[5]`` to IRQ_STATUS, registers ``drop_event`` alone.
+
+The testbench's eth_errors run pauses the remote and puts four frames straight on the receive lanes: one
+for another station (the local address with its last bit flipped), one of another type, one cut to 60 bytes
+and one with ``net_rx_er`` in byte 20. Each must add exactly 1 to RX_DROPPED. The first two must leave
+IRQ_STATUS bit 5 clear and the last two must set it, with the bit cleared before each frame. Every run reads
+the identity as 0x55485003.
 
 Known limitations
 -----------------

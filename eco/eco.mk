@@ -1,5 +1,7 @@
 # Revision 3: patched copy, bench and sign-off of function
 
+# These targets run at 77a30c7, whose Makefile includes this file and whose sources are release 2.1's.
+
 # Revision 3 is a metal-only change on release 2.1's routed database, so rtl/, tb/ and doc/ stay release
 # 2.1's and the revision's changes are a patch applied to a copy. Sign-off reads a design file's paths from
 # the project's root, so the copy gets its own design file, build/eco/design.json, naming the copy's files.

@@ -1,0 +1,1 @@
+// Proxy restart cases

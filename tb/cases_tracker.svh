@@ -1,0 +1,1 @@
+// Order tracker cases

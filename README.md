@@ -35,7 +35,7 @@ Slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
 
 ## What is open
 
-- Revision 3 (IRQ_STATUS bit 5 no longer set by frames refused for address or type, identity 0x55485003) exists only as a patch of the sources with its testbench cases (`eco/revision3.patch`, `make eco_sources`, `make eco_bench`; `runs/revision3_function.rst`). Its metal-only ECO on release 2.1's database is not done.
+- Revision 3 (IRQ_STATUS bit 5 no longer set by frames refused for address or type, identity 0x55485003) is in the sources and has not been laid out; release 2.1 above is revision 2. Its patch and the metal-only ECO targets stay in `eco/` and run at 77a30c7 (`runs/revision3_function.rst`).
 - No metal revision has been made on this base yet: the rules for one (only metal and via layers change, fill under changed wires made again, base layers compared layer by layer; design review finding 58) are specified but not exercised, and no path through a spare has been timed.
 - The taps stage's newest steps, feeding a late branch or a lagging memory tap from one tree level higher, have run on one placement only (run 31: two branches and one memory tap).
 - Global route overflow in run 31: 796 gcell edges, 46 in the gaps between memories, where design review finding 15 asks for none (476 and 14 in run 29; `runs/congestion_031.png`, `runs/gap_overflow.rst`). The router finished with no marker.
