@@ -192,7 +192,8 @@ behind it is in reset. The table gives what each reset alone does.
        reset the port before new transfers. Upstream and downstream frames go on.
    * - ``rst_rx_n``
      - Drops the frame being received and ignores ``net_rxd``, ``net_rx_dv`` and ``net_rx_er``.
-     - core: frames waiting in the receive buffers and not yet executed are dropped, unacknowledged. An
+     - core: frames waiting in the receive buffers and not yet executed are dropped, unacknowledged. A
+       waiting frame that the core has not yet taken is dropped uncounted. An
        OUT_DATA whose body was still being copied keeps its acknowledgement and is reported
        DROPPED_NO_CREDIT, as in `Credits and slots`_, so the remote sends it again. Every other frame is
        either executed completely and acknowledged, or has no effect.
@@ -465,7 +466,7 @@ it rises.
      - The device completed the high-speed chirp at the last bus reset
    * - 10
      - enabled
-     - The port sends SOFs (enabled, and no suspend or bus reset running)
+     - A bus reset has ended and no suspend or bus reset runs. SOFs go only to a high-speed device.
    * - 11
      - suspended
      - The port is suspended (``SUSPENDM`` low)
@@ -510,7 +511,8 @@ it rises.
    * - 12
      - A REPLAY message was executed
    * - 13
-     - A sequenced downstream frame was not executed (duplicate, gap, or request table full)
+     - A downstream frame was not executed: a duplicate, a gap, a full request table, no room for its
+       report, an OUT_DATA dropped without a report during a go-back, or a REPLAY that is ignored
    * - 14
      - A slot-table poll found a waiting request but no free channel
    * - 15
@@ -555,7 +557,9 @@ Receive
 be stable from 2.5 ns before to 2.5 ns after that edge at the pads. ``net_rx_dv`` is high from the first
 destination byte to the last CRC byte, and must stay low for at least 12 cycles between frames.
 
-A frame is judged at its end, in this order, and counts in exactly one counter:
+A frame is judged in this order and counts in exactly one counter. Steps 1 to 3 are judged at the frame's
+end, and steps 4 and 5 when the core takes the frame's buffer, which a frame waiting behind another reaches
+later:
 
 #. A length outside 64 to 1,518 bytes (CRC included) counts in RX_DROPPED.
 #. A bad CRC counts in RX_CRC_ERRORS, also when no buffer was free or ``net_rx_er`` was high.
@@ -707,7 +711,9 @@ Messages
      - IN_DATA
      - yes
      - The payload of one IN packet (0 to 512 bytes) with its request's tag and descriptor. LAST is set on
-       the last packet of a bulk or interrupt transfer, with status OK or SHORT.
+       the last packet of a bulk or interrupt transfer, with status OK or SHORT. IN_DATA of a control data
+       stage carry no LAST, and status SHORT on a short packet that ends the stage before its length, OK
+       otherwise.
    * - 0x82
      - COMPLETE
      - yes
@@ -723,6 +729,9 @@ Messages
      - yes
      - Byte 12: 1 connect, 2 disconnect, 3 remote wakeup, 4 bus reset done. Byte 13: 1 if the device is
        high speed. No body.
+
+The remote must send each message with the body and fields its type names. What the chip does with any
+other is not defined.
 
 The descriptor has this layout (64 bits):
 
@@ -783,14 +792,19 @@ Transfers
 ~~~~~~~~~
 
 The remote queues a transfer with REQUEST. Requests of one descriptor run one at a time, oldest first. A
-request starts when the one before it on that descriptor has ended, and requests on different
-descriptors never wait for each other. The chip holds up to 32 requests. A REQUEST that finds them all in
+request starts when the one before it on that descriptor has ended. Requests on different descriptors wait
+for each other only for a channel. Channels 1 to 19 serve bulk, interrupt and isochronous transfers, and a
+bulk transfer keeps its channel while it NAKs. A slot-table poll that finds none of them free is skipped
+(IRQ_STATUS bit 14), for as long as the others hold them. The chip holds up to 32 requests. A REQUEST that finds them all in
 use is not accepted: the chip does not advance its downstream sequence, so the remote resends it.
 
 * Bulk and interrupt IN: the chip issues IN transactions with the maximum packet size until the transfer
   length is reached or a short packet arrives. Each packet with data goes up as an IN_DATA message. The last
-  one has LAST set, with status OK when the length was reached or SHORT after a short packet. A
-  zero-length packet ends the transfer the same way with an empty body.
+  one has LAST set, with status OK when the length was reached, also by a short packet, and SHORT after a
+  short packet before it. A zero-length packet ends the transfer the same way with an empty body. A packet
+  that takes the transfer past its length goes up whole as the last IN_DATA, status OK. The remote finds
+  the overrun from the byte count. A REQUEST of length 0 issues one IN transaction, and the device's
+  zero-length packet goes up as an empty IN_DATA with LAST, status OK.
 * Bulk and interrupt OUT: the remote sends each packet as an OUT_DATA message with the request's tag, LAST
   on the last one. A packet shorter than the maximum ends the transfer on the device. With flag [1] the chip
   adds a zero-length packet after the last one. The chip sends COMPLETE after the device has acknowledged
@@ -798,7 +812,8 @@ use is not accepted: the chip does not advance its downstream sequence, so the r
 * Control: the REQUEST carries the SETUP packet and flag [0]. The transfer length is the data stage
   length, and the direction comes from bit 7 of the SETUP packet's first byte. The chip sends SETUP with
   DATA0, the data stage from DATA1 (IN packets go up as IN_DATA without LAST, OUT packets come down as
-  OUT_DATA), and the status stage with DATA1 in the other direction. It sends COMPLETE with the data stage
+  OUT_DATA, see IN_DATA in `Messages`_ for their status), and the status stage with DATA1 in the other
+  direction. It sends COMPLETE with the data stage
   byte count after the status stage. A short IN packet ends the data stage normally.
 * A device STALL ends the transfer with a COMPLETE, status STALL. It does not block the descriptor, and
   the next request (a new SETUP on endpoint 0, for example) starts normally.
@@ -852,7 +867,7 @@ packets of one endpoint in order and keeps one OUT endpoint that keeps NAKing fr
 ring.
 
 An OUT_DATA message whose credit sequence is not the next one expected, whose tag and descriptor match no
-waiting request, or whose body is longer than the maximum packet size is refused with status PROTOCOL and
+request of that descriptor that has not ended (running, or queued behind another), or whose body is longer than the maximum packet size is refused with status PROTOCOL and
 its credit returned.
 
 A refused or dropped message still takes its downstream sequence number and is acknowledged, so the remote
@@ -878,7 +893,8 @@ The remote takes that frame as the sign of a restarted chip and restarts its own
 * Every upstream header carries the chip's cumulative downstream acknowledgement and both credit limits
   (PORT_EVENT only the interrupt one).
 * When the acknowledgement or a credit limit has changed and no newly numbered upstream frame has carried
-  the new value within 16 us, the chip sends a CREDIT frame. A replayed frame does not count, because the
+  the new value, the chip sends a CREDIT frame at most 16 us after the first change that the remote has not
+  yet acknowledged. A replayed frame does not count, because the
   remote may already hold its sequence number and discard it. The news stays pending until the remote
   acknowledges a frame numbered after the change. It sends that frame again, with the same sequence and the
   values of the moment, every 100 us until the remote acknowledges it. The chip therefore acknowledges every
@@ -986,8 +1002,10 @@ Line conditions count only once they have lasted 2.5 us.
   (``XCVRSELECT`` 00, ``TERMSELECT`` 0, ``OPMODE`` 10, ``TXVALID`` low). A device chirp K that lasts
   2.5 us is answered, once the line is back at SE0, with alternating K and J chirps (``OPMODE`` 10,
   ``TXVALID`` high, ``DATAIN`` 0x0000 for K and 0xFFFF for J), 45 us each, at least three pairs and on in
-  pairs while the reset lasts. The reset lasts PORT_TIMING[15:0] microseconds and at least until the
-  chirps have ended after a J, so never less than about 280 us. The first SOF follows at once, and the chip
+  pairs while the reset lasts. The reset lasts PORT_TIMING[15:0] microseconds and, once the device has
+  chirped, until the chirps have ended after a J (about 280 us at least). A value below the device's reset
+  detection (USB 2.0 asks for at least 10 ms, the reset value) can end the reset before the device chirps,
+  and a high-speed device is then reported with speed 0. The first SOF follows at once, and the chip
   reports *bus reset done* with the speed. From a suspended port the chip first raises ``SUSPENDM`` and
   re-initializes the link.
 * A device that does not chirp is left in full-speed idle and reported with speed 0. The port then sends
@@ -1014,9 +1032,10 @@ Between two packets that the chip sends in a row (a token and its OUT data, an A
 SOF and a token) the link leaves at least 88 bit times. ``TXVALID`` stays low for at least 6 cycles after a
 handshake, 7 after a token or data packet (up to 15 stuffed bits can still be on the line when
 ``TXVALID`` falls), and 8 after a SOF, whose high-speed EOP is 40 bits long. A packet sent in answer to a
-received one needs only 8 bit times: the link raises ``TXVALID`` for its ACK on the second edge after it
-samples ``RXACTIVE`` low, 64 to 80 bit times after the device's EOP with the PHY's pipeline. A device must answer within 8 to 192
-bit times, as USB 2.0 section 7.1.18.2 requires. The link waits 50 cycles (800 bit times) after its token
+received one needs only 8 bit times: the link drives ``TXVALID`` high for its ACK at the ``CLKOUT`` edge
+after the one at which its input flop first holds ``RXACTIVE`` low, 64 to 80 bit times after the device's
+EOP with the PHY's pipeline. A device must answer within 8 to 192 bit times, as USB 2.0 section 7.1.18.2
+requires. The link waits 50 cycles (800 bit times) after its token
 for a response and counts a missing one as an error.
 
 The link keeps two transactions queued, so the next token follows a handshake at the minimum gap. It
@@ -1048,7 +1067,8 @@ Where requests meet
    * - Two requests for one descriptor
      - The older runs first. The newer starts after the older has ended.
    * - Requests for different descriptors
-     - Independent. Their upstream frames may interleave in any order.
+     - They wait for each other only for a channel (see `Transfers`_). Their upstream frames may interleave
+       in any order.
    * - DESC_WRITE on a descriptor that has a waiting or running request
      - Refused with a COMPLETE, status PROTOCOL. The descriptor is unchanged.
    * - SLOT_WRITE on an entry the scheduler is reading in that microframe

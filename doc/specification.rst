@@ -499,7 +499,8 @@ times after a device packet.
      - 96
    * - Data packet: SYNC 32, PID 8, payload 4,096, CRC16 16, EOP 8
      - 4,160
-   * - Gap before the host's ACK (an answer: ``TXVALID`` rises 2 cycles after ``RXACTIVE`` is sampled low)
+   * - Gap before the host's ACK (an answer: ``TXVALID`` rises at the edge after the one at which the input
+       flop first holds ``RXACTIVE`` low)
      - 80
    * - ACK: SYNC 32, PID 8, EOP 8
      - 48
@@ -1510,8 +1511,9 @@ Known limitations
 * The maximum packet size is 512 bytes. A request moves at most 65,535 bytes.
 * The chip is a high-speed host only. Full-speed devices work only behind a high-speed hub, through split
   transactions. Low-speed devices are not supported.
-* A bus reset lasts at least about 280 us, whatever PORT_TIMING asks, because the chirp handshake takes
-  that long.
+* A bus reset lasts PORT_TIMING[15:0] microseconds and, once the device has chirped, until the chirps end
+  (about 280 us at least). A value below the device's reset detection can end it before the device
+  chirps, and a high-speed device is then reported with speed 0.
 * An endpoint gets at most one packet per microframe, so high-bandwidth interrupt and isochronous endpoints
   are not supported. Isochronous packets get no retry.
 * The chip holds at most 32 requests and 256 unacknowledged upstream frames.
