@@ -852,8 +852,10 @@ packets of one endpoint in order and keeps one OUT endpoint that keeps NAKing fr
 ring.
 
 An OUT_DATA message whose credit sequence is not the next one expected, whose tag and descriptor match no
-waiting request, or whose body is longer than the maximum packet size is refused with status PROTOCOL and
-its credit returned.
+request of that descriptor (running, or queued behind another), or whose body is longer than the maximum
+packet size is refused with status PROTOCOL and its credit returned. The packets of a queued request wait in
+their slots, within the descriptor's 4, until it runs, and a transfer sends only the packets with its own
+tag. An OUT_DATA for a transfer that has ended is handled as `Where requests meet`_ gives.
 
 A refused or dropped message still takes its downstream sequence number and is acknowledged, so the remote
 must not send it again unchanged. A message of an unknown type is refused with status PROTOCOL. Up to 4
@@ -1053,9 +1055,13 @@ Where requests meet
      - Refused with a COMPLETE, status PROTOCOL. The descriptor is unchanged.
    * - SLOT_WRITE on an entry the scheduler is reading in that microframe
      - The order is free. The new entry is used from the next time that row comes round.
-   * - OUT_DATA for a transfer that has just ended (STALL or three strikes)
-     - Slots still held for that transfer are freed and their credits granted again. A later OUT_DATA with
-       that tag is refused with status PROTOCOL.
+   * - OUT_DATA for a transfer that has ended (STALL, three strikes, a utmi reset, or its last packet
+       acknowledged)
+     - Slots still held for that transfer are freed and their credits granted again, also that of a packet
+       still being copied. Packets of requests queued behind it are kept. An OUT_DATA with that tag that
+       arrives before the COMPLETE is sent is dropped and its credit granted again. One that arrives after it
+       is refused with status PROTOCOL. A dropped one with RESEND set ends the descriptor's drops, as in
+       `Credits and slots`_.
    * - An acknowledgement that arrives while a replay runs
      - Frames it acknowledges that have not yet been resent are skipped.
    * - REPLAY while a replay runs

@@ -245,7 +245,11 @@ that keeps NAKing never blocks the others. An IN transaction takes a slot before
 The slot is freed when the remote acknowledges the IN_DATA frame that carried the packet, or at once when
 the command brings no data that is kept (NAK, error, repeat, unissued, guard, STALL). An OUT_DATA message
 takes a slot when it is accepted, and the slot is freed when the device ACKs the packet or when the
-transfer ends.
+transfer ends. Each OUT slot holds the request table entry of its packet, which the tracker names when it
+accepts the message, and a channel looks up the packets of its own entry in order. The end of a transfer
+frees exactly that entry's packets, and a packet whose copy is still running then is freed when the copy
+finishes. The entry stays in the request table, marked as ended, until the COMPLETE is sent, so a late
+OUT_DATA with its tag is dropped and its credit granted again.
 
 OUT credits stop the remote from sending data that cannot be stored, and the two receive buffers are never
 held waiting for a slot: acknowledgements and requests are always parsed, and an OUT_DATA that finds no
