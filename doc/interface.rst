@@ -510,7 +510,8 @@ it rises.
    * - 12
      - A REPLAY message was executed
    * - 13
-     - A sequenced downstream frame was not executed (duplicate, gap, or request table full)
+     - A sequenced downstream frame was not executed (duplicate, gap, request table full, or no room for
+       its report)
    * - 14
      - A slot-table poll found a waiting request but no free channel
    * - 15
