@@ -200,7 +200,8 @@ behind it is in reset. The table gives what each reset alone does.
      - Drives ``net_tx_en``, ``net_tx_er`` and ``net_txd`` low at once. A frame being sent is cut and has
        a bad CRC.
      - core: frames committed but not yet sent are dropped. Their replay records are kept, so the remote
-       recovers them (see `Replay`_). New upstream frames wait until net_tx runs.
+       recovers them, or the chip sends the newest again (see `Replay`_). New upstream frames wait until
+       net_tx runs.
 
 After a reset ends, each port accepts an access in its first cycle:
 
@@ -881,8 +882,8 @@ The remote takes that frame as the sign of a restarted chip and restarts its own
 * When the acknowledgement or a credit limit has changed and no newly numbered upstream frame has carried
   the new value within 16 us, the chip sends a CREDIT frame. A replayed frame does not count, because the
   remote may already hold its sequence number and discard it. The news stays pending until the remote
-  acknowledges a frame numbered after the change. It sends that frame again, with the same sequence and the
-  values of the moment, every 100 us until the remote acknowledges it. The chip therefore acknowledges every
+  acknowledges a frame numbered after the change. Until then the newest frame is sent again as `Replay`_
+  describes. The chip therefore acknowledges every
   accepted downstream frame within 45 us, also when it has nothing else to send, and reports credits freed
   by an acknowledgement.
 
@@ -897,7 +898,7 @@ The remote must keep these rules:
 
 When the remote takes longer than 50 us, nothing is lost but the chip slows down. IN slots stay held, and
 when a ring has no free slot its IN transactions wait. The chip keeps a replay record of up to 256
-unacknowledged upstream frames. When all are in use it sends no new frame, but repeats of a waiting CREDIT
+unacknowledged upstream frames. When all are in use it sends no new frame, but repeats of the newest frame
 go on. The sustained rate in the specification assumes a remote that acknowledges within 10 us.
 
 Replay
@@ -908,6 +909,15 @@ to the newest one sent, then goes on with new frames. A resent frame keeps its s
 flags, tag, index, status and body, and carries the acknowledgement and credit limits of the moment. A
 REPLAY whose ``first`` is neither a frame held nor the next one to be sent is ignored (a remote only asks
 for frames it has not acknowledged). New frames wait while a replay runs.
+
+A frame lost at the tail, on the network or cut by a net_tx reset, leaves the remote no gap to ask for.
+So when the newest upstream frame is not acknowledged and the chip has sent no frame for 100 us, it sends
+that frame again as a replay of one frame, and again every 100 us until the remote acknowledges it. The
+100 us are counted from when the last frame sent, new or resent, was queued for the transmit port, which is
+at most one frame time before its first byte. A remote that keeps its 50 us rule therefore sees such a repeat
+only after a loss. It takes the repeat as new if it was missing, otherwise as a duplicate, which it must
+still acknowledge. Where more than the newest frame was lost, the repeat shows the remote a gap, and its
+REPLAY brings back the rest.
 
 USB port
 --------
@@ -1062,7 +1072,7 @@ Where requests meet
    * - REPLAY while a replay runs
      - Ignored. The running replay goes on to the newest frame sent, and the remote asks again if a gap
        remains.
-   * - An acknowledgement and a repeat of the CREDIT frame it acknowledges
+   * - An acknowledgement and a repeat of the newest frame it acknowledges
      - The order is free. The repeats stop once the acknowledgement is seen.
    * - A slot freed by an acknowledgement and an IN transaction waiting for a slot
      - The IN may take the slot in the same cycle or later. The order is free.

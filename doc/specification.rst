@@ -374,8 +374,9 @@ finished the link re-initialization.
      - tx: outputs low at once, frame cut with a bad CRC. rx: unaffected.
 
 A frame cut by a reset never reaches the remote with a good CRC, and a frame dropped on either side is
-either resent by the remote (downstream) or recovered by REPLAY (upstream), so no completion is lost or
-repeated. The testbench checks each reset alone in mid-traffic and all four together, at the 1 us minimum,
+either resent by the remote (downstream) or recovered by REPLAY or the repeat of the newest frame
+(upstream), so no completion is lost or repeated. The testbench checks each reset alone in mid-traffic and
+all four together, at the 1 us minimum,
 from a random start state and in each cycle of a hand-over, with an access in the first cycle after each
 reset ends. It also cuts the body copy of an accepted OUT_DATA with a net_rx reset.
 
@@ -545,8 +546,11 @@ interface document states them as rules:
 * A good-CRC data packet with a repeated toggle is ACKed and only its data is dropped. Withholding the ACK
   would make the device resend the same packet for ever. Only a bad CRC withholds the ACK.
 * When the acknowledgement or a credit limit changes and no frame carries it within 16 us, a CREDIT frame
-  goes out, repeated every 100 us until acknowledged. Without it, credits freed by a device ACK would never
-  reach a remote that is waiting for them, and both sides would wait.
+  goes out. Without it, credits freed by a device ACK would never reach a remote that is waiting for them,
+  and both sides would wait.
+* The newest upstream frame is sent again after 100 us without upstream traffic, and every 100 us until
+  acknowledged. A frame lost at the tail leaves the remote no gap, so without the repeat a last completion,
+  report or port event, or a CREDIT, would never arrive.
 * Downstream frames are numbered and acknowledged cumulatively in every upstream frame, also when the chip
   is idle. The remote resends what is not acknowledged and the chip drops duplicates, so a frame lost to
   full receive buffers is recovered.
