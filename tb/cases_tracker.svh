@@ -14,7 +14,7 @@
     realtime start = 0.0;
     start = $realtime;
     while (protocol_expected > left && $realtime - start < limit_ns) begin
-      #500ns;
+      #100ns;
     end
   endtask
 
@@ -40,7 +40,8 @@
   endtask
 
   // Six messages of an unknown type arrive while net_tx is in reset, so their reports wait. Only four
-  // reports fit, so the fifth and sixth must stay unacknowledged until the remote resends them.
+  // reports fit, so the fifth and sixth must stay unacknowledged until the remote resends them. A SLOT_WRITE
+  // and a PORT_COMMAND between them need no report and must be taken while the queue is full.
   task automatic refused_beyond_report_room();
     logic [31:0] value = '0;
 
@@ -50,11 +51,23 @@
     spi_write(REG_IRQ_STATUS, 32'h0000_FFFF);
     rst_tx_n = 1'b0;
     protocol_expected += 6;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 4; i++) begin
+      queue_message(make_message(MSG_UNKNOWN, 0, 200 + i, 0, 0, 0, no_body));
+    end
+    queue_message(make_message(MSG_SLOT_WRITE, 0, 0, 0, 511, 0, no_body));
+    queue_message(make_message(MSG_PORT_COMMAND, 0, 0, 0, 0, 0, no_body));
+    for (int i = 4; i < 6; i++) begin
       queue_message(make_message(MSG_UNKNOWN, 0, 200 + i, 0, 0, 0, no_body));
     end
     #50us;
     rst_tx_n = 1'b1;
+
+    // Judge the acknowledgement that the four reports carry, before the remote resends
+    wait_protocol_reports(2, 20us);
+    if (unacked.size() != 2) begin
+      fail($sformatf("%0d downstream messages unacknowledged after four reports, expected the two refused",
+                     unacked.size()));
+    end
     wait_protocol_reports(0, 200us);
     if (protocol_expected > 0) begin
       fail($sformatf("%0d of six PROTOCOL reports missing 200 us after net_tx ran again", protocol_expected));
@@ -74,6 +87,7 @@
   task automatic newest_frame_lost(bit on_network);
     bit cut = 0;
     string loss;
+    realtime lost_time = 0.0;
 
     loss = "to a net_tx reset";
     if (on_network) begin
@@ -93,17 +107,29 @@
     wait_protocol_reports(1, 50us);
     if (on_network) begin
       drop_next_up = 1;
+      lost_time = $realtime;
+      while (drop_next_up > 0 && $realtime - lost_time < 50us) begin
+        #100ns;
+      end
     end else begin
       cut_next_frame(MSG_COMPLETE, 50us, cut);
       if (!cut) begin
         fail("no second PROTOCOL report to cut");
       end
     end
+
+    // The repeat comes 100 us after the lost frame was queued
+    lost_time = $realtime;
     wait_protocol_reports(0, 150us);
     if (protocol_expected > 0) begin
       fail($sformatf("newest upstream frame lost %s: %0d PROTOCOL report missing after 150 us", loss,
                      protocol_expected));
       protocol_expected = 0;
+    end else if ($realtime - lost_time < 90us) begin
+      fail($sformatf("newest upstream frame lost %s came again after %0.1f us, expected 100 us", loss,
+                     ($realtime - lost_time) / 1us));
+    end else begin
+      note($sformatf("newest upstream frame came again %0.1f us after its loss", ($realtime - lost_time) / 1us));
     end
     wait_down_acked(100us);
   endtask
