@@ -348,7 +348,11 @@ table reads 0 and ignores writes.
      - CONFIG
      - RW
      - 0x00000000
-     - [0] enable: messages are executed and frames are sent
+     - [0] enable: messages are executed and frames are sent. Clearing it stops the proxy: nothing is sent
+       or executed, and requests, channels, sequence numbers, credits, replay records and OUT slots are
+       cleared as by ``rst_core_n``, while the port and the registers keep their state. Commands that the
+       link already holds still run on the bus and their results are dropped, and a frame already handed to
+       the transmit side still leaves. Setting it again starts as after a reset.
    * - 0x02
      - LOCAL_MAC_LO
      - RW

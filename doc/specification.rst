@@ -379,6 +379,15 @@ repeated. The testbench checks each reset alone in mid-traffic and all four toge
 from a random start state and in each cycle of a hand-over, with an access in the first cycle after each
 reset ends. It also cuts the body copy of an accepted OUT_DATA with a net_rx reset.
 
+Clearing ``CONFIG.enable`` restarts the proxy. ``proxy_engine`` stops at once: the units see the enable
+low, the IN stream drops the packets that still come back, and the builder spoils any frame it was filling.
+Once the link holds none of the proxy's commands (the channels' link queue empty, no result in the
+pipeline, no stream and no toggle write-back open), the order tracker, the OUT slots, the scheduler, the
+channels and the OUT copy are held in reset from a core flop until ``CONFIG.enable`` is set, with the same
+test-mode bypass to the pad as the domain resets. The parser, the IN stream and the builder stay out of that
+reset, so the receive buffers, the receive ring pointers and the pending port events stay in step with the
+deframer, the link and the port, and so does the USB_ERRORS count.
+
 Suspend stops ``CLKOUT``. ``port_control`` in the core keeps the utmi side stale meanwhile and, after
 resume and before any new command, raises ``link_reinit``. The link treats it as a synchronous reset of its
 crossing state and answers ``link_reinit_ack``. Only then does ``port_control`` report the link ready.
