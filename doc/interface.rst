@@ -1008,8 +1008,10 @@ Line conditions count only once they have lasted 2.5 us.
 
 A command that the port's state does not take is ignored, a bus reset during a bus reset or a resume
 included. Events set their IRQ_STATUS bits and are sent as PORT_EVENT messages. While ``CONFIG.enable`` is 0
-no PORT_EVENT is sent. A bus reset does not end waiting requests. A request to a device that no longer
-answers ends with status ERROR after three strikes.
+no PORT_EVENT is sent, but the chip keeps the events of that time, a disconnect replacing every older one and
+a connect replacing a disconnect. When you set ``CONFIG.enable``, they follow the first CREDIT, so the remote
+learns the port's present connect state and speed. A bus reset does not end waiting requests. A request to
+a device that no longer answers ends with status ERROR after three strikes.
 
 Transactions
 ~~~~~~~~~~~~

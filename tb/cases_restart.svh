@@ -64,3 +64,25 @@
     wait_transfers(200us, "restart: a transfer after CONFIG.enable was set again");
     #20us;
   endtask
+
+  // Reset the core while a suspended high-speed device is attached, and enable the proxy 42 us later:
+  // the connect that the port found while CONFIG.enable was 0 must reach the remote
+  task automatic restart_connect();
+    note("resets the core with a suspended device attached, enables the proxy 42 us later");
+    quiet_remote();
+    allow_tx_error = 1'b1;
+    allow_cut_frames = 1'b1;
+    loop_start = $realtime;
+    pulse_resets(1, 0, 0, 0, 1000ns);
+    reset_remote();
+    #11us;
+    allow_tx_error = 1'b0;
+    allow_cut_frames = 1'b0;
+    configure_chip();
+    note($sformatf("CONFIG.enable set %0t after the core reset", $realtime - loop_start));
+    remote_paused = 1'b0;
+    wait_event(EVENT_CONNECT, 100us, "restart: connect found while CONFIG.enable was 0");
+    if (port_event_speed.size() > 0 && port_event_speed[port_event_speed.size() - 1] != 0) begin
+      fail("restart: connect of a suspended device reported with high speed");
+    end
+  endtask
