@@ -350,7 +350,11 @@ table reads 0 and ignores writes.
      - CONFIG
      - RW
      - 0x00000000
-     - [0] enable: messages are executed and frames are sent
+     - [0] enable: messages are executed and frames are sent. Clearing it stops the proxy: nothing is sent
+       or executed, and requests, channels, sequence numbers, credits, replay records and OUT slots are
+       cleared as by ``rst_core_n``, while the port and the registers keep their state. Commands that the
+       link already holds still run on the bus and their results are dropped, and a frame already handed to
+       the transmit side still leaves. Setting it again starts as after a reset.
    * - 0x02
      - LOCAL_MAC_LO
      - RW
@@ -1034,8 +1038,10 @@ Line conditions count only once they have lasted 2.5 us.
 
 A command that the port's state does not take is ignored, a bus reset during a bus reset or a resume
 included. Events set their IRQ_STATUS bits and are sent as PORT_EVENT messages. While ``CONFIG.enable`` is 0
-no PORT_EVENT is sent. A bus reset does not end waiting requests. A request to a device that no longer
-answers ends with status ERROR after three strikes.
+no PORT_EVENT is sent, but the chip keeps the events of that time, a disconnect replacing every older one and
+a connect replacing a disconnect. When you set ``CONFIG.enable``, they follow the first CREDIT, so the remote
+learns the port's present connect state and speed. A bus reset does not end waiting requests. A request to
+a device that no longer answers ends with status ERROR after three strikes.
 
 Transactions
 ~~~~~~~~~~~~
