@@ -56,7 +56,7 @@ COMMON := flow/common.tcl $(PNR_HOOKS) tools/tools.mk $(FLOW_MACRO_LEFS) $(FLOW_
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn place cts route taps finish handoff handoff_check handoff_board equiv bench xcheck scan_shift clock_check lane_skew memory_paths congestion_map signoff project_checks spare_report spare_report_test revision_paths model tcl clean layout-picture FORCE
+.PHONY: all synth floorplan pdn place cts route taps finish handoff handoff_check handoff_board equiv bench xcheck scan_shift clock_check lane_skew memory_paths congestion_map signoff project_checks spare_report spare_report_test phy_paths revision_paths model tcl clean layout-picture FORCE
 all: finish
 
 # Synthesis
@@ -312,6 +312,22 @@ MEMORY_STAGE ?= taps
 memory_paths: $(BUILD)/$(MEMORY_STAGE).odb
 	MEMORY_STAGE=$(MEMORY_STAGE) $(PNR_RUN) -log $(BUILD)/logs/memory_paths.log flow/memory_paths.tcl > /dev/null
 	cat $(BUILD)/reports/$(MEMORY_STAGE).memory_paths.txt
+
+# Hold and setup of the PHY's clocked outputs into the link at one stage, for the records
+# PHY_PATHS_SLOW and PHY_PATHS_FAST time the stage against other PHY views without touching its key.
+PHY_STAGE        ?= taps
+PHY_PATHS_SLOW   ?= $(PHY_SLOW)
+PHY_PATHS_FAST   ?= $(PHY_FAST)
+PHY_PATHS_REPORT ?= $(BUILD)/reports/$(PHY_STAGE).phy_paths.txt
+
+phy_paths:
+	@test -f $(BUILD)/$(PHY_STAGE).odb || { echo "phy_paths: no $(PHY_STAGE) layout in $(BUILD)"; exit 1; }
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	PHY_STAGE=$(PHY_STAGE) PHY_PATHS_REPORT=$(PHY_PATHS_REPORT) \
+	  FLOW_SLOW_MACRO_LIBS="$(LAYOUT_SRAM_SLOW) $(PHY_PATHS_SLOW)" FLOW_FAST_MACRO_LIBS="$(LAYOUT_SRAM_FAST) $(PHY_PATHS_FAST)" \
+	  $(PNR_RUN) -log $(BUILD)/logs/phy_paths.log flow/phy_paths.tcl > /dev/null || (tail -20 $(BUILD)/logs/phy_paths.log; exit 1)
+	@sed -n '/^phy paths:/q;p' $(PHY_PATHS_REPORT) | sort -k2 -g | head -4
+	@grep "^phy paths:" $(PHY_PATHS_REPORT)
 
 # Setup slack of the register file's event and read flops against the reserve for a change through a spare
 revision_paths: $(BUILD)/$(MEMORY_STAGE).odb

@@ -333,7 +333,9 @@ sign-off are only as good as these views, so the PHY that is delivered must matc
    * - Blockages
      - Metal1 to Metal5 over the whole body, Metal3 open only at the pins
    * - Output timing
-     - outputs valid at most 12 ns after the rising edge of ``CLKOUT``
+     - outputs valid at most 12 ns after the rising edge of ``CLKOUT``, and held for 0 ns after it, so
+       they may change at the edge itself. Setup into the link is timed from the first figure and hold
+       from the second
    * - Input timing
      - 12 ns of setup and 1 ns of hold to the rising edge of ``CLKOUT``. ``SUSPENDM`` and ``RESET`` are
        taken asynchronously, and ``LINESTATE`` and ``HOSTDISC`` change asynchronously to ``CLKOUT``

@@ -26,6 +26,7 @@ BUSES = {"DATAOUT", "DATAIN", "LINESTATE", "XCVRSELECT", "OPMODE"}
 
 SPEC = {
     "output_delay": 12.0,
+    "output_hold": 0.0,
     "setup": 12.0,
     "hold": 1.0,
     "async_setup": 1.0,
@@ -200,15 +201,21 @@ def write_lib(path, corner, settings):
               "      related_power_pin : VDD;", "      related_ground_pin : VSS;",
               "      max_capacitance : 0.5;", "    }"]
 
-    # Outputs launched by CLKOUT, 12 ns plus the driver's load term
-    delay = [[SPEC["output_delay"] + drive * load for load in LOAD_INDEX] for _ in SLEW_INDEX]
+    # Outputs launched by CLKOUT, each with a latest and an earliest arc, plus the driver's load term
+    # The timer takes the later arc for setup and the earlier for hold. It keeps only the first of two arcs that
+    # match in pins, type and condition, so each arc carries an SDF condition name of its own. Neither has a
+    # when condition, so no case analysis turns either off.
     slew = [[0.05 + 2.2 * drive * load for load in LOAD_INDEX] for _ in SLEW_INDEX]
     for name, width in groups(OUTPUTS):
-        lines += pin_head(name, width, "output") + ["      max_capacitance : 0.3;",
-                  "      timing () {", "        related_pin : \"%s\";" % CLOCK, "        timing_type : rising_edge;"]
-        for kind, values in (("cell_rise", delay), ("rise_transition", slew), ("cell_fall", delay), ("fall_transition", slew)):
-            lines += table((kind, "phy_delay"), values, 8)
-        lines += ["      }", "    }"]
+        lines += pin_head(name, width, "output") + ["      max_capacitance : 0.3;"]
+        for figure, label in (("output_delay", "latest"), ("output_hold", "earliest")):
+            delay = [[SPEC[figure] + drive * load for load in LOAD_INDEX] for _ in SLEW_INDEX]
+            lines += ["      timing () {", "        related_pin : \"%s\";" % CLOCK, "        timing_type : rising_edge;",
+                      "        sdf_cond : \"%s\";" % label]
+            for kind, values in (("cell_rise", delay), ("rise_transition", slew), ("cell_fall", delay), ("fall_transition", slew)):
+                lines += table((kind, "phy_delay"), values, 8)
+            lines += ["      }"]
+        lines += ["    }"]
 
     # Line state and host disconnect follow the bus, also while CLKOUT is stopped, so they have no arc
     for name, width in groups(ASYNC_OUTPUTS):
