@@ -56,7 +56,7 @@ COMMON := flow/common.tcl $(PNR_HOOKS) tools/tools.mk $(FLOW_MACRO_LEFS) $(FLOW_
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn place cts route taps finish handoff handoff_check handoff_board equiv bench xcheck scan_shift clock_check lane_skew memory_paths congestion_map signoff project_checks spare_report spare_report_test phy_paths revision_paths model tcl clean layout-picture FORCE
+.PHONY: all synth floorplan pdn place cts route taps finish handoff handoff_check handoff_board equiv bench xcheck scan_shift clock_check lane_skew memory_paths congestion_map signoff project_checks spare_report spare_report_test flow_check_test phy_paths revision_paths model tcl clean layout-picture FORCE
 all: finish
 
 # Synthesis
@@ -252,6 +252,33 @@ spare_report_test: finish
 	  grep "taken\|failed" $(BUILD)/spare_bad/used.txt.report; \
 	  ! grep -q "spare_002_buf/X is connected" $(BUILD)/spare_bad/used.txt.report \
 	    || { echo "spare_report_test: a spare listed as in use was still flagged"; exit 1; }
+
+# Show that the flow check fails on a copy of a stage summary with a negative asynchronous and path delay
+# group, passes a group only while the pending list names it, and fails on a summary without the path delay group
+FLOW_SUMMARY ?= $(BUILD)/reports/taps.summary.txt
+FLOW_CHECK    = $(PYTHON) checks/flow_check.py
+
+flow_check_test: $(FLOW_SUMMARY)
+	@mkdir -p $(BUILD)/flow_bad
+	sed -E 's/(setup slow asynchronous wns )\S+/\1-0.137/; s/(setup slow path_delay wns )\S+/\1-0.052/' \
+	  $(FLOW_SUMMARY) > $(BUILD)/flow_bad/summary.txt
+	$(FLOW_CHECK) $(BUILD)/flow_bad/summary.txt signoff/pending > $(BUILD)/flow_bad/report.txt; status=$$?; \
+	  grep "FAIL\|failed" $(BUILD)/flow_bad/report.txt; \
+	  test $$status -eq 1 && grep -q "group asynchronous at slow misses by -0.137 ns, not pending" $(BUILD)/flow_bad/report.txt \
+	    && grep -q "group path_delay at slow misses by -0.052 ns, not pending" $(BUILD)/flow_bad/report.txt \
+	    || { echo "flow_check_test: exit $$status, expected both groups to fail and exit 1"; exit 1; }
+	cp signoff/pending $(BUILD)/flow_bad/pending
+	echo "flow_slack/setup/slow/asynchronous  test row" >> $(BUILD)/flow_bad/pending
+	$(FLOW_CHECK) $(BUILD)/flow_bad/summary.txt $(BUILD)/flow_bad/pending > $(BUILD)/flow_bad/listed.txt; status=$$?; \
+	  grep "miss\|FAIL\|failed" $(BUILD)/flow_bad/listed.txt; \
+	  test $$status -eq 1 && grep -q "group asynchronous at slow .* pending as" $(BUILD)/flow_bad/listed.txt \
+	    && grep -q "group path_delay at slow .* not pending" $(BUILD)/flow_bad/listed.txt \
+	    || { echo "flow_check_test: exit $$status, expected the listed group to pass and the other to fail"; exit 1; }
+	grep -v "setup slow path_delay" $(FLOW_SUMMARY) > $(BUILD)/flow_bad/cut.txt
+	$(FLOW_CHECK) $(BUILD)/flow_bad/cut.txt signoff/pending > $(BUILD)/flow_bad/cut.report.txt; status=$$?; \
+	  grep "FAIL\|failed" $(BUILD)/flow_bad/cut.report.txt; \
+	  test $$status -eq 1 && grep -q "no setup line for the path_delay group" $(BUILD)/flow_bad/cut.report.txt \
+	    || { echo "flow_check_test: exit $$status, expected a summary without the path delay group to fail"; exit 1; }
 
 # Sign-off and the project's own checks
 # The PHY views are rebuilt first, so sign-off can hold the committed ones to their generator.

@@ -1294,6 +1294,14 @@ its summary reads a hold miss of 0.339 ns on the forwarded transmit lanes at the
 +0.911 ns on the same path with sign-off's extraction, so the flow checks hold the taps stage's summary to the
 pending list.
 
+The summary also gives setup at the slow corner for every path group: one for each clock, ``asynchronous``
+for the reset recovery checks, ``path_delay`` for the paths under a maximum delay (the crossings, the
+asynchronous inputs, ``spi_miso`` and ``mcu_irq_n``) and ``gated_clock``. The flow check fails on any
+negative group that the pending list does not name in a row ``flow_slack/KIND/CORNER/GROUP``, such as
+``flow_slack/setup/slow/path_delay`` (``*`` matches any part). It also fails on a line that it cannot read and
+on a summary without the asynchronous or path delay group. ``make flow_check_test`` shows it failing on a copy
+of the taps summary with both of those groups negative.
+
 Revision 2: shared SPI read line
 --------------------------------
 

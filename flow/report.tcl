@@ -1,19 +1,35 @@
 # Timing and size reports of a stage
 
-proc clock_slacks {clock corner} {
+# Sum the setup of one path group at a corner, its worst and the count of failing endpoints
+proc group_slacks {group corner} {
   set worst ""
   set total 0.0
-  set paths [find_timing_paths -path_group $clock -corner $corner -path_delay max \
+  set paths [find_timing_paths -path_group [list $group] -corner $corner -path_delay max \
                -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
   foreach path $paths {
     set slack [get_property $path slack]
     set total [expr {$total + $slack}]
   }
-  set first [find_timing_paths -path_group $clock -corner $corner -path_delay max -group_path_count 1]
+  set first [find_timing_paths -path_group [list $group] -corner $corner -path_delay max -group_path_count 1]
   if {[llength $first] > 0} {
     set worst [get_property [lindex $first 0] slack]
   }
   return [list $worst $total [llength $paths]]
+}
+
+# Give a corner's setup for every path group, the group's name as one word
+# Besides one group for each clock, the timer keeps recovery checks in the asynchronous group and paths under
+# set_max_delay in the path delay group, and a clock's own group holds neither.
+proc setup_lines {corner} {
+  set lines {}
+  foreach group [sta::path_group_names] {
+    if {$group eq "unconstrained"} {
+      continue
+    }
+    lassign [group_slacks $group $corner] worst total count
+    lappend lines "setup $corner [string map {" " _} $group] wns [format_ns $worst] tns [format_ns $total] failing $count"
+  }
+  return $lines
 }
 
 # Find the worst hold over every path group, removal and gating checks included
@@ -74,13 +90,10 @@ proc report_stage {name {extra {}}} {
   file mkdir $build/reports
   set summary [open $build/reports/$name.summary.txt w]
 
-  # Report setup per clock at the slow corner
-  foreach clock [all_clocks] {
-    set clock_name [get_name $clock]
-    lassign [clock_slacks $clock_name slow] worst total count
-    set line "$name: setup slow $clock_name wns [format_ns $worst] tns [format_ns $total] failing $count"
-    puts $line
-    puts $summary $line
+  # Report setup for every path group at the slow corner
+  foreach line [setup_lines slow] {
+    puts "$name: $line"
+    puts $summary "$name: $line"
   }
 
   # Report hold at both corners

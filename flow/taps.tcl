@@ -1198,12 +1198,7 @@ dict for {name row} [dict get $figures pins] {
     incr outside
   }
 }
-set lines {}
-foreach clock [all_clocks] {
-  set clock_name [get_name $clock]
-  lassign [clock_slacks $clock_name slow] worst total count
-  lappend lines "setup slow $clock_name wns [format_ns $worst] tns [format_ns $total] failing $count"
-}
+set lines [setup_lines slow]
 lappend lines [hold_line slow] "drc [count_violations $build/reports/taps.drc.rpt]" \
   [format "core skew slow %.3f" $skew] "leads outside $outside"
 set summary [open $build/reports/taps.summary.txt w]

@@ -67,6 +67,7 @@ You need the installed `signoff` command, which is the project's sign-off, and t
 | `make spare_report`, `make spare_report_test`, `make revision_paths` | spares and revision cells against their placement record, the same on a bad input, and the register file's slack reserve |
 | `make memory_paths`, `make congestion_map` | SRAM read setup and input hold, and global route overflow by region |
 | `make phy_paths` | hold at both corners and setup at slow from each clocked PHY output into the link |
+| `make flow_check_test` | the slack check on a copy of the taps summary with negative asynchronous and path delay groups |
 | `make layout-picture`, `make spare-picture`, `make model` | `runs/layout.png`, `runs/spares.png`; the Murphi models |
 
 `build/` may be a link to a folder outside the checkout.
