@@ -56,7 +56,7 @@ COMMON := flow/common.tcl $(PNR_HOOKS) tools/tools.mk $(FLOW_MACRO_LEFS) $(FLOW_
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn place cts route taps finish handoff handoff_check handoff_board equiv bench xcheck scan_shift clock_check lane_skew memory_paths congestion_map signoff project_checks spare_report spare_report_test revision_paths model tcl clean layout-picture FORCE
+.PHONY: all synth floorplan pdn place cts route taps finish handoff handoff_check handoff_board equiv bench xcheck scan_shift clock_check lane_skew memory_paths congestion_map signoff project_checks spare_report spare_report_test flow_check_test phy_paths revision_paths model tcl clean layout-picture FORCE
 all: finish
 
 # Synthesis
@@ -253,6 +253,33 @@ spare_report_test: finish
 	  ! grep -q "spare_002_buf/X is connected" $(BUILD)/spare_bad/used.txt.report \
 	    || { echo "spare_report_test: a spare listed as in use was still flagged"; exit 1; }
 
+# Show that the flow check fails on a copy of a stage summary with a negative asynchronous and path delay
+# group, passes a group only while the pending list names it, and fails on a summary without the path delay group
+FLOW_SUMMARY ?= $(BUILD)/reports/taps.summary.txt
+FLOW_CHECK    = $(PYTHON) checks/flow_check.py
+
+flow_check_test: $(FLOW_SUMMARY)
+	@mkdir -p $(BUILD)/flow_bad
+	sed -E 's/(setup slow asynchronous wns )\S+/\1-0.137/; s/(setup slow path_delay wns )\S+/\1-0.052/' \
+	  $(FLOW_SUMMARY) > $(BUILD)/flow_bad/summary.txt
+	$(FLOW_CHECK) $(BUILD)/flow_bad/summary.txt signoff/pending > $(BUILD)/flow_bad/report.txt; status=$$?; \
+	  grep "FAIL\|failed" $(BUILD)/flow_bad/report.txt; \
+	  test $$status -eq 1 && grep -q "group asynchronous at slow misses by -0.137 ns, not pending" $(BUILD)/flow_bad/report.txt \
+	    && grep -q "group path_delay at slow misses by -0.052 ns, not pending" $(BUILD)/flow_bad/report.txt \
+	    || { echo "flow_check_test: exit $$status, expected both groups to fail and exit 1"; exit 1; }
+	cp signoff/pending $(BUILD)/flow_bad/pending
+	echo "flow_slack/setup/slow/asynchronous  test row" >> $(BUILD)/flow_bad/pending
+	$(FLOW_CHECK) $(BUILD)/flow_bad/summary.txt $(BUILD)/flow_bad/pending > $(BUILD)/flow_bad/listed.txt; status=$$?; \
+	  grep "miss\|FAIL\|failed" $(BUILD)/flow_bad/listed.txt; \
+	  test $$status -eq 1 && grep -q "group asynchronous at slow .* pending as" $(BUILD)/flow_bad/listed.txt \
+	    && grep -q "group path_delay at slow .* not pending" $(BUILD)/flow_bad/listed.txt \
+	    || { echo "flow_check_test: exit $$status, expected the listed group to pass and the other to fail"; exit 1; }
+	grep -v "setup slow path_delay" $(FLOW_SUMMARY) > $(BUILD)/flow_bad/cut.txt
+	$(FLOW_CHECK) $(BUILD)/flow_bad/cut.txt signoff/pending > $(BUILD)/flow_bad/cut.report.txt; status=$$?; \
+	  grep "FAIL\|failed" $(BUILD)/flow_bad/cut.report.txt; \
+	  test $$status -eq 1 && grep -q "no setup line for the path_delay group" $(BUILD)/flow_bad/cut.report.txt \
+	    || { echo "flow_check_test: exit $$status, expected a summary without the path delay group to fail"; exit 1; }
+
 # Sign-off and the project's own checks
 # The PHY views are rebuilt first, so sign-off can hold the committed ones to their generator.
 SIGNOFF_OUT := build/signoff/$(TOP)
@@ -312,6 +339,22 @@ MEMORY_STAGE ?= taps
 memory_paths: $(BUILD)/$(MEMORY_STAGE).odb
 	MEMORY_STAGE=$(MEMORY_STAGE) $(PNR_RUN) -log $(BUILD)/logs/memory_paths.log flow/memory_paths.tcl > /dev/null
 	cat $(BUILD)/reports/$(MEMORY_STAGE).memory_paths.txt
+
+# Hold and setup of the PHY's clocked outputs into the link at one stage, for the records
+# PHY_PATHS_SLOW and PHY_PATHS_FAST time the stage against other PHY views without touching its key.
+PHY_STAGE        ?= taps
+PHY_PATHS_SLOW   ?= $(PHY_SLOW)
+PHY_PATHS_FAST   ?= $(PHY_FAST)
+PHY_PATHS_REPORT ?= $(BUILD)/reports/$(PHY_STAGE).phy_paths.txt
+
+phy_paths:
+	@test -f $(BUILD)/$(PHY_STAGE).odb || { echo "phy_paths: no $(PHY_STAGE) layout in $(BUILD)"; exit 1; }
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	PHY_STAGE=$(PHY_STAGE) PHY_PATHS_REPORT=$(PHY_PATHS_REPORT) \
+	  FLOW_SLOW_MACRO_LIBS="$(LAYOUT_SRAM_SLOW) $(PHY_PATHS_SLOW)" FLOW_FAST_MACRO_LIBS="$(LAYOUT_SRAM_FAST) $(PHY_PATHS_FAST)" \
+	  $(PNR_RUN) -log $(BUILD)/logs/phy_paths.log flow/phy_paths.tcl > /dev/null || (tail -20 $(BUILD)/logs/phy_paths.log; exit 1)
+	@sed -n '/^phy paths:/q;p' $(PHY_PATHS_REPORT) | sort -k2 -g | head -4
+	@grep "^phy paths:" $(PHY_PATHS_REPORT)
 
 # Setup slack of the register file's event and read flops against the reserve for a change through a spare
 revision_paths: $(BUILD)/$(MEMORY_STAGE).odb
