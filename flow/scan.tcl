@@ -135,10 +135,10 @@ proc scan_inventory {path} {
     lappend items "\[[json_string [$inst getName]], [expr {$x / double($dbu)}], [expr {$y / double($dbu)}], \"$domain\", $inverted\]"
   }
   set sce [net_input_loads [pad_net u_pad_scan_en p2c]]
-  # List the loads of each domain's reset after its test bypass
+  # List the loads of each reset after its test bypass
   set resets {}
-  foreach domain {core utmi rx tx} {
-    set net [[[$block findInst "u_core.u_${domain}_rst_sync.u_bypass"] findITerm X] getNet]
+  foreach domain [dict keys [reset_bypasses]] {
+    set net [[[$block findInst [dict get [reset_bypasses] $domain]] findITerm X] getNet]
     set loads [net_input_loads $net]
     lappend resets "\"$domain\": \[[join $loads ,\n]\]"
     puts "scan: [llength $loads] loads on the $domain reset"
@@ -219,10 +219,21 @@ proc tree_buffer {name master x y loads} {
   return $buffer
 }
 
-# Drive the top of a reset tree from its domain's bypass mux
+# Test bypass mux of each reset: the four domains' and the proxy's restart
+proc reset_bypasses {} {
+  return {
+    core  u_core.u_core_rst_sync.u_bypass
+    utmi  u_core.u_utmi_rst_sync.u_bypass
+    rx    u_core.u_rx_rst_sync.u_bypass
+    tx    u_core.u_tx_rst_sync.u_bypass
+    proxy u_core.u_engine.u_restart_bypass
+  }
+}
+
+# Drive the top of a reset tree from its bypass mux
 proc reset_tree_root {domain buffers} {
   set block [ord::get_db_block]
-  set net [[[$block findInst "u_core.u_${domain}_rst_sync.u_bypass"] findITerm X] getNet]
+  set net [[[$block findInst [dict get [reset_bypasses] $domain]] findITerm X] getNet]
   foreach name $buffers {
     [[$block findInst $name] findITerm A] connect $net
   }
