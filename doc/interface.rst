@@ -823,7 +823,8 @@ use is not accepted: the chip does not advance its downstream sequence, so the r
 * A device STALL ends the transfer with a COMPLETE, status STALL. It does not block the descriptor, and
   the next request (a new SETUP on endpoint 0, for example) starts normally.
 * A NAK is retried without limit, in the next round for bulk and control, at the next slot-table poll for
-  interrupt endpoints. A transaction error (timeout, bad CRC, bad PID, babble) is retried at once. Three
+  interrupt endpoints. A transaction error (timeout, bad CRC, bad PID, babble) is retried at once for bulk and
+  control, at the next poll for interrupt endpoints. Three
   consecutive errors end the transfer with a COMPLETE, status ERROR, and the bytes transferred so far. A
   successful transaction clears the error count, a NAK leaves it. A repeated toggle, or a transaction the
   link did not issue, is retried without counting.
