@@ -127,3 +127,61 @@
     check_out_data(SLOTS_OUT);
     allow_cut_frames = 1'b0;
   endtask
+
+  // A DROPPED_NO_CREDIT report that waits while net_tx is in reset goes up before the COMPLETE of the
+  // transfer that the device stalls after it, since both name one descriptor
+  task automatic report_before_complete();
+    transfer item;
+    int unsigned naks = 0;
+    int unsigned drops = 0;
+
+    note("a report waiting behind a net_tx reset goes before the COMPLETE of its descriptor");
+    device_endpoint[SLOTS_OUT].nak_always = 1'b1;
+    naks = device_endpoint[SLOTS_OUT].naks_sent;
+    open_out(SLOTS_OUT, 320, ST_STALL, item);
+    for (int packet = 0; packet < 4; packet++) begin
+      send_out_packet(item, counting_bytes(120 + packet, 64), 1'b0);
+    end
+    wait_down_sent();
+    wait_naks(SLOTS_OUT, naks + 1, "four held packets");
+
+    // Take the credit for the fifth packet before net_tx stops carrying credit news
+    loop_start = $realtime;
+    while (!sequence_before(credit_next[0], credit_limit[0]) && $realtime - loop_start < 100us) begin
+      #200ns;
+    end
+    if (!sequence_before(credit_next[0], credit_limit[0])) begin
+      fail($sformatf("no bulk credit for a fifth packet: limit %0d, next %0d", credit_limit[0], credit_next[0]));
+      return;
+    end
+    allow_cut_frames = 1'b1;
+    rst_tx_n = 1'b0;
+    drops = no_credit_drops;
+    send_out_packet(item, counting_bytes(124, 64), 1'b1);
+    wait_down_sent();
+    device_endpoint[SLOTS_OUT].out_stall_count = 1;
+    device_endpoint[SLOTS_OUT].nak_always = 1'b0;
+    wait_stalled(SLOTS_OUT, "transfer behind the report");
+    #1us;
+    rst_tx_n = 1'b1;
+    loop_start = $realtime;
+    while (!item.done && no_credit_drops == drops && $realtime - loop_start < 300us) begin
+      #100ns;
+    end
+    if (item.done && no_credit_drops == drops) begin
+      fail($sformatf("COMPLETE of tag %0d went up before the DROPPED_NO_CREDIT report of descriptor %0d",
+                     item.tag, SLOTS_OUT));
+    end
+    while (!(item.done && no_credit_drops != drops) && $realtime - loop_start < 300us) begin
+      #100ns;
+    end
+    if (!item.done || no_credit_drops == drops) begin
+      fail($sformatf("COMPLETE %0d and report %0d of descriptor %0d after the net_tx reset, expected both",
+                     item.done, no_credit_drops - drops, SLOTS_OUT));
+    end
+
+    // Send nothing again for the stalled transfer
+    resend_generation[SLOTS_OUT]++;
+    out_blocked[SLOTS_OUT] = 1'b0;
+    allow_cut_frames = 1'b0;
+  endtask
