@@ -504,7 +504,8 @@ it rises.
    * - 9
      - An OUT_DATA message was dropped and reported DROPPED_NO_CREDIT
    * - 10
-     - A transfer ended with status ERROR (three strikes, an isochronous error or a utmi reset)
+     - A transfer ended with status ERROR (three strikes, an isochronous error, a utmi reset or a device
+       that has left)
    * - 11
      - A transfer ended with status STALL
    * - 12
@@ -651,7 +652,8 @@ and is not acknowledged.
      - The device answered STALL. The transfer ends.
    * - 2
      - ERROR
-     - Three consecutive transaction errors, or a utmi reset. The transfer ends.
+     - Three consecutive transaction errors, a utmi reset, or a device that has left (see
+       `Port operation`_). The transfer ends.
    * - 3
      - SHORT
      - An IN transfer ended with a short packet before its length was reached
@@ -1005,7 +1007,11 @@ Line conditions count only once they have lasted 2.5 us.
 A command that the port's state does not take is ignored, a bus reset during a bus reset or a resume
 included. Events set their IRQ_STATUS bits and are sent as PORT_EVENT messages. While ``CONFIG.enable`` is 0
 no PORT_EVENT is sent. A bus reset does not end waiting requests. A request to a device that no longer
-answers ends with status ERROR after three strikes.
+answers ends with status ERROR after three strikes. When the chip reports *disconnected* because the line
+showed the device leave (``HOSTDISC``, or SE0 as above), it ends every request that it holds, running or
+waiting, with a COMPLETE, status ERROR, that carries the bytes transferred so far. It ends every request
+that arrives before the next *connected* in the same way. The order of these COMPLETE messages and the
+PORT_EVENT is free. A disconnect reported after a utmi reset ends only the requests that `Resets`_ names.
 
 Transactions
 ~~~~~~~~~~~~

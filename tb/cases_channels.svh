@@ -4,6 +4,9 @@
   localparam int ZERO_OUT = 200;
   localparam int STRIKE_IN = 201;
   localparam int ISO_PIDS_IN = 202;
+  localparam int GONE_IN = 203;
+  localparam int GONE_OUT = 204;
+  localparam int GONE_POLLED = 205;
 
   // Wait until the device endpoint has taken this many OUT packets, or sent this many NAKs
   task automatic await_endpoint(int unsigned index, bit naks, int unsigned value, realtime limit_ns,
@@ -88,4 +91,77 @@
     device_in_packet(ISO_PIDS_IN, usb_phy_pkg::random_packet(64));
     request_in(ISO_PIDS_IN, 128, item);
     poll_rows(ISO_PIDS_IN, 6, 2, 4);
+  endtask
+
+  // Requests end with ERROR once the device has left, with the bytes moved so far. The run's own
+  // disconnect follows at once.
+  task automatic requests_of_gone_device();
+    transfer items[$];
+    transfer in_item;
+    transfer queued_item;
+    transfer out_item;
+    transfer polled_item;
+    transfer late_item;
+
+    note("bulk IN, bulk OUT and interrupt IN requests of a device about to leave");
+    add_endpoint(GONE_IN, CASE_DEVICE, 4, 1'b1, EP_BULK, 512, 0);
+    add_endpoint(GONE_OUT, CASE_DEVICE, 5, 1'b0, EP_BULK, 512, 0);
+    add_endpoint(GONE_POLLED, CASE_DEVICE, 6, 1'b1, EP_INTERRUPT, 64, 1);
+
+    // One IN packet goes up before the NAKs, the OUT endpoint NAKs from the start, and a second IN
+    // request waits behind the first
+    device_endpoint[GONE_OUT].nak_always = 1'b1;
+    device_in_packet(GONE_IN, usb_phy_pkg::random_packet(512));
+    request_in(GONE_IN, 2048, in_item);
+    request_in(GONE_IN, 512, queued_item);
+    request_out(GONE_OUT, counting_bytes(11, 1024), out_item);
+    request_in(GONE_POLLED, 64, polled_item);
+    items = '{in_item, queued_item, out_item, polled_item};
+    foreach (items[i]) begin
+      expect_status[items[i].tag] = ST_ERROR;
+    end
+    poll_rows(GONE_POLLED, 7, 1, 2);
+    await_endpoint(GONE_POLLED, 1'b1, 1, 600us, "interrupt IN NAKed before the device leaves");
+    await_endpoint(GONE_OUT, 1'b1, 2, 100us, "bulk OUT NAKed before the device leaves");
+    await_endpoint(GONE_IN, 1'b1, 1, 100us, "bulk IN NAKed before the device leaves");
+    if (in_item.received != 512) begin
+      fail($sformatf("bulk IN received %0d bytes before the device left, expected 512", in_item.received));
+    end
+
+    // Every request must end within 40 us of the device leaving, and the IN descriptor can then be rewritten
+    fork
+      begin
+        int unsigned open_count = 0;
+        realtime since = 0.0;
+        wait (!usb_phy_pkg::attached);
+        since = $realtime;
+        do begin
+          #1us;
+          open_count = 0;
+          foreach (items[i]) begin
+            open_count += items[i].done ? 0 : 1;
+          end
+        end while (open_count > 0 && $realtime - since < 40us);
+        if (open_count > 0) begin
+          fail($sformatf("%0d of 4 requests still open 40 us after the device left", open_count));
+        end
+        if (out_item.done && out_item.reported != 0) begin
+          fail($sformatf("bulk OUT of a NAKing device reports %0d bytes", out_item.reported));
+        end
+        add_endpoint(GONE_IN, CASE_DEVICE, 4, 1'b1, EP_BULK, 512, 0);
+        expected_in[GONE_OUT].out_sent.delete();
+
+        // A request sent once the device is back waits for the port again
+        wait (usb_phy_pkg::attached);
+        #5us;
+        device_in_packet(GONE_IN, usb_phy_pkg::random_packet(64));
+        request_in(GONE_IN, 64, late_item);
+        expect_status[late_item.tag] = ST_ANY_END;
+        #10us;
+        if (late_item.done) begin
+          fail($sformatf("request sent after the device came back ended with status %0d before the port reset",
+                         late_item.status));
+        end
+      end
+    join_none
   endtask
