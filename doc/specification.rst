@@ -106,6 +106,16 @@ short of full success, and returns a chained command of a flagged channel unissu
 first command after a failure unchained, and only after all its earlier commands have come back. This
 closes the case where a command still in the queue between the domains would overtake the failed one.
 
+The hub gives no handshake to an interrupt or isochronous start-split, so the link ends it with ACK once
+the token or the OUT data is sent. It also counts, for each channel, the SOFs sent since that channel's
+last periodic start-split, up to 5. It returns a periodic complete-split as GUARD while the count is below
+2, so that the core sends it again in the next microframe, and as ERROR, without sending it, once the count
+is past 4. A NYET in Y+3 therefore ends as ERROR one microframe later. The core's view of the microframe
+can lag the bus by the commands queued ahead, so only the link can judge these microframes. In the core, a
+channel in the complete-split phase of a periodic split issues without waiting for a poll, and after a
+NYET it waits for the next microframe start, as after a GUARD. Any other answer to a periodic
+complete-split ends the split, and the next poll starts again with a start-split.
+
 The link writes IN payload bytes only (no PID, no CRC) into the UTMI receive buffer, used as a 512-word
 ring. Results without data carry a byte count of 0 and the current write address. Each packet starts at the word after the previous packet's last word and takes ``ceil(bytes / 4)``
 words. The link publishes its write pointer in Gray code, one word at a time, and the core returns its

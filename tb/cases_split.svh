@@ -1,1 +1,40 @@
 // Split transaction cases
+
+  // Interrupt IN and OUT of a full-speed device behind the hub, both polled in each of ten slot-table rows.
+  // The hub answers neither start-split and has the full-speed result for the complete-splits in the second
+  // to fourth microframe after it. The IN's complete-splits get NYET and then ERR, and the OUT's get NYET in
+  // all three microframes. Each counts one error, after which the next poll starts again with a start-split.
+  task automatic split_interrupt_transfers();
+    transfer item;
+    int unsigned base = 0;
+    logic [31:0] errors_before = '0;
+    logic [31:0] errors_after = '0;
+
+    note("interrupt IN and OUT splits through a high-speed hub");
+    spi_read(REG_USB_ERRORS, errors_before);
+    add_endpoint(17, 9, 5, 1'b1, EP_INTERRUPT, 8, 1, 3, 2);
+    add_endpoint(18, 9, 5, 1'b0, EP_INTERRUPT, 8, 1, 3, 2);
+    device_endpoint[17].nyet_count = 1;
+    device_endpoint[17].timeout_count = 1;
+    device_endpoint[18].nyet_count = 3;
+    device_in_packet(17, usb_phy_pkg::random_packet(8));
+    request_in(17, 8, item);
+    request_out(18, counting_bytes(7, 8), item);
+
+    // Enter both from the microframe after next, which the frames reach in time
+    base = usb_phy_pkg::microframe_count + 2;
+    for (int row = 0; row < 10; row++) begin
+      add_slot((base + row) % 64, 0, 17);
+      add_slot((base + row) % 64, 1, 18);
+    end
+    wait_transfers(1500us, "interrupt splits");
+    check_out_data(18);
+
+    // Count the ERR and the NYET of the last complete-split
+    spi_read(REG_USB_ERRORS, errors_after);
+    note($sformatf("USB_ERRORS went from %0d to %0d", errors_before, errors_after));
+    if (errors_after - errors_before != 32'd2) begin
+      fail($sformatf("USB_ERRORS went from %0d to %0d over the interrupt splits, expected 2 more", errors_before,
+                     errors_after));
+    end
+  endtask
