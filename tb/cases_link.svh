@@ -1,1 +1,66 @@
 // Link and port cases
+
+  // Suspend the port and let the device suspend soon after CLKOUT stops
+  task automatic quick_suspend();
+    int unsigned stops = 0;
+    stops = usb_phy_pkg::clock_stops;
+    port_command(PORT_SUSPEND);
+    loop_start = $realtime;
+    while (usb_phy_pkg::clock_stops == stops && $realtime - loop_start < 200us) begin
+      #500ns;
+    end
+    if (usb_phy_pkg::clock_stops == stops) begin
+      fail("CLKOUT never stopped after the suspend command");
+    end
+    usb_phy_pkg::suspend_detect_ns = 3000.0;
+    loop_start = $realtime;
+    while (usb_phy_pkg::device_state != usb_phy_pkg::DEV_SUSPENDED && $realtime - loop_start < 20us) begin
+      #500ns;
+    end
+    usb_phy_pkg::suspend_detect_ns = 130000.0;
+    if (usb_phy_pkg::device_state != usb_phy_pkg::DEV_SUSPENDED) begin
+      fail($sformatf("device not suspended (state %0d)", usb_phy_pkg::device_state));
+    end
+  endtask
+
+  task automatic quick_resume(string what);
+    int unsigned resumes = 0;
+    resumes = usb_phy_pkg::host_resumes;
+    port_command(PORT_RESUME);
+    loop_start = $realtime;
+    while (usb_phy_pkg::host_resumes == resumes && $realtime - loop_start < 400us) begin
+      #500ns;
+    end
+    if (usb_phy_pkg::host_resumes == resumes) begin
+      fail($sformatf("%s: the port did not resume", what));
+    end
+  endtask
+
+  // Resume K of PORT_TIMING[31:16] microseconds, 30 CLKOUT cycles each
+  task automatic resume_k_length();
+    note("resume K of 58 us");
+    spi_write(REG_PORT_TIMING, {16'd58, bus_reset_us[15:0]});
+    quick_suspend();
+    usb_phy_pkg::resume_k_cycles.delete();
+    quick_resume("resume K of 58 us");
+    spi_write(REG_PORT_TIMING, {resume_us[15:0], bus_reset_us[15:0]});
+    if (usb_phy_pkg::resume_k_cycles.size() != 1) begin
+      fail($sformatf("%0d resume K seen, expected 1", usb_phy_pkg::resume_k_cycles.size()));
+    end else if (usb_phy_pkg::resume_k_cycles[0] < 1739 || usb_phy_pkg::resume_k_cycles[0] > 1741) begin
+      fail($sformatf("resume K of %0d CLKOUT cycles for 58 us, expected 1740", usb_phy_pkg::resume_k_cycles[0]));
+    end
+  endtask
+
+  // Bus reset SE0 of PORT_TIMING[15:0] microseconds, measured on a device that does not chirp
+  task automatic bus_reset_length();
+    int unsigned length = 0;
+    if (usb_phy_pkg::reset_se0_cycles.size() == 0) begin
+      fail("no bus reset SE0 seen");
+      return;
+    end
+    length = usb_phy_pkg::reset_se0_cycles[usb_phy_pkg::reset_se0_cycles.size() - 1];
+    if (length + 1 < bus_reset_us * 30 || length > bus_reset_us * 30 + 1) begin
+      fail($sformatf("bus reset SE0 of %0d CLKOUT cycles for %0d us, expected %0d", length, bus_reset_us,
+                     bus_reset_us * 30));
+    end
+  endtask
