@@ -1000,7 +1000,7 @@ Line conditions count only once they have lasted 2.5 us.
   the link, drives K (``OPMODE`` 10, ``DATAIN`` 0x0000, ``TXVALID`` high) for PORT_TIMING[31:16]
   microseconds, returns to high-speed idle and sends the first SOF at once. The K and the bus reset are
   timed in whole microseconds from their start, so each lasts its PORT_TIMING field to within one ``CLKOUT``
-  cycle.
+  cycle. No transaction goes out between the end of a bus reset or a resume and the first SOF.
 * Remote wakeup: while suspended, a K after a J has been seen is reported as *remote wakeup*, and the chip
   then resumes as above on its own.
 

@@ -64,3 +64,20 @@
                      bus_reset_us * 30));
     end
   endtask
+
+  // A bulk IN queued while suspended goes out after the first SOF, at several CLKOUT start phases
+  task automatic queued_in_at_resume();
+    transfer item;
+    int unsigned packet_number = 0;
+    for (int step = 0; step < 2; step++) begin
+      note($sformatf("bulk IN queued in suspend, CLKOUT starts %0d ns after SUSPENDM", 500 + step));
+      usb_phy_pkg::clock_start_ns = 500.0 + step;
+      quick_suspend();
+      device_in_stream(BULK_IN, 512, 1'b0, packet_number);
+      request_in(BULK_IN, 512, item);
+      #5us;
+      quick_resume("bulk IN queued in suspend");
+      wait_transfers(100us, "bulk IN queued in suspend");
+    end
+    usb_phy_pkg::clock_start_ns = 500.0;
+  endtask
