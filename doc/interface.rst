@@ -1023,10 +1023,13 @@ for a response and counts a missing one as an error.
 
 The link keeps two transactions queued, so the next token follows a handshake at the minimum gap. It
 issues a transaction only if its estimated length fits in the cycles left before the next SOF. The
-estimate, in ``CLKOUT`` cycles, is 32 + ceil(length / 2) + length / 64 (length / 8 for periodic
-transactions, which allows more bit stuffing) + 16 for a split transaction, with the length in bytes
-(the maximum packet size for an IN). Once a transaction is refused this way, no other transaction is
-issued before the next SOF, and the refused ones are tried again in the next microframe. The link issues an IN only when its receive ring has room for the maximum packet size.
+estimate, in ``CLKOUT`` cycles, is 38 + S, + 16 for a split transaction, where S is ceil(length / 2) +
+length / 64 (length / 8 for periodic transactions, which allows more bit stuffing), with the length in bytes
+(the maximum packet size for an IN). The 38 cycles hold a device answer that comes after the full 192 bit
+times. For a transaction that sends data and waits for a handshake (OUT or SETUP, not isochronous and not a
+complete-split), S is 26 cycles larger, for the 50-cycle wait when no handshake comes. For every other
+transaction S is at least 26, for the same wait after a token that gets no answer. Once a transaction is
+refused this way, no other transaction is issued before the next SOF, and the refused ones are tried again in the next microframe. The link issues an IN only when its receive ring has room for the maximum packet size.
 
 Where requests meet
 -------------------

@@ -521,10 +521,13 @@ the remote's acknowledgement, about 45 us with a 10 us remote, so about 5 of the
 remote that takes the full 50 us holds about 9 slots' worth and cuts the rate to about 11 per microframe.
 
 The link issues a transaction only if it ends by the next SOF, reckoned with the maximum packet size, the
-gaps above and room for bit stuffing: 32 + ceil(length / 2) + length / 64 cycles for a bulk transaction,
-296 cycles (4,736 bit times) for a 512-byte IN, 12 cycles more than the PHY model needs. The thirteenth
-transaction of the workload starts at about 54,750 bit times and, so reckoned, ends by about 59,490, inside
-the microframe. A bulk packet with much more stuffing than that (long runs of 0xFF) can delay the next SOF.
+gaps above, a device answer after the full 192 bit times and room for bit stuffing: 38 + ceil(length / 2) +
+length / 64 cycles for a bulk IN, 302 cycles (4,832 bit times) for a 512-byte IN, 18 cycles more than the
+PHY model needs at its 96-bit turnaround. A transaction that sends data and waits for a handshake is
+reckoned 26 cycles longer, because the link waits 50 cycles for a handshake that does not come, and any
+other transaction at no less than 64 cycles for the same wait after its token. The thirteenth transaction
+of the workload starts at about 54,750 bit times and, so reckoned, ends by about 59,580, inside the
+microframe. In the workload run it found at least 303 cycles left, one more than it needs. A bulk packet with much more stuffing than that (long runs of 0xFF) can delay the next SOF.
 
 Protocol decisions
 ------------------

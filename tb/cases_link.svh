@@ -81,3 +81,25 @@
     end
     usb_phy_pkg::clock_start_ns = 500.0;
   endtask
+
+  // OUT to an endpoint that never answers, with new requests after each three strikes, on two descriptors
+  // so that the link always holds one. The PHY model checks every SOF against the 3,750-cycle grid.
+  task automatic out_timeouts_at_sof();
+    transfer first;
+    transfer second;
+    note("OUT to an endpoint that never answers, across SOFs");
+    add_endpoint(60, 30, 1, 1'b0, EP_BULK, 512, 0);
+    add_endpoint(61, 30, 2, 1'b0, EP_BULK, 512, 0);
+    device_endpoint[60].timeout_count = 1000;
+    device_endpoint[61].timeout_count = 1000;
+
+    // Start so that the last strike of the 400-byte packet falls within its end guard on the old reckoning
+    #30us;
+    request_out(60, usb_phy_pkg::pattern_packet(0, 512), first);
+    expect_status[first.tag] = ST_ERROR;
+    request_out(61, usb_phy_pkg::pattern_packet(50, 400), second);
+    expect_status[second.tag] = ST_ERROR;
+    wait_transfers(300us, "OUT to an endpoint that never answers");
+    device_endpoint[60].timeout_count = 0;
+    device_endpoint[61].timeout_count = 0;
+  endtask
