@@ -1,10 +1,14 @@
 // Link and port cases
 
   // Suspend the port and let the device suspend soon after CLKOUT stops
-  task automatic quick_suspend();
+  task automatic quick_suspend(bit by_register = 0);
     int unsigned stops = 0;
     stops = usb_phy_pkg::clock_stops;
-    port_command(PORT_SUSPEND);
+    if (by_register) begin
+      spi_write(REG_PORT_COMMAND, 32'h2);
+    end else begin
+      port_command(PORT_SUSPEND);
+    end
     loop_start = $realtime;
     while (usb_phy_pkg::clock_stops == stops && $realtime - loop_start < 200us) begin
       #500ns;
@@ -102,4 +106,38 @@
     wait_transfers(300us, "OUT to an endpoint that never answers");
     device_endpoint[60].timeout_count = 0;
     device_endpoint[61].timeout_count = 0;
+  endtask
+
+  // Suspend while an OUT packet is copied for its retry after a NAK, with the link idle, so that the link
+  // stops before the copy ends. The transfer must end with OK after the resume.
+  task automatic suspend_during_out_copy();
+    transfer item;
+    realtime last = 0.0;
+    realtime period = 0.0;
+    realtime write_time = 0.0;
+    int unsigned naks = 0;
+    note("suspend while a NAKed OUT packet is copied again");
+    write_time = $realtime;
+    spi_write(REG_PORT_TIMING, {resume_us[15:0], bus_reset_us[15:0]});
+    write_time = $realtime - write_time;
+    device_endpoint[BULK_OUT].nak_always = 1'b1;
+    request_out(BULK_OUT, usb_phy_pkg::pattern_packet(0, 512), item);
+    naks = device_endpoint[BULK_OUT].naks_sent;
+    while (device_endpoint[BULK_OUT].naks_sent < naks + 2) begin
+      #10ns;
+    end
+    last = $realtime;
+    while (device_endpoint[BULK_OUT].naks_sent < naks + 3) begin
+      #10ns;
+    end
+    period = $realtime - last;
+
+    // Let the suspend command land 1.4 us after the next NAK, inside the copy
+    #(period - write_time + 1400ns);
+    quick_suspend(1'b1);
+    device_endpoint[BULK_OUT].nak_always = 1'b0;
+    #10us;
+    quick_resume("suspend during an OUT copy");
+    wait_transfers(100us, "OUT copied while the port suspended");
+    check_out_data(BULK_OUT);
   endtask
