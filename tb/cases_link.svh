@@ -98,7 +98,7 @@
     device_endpoint[61].timeout_count = 1000;
 
     // Start so that the last strike of the 400-byte packet falls within its end guard on the old reckoning
-    #30us;
+    #29.63us;
     request_out(60, usb_phy_pkg::pattern_packet(0, 512), first);
     expect_status[first.tag] = ST_ERROR;
     request_out(61, usb_phy_pkg::pattern_packet(50, 400), second);
