@@ -1040,10 +1040,14 @@ Line conditions count only once they have lasted 2.5 us.
 * SOF: one SOF every microframe, 3,750 ``CLKOUT`` cycles (125 us), while the port is enabled. The frame
   number advances every 8 microframes.
 * Suspend, taken only while the port is enabled: the chip stops SOFs, then drives ``SUSPENDM`` low once the
-  link is idle.
+  link is idle. From the suspend command until the port is enabled again, no command enters the link.
+  Requests wait, and a transaction prepared in the meantime (an OUT packet being copied, for example) goes
+  out after the resume.
 * Resume, taken only while suspended: the chip raises ``SUSPENDM``, waits for ``CLKOUT``, re-initializes
   the link, drives K (``OPMODE`` 10, ``DATAIN`` 0x0000, ``TXVALID`` high) for PORT_TIMING[31:16]
-  microseconds, returns to high-speed idle and sends the first SOF at once.
+  microseconds, returns to high-speed idle and sends the first SOF at once. The K and the bus reset are
+  timed in whole microseconds from their start, so each lasts its PORT_TIMING field to within one ``CLKOUT``
+  cycle. No transaction goes out between the end of a bus reset or a resume and the first SOF.
 * Remote wakeup: while suspended, a K after a J has been seen is reported as *remote wakeup*, and the chip
   then resumes as above on its own.
 
@@ -1074,10 +1078,13 @@ for a response and counts a missing one as an error.
 
 The link keeps two transactions queued, so the next token follows a handshake at the minimum gap. It
 issues a transaction only if its estimated length fits in the cycles left before the next SOF. The
-estimate, in ``CLKOUT`` cycles, is 32 + ceil(length / 2) + length / 64 (length / 8 for periodic
-transactions, which allows more bit stuffing) + 16 for a split transaction, with the length in bytes
-(the maximum packet size for an IN). Once a transaction is refused this way, no other transaction is
-issued before the next SOF, and the refused ones are tried again in the next microframe. The link issues an IN only when its receive ring has room for the maximum packet size.
+estimate, in ``CLKOUT`` cycles, is 38 + S, + 16 for a split transaction, where S is ceil(length / 2) +
+length / 64 (length / 8 for periodic transactions, which allows more bit stuffing), with the length in bytes
+(the maximum packet size for an IN). The 38 cycles hold a device answer that comes after the full 192 bit
+times. For a transaction that sends data and waits for a handshake (OUT or SETUP, not isochronous and not a
+complete-split), S is 26 cycles larger, for the 50-cycle wait when no handshake comes. For every other
+transaction S is at least 26, for the same wait after a token that gets no answer. Once a transaction is
+refused this way, no other transaction is issued before the next SOF, and the refused ones are tried again in the next microframe. The link issues an IN only when its receive ring has room for the maximum packet size.
 
 Where requests meet
 -------------------
