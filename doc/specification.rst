@@ -109,7 +109,9 @@ closes the case where a command still in the queue between the domains would ove
 The link writes IN payload bytes only (no PID, no CRC) into the UTMI receive buffer, used as a 512-word
 ring. Results without data carry a byte count of 0 and the current write address. Each packet starts at the word after the previous packet's last word and takes ``ceil(bytes / 4)``
 words. The link publishes its write pointer in Gray code, one word at a time, and the core returns its
-read pointer the same way. The link issues an IN only when the ring has room for the maximum packet size.
+read pointer the same way. The core releases a whole packet at once, so the pointer it returns follows its
+release pointer one word per core cycle, and each bit passes its own synchronizer without a multi-bit
+jump. The link issues an IN only when the ring has room for the maximum packet size.
 
 The link suspends only once its queue and the command queue between the domains are empty and its last
 result is out, and it answers GUARD to every command while the port suspends. The core therefore stops

@@ -119,7 +119,7 @@ reason = "port control levels between core and the link, each held for many cycl
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_utmi_link.u_rx.wr_ptr_gray_reg", "u_core.u_engine.u_in_stream.rx_rd_ptr_gray", "u_core.u_utmi_link.sof_toggle_reg"]
-reason = "Gray-coded receive ring pointers, one bit changing at a time, and the microframe start toggle, each bit through a two-flop synchronizer"
+reason = "Gray-coded receive ring pointers, which each side steps one word at a time so that one bit changes per step, and the microframe start toggle, each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
