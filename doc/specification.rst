@@ -338,6 +338,10 @@ partner is in reset* (``core_sees_utmi_rst``, ``utmi_sees_core_rst`` and so on).
 pad level passed through ``sync_bit`` into the local clock, and the local reset sets it to 1. While its own
 reset or that level is asserted, a side clears its handshake state synchronously, and it starts no new
 hand-over until the level is 0. The asynchronous queues take the same level on their clear inputs.
+The net_rx copy of the core level is reset by the ``rst_rx_n`` pad itself, not by the synchronized net_rx
+reset. It has therefore sampled ``rst_core_n`` twice when the net_rx domain starts, and a frame that starts
+before the third ``net_rx_clk`` edge after ``rst_core_n`` rises is dropped also when ``rst_rx_n`` rose just
+before ``rst_core_n``.
 
 Each reset pad must be held low for at least 1 us. The longest thing a reset must clear is a partner
 synchronizer in the utmi domain: two ``CLKOUT`` cycles to see the assertion and two to clear, 133 ns. The

@@ -1,1 +1,79 @@
 // Crossing and reset cases
+
+  // Hold rst_rx_n, and rst_core_n with it if asked, low for 1 us and release each at its offset after a
+  // net_rx_clk edge. A good frame follows whose net_rx_dv is first sampled at the given edge after that one.
+  // The core's local address is 0 after its reset, so the frame goes to address 0, and with CONFIG.enable
+  // at 0 the core releases it unexecuted.
+  task automatic frame_after_release(bit core, realtime rx_at_ns, realtime core_at_ns, int unsigned sample_edge,
+                                     bit received);
+    bytes_t frame;
+    logic [31:0] frames_before = '0;
+    logic [31:0] dropped_before = '0;
+    logic [31:0] frames_after = '0;
+    logic [31:0] dropped_after = '0;
+    string what = "";
+    string outcome = "dropped uncounted";
+    int unsigned core_edge = 0;
+
+    // Name the edge after the later release, the edges being 10 ns apart
+    core_edge = sample_edge + 1 - int'($ceil(core_at_ns / 10.0));
+    what = core ? $sformatf("rst_rx_n %0.0f ns before rst_core_n, net_rx_dv at edge %0d after rst_core_n",
+                            core_at_ns - rx_at_ns, core_edge)
+                : $sformatf("rst_rx_n alone, net_rx_dv at edge %0d after it", sample_edge);
+    if (received) begin
+      outcome = "counted in RX_FRAMES";
+    end
+    frame = build_frame(48'h0, REMOTE_MAC, ETHERTYPE, make_message(MSG_ACK, 0, 0, 0, 0, 0, no_body));
+    if (!core) begin
+      spi_read(REG_RX_FRAMES, frames_before);
+      spi_read(REG_RX_DROPPED, dropped_before);
+    end
+    rst_rx_n = 1'b0;
+    if (core) begin
+      rst_core_n = 1'b0;
+    end
+    #1us;
+    @(posedge net_rx_clk);
+    fork
+      begin
+        #(rx_at_ns * 1ns);
+        rst_rx_n = 1'b1;
+      end
+      begin
+        if (core) begin
+          #(core_at_ns * 1ns);
+          rst_core_n = 1'b1;
+        end
+      end
+      begin
+        repeat (sample_edge - 1) @(posedge net_rx_clk);
+        wire_send(frame);
+      end
+    join
+    #1us;
+    spi_read(REG_RX_FRAMES, frames_after);
+    spi_read(REG_RX_DROPPED, dropped_after);
+    note($sformatf("%s: RX_FRAMES %0d to %0d, RX_DROPPED %0d to %0d", what, frames_before, frames_after,
+                   dropped_before, dropped_after));
+    if (frames_after != frames_before + 32'(received) || dropped_after != dropped_before) begin
+      fail($sformatf("%s: RX_FRAMES went from %0d to %0d and RX_DROPPED from %0d to %0d, expected the frame %s",
+                     what, frames_before, frames_after, dropped_before, dropped_after, outcome));
+    end
+  endtask
+
+  // A frame is received only from the third net_rx_clk edge after the later of rst_rx_n and rst_core_n.
+  // The edges count from the one before the releases, so with rst_rx_n at 7 ns after it the net_rx domain
+  // runs from edge 3, and with rst_core_n at 16 ns or 22 ns the first edge after it is 2 or 3. The first core
+  // reset may cut an upstream frame or a USB packet, and the core stays unconfigured after it.
+  task automatic receive_after_reset_order();
+    note("frames around the release of rst_rx_n shortly before rst_core_n");
+    quiet_remote();
+    allow_tx_error = 1'b1;
+    allow_cut_frames = 1'b1;
+    usb_phy_pkg::allow_cut_packets = 1'b1;
+    frame_after_release(1'b1, 7.0, 16.0, 3, 1'b0);
+    frame_after_release(1'b1, 7.0, 22.0, 3, 1'b0);
+    frame_after_release(1'b1, 7.0, 22.0, 4, 1'b0);
+    frame_after_release(1'b1, 7.0, 22.0, 5, 1'b1);
+    frame_after_release(1'b0, 7.0, 0.0, 3, 1'b1);
+  endtask
