@@ -178,7 +178,9 @@ behind it is in reset. The table gives what each reset alone does.
        is executed or sent until you set it. The port starts again by re-initializing the link and waiting
        for a device.
      - utmi: the PHY ``RESET`` rises, so a packet on the bus is cut and the device sees a bad packet. The
-       link drops its queued commands and stops sending SOFs because the port is no longer enabled.
+       link drops the rest of that packet and its queued commands, ends a bus reset or resume signalling
+       at once, and drives ``TXVALID`` low until the port is reset again. SOFs stop because the port is no
+       longer enabled.
        net_tx: a frame being sent ends with ``net_tx_er`` high on the last byte sent, then ``net_tx_en``
        falls. Frames committed but not yet started are dropped.
        net_rx: the frame being received and frames waiting in the receive buffers are dropped uncounted.

@@ -1,5 +1,92 @@
 // Crossing and reset cases
 
+  // Forget what a core reset ended, as the remote does when the chip restarts
+  task automatic forget_after_core_reset();
+    foreach (open_transfers[i]) begin
+      finished_transfers.push_back(open_transfers[i]);
+    end
+    open_transfers.delete();
+    foreach (device_endpoint[i]) begin
+      device_endpoint[i].in_packets.delete();
+      expected_in[i].packets.delete();
+      expected_in[i].out_sent = device_endpoint[i].out_data;
+    end
+    reset_remote();
+  endtask
+
+  // Reset the core alone and check that the link drives TXVALID in no CLKOUT cycle after the PHY reset ends,
+  // since the port is no longer enabled
+  task automatic core_reset_link_silent(string what, realtime length_ns);
+    realtime released = 0.0;
+
+    rst_core_n = 1'b0;
+    #(length_ns * 1ns);
+    rst_core_n = 1'b1;
+    released = $realtime;
+    quiet_remote();
+    forget_after_core_reset();
+    #2us;
+    if (usb_phy_pkg::txvalid_last_ns >= released) begin
+      fail($sformatf("link drove TXVALID %0.1f ns after a core reset %s, with the port not enabled",
+                     usb_phy_pkg::txvalid_last_ns - released, what));
+    end
+  endtask
+
+  // Cut a 512-byte bulk OUT packet with a core reset of 1.2 us, then the host chirps of a bus reset with a
+  // core reset of 1 us. The core is left unconfigured.
+  task automatic link_silent_after_core_reset(ref int unsigned packet_number);
+    transfer out_item;
+    realtime start = 0.0;
+    realtime suspend_ns = 0.0;
+    logic [31:0] value = '0;
+
+    note("resets the core alone inside a bulk OUT packet");
+    request_out(BULK_OUT, counting_bytes(packet_number, 8 * 512), out_item);
+    packet_number++;
+    allow_tx_error = 1'b1;
+    allow_cut_frames = 1'b1;
+    allow_in_loss = 1'b1;
+    usb_phy_pkg::allow_cut_packets = 1'b1;
+    start = $realtime;
+    while (usb_phy_pkg::host_bytes_now < 64 && $realtime - start < 200us) begin
+      @(posedge net_rx_clk);
+    end
+    if (usb_phy_pkg::host_bytes_now < 64) begin
+      fail("no bulk OUT packet on the bus to cut with the core reset");
+    end
+    core_reset_link_silent("inside a bulk OUT packet", 1200.0);
+
+    // Let the device suspend at once for want of SOFs, so that its J connects the port
+    note("resets the core alone inside the host chirps of a bus reset");
+    suspend_ns = usb_phy_pkg::suspend_detect_ns;
+    usb_phy_pkg::suspend_detect_ns = 1000.0;
+    start = $realtime;
+    value = '0;
+    while (!value[8] && $realtime - start < 50us) begin
+      #5us;
+      spi_read(REG_STATUS, value);
+    end
+    usb_phy_pkg::suspend_detect_ns = suspend_ns;
+    if (!value[8]) begin
+      fail($sformatf("port never saw the suspended device after the core reset: STATUS %08h", value));
+    end
+    spi_write(REG_PORT_COMMAND, 32'h1);
+    start = $realtime;
+    while (usb_phy_pkg::device_state != usb_phy_pkg::DEV_CHIRP_WAIT && $realtime - start < 50us) begin
+      #1us;
+    end
+    if (usb_phy_pkg::device_state != usb_phy_pkg::DEV_CHIRP_WAIT) begin
+      fail($sformatf("device not waiting for host chirps after the bus reset command (state %0d)",
+                     usb_phy_pkg::device_state));
+    end
+    #5us;
+    core_reset_link_silent("inside the host chirps", 1000.0);
+    allow_tx_error = 1'b0;
+    allow_cut_frames = 1'b0;
+    allow_in_loss = 1'b0;
+    usb_phy_pkg::allow_cut_packets = 1'b0;
+  endtask
+
   // Hold rst_rx_n, and rst_core_n with it if asked, low for 1 us and release each at its offset after a
   // net_rx_clk edge. A good frame follows whose net_rx_dv is first sampled at the given edge after that one.
   // The core's local address is 0 after its reset, so the frame goes to address 0, and with CONFIG.enable
