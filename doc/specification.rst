@@ -120,7 +120,9 @@ complete-split ends the split, and the next poll starts again with a start-split
 The link writes IN payload bytes only (no PID, no CRC) into the UTMI receive buffer, used as a 512-word
 ring. Results without data carry a byte count of 0 and the current write address. Each packet starts at the word after the previous packet's last word and takes ``ceil(bytes / 4)``
 words. The link publishes its write pointer in Gray code, one word at a time, and the core returns its
-read pointer the same way. The link issues an IN only when the ring has room for the maximum packet size.
+read pointer the same way. The core releases a whole packet at once, so the pointer it returns follows its
+release pointer one word per core cycle, and each bit passes its own synchronizer without a multi-bit
+jump. The link issues an IN only when the ring has room for the maximum packet size.
 
 The link suspends only once its queue and the command queue between the domains are empty and its last
 result is out, and it answers GUARD to every command while the port suspends. The core therefore stops
@@ -351,6 +353,10 @@ partner is in reset* (``core_sees_utmi_rst``, ``utmi_sees_core_rst`` and so on).
 pad level passed through ``sync_bit`` into the local clock, and the local reset sets it to 1. While its own
 reset or that level is asserted, a side clears its handshake state synchronously, and it starts no new
 hand-over until the level is 0. The asynchronous queues take the same level on their clear inputs.
+The net_rx copy of the core level is reset by the ``rst_rx_n`` pad itself, not by the synchronized net_rx
+reset. It has therefore sampled ``rst_core_n`` twice when the net_rx domain starts, and a frame that starts
+before the third ``net_rx_clk`` edge after ``rst_core_n`` rises is dropped also when ``rst_rx_n`` rose just
+before ``rst_core_n``.
 
 Each reset pad must be held low for at least 1 us. The longest thing a reset must clear is a partner
 synchronizer in the utmi domain: two ``CLKOUT`` cycles to see the assertion and two to clear, 133 ns. The
