@@ -178,7 +178,9 @@ behind it is in reset. The table gives what each reset alone does.
        is executed or sent until you set it. The port starts again by re-initializing the link and waiting
        for a device.
      - utmi: the PHY ``RESET`` rises, so a packet on the bus is cut and the device sees a bad packet. The
-       link drops its queued commands and stops sending SOFs because the port is no longer enabled.
+       link drops the rest of that packet and its queued commands, ends a bus reset or resume signalling
+       at once, and drives ``TXVALID`` low until the port is reset again. SOFs stop because the port is no
+       longer enabled.
        net_tx: a frame being sent ends with ``net_tx_er`` high on the last byte sent, then ``net_tx_en``
        falls. Frames committed but not yet started are dropped.
        net_rx: the frame being received and frames waiting in the receive buffers are dropped uncounted.
@@ -510,7 +512,8 @@ it rises.
    * - 9
      - An OUT_DATA message was dropped and reported DROPPED_NO_CREDIT
    * - 10
-     - A transfer ended with status ERROR (three strikes, an isochronous error or a utmi reset)
+     - A transfer ended with status ERROR (three strikes, an isochronous error, a utmi reset or a device
+       that has left)
    * - 11
      - A transfer ended with status STALL
    * - 12
@@ -660,7 +663,8 @@ and is not acknowledged.
      - The device answered STALL. The transfer ends.
    * - 2
      - ERROR
-     - Three consecutive transaction errors, or a utmi reset. The transfer ends.
+     - Three consecutive transaction errors, a utmi reset, or a device that has left (see
+       `Port operation`_). The transfer ends.
    * - 3
      - SHORT
      - An IN transfer ended with a short packet before its length was reached
@@ -833,8 +837,17 @@ use is not accepted: the chip does not advance its downstream sequence, so the r
   so a control transfer always finds a channel.
 * The chip does not send PING. A NYET after a high-speed OUT packet is taken as an ACK, and the next packet
   is sent normally.
-* With split enabled, each transaction is a start-split followed by complete-splits to the hub. A NYET
-  on a complete-split repeats the complete-split, and a NAK starts again with a start-split.
+* With split enabled, each transaction is a start-split followed by complete-splits to the hub. For bulk
+  and control endpoints the hub acknowledges the start-split, a NYET on a complete-split repeats the
+  complete-split, and a NAK starts again with a start-split.
+* An interrupt split follows USB 2.0 section 11.20. At its poll, in microframe Y-1, the chip sends SPLIT
+  and IN, or SPLIT, OUT and the data packet, and waits for no handshake. It sends the complete-split (SPLIT
+  and the token, without data) in the second microframe after that, Y+1, and again in Y+2 and Y+3 while
+  the hub answers NYET, once a microframe. The hub's data, NAK, STALL or ACK then counts as the device's
+  answer to a transaction without split, and the chip does not acknowledge the data. A NYET in Y+3, an
+  ERR, or a complete-split that could not go out by Y+3 counts as a transaction error, and the next poll
+  starts again with a start-split. An isochronous IN split takes its complete-splits in the same
+  microframes.
 * A good IN packet whose data toggle repeats the last one accepted is acknowledged on the bus and its data
   is dropped, so each payload reaches the remote once.
 * The chip keeps the data toggle of bulk and interrupt descriptors in bit 25 between transfers.
@@ -1030,10 +1043,14 @@ Line conditions count only once they have lasted 2.5 us.
 * SOF: one SOF every microframe, 3,750 ``CLKOUT`` cycles (125 us), while the port is enabled. The frame
   number advances every 8 microframes.
 * Suspend, taken only while the port is enabled: the chip stops SOFs, then drives ``SUSPENDM`` low once the
-  link is idle.
+  link is idle. From the suspend command until the port is enabled again, no command enters the link.
+  Requests wait, and a transaction prepared in the meantime (an OUT packet being copied, for example) goes
+  out after the resume.
 * Resume, taken only while suspended: the chip raises ``SUSPENDM``, waits for ``CLKOUT``, re-initializes
   the link, drives K (``OPMODE`` 10, ``DATAIN`` 0x0000, ``TXVALID`` high) for PORT_TIMING[31:16]
-  microseconds, returns to high-speed idle and sends the first SOF at once.
+  microseconds, returns to high-speed idle and sends the first SOF at once. The K and the bus reset are
+  timed in whole microseconds from their start, so each lasts its PORT_TIMING field to within one ``CLKOUT``
+  cycle. No transaction goes out between the end of a bus reset or a resume and the first SOF.
 * Remote wakeup: while suspended, a K after a J has been seen is reported as *remote wakeup*, and the chip
   then resumes as above on its own.
 
@@ -1042,7 +1059,12 @@ included. Events set their IRQ_STATUS bits and are sent as PORT_EVENT messages. 
 no PORT_EVENT is sent, but the chip keeps the events of that time, a disconnect replacing every older one and
 a connect replacing a disconnect. When you set ``CONFIG.enable``, they follow the first CREDIT, so the remote
 learns the port's present connect state and speed. A bus reset does not end waiting requests. A request to
-a device that no longer answers ends with status ERROR after three strikes.
+a device that no longer answers ends with status ERROR after three strikes. When the chip reports
+*disconnected* because the line showed the device leave (``HOSTDISC``, or SE0 as above), it ends every
+request that it holds, running or waiting, with a COMPLETE, status ERROR, that carries the bytes transferred
+so far. It ends every request that arrives before the next *connected* in the same way. The order of these
+COMPLETE messages and the PORT_EVENT is free. A disconnect reported after a utmi reset ends only the
+requests that `Resets`_ names.
 
 Transactions
 ~~~~~~~~~~~~
@@ -1059,10 +1081,13 @@ for a response and counts a missing one as an error.
 
 The link keeps two transactions queued, so the next token follows a handshake at the minimum gap. It
 issues a transaction only if its estimated length fits in the cycles left before the next SOF. The
-estimate, in ``CLKOUT`` cycles, is 32 + ceil(length / 2) + length / 64 (length / 8 for periodic
-transactions, which allows more bit stuffing) + 16 for a split transaction, with the length in bytes
-(the maximum packet size for an IN). Once a transaction is refused this way, no other transaction is
-issued before the next SOF, and the refused ones are tried again in the next microframe. The link issues an IN only when its receive ring has room for the maximum packet size.
+estimate, in ``CLKOUT`` cycles, is 38 + S, + 16 for a split transaction, where S is ceil(length / 2) +
+length / 64 (length / 8 for periodic transactions, which allows more bit stuffing), with the length in bytes
+(the maximum packet size for an IN). The 38 cycles hold a device answer that comes after the full 192 bit
+times. For a transaction that sends data and waits for a handshake (OUT or SETUP, not isochronous and not a
+complete-split), S is 26 cycles larger, for the 50-cycle wait when no handshake comes. For every other
+transaction S is at least 26, for the same wait after a token that gets no answer. Once a transaction is
+refused this way, no other transaction is issued before the next SOF, and the refused ones are tried again in the next microframe. The link issues an IN only when its receive ring has room for the maximum packet size.
 
 Where requests meet
 -------------------
@@ -1110,8 +1135,9 @@ Where requests meet
      - The IN may take the slot in the same cycle or later. The order is free.
    * - Upstream frames ready at once (replay, IN_DATA, COMPLETE, PORT_EVENT, reports, CREDIT)
      - A replay goes first. After an IN_DATA any other waiting frame goes next. Among the others COMPLETE
-       goes before PORT_EVENT, PORT_EVENT before reports, and reports before CREDIT. A CREDIT is not sent
-       when another frame has carried its values. Frames of one descriptor keep their order.
+       goes before PORT_EVENT, PORT_EVENT before reports, and reports before CREDIT, except that the reports
+       already waiting when a COMPLETE becomes ready go before that COMPLETE. A CREDIT is not sent when
+       another frame has carried its values. Frames of one descriptor keep their order.
    * - A frame arriving while both receive buffers are full
      - Dropped and counted in RX_DROPPED. The remote resends it.
    * - An address or type rejection and another receive drop in one core cycle

@@ -54,7 +54,8 @@ once by ``CHANNELS`` in ``uhp_pkg`` (20, the top of the accepted range of 4 to 2
      - ``CHANNELS`` context register sets (endpoint, toggle, split state, error count, retry state, byte
        count, ring slots) feeding one shared 32-bit datapath. One channel is kept for control transfers.
        A periodic transfer that NAKs returns its channel between polls, with its toggle kept in the
-       descriptor mirror.
+       descriptor mirror and its byte counts, stage and error count in its request. While the device is
+       gone, a sweep over the channels ends the request of each idle one with a lost ERROR result of its own.
    * - ``order_tracker``
      - core
      - Holds the request table (32 entries), lets only the oldest request of each descriptor issue,
@@ -106,10 +107,22 @@ short of full success, and returns a chained command of a flagged channel unissu
 first command after a failure unchained, and only after all its earlier commands have come back. This
 closes the case where a command still in the queue between the domains would overtake the failed one.
 
+The hub gives no handshake to an interrupt or isochronous start-split, so the link ends it with ACK once
+the token or the OUT data is sent. It also counts, for each channel, the SOFs sent since that channel's
+last periodic start-split, up to 5. It returns a periodic complete-split as GUARD while the count is below
+2, so that the core sends it again in the next microframe, and as ERROR, without sending it, once the count
+is past 4. A NYET in Y+3 therefore ends as ERROR one microframe later. The core's view of the microframe
+can lag the bus by the commands queued ahead, so only the link can judge these microframes. In the core, a
+channel in the complete-split phase of a periodic split issues without waiting for a poll, and after a
+NYET it waits for the next microframe start, as after a GUARD. Any other answer to a periodic
+complete-split ends the split, and the next poll starts again with a start-split.
+
 The link writes IN payload bytes only (no PID, no CRC) into the UTMI receive buffer, used as a 512-word
 ring. Results without data carry a byte count of 0 and the current write address. Each packet starts at the word after the previous packet's last word and takes ``ceil(bytes / 4)``
 words. The link publishes its write pointer in Gray code, one word at a time, and the core returns its
-read pointer the same way. The link issues an IN only when the ring has room for the maximum packet size.
+read pointer the same way. The core releases a whole packet at once, so the pointer it returns follows its
+release pointer one word per core cycle, and each bit passes its own synchronizer without a multi-bit
+jump. The link issues an IN only when the ring has room for the maximum packet size.
 
 The link suspends only once its queue and the command queue between the domains are empty and its last
 result is out, and it answers GUARD to every command while the port suspends. The core therefore stops
@@ -340,6 +353,10 @@ partner is in reset* (``core_sees_utmi_rst``, ``utmi_sees_core_rst`` and so on).
 pad level passed through ``sync_bit`` into the local clock, and the local reset sets it to 1. While its own
 reset or that level is asserted, a side clears its handshake state synchronously, and it starts no new
 hand-over until the level is 0. The asynchronous queues take the same level on their clear inputs.
+The net_rx copy of the core level is reset by the ``rst_rx_n`` pad itself, not by the synchronized net_rx
+reset. It has therefore sampled ``rst_core_n`` twice when the net_rx domain starts, and a frame that starts
+before the third ``net_rx_clk`` edge after ``rst_core_n`` rises is dropped also when ``rst_rx_n`` rose just
+before ``rst_core_n``.
 
 Each reset pad must be held low for at least 1 us. The longest thing a reset must clear is a partner
 synchronizer in the utmi domain: two ``CLKOUT`` cycles to see the assertion and two to clear, 133 ns. The
@@ -536,10 +553,13 @@ the remote's acknowledgement, about 45 us with a 10 us remote, so about 5 of the
 remote that takes the full 50 us holds about 9 slots' worth and cuts the rate to about 11 per microframe.
 
 The link issues a transaction only if it ends by the next SOF, reckoned with the maximum packet size, the
-gaps above and room for bit stuffing: 32 + ceil(length / 2) + length / 64 cycles for a bulk transaction,
-296 cycles (4,736 bit times) for a 512-byte IN, 12 cycles more than the PHY model needs. The thirteenth
-transaction of the workload starts at about 54,750 bit times and, so reckoned, ends by about 59,490, inside
-the microframe. A bulk packet with much more stuffing than that (long runs of 0xFF) can delay the next SOF.
+gaps above, a device answer after the full 192 bit times and room for bit stuffing: 38 + ceil(length / 2) +
+length / 64 cycles for a bulk IN, 302 cycles (4,832 bit times) for a 512-byte IN, 18 cycles more than the
+PHY model needs at its 96-bit turnaround. A transaction that sends data and waits for a handshake is
+reckoned 26 cycles longer, because the link waits 50 cycles for a handshake that does not come, and any
+other transaction at no less than 64 cycles for the same wait after its token. The thirteenth transaction
+of the workload starts at about 54,750 bit times and, so reckoned, ends by about 59,580, inside the
+microframe. In the workload run it found at least 303 cycles left, one more than it needs. A bulk packet with much more stuffing than that (long runs of 0xFF) can delay the next SOF.
 
 Protocol decisions
 ------------------
