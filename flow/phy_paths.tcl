@@ -9,12 +9,15 @@ if {$stage ne "place"} {
 }
 read_constraints
 
-# Take extracted wires after routing, estimates before
+# Take extracted wires after routing, estimates before, from the extraction rules as the tree stage does
 if {$stage in {route taps}} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$stage.$corner.spef
   }
 } else {
+  if {$stage eq "cts"} {
+    set_extraction_rules_file $platform/rcx_patterns.rules
+  }
   estimate_parasitics -placement
 }
 
