@@ -21,8 +21,8 @@
     request_in(17, 8, item);
     request_out(18, counting_bytes(7, 8), item);
 
-    // Enter both from the microframe after next, which the frames reach in time
-    base = usb_phy_pkg::microframe_count + 2;
+    // Enter both from the next microframe on. Rows that the frames reach too late are left to the later ones.
+    base = usb_phy_pkg::microframe_count + 1;
     for (int row = 0; row < 10; row++) begin
       add_slot((base + row) % 64, 0, 17);
       add_slot((base + row) % 64, 1, 18);
