@@ -91,14 +91,20 @@
   task automatic out_timeouts_at_sof();
     transfer first;
     transfer second;
+    int unsigned sofs = 0;
     note("OUT to an endpoint that never answers, across SOFs");
     add_endpoint(60, 30, 1, 1'b0, EP_BULK, 512, 0);
     add_endpoint(61, 30, 2, 1'b0, EP_BULK, 512, 0);
     device_endpoint[60].timeout_count = 1000;
     device_endpoint[61].timeout_count = 1000;
 
-    // Start so that the last strike of the 400-byte packet falls within its end guard on the old reckoning
-    #29.63us;
+    // Start a fixed time after a SOF, so that the last strike of the 400-byte packet falls within its end
+    // guard on the old reckoning
+    sofs = usb_phy_pkg::sof_count;
+    while (usb_phy_pkg::sof_count == sofs) begin
+      #10ns;
+    end
+    #56.07us;
     request_out(60, usb_phy_pkg::pattern_packet(0, 512), first);
     expect_status[first.tag] = ST_ERROR;
     request_out(61, usb_phy_pkg::pattern_packet(50, 400), second);
