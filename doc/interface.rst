@@ -590,8 +590,10 @@ Transmit
 ``net_tx_clk`` is ``net_ref_clk`` inverted, so its rising edge falls in the middle of each byte. At the
 pads the data is valid at least 3.0 ns before and 3.0 ns after each rising edge of ``net_tx_clk``.
 ``net_tx_en`` is high from the first destination byte to the last CRC byte, and low for at least 12 cycles
-between frames. ``net_tx_er`` is 0 except in the core reset case above. Frames are sent in the order the
-core commits them. The destination is REMOTE_MAC, the source LOCAL_MAC, and the type ETHERTYPE.
+between frames. The chip builds the next frame while it sends one, so a frame that is waiting for the port
+follows one at least as long after exactly 12 cycles. ``net_tx_er`` is 0 except in the core reset case
+above. Frames are sent in the order the core commits them. The destination is REMOTE_MAC, the source
+LOCAL_MAC, and the type ETHERTYPE.
 
 Proxy protocol
 --------------
