@@ -19,8 +19,68 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Copy a clock gate whose flops spread beside each group of them
+# The channel contexts' banks spread over about 0.9 x 1.2 mm, and the tree builder copied no gate, so each
+# gate's branch ran up to 2 mm and its registers came out up to 0.5 ns apart. Flops are grouped on a grid of
+# the given pitch, the largest group keeps the gate, and every other group gets a copy at its middle, on the
+# gate's own enable, test enable and clock.
+proc copy_spread_gates {pitch} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {$pitch * $dbu}]
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set out [[$gate findITerm GCLK] getNet]
+    if {$out eq "NULL"} {
+      continue
+    }
+    set groups {}
+    foreach iterm [$out getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend groups "[expr {$x / $step}] [expr {$y / $step}]" $iterm
+    }
+    if {[dict size $groups] < 2} {
+      continue
+    }
+    set keys [lsort -command [list apply {{groups a b} {
+      expr {[llength [dict get $groups $b]] - [llength [dict get $groups $a]]}
+    }} $groups] [dict keys $groups]]
+    foreach key [lrange $keys 1 end] {
+      incr copies
+      set name "[$gate getName]_copy_$copies"
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {GATE SCE CLK} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "${name}_gclk"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      set sum_x 0
+      set sum_y 0
+      set iterms [dict get $groups $key]
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+      $copy setPlacementStatus PLACED
+    }
+  }
+  puts "cts: $copies clock gate copies"
+  detailed_placement
+}
+copy_spread_gates 250
+
 # Build every tree at a fanout of 8 or less, the library's limit
-# A clock gate whose flops spread is copied beside each group of them, so that its branch stays short.
 # The weakest buffer is left out and leaf clusters are kept to 40 um, because the gated branches' leaves
 # drifted up to 0.2 ns once routed and spread the registers over 0.39 ns. Leaf clusters of six sinks
 # rather than eight gave the same placement 0.320 ns of register spread before the taps stage against

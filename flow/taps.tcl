@@ -794,6 +794,7 @@ proc reparent_branches {figures} {
 
   # Take only the highest of nested candidates
   set chosen {}
+  set upper_loads {}
   dict for {name candidate} $candidates {
     lassign $candidate inst net upper length span_um first last
     set nested 0
@@ -812,13 +813,35 @@ proc reparent_branches {figures} {
     if {$nested} {
       continue
     }
+
+    # Keep the upper net within the library's fanout limit of 8
+    set upper_name [$upper getName]
+    if {![dict exists $upper_loads $upper_name]} {
+      set loads 0
+      foreach iterm [$upper getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      dict set upper_loads $upper_name $loads
+    }
+    if {[dict get $upper_loads $upper_name] >= 8} {
+      puts [format "taps: %s not fed from %s, which drives 8" $name $upper_name]
+      continue
+    }
+    dict incr upper_loads $upper_name
     puts [format "taps: %s fed from %s, %.0f um of route for a %.0f um span, registers %.3f to %.3f ns" \
-            $name [$upper getName] $length $span_um [expr {$first - $low}] [expr {$last - $low}]]
+            $name $upper_name $length $span_um [expr {$first - $low}] [expr {$last - $low}]]
     lappend chosen $inst $net $upper
   }
-  if {[llength $chosen] == 0} {
-    return 0
+  if {[llength $chosen] > 0} {
+    feed_branches $chosen
   }
+  return $chosen
+}
+
+# Move each branch buffer's input to the given net and route the changed nets again
+proc feed_branches {chosen} {
   global_route -start_incremental
   foreach {inst net upper} $chosen {
     set kept [list [$inst isDoNotTouch] [$net isDoNotTouch] [$upper isDoNotTouch]]
@@ -840,7 +863,6 @@ proc reparent_branches {figures} {
   global_route -end_incremental
   detailed_route -output_drc $::build/reports/taps.drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -droute_end_iter 64 -verbose 1
-  return [expr {[llength $chosen] / 3}]
 }
 
 # Leave Metal2 room for pin access, as the route stage does
@@ -855,10 +877,29 @@ signoff_parasitics
 set before [measure]
 print_measure before $before
 set figures $before
-if {[reparent_branches $figures] > 0} {
+
+# Keep the fed branches only where the registers come closer together
+proc register_spread {figures} {
+  return [expr {[dict get $figures register_high] - [dict get $figures register_low]}]
+}
+
+set fed [reparent_branches $figures]
+if {[llength $fed] > 0} {
   signoff_parasitics
-  set figures [measure]
-  print_measure "fed again" $figures
+  set fed_figures [measure]
+  print_measure "fed again" $fed_figures
+  if {[register_spread $fed_figures] < [register_spread $figures]} {
+    set figures $fed_figures
+  } else {
+    set back {}
+    foreach {inst net upper} $fed {
+      lappend back $inst $upper $net
+    }
+    feed_branches $back
+    signoff_parasitics
+    set figures [measure]
+    print_measure "fed back" $figures
+  }
 }
 for {set round 1} {$round <= $branch_rounds} {incr round} {
   if {[speed_branches $figures] == 0} {
