@@ -1034,8 +1034,12 @@ the run with the enable high, port A then port B of the two-port macros): ``u_ut
 0.01%, and ``u_intr_ring`` and ``u_utmi_tx_buf`` never.
 
 The tree builder puts each gate's flops on a branch below it and balances the gated branches against the
-free ones, the memory clock taps included. It may copy a gate whose flops spread beside each group of them,
-and made no copy in runs 27 to 29. The tree uses no ``sg13g2_buf_2`` and keeps leaf clusters to six sinks
+free ones, the memory clock taps included. It may copy a gate whose flops spread, but made no copy in runs 27
+to 33, and the channel contexts' banks spread over about 0.9 x 1.2 mm each once their fields fed the OUT slot
+table, the request table and the link's split logic (run 33's record). So the tree stage first copies each
+gate beside every 250 um square of the grid that holds some of its flops: the largest group keeps the gate,
+and each other group gets a copy at its middle on the same enable, test enable and clock. Run 34 made 447
+copies. The tree uses no ``sg13g2_buf_2`` and keeps leaf clusters to six sinks
 and 40 um, because the gated branches' weak leaves drifted up to 0.2 ns once routed. The enable's setup is
 checked at the gate's clock pin, which lies up to about 0.8 ns ahead of its flops, and sign-off checks it in
 both modes. Once routed, the gated core's registers lay 0.29 to 0.39 ns apart at the slow corner over the
@@ -1046,7 +1050,8 @@ it trims the memory taps, sizes up by one step each tree buffer on the way to a 
 after the earliest, where every register below that buffer lies at least 0.12 ns after the earliest (run 29's
 record). Before that it feeds from one level higher each branch whose registers all come after that aim and
 whose input net is routed over twice its span, because the tree builder places its cells by straight
-distance and can set a branch across a memory from its driver (run 30's record). A memory whose first tap
+distance and can set a branch across a memory from its driver (run 30's record). No net is given more than
+8 loads that way, and the fed branches go back to their own nets unless the registers come closer. A memory whose first tap
 cell is already the largest and still lags its window may likewise be fed one tree level higher, with added
 cells to bring it back if it overshoots. ``make gate_activity`` lists the share of clock edges that each gate
 passes in sign-off's workload.
