@@ -1035,8 +1035,8 @@ the run with the enable high, port A then port B of the two-port macros): ``u_ut
 
 The tree builder puts each gate's flops on a branch below it and balances the gated branches against the
 free ones, the memory clock taps included. It may copy a gate whose flops spread, but made no copy in runs 27
-to 33, and the channel contexts' banks spread over about 0.9 x 1.2 mm each once their fields fed the OUT slot
-table, the request table and the link's split logic (run 33's record). So the tree stage first copies each
+to 33, and on run 33's placement each channel context's bank spread over about 0.9 x 1.2 mm (run 33's
+record). So the tree stage first copies each
 gate beside every 250 um square of the grid that holds some of its flops: the largest group keeps the gate,
 and each other group gets a copy at its middle on the same enable, test enable and clock. Run 34 made 447
 copies. The tree uses no ``sg13g2_buf_2`` and keeps leaf clusters to six sinks
