@@ -301,3 +301,23 @@ Each release, with its commit, run and table of targets against results, is in
      - 0
      - 1,602,661
      - `031_release.rst <031_release.rst>`_
+   * - 32
+     - dde8eb6 (revision 3) with the PHY views' earliest arcs
+     - GDS; sign-off's rebuilt and slack checks only
+     - +0.269 (sign-off)
+     - 0
+     - +0.078 (sign-off)
+     - n/a
+     - 0
+     - n/a
+     - `phy_output_hold.rst <phy_output_hold.rst>`_
+   * - 33
+     - 87b9b7b, the repairs
+     - GDS; sign-off stopped after 19 groups (hold -0.042 ns at fast, two clock buffers with 9 loads)
+     - +0.115 (taps stage)
+     - 0
+     - -0.074 (taps stage)
+     - n/a
+     - 0
+     - 1,628,520 (route stage)
+     - `033_repairs.rst <033_repairs.rst>`_
