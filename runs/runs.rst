@@ -317,7 +317,17 @@ Each release, with its commit, run and table of targets against results, is in
      - +0.115 (taps stage)
      - 0
      - -0.074 (taps stage)
-     - n/a
+     - 2,054
      - 0
      - 1,628,520 (route stage)
      - `033_repairs.rst <033_repairs.rst>`_
+   * - 34
+     - 87b9b7b's placement, with the gate copies of 702e052
+     - GDS, whole sign-off (FAIL on the die area goal alone, 8.174e6 um2), project checks 9 of 10
+     - +0.160 (sign-off)
+     - 0
+     - +0.102 (sign-off)
+     - 3,564
+     - 0
+     - 1,640,824
+     - `034_signoff.rst <034_signoff.rst>`_
