@@ -4,13 +4,13 @@
 
 ![Routed layout of run 34 (make layout-picture): memories and the PHY outlined, standard cells grey, pad ring around.](runs/layout.png)
 
-The die is 2,852 um square and the core 2,211.8 x 2,211.3 um (4.89 mm2). Ten memories stand in facing pairs along the core's north and south edges, the two UTMI buffers beside the PHY on the west edge, and the network lane flops in a strip along the east edge (`runs/014_floorplan_square.rst`, `runs/015_die_goal.rst`).
+In run 34 the die is 2,859 um square and the core 2,218.6 x 2,218.9 um (4.92 mm2). Ten memories stand in facing pairs along the core's north and south edges, the two UTMI buffers beside the PHY on the west edge, and the network lane flops in a strip along the east edge (`runs/014_floorplan_square.rst`, `runs/015_die_goal.rst`).
 
 ## Latest sign-off: run 34
 
 The sources are revision 3 (identity 0x55485003: IRQ_STATUS bit 5 is no longer set by a frame refused for its address or type) with the repairs of run 33's record (`runs/033_repairs.rst`): OUT slots tied to their transfer, refusals held back while the report queue is full, the newest upstream frame sent again after 100 us without acknowledgement, periodic parking that keeps the transfer's stage and strikes, port events kept while `CONFIG.enable` is 0, requests of a departed device ended with ERROR, `CONFIG.enable` as a clean restart of the proxy, interrupt splits as USB 2.0 section 11.20 gives them, no command into a stopped link, a receive ring read pointer that steps one word at a time, the receive reset order, the end guard's turnaround and handshake wait, whole-microsecond port timers, reports ahead of their transfer's COMPLETE, no token before the first SOF, a link silent after a core reset, and the PHY outputs' earliest arcs. Each has a testbench case that failed before its mend.
 
-Run 34 laid them out with the flow of 702e052 on run 33's placement and ran `make signoff`: every check of the layout, netlist and function passed, and the die area goal missed by 0.3%, so the run ended SIGNOFF FAIL (`runs/034_signoff.rst`). The figures below are run 34's, recorded in `runs/signoff.csv`. The tree stage now copies a clock gate beside each group of its flops, since the channel contexts' banks had spread too far for one gate each (run 33). Release 2.1 (78d9882, revision 2, run 31) is the last release; it and the earlier ones are in the release record `runs/releases.rst`, and `make signoff` in a clean checkout of 78d9882 rebuilds it. `eco/` holds revision 3's patch and its metal-only ECO targets of release 2.1, which run at 77a30c7.
+Run 34 laid them out with the flow of 702e052 on run 33's placement and ran `make signoff`: every check of the layout, netlist and function passed, and the die area goal missed by 0.3%, so the run ended SIGNOFF FAIL, with the project's checks 9 of 10, the sign-off verdict the one failed (`runs/034_signoff.rst`). The figures below are run 34's, recorded in `runs/signoff.csv`. The tree stage now copies a clock gate beside each group of its flops, since the channel contexts' banks had spread too far for one gate each (run 33). Release 2.1 (78d9882, revision 2, run 31) is the last release; it and the earlier ones are in the release record `runs/releases.rst`, and `make signoff` in a clean checkout of 78d9882 rebuilds it. `eco/` holds revision 3's patch and its metal-only ECO targets of release 2.1, which run at 77a30c7.
 
 Slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
 
