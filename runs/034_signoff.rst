@@ -20,8 +20,9 @@ Run 33's build folder gave synthesis, floorplan, grid and placement, whose input
 702e052: ``make taps`` at eight threads from 04:11 (tree stage 04:11 to 04:34, route to 04:37, taps stage to
 04:51), then ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 12"`` from 04:51, at 4637d44, which adds only
 the pending row below. The machine ran nothing else heavy after 04:50. A clean ``make signoff`` of one commit
-would repeat the run, since the flow repeats exactly at a fixed thread count; CI's flow to the taps stage in a
-fresh clone checks that up to the taps stage.
+would repeat the run, since the flow repeats exactly at a fixed thread count: CI's script in a fresh clone of
+f2fa75c with an empty HOME made the placement and the taps stage's DEF byte for byte equal to run 34's (flow
+from 06:16 to 06:50), though sign-off itself ran only on run 34's build.
 
 Sign-off
 --------
