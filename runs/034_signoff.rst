@@ -152,3 +152,14 @@ expected to give 0.389 ns and gave 0.414 ns, and the trim found no other change 
 
 The gate copies added 447 cells but let the tree builder use fewer buffers. Global route overflow rose from
 796 (run 31) to 2,054 and 3,564; the router ended with no marker in both runs.
+
+Equivalence in CI
+-----------------
+
+CI's script in a fresh clone of f2fa75c (06:16 to 07:10) passed 9 of 10 steps; its equivalence step, which
+proved the taps stage's netlist with the RTL in earlier runs, ended undecided after 888 s: the checker found no
+partner for the latches of the 447 gate copies. Modes and options tried on the same netlist are in
+``tools/README.rst``; none decided it. Run 33's taps netlist, without copies, and this run's placement netlist
+were both proved, in about a minute each, so CI now proves the placement's netlist. Sign-off's equiv check
+(final netlist against the synthesized one) and rtl check (against the RTL) passed on run 34's final netlist.
+

@@ -38,6 +38,7 @@ Slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
 - Run 34 ended SIGNOFF FAIL on one goal, the die area (8.174e6 um2 against 8.15e6): the floorplan sizes the core at 62% of the repaired RTL's larger cell area. The next layout must size the core to the goal (about 62.4%) and be signed off whole; until then no layout of the repaired RTL is signed off, and release 2.1 stays the last release.
 - `u_intr_ring`'s clock lead is 0.414 ns, 0.014 ns over its window; the taps stage found no trim that came closer.
 - Run 34 was not one clean run of one commit: its synthesis to placement came from run 33's build (87b9b7b, the same stage inputs), and the tree stage to sign-off ran at 702e052 and 4637d44. CI's script in a fresh clone of f2fa75c made the same placement and taps-stage DEF byte for byte, but sign-off ran only on run 34's build (`runs/034_signoff.rst`).
+- The equivalence checker cannot pair the tree stage's clock gate copies with the RTL's gates, so CI proves the placement's netlist (before the copies) and not the taps stage's; sign-off's equiv and rtl checks proved run 34's final netlist (`tools/README.rst`).
 - Global route overflow rose to 3,564 gcell edges (796 in run 31), with the 447 gate copies; design review finding 15 is unmet. The router ended with no marker.
 - Weaknesses found beside the repairs and not mended (run 33's record): a go-back that a late RESEND after the COMPLETE does not end, a report that can pass its transfer's COMPLETE when another COMPLETE waits, isochronous OUT splits that still send a complete-split, an interrupt IN complete-split that misses Y+3 and loses the packet the hub took, and one OUT packet seen lost in an exploration of suspends, not followed up.
 - Mutants 11 (split age) and 29 (all) and 107 (control) survive, with reasons in `tb/README.rst`. The bench runs took 63 s in sign-off's note (guideline 40 s), which slows gatesim and mutants.
@@ -51,7 +52,7 @@ You need the installed `signoff` command, which is the project's sign-off, and t
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | CI: sign-off's function checks beside the flow through the taps stage, then the early sign-off, the floorplan, slack, clock and spare checks and equivalence |
+| `bash .ci/run` | CI: sign-off's function checks beside the flow through the taps stage, then the early sign-off, the floorplan, slack, clock and spare checks, and the placement netlist's equivalence |
 | `make bench` | the twelve testbench runs |
 | `make route`, `make taps` | synthesis to detailed routing in `build/flow`; the memory clock taps set on sign-off's extraction |
 | `make signoff` | the layout to GDS, `signoff run` on `signoff/uhp_chip.toml` and the project's checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
