@@ -605,7 +605,7 @@ Floorplan
 The die is square with a pad ring on four sides, and the core is a square in its middle. ``flow/floorplan.py``
 derives both from the synthesized cell area (after the scan flops are swapped in and synthesis buffers are
 taken out) and the macro sizes each time the floorplan runs. The figures below are those of the synthesis of
-the pinout with four scan chains (70,323 cells at ``CHANNELS`` = 20).
+the present sources (71,223 cells at ``CHANNELS`` = 20).
 
 .. list-table:: Die and core
    :header-rows: 1
@@ -614,16 +614,16 @@ the pinout with four scan chains (70,323 cells at ``CHANNELS`` = 20).
    * - Figure
      - Derivation
    * - Cells
-     - 1.291 mm\ :sup:`2`
+     - 1.310 mm\ :sup:`2`
    * - Macros
      - 1.502 mm\ :sup:`2` of SRAM and 0.240 mm\ :sup:`2` of PHY, 1.742 mm\ :sup:`2`
    * - Core at 62% utilization
-     - (1.291 + 1.742) / 0.62 = 4.89 mm\ :sup:`2`, 2,211.7 um square, on the site grid 2,211.8 x
-       2,211.3 um
+     - (1.310 + 1.742) / 0.62 = 4.92 mm\ :sup:`2`, 2,218.8 um square, on the site grid 2,218.6 x
+       2,218.9 um
    * - Margin from die edge to core
-     - bond pad 70 + seal ring 25 + pad 180 + ring zone 45 = 320 um
+     - bond pad 70 + seal ring 25 + pad 180 + ring zone 42 = 317 um
    * - Die from the core
-     - 2,211.8 + 2 x 320 = 2,851.8 um
+     - 2,218.9 + 2 x 317 = 2,852.9 um
    * - North pad row
      - 25 signal and 2 supply pads of 80 um, plus 5 um fillers on each side of the supply pads:
        27 x 80 + 20 = 2,180 um
@@ -631,18 +631,19 @@ the pinout with four scan chains (70,323 cells at ``CHANNELS`` = 20).
      - the row lies between the corner cells, which sit inside the bond pads and seal margin:
        2,180 + 2 x (70 + 25 + 180) = 2,730 um
    * - Die
-     - the larger, rounded up to 1 um: 2,852 um, 8.134 x 10\ :sup:`6` um\ :sup:`2`
+     - the larger, rounded up to 1 um: 2,853 um, 8.140 x 10\ :sup:`6` um\ :sup:`2`
    * - Starting utilization
-     - (1.291 + 1.742) / (2,211.8 x 2,211.3) = 62.0%
+     - (1.310 + 1.742) / (2,218.6 x 2,218.9) = 62.0%
 
-Utilization here counts cells and macros over the core area. The die is rounded to 1 um rather than 10 um,
-because 2,860 um would miss the die area goal of 8.15 x 10\ :sup:`6` um\ :sup:`2`. No logic is added to reach
-a size.
+Utilization here counts cells and macros over the core area. The ring zone holds the core ring (8 um off the
+core, two 5 um rings 5 um apart, 23 um in all) and 19 um where the pad nets turn into the core. The die is
+rounded to 1 um rather than 10 um, and the ring zone is 42 um, because 2,860 um, or 2,859 um with a 45 um ring
+zone, would miss the die area goal of 8.15 x 10\ :sup:`6` um\ :sup:`2`. No logic is added to reach a size.
 
 The north side holds the clocks, resets, SPI and test pads, the east side the network port (receive in the
 north half, transmit in the south half), the west side the PHY's analog pads, and the south side the main
 supply set (two pads of each kind). The east and west sides have one pad of each supply kind, and the north
-side one ``VDD`` and one ``VSS`` pad. The north row has no I/O supply pair because a die of 2,852 um leaves
+side one ``VDD`` and one ``VSS`` pad. The north row has no I/O supply pair because a die of 2,853 um leaves
 room for 28 pads there. The I/O supply rails of the pad cells run unbroken through the corner cells, so the
 north pads draw ``IOVDD`` and ``IOVSS`` from the pairs on the other three sides.
 

@@ -425,8 +425,10 @@ proc change_text {changes} {
 # Choose each pin's change on placement estimates, counted from its extracted lead
 # The estimate of each change is taken against the estimate of the pin as it stands, so only the
 # difference that the change makes is trusted, not the estimate's own error.
-# A pin that its last change brought nearer its aim is left there, since the estimates offered nothing
-# closer: one memory otherwise went back and forth between two taps each round.
+# A pin that its last change brought nearer its aim, and inside its window, is left there, since the
+# estimates offered nothing closer: one memory otherwise went back and forth between two taps each round.
+# A pin that its last change left outside the window is aimed again with its scaled estimates: one memory
+# went from 0.285 to 0.414 ns on one tap cell taken out, 1 ps nearer the aim, and was kept there.
 set changed {}
 
 # Scale each pin's estimates by what its last change did once routed
@@ -455,9 +457,11 @@ proc choose_changes {figures} {
     if {$lead >= $low && $lead <= $high} {
       continue
     }
+    lassign [lead_window $figures $flop_time 0.0] outer_low outer_high
     lassign [lead_window $figures $flop_time] low high
     set error [expr {abs($lead - ($low + $high) / 2)}]
-    if {[dict exists $changed $name] && $error < [dict get $changed $name]} {
+    if {[dict exists $changed $name] && $error < [dict get $changed $name] && $lead >= $outer_low \
+          && $lead <= $outer_high} {
       puts [format "taps: %s %.3f ns, window %.3f to %.3f, kept as its last change left it" $name $lead $low $high]
       continue
     }
