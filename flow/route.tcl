@@ -62,6 +62,38 @@ foreach domain {core utmi rx tx} {
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
 }
+
+# Put a diode beside each load of every other input pad
+# The pad cells' LEF gives their outputs no diffusion area, so the antenna check counts a pad's whole wire
+# against its loads' gates, and the repair inserts no diode: a scan input's 824 um Metal5 wire to its buffer
+# broke the ratio (255 against 200).
+set pad_diodes 0
+foreach pad [$block getInsts] {
+  if {![[$pad getMaster] isPad] || [string match u_pad_test_clk_* [$pad getName]]} {
+    continue
+  }
+  set output [$pad findITerm p2c]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || [[$inst getMaster] isPad]} {
+      continue
+    }
+    incr pad_diodes
+    set cell [odb::dbInst_create $block $diode pad_diode_$pad_diodes]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$cell findITerm A] connect $net
+    $net setDoNotTouch $kept
+    lassign [$inst getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+}
+puts "route: $pad_diodes diodes beside the loads of input pads"
 global_connect
 detailed_placement
 
