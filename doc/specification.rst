@@ -779,7 +779,7 @@ target, in four passes:
    nearest to it. A stretch too short for a whole group (24 um) is counted as reached by that group, so the
    reach is measured again on the placed groups by ``make spare_report``.
 
-.. list-table:: Cell area and utilization of release 2.1
+.. list-table:: Cell area and utilization of the present sources (run 35's floorplan and place stage)
    :header-rows: 1
    :widths: 55 20 25
 
@@ -787,31 +787,31 @@ target, in four passes:
      - Area (mm\ :sup:`2`)
      - Share of the core
    * - Synthesized cells with scan flops, at the floorplan
-     - 1.291
-     - 26.4%
+     - 1.310
+     - 26.6%
    * - Memories and PHY
      - 1.742
-     - 35.6%
+     - 35.4%
    * - Starting utilization as the floorplan check counts it
-     - 3.033
+     - 3.052
      - 62.0%
-   * - Spare groups (182: 2 for the register file, 155 on the lattice, 20 for the logic, 5 for reach)
-     - 0.0165
+   * - Spare groups (186: 2 for the register file, 156 on the lattice, 22 for the logic, 6 for reach)
+     - 0.0169
      - 0.34%
    * - Starting utilization with the spares
-     - 3.050
+     - 3.069
      - 62.3%
-   * - Scan enable, reset and test mode trees (2,242 buffers) and local tie cells (2,266), added by the place
+   * - Scan enable, reset and test mode trees (2,283 buffers) and local tie cells (2,298), added by the place
        stage
-     - 0.049
+     - 0.050
      - 1.0%
    * - First placement's cells, the spares' base
-     - 1.340
+     - 1.360
      -
 
 The starting utilization counts what the floorplan is sized for: the synthesized cells with their scan flops,
-the macros and the spares, over the core of 4.891 mm\ :sup:`2`. The spares raise it from 62.0% to 62.3%,
-below the floorplan check's bound of 62.5%, so the core and the die (2,852 um square) stay as they were. The
+the macros and the spares, over the core of 4.923 mm\ :sup:`2`. The spares raise it from 62.0% to 62.3%,
+below the floorplan check's bound of 62.5%, so the core and the die (2,853 um square) stay as they were. The
 trees and tie cells of the place stage, like the clock tree and repair later, are built in the rows that the
 62% leaves free and are not part of the starting figure. The spare budget is taken from the first placement
 because that is the logic the groups are spread over.

@@ -331,3 +331,13 @@ Each release, with its commit, run and table of targets against results, is in
      - 0
      - 1,640,824
      - `034_signoff.rst <034_signoff.rst>`_
+   * - 35
+     - 9bf0836, die 2,853 um
+     - GDS; sign-off stopped after 21 groups (antenna: a scan input pad's net, ratio 255 against 200)
+     - +0.188 (taps stage)
+     - 0
+     - +0.055 (taps stage)
+     - 1,516
+     - 0
+     - 1,638,487 (route stage)
+     - `035_ring_zone.rst <035_ring_zone.rst>`_
