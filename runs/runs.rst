@@ -341,3 +341,13 @@ Each release, with its commit, run and table of targets against results, is in
      - 0
      - 1,638,487 (route stage)
      - `035_ring_zone.rst <035_ring_zone.rst>`_
+   * - 36
+     - 671e7c3, pad diodes
+     - GDS, whole sign-off: SIGNOFF PASS, project checks 10 of 10
+     - +0.194 (sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - 1,531
+     - 0
+     - 1,642,233
+     - `036_signoff.rst <036_signoff.rst>`_
