@@ -38,3 +38,36 @@
                      errors_after));
     end
   endtask
+
+  localparam int SPLIT_ISO_OUT = 19;
+
+  // Isochronous OUT of a full-speed device behind the hub, entered in one column of every slot-table row.
+  // The request's three packets are in their slots before the rows are written.
+  task automatic split_isochronous_out(output transfer item);
+    note("isochronous OUT split through the hub, polled in every microframe");
+    add_endpoint(SPLIT_ISO_OUT, 9, 5, 1'b0, EP_ISOCHRONOUS, 64, 1, 3, 2);
+    request_out(SPLIT_ISO_OUT, counting_bytes(8, 192), item);
+    wait_down_acked(100us);
+    for (int row = 0; row < 64; row++) begin
+      add_slot(row, 7, SPLIT_ISO_OUT);
+    end
+  endtask
+
+  // Check that each packet took one start-split of its own poll and no complete-split, once the transfer
+  // has ended with its COMPLETE
+  function automatic void check_split_isochronous_out();
+    usb_phy_pkg::usb_endpoint endpoint;
+    endpoint = device_endpoint[SPLIT_ISO_OUT];
+    note($sformatf("isochronous OUT split: %0d OUT tokens, %0d bytes at the device", endpoint.tokens,
+                   endpoint.out_data.size()));
+    check_out_data(SPLIT_ISO_OUT);
+    if (endpoint.tokens != 3) begin
+      fail($sformatf("isochronous OUT split took %0d tokens for 3 packets, expected 3 start-splits alone",
+                     endpoint.tokens));
+    end
+    for (int n = 1; n < endpoint.token_sofs.size(); n++) begin
+      if (endpoint.token_sofs[n] == endpoint.token_sofs[n - 1]) begin
+        fail($sformatf("isochronous OUT split sent tokens %0d and %0d in one microframe", n, n + 1));
+      end
+    end
+  endfunction
