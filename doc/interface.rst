@@ -839,9 +839,10 @@ use is not accepted: the chip does not advance its downstream sequence, so the r
   so a control transfer always finds a channel.
 * The chip does not send PING. A NYET after a high-speed OUT packet is taken as an ACK, and the next packet
   is sent normally.
-* With split enabled, each transaction is a start-split followed by complete-splits to the hub. For bulk
-  and control endpoints the hub acknowledges the start-split, a NYET on a complete-split repeats the
-  complete-split, and a NAK starts again with a start-split.
+* With split enabled, each transaction is a start-split followed by complete-splits to the hub, except
+  that an isochronous OUT split is a start-split alone. For bulk and control endpoints the hub
+  acknowledges the start-split, a NYET on a complete-split repeats the complete-split, and a NAK starts
+  again with a start-split.
 * An interrupt split follows USB 2.0 section 11.20. At its poll, in microframe Y-1, the chip sends SPLIT
   and IN, or SPLIT, OUT and the data packet, and waits for no handshake. It sends the complete-split (SPLIT
   and the token, without data) in the second microframe after that, Y+1, and again in Y+2 and Y+3 while
@@ -850,6 +851,11 @@ use is not accepted: the chip does not advance its downstream sequence, so the r
   ERR, or a complete-split that could not go out by Y+3 counts as a transaction error, and the next poll
   starts again with a start-split. An isochronous IN split takes its complete-splits in the same
   microframes.
+* An isochronous OUT split follows USB 2.0 section 11.21. At each poll the chip sends SPLIT (SC 0, ET 1,
+  S and E both 1 for the whole payload), OUT and the DATA0 packet, and waits for no handshake. No
+  complete-split follows. The packet counts as sent, and the transfer ends with COMPLETE, status OK, once
+  its last packet has gone out. The chip sends every payload in one start-split, so the maximum packet size
+  of a split isochronous OUT endpoint must be at most 188 bytes.
 * A good IN packet whose data toggle repeats the last one accepted is acknowledged on the bus and its data
   is dropped, so each payload reaches the remote once.
 * The chip keeps the data toggle of bulk and interrupt descriptors in bit 25 between transfers.

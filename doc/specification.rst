@@ -108,7 +108,9 @@ first command after a failure unchained, and only after all its earlier commands
 closes the case where a command still in the queue between the domains would overtake the failed one.
 
 The hub gives no handshake to an interrupt or isochronous start-split, so the link ends it with ACK once
-the token or the OUT data is sent. It also counts, for each channel, the SOFs sent since that channel's
+the token or the OUT data is sent. An isochronous OUT split has no complete-split, so the core takes that
+ACK as the end of the transaction, as for an OUT without split. The link also counts, for each channel,
+the SOFs sent since that channel's
 last periodic start-split, up to 5. It returns a periodic complete-split as GUARD while the count is below
 2, so that the core sends it again in the next microframe, and as ERROR, without sending it, once the count
 is past 4. A NYET in Y+3 therefore ends as ERROR one microframe later. The core's view of the microframe
