@@ -880,12 +880,17 @@ One descriptor holds at most 4 OUT slots. An OUT_DATA in sequence for a descript
 dropped, its credit is granted again, and the chip answers with a COMPLETE, status DROPPED_NO_CREDIT, that
 carries the tag, the descriptor index and, in body bytes 0 and 1, the dropped message's credit sequence.
 From then on the chip drops every OUT_DATA of that descriptor, without a report but with its credit granted
-again, until one arrives with flag [1] (RESEND) set. The remote must answer the report by sending that
-descriptor's packets again from the dropped one on, with RESEND set on the first of them. A RESEND packet
-that still finds its descriptor holding 4 slots is dropped and reported in the same way, and the drops
-without report go on until the next RESEND packet. This keeps the
-packets of one endpoint in order and keeps one OUT endpoint that keeps NAKing from taking every slot of a
-ring.
+again. The remote must answer the report by sending that descriptor's packets again from the dropped one
+on, with RESEND set on the first of them. This keeps the packets of one endpoint in order and keeps one OUT
+endpoint that keeps NAKing from taking every slot of a ring. The drops end at the first of these events:
+
+* An OUT_DATA of the descriptor with flag [1] (RESEND) set is taken, or is dropped because its transfer has
+  ended (see `Where requests meet`_).
+* The COMPLETE of the transfer whose packet was dropped is sent. From then on the OUT_DATA of the requests
+  behind it are handled as usual, and those of the ended transfer are refused with status PROTOCOL.
+
+A RESEND packet that still finds its descriptor holding 4 slots is dropped and reported in the same way, and
+the drops go on. A RESEND packet refused with status PROTOCOL does not end them.
 
 An OUT_DATA message whose credit sequence is not the next one expected, whose tag and descriptor match no
 request of that descriptor (running, or queued behind another), or whose body is longer than the maximum
