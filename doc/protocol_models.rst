@@ -125,8 +125,8 @@ Writing the model forced these choices. The interface document states each of th
 * Credit news counts as delivered only when a frame numbered after the rise is acknowledged. A CREDIT frame
   is built when no new frame goes out within the hold-off.
 * An OUT_DATA that finds its descriptor at its share is dropped with a DROPPED_NO_CREDIT report, and every
-  later OUT_DATA of that descriptor is dropped without a report until one arrives with the RESEND flag. Its
-  credit is granted again each time.
+  later OUT_DATA of that descriptor is dropped without a report until one arrives with the RESEND flag or
+  the transfer of the dropped packet ends. Its credit is granted again each time.
 * Credits are capped (at four unused per ring, and unused credits plus OUT data at seven of eight slots)
   so that IN always keeps a slot. The model scales the caps to one of two slots.
 * After three strikes the model resets both toggles and flushes the packet an IN device holds, as the

@@ -158,6 +158,7 @@ var
   chip_credit_pending: boolean;
   chip_credit_seq: UpSeq;
   chip_refusing: boolean;
+  chip_refusing_req: ReqIndex;
   chip_requests: array [Ep] of ReqIndex;
   slots: array [SlotIndex] of Slot;
   channels: array [Ep] of Channel;
@@ -399,6 +400,11 @@ end;
 
 procedure finish_request(ep: Ep);
 begin
+  -- drops end with the transfer whose packet was dropped
+  if ep = EP_OUT & chip_refusing & chip_refusing_req = channels[ep].req then
+    chip_refusing := false;
+    chip_refusing_req := 0;
+  end;
   channels[ep].req := channels[ep].req + 1;
   channels[ep].done := 0;
   channels[ep].strikes := 0;
@@ -670,6 +676,7 @@ begin
           if chip_record_count < RECORDS then
             add_record(U_DROPPED, EP_OUT, frame.req, frame.pkt, 0, false, ST_OK);
             chip_refusing := true;
+            chip_refusing_req := frame.req;
             raise_limit();
           else
             held := true;
@@ -688,6 +695,7 @@ begin
           slots[target].req := frame.req;
           slots[target].pkt := frame.pkt;
           chip_refusing := false;
+          chip_refusing_req := 0;
         end;
         if !held then
           chip_credit_next := (chip_credit_next + 1) % CREDIT_MODULUS;
@@ -1013,6 +1021,7 @@ begin
   chip_credit_pending := false;
   undefine chip_credit_seq;
   chip_refusing := false;
+  chip_refusing_req := 0;
   link_count := 0;
   result_count := 0;
   device_in_data := 0;
