@@ -1137,8 +1137,8 @@ Where requests meet
      - The IN may take the slot in the same cycle or later. The order is free.
    * - Upstream frames ready at once (replay, IN_DATA, COMPLETE, PORT_EVENT, reports, CREDIT)
      - A replay goes first. After an IN_DATA any other waiting frame goes next. Among the others COMPLETE
-       goes before PORT_EVENT, PORT_EVENT before reports, and reports before CREDIT, except that the reports
-       already waiting when a COMPLETE becomes ready go before that COMPLETE. A CREDIT is not sent when
+       goes before PORT_EVENT, PORT_EVENT before reports, and reports before CREDIT, except that a report
+       goes before every COMPLETE whose transfer ends after the report was made. A CREDIT is not sent when
        another frame has carried its values. Frames of one descriptor keep their order.
    * - A frame arriving while both receive buffers are full
      - Dropped and counted in RX_DROPPED. The remote resends it.

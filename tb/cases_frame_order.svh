@@ -1,0 +1,104 @@
+// Frame order cases
+
+  localparam int ORDER_OUT_A = 22;
+  localparam int ORDER_OUT_B = 23;
+
+  // Find the first frame from sequence number first on with this type, tag, descriptor, status and body
+  // size (each -1 for any), and give its sequence number, or -1 when none has come
+  function automatic int frame_position(int unsigned first, byte unsigned kind, int tag, int index, int status,
+                                        int size);
+    bytes_t frame;
+    int unsigned sequence_number = 0;
+    sequence_number = first;
+    while (sequence_number != up_expected) begin
+      if (history.exists(sequence_number)) begin
+        frame = history[sequence_number];
+        if (frame[0] == kind && (tag < 0 || frame[2] == tag) && (index < 0 || frame[3] == index)
+            && (status < 0 || frame[4] == status) && (size < 0 || frame.size() - 5 == size)) begin
+          return sequence_number;
+        end
+      end
+      sequence_number = 16'(sequence_number + 1);
+    end
+    return -1;
+  endfunction
+
+  // Send a DESC_WRITE that a waiting or running request refuses, with the descriptor it already has
+  task automatic refused_desc_write(int unsigned index, int unsigned number, bit direction_in, int unsigned kind,
+                                    int unsigned max_packet);
+    logic [63:0] value = '0;
+    bytes_t body;
+    value = descriptor(DEVICE, number, direction_in, kind, max_packet, 0, 0, 0);
+    for (int i = 0; i < 8; i++) begin
+      body.push_back(value[8 * i +: 8]);
+    end
+    protocol_expected++;
+    queue_message(make_message(MSG_DESC_WRITE, 0, 0, index, 0, 0, body));
+    wait_down_sent();
+  endtask
+
+  // A report made after a transfer ended goes after that transfer's COMPLETE, also when the COMPLETE of
+  // another transfer that ended before it waits ahead of both
+  task automatic complete_before_later_report();
+    transfer first_item;
+    transfer item;
+    transfer queued_item;
+    int unsigned first = 0;
+    int complete_at = -1;
+    int report_at = -1;
+    int unsigned naks_first = 0;
+    int unsigned naks = 0;
+
+    note("a report made after a transfer ended goes after its COMPLETE, behind the COMPLETE of another");
+    add_endpoint(ORDER_OUT_A, DEVICE, 12, 1'b0, EP_BULK, 64, 0);
+    add_endpoint(ORDER_OUT_B, DEVICE, 13, 1'b0, EP_BULK, 64, 0);
+    wait_down_acked(100us);
+    device_endpoint[ORDER_OUT_A].nak_always = 1'b1;
+    device_endpoint[ORDER_OUT_B].nak_always = 1'b1;
+    naks_first = device_endpoint[ORDER_OUT_A].naks_sent;
+    naks = device_endpoint[ORDER_OUT_B].naks_sent;
+    open_out(ORDER_OUT_A, 64, ST_STALL, first_item);
+    send_out_packet(first_item, counting_bytes(17, 64), 1'b1);
+    open_out(ORDER_OUT_B, 64, ST_STALL, item);
+    send_out_packet(item, counting_bytes(33, 64), 1'b1);
+    open_out(ORDER_OUT_B, 64, ST_OK, queued_item);
+    wait_naks(ORDER_OUT_A, naks_first + 1, "first of two stalled transfers");
+    wait_naks(ORDER_OUT_B, naks + 1, "second of two stalled transfers");
+    wait_down_acked(100us);
+    wait_tx_quiet();
+
+    // Stall A, then B 29 us later, and refuse a write on B 30 us after that, all while net_tx is in reset
+    allow_cut_frames = 1'b1;
+    first = up_expected;
+    rst_tx_n = 1'b0;
+    device_endpoint[ORDER_OUT_A].out_stall_count = 1;
+    device_endpoint[ORDER_OUT_A].nak_always = 1'b0;
+    wait_stalled(ORDER_OUT_A, "first of two stalled transfers");
+    #29us;
+    device_endpoint[ORDER_OUT_B].out_stall_count = 1;
+    device_endpoint[ORDER_OUT_B].nak_always = 1'b0;
+    wait_stalled(ORDER_OUT_B, "second of two stalled transfers");
+    #30us;
+    refused_desc_write(ORDER_OUT_B, 13, 1'b0, EP_BULK, 64);
+    #27us;
+    rst_tx_n = 1'b1;
+    wait_done(first_item, 100us, "first of two stalled transfers");
+    wait_done(item, 100us, "second of two stalled transfers");
+    wait_protocol_reports(0, 100us);
+
+    complete_at = frame_position(first, MSG_COMPLETE, item.tag, ORDER_OUT_B, ST_STALL, -1);
+    report_at = frame_position(first, MSG_COMPLETE, 0, ORDER_OUT_B, ST_PROTOCOL, -1);
+    if (complete_at < 0 || report_at < 0) begin
+      fail($sformatf("COMPLETE of tag %0d (frame %0d) and the PROTOCOL report of descriptor %0d (frame %0d) after the net_tx reset, expected both",
+                     item.tag, complete_at, ORDER_OUT_B, report_at));
+    end else if (report_at < complete_at) begin
+      fail($sformatf("PROTOCOL report of descriptor %0d, made 30 us after its transfer ended, went up as frame %0d before that transfer's COMPLETE %0d",
+                     ORDER_OUT_B, report_at, complete_at));
+    end
+
+    // Let the queued request run
+    send_kept_packet(queued_item, counting_bytes(49, 64), 1'b1);
+    wait_done(queued_item, 100us, "request queued behind the second stalled transfer");
+    check_out_data(ORDER_OUT_B);
+    allow_cut_frames = 1'b0;
+  endtask
