@@ -825,7 +825,8 @@ use is not accepted: the chip does not advance its downstream sequence, so the r
   DATA0, the data stage from DATA1 (IN packets go up as IN_DATA without LAST, OUT packets come down as
   OUT_DATA, see IN_DATA in `Messages`_ for their status), and the status stage with DATA1 in the other
   direction. It sends COMPLETE with the data stage
-  byte count after the status stage. A short IN packet ends the data stage normally.
+  byte count after the status stage and after the IN_DATA of every data stage packet. A short IN packet ends
+  the data stage normally.
 * A device STALL ends the transfer with a COMPLETE, status STALL. It does not block the descriptor, and
   the next request (a new SETUP on endpoint 0, for example) starts normally.
 * A NAK is retried without limit, in the next round for bulk and control, at the next slot-table poll for
@@ -1137,9 +1138,15 @@ Where requests meet
      - The IN may take the slot in the same cycle or later. The order is free.
    * - Upstream frames ready at once (replay, IN_DATA, COMPLETE, PORT_EVENT, reports, CREDIT)
      - A replay goes first. After an IN_DATA any other waiting frame goes next. Among the others COMPLETE
-       goes before PORT_EVENT, PORT_EVENT before reports, and reports before CREDIT, except that a report
-       goes before every COMPLETE whose transfer ends after the report was made. A CREDIT is not sent when
-       another frame has carried its values. Frames of one descriptor keep their order.
+       goes before PORT_EVENT, PORT_EVENT before reports, and reports before CREDIT. The next row orders
+       reports against COMPLETE and IN_DATA frames ahead of these rules. A CREDIT is not sent when another
+       frame has carried its values. Frames of one descriptor keep their order.
+   * - A report, and a COMPLETE or IN_DATA that is ready before or after it
+     - The report goes after every COMPLETE and IN_DATA that was ready when its message was refused, and
+       before those that become ready later. A COMPLETE becomes ready when its transfer ends, but not
+       before every IN_DATA of its transfer has gone. An IN_DATA becomes ready when its packet has come in,
+       but not before the IN_DATA ahead of it (of any descriptor) has gone. For a report made while an IN
+       packet comes in, the order is free.
    * - A frame arriving while both receive buffers are full
      - Dropped and counted in RX_DROPPED. The remote resends it.
    * - An address or type rejection and another receive drop in one core cycle
