@@ -164,3 +164,60 @@
     frame_after_release(1'b1, 7.0, 22.0, 5, 1'b1);
     frame_after_release(1'b0, 7.0, 0.0, 3, 1'b1);
   endtask
+
+  // Reset utmi for 1.5 us at each step after the device's third packet of a bulk IN request of six ends, then
+  // reset the port. The link hands the packet's result to the core 88 ns after RXACTIVE falls at the pins, and
+  // a reset 8 to 15 ns after that lets the core take the result just before it sees the reset. The request
+  // must end with COMPLETE, status ERROR, counting only the packets that went up, or go on with every packet
+  // once and in order. A device whose third packet was not acknowledged sends it again after the bus reset
+  // with DATA0, the toggle it had, so a chip that sent it up drops the copy as a repeat.
+  task automatic in_packet_at_utmi_reset(ref int unsigned packet_number);
+    transfer item;
+    int unsigned seen = 0;
+    realtime start = 0.0;
+    realtime ended = 0.0;
+    realtime suspend_ns = 0.0;
+    realtime offset_ns = 0.0;
+
+    for (int step = 0; step < 2; step++) begin
+      offset_ns = 97.5 + step * 5.0;
+      device_in_stream(BULK_IN, 6 * 512, 1'b0, packet_number);
+      seen = usb_phy_pkg::rx_end_times.size();
+      request_in(BULK_IN, 6 * 512, item);
+      expect_status[item.tag] = ST_ANY_END;
+      usb_phy_pkg::allow_cut_packets = 1'b1;
+
+      // Time the reset from the third packet's end, which the model notes 12 ns ahead
+      start = $realtime;
+      while (usb_phy_pkg::rx_end_times.size() < seen + 3 && $realtime - start < 100us) begin
+        @(posedge core_clk);
+      end
+      if (usb_phy_pkg::rx_end_times.size() < seen + 3) begin
+        fail("utmi reset at an IN packet: the device sent fewer than three packets");
+        return;
+      end
+      ended = usb_phy_pkg::rx_end_times[seen + 2];
+      #(ended + offset_ns * 1ns - $realtime);
+      note($sformatf("resets utmi %0.1f ns after the third packet of tag %0d ends", offset_ns, item.tag));
+      port_events.delete();
+      pulse_resets(1'b0, 1'b1, 1'b0, 1'b0, 1500ns);
+
+      // Let the device fall back to full speed soon after the SOFs stop, so that the port finds it again
+      suspend_ns = usb_phy_pkg::suspend_detect_ns;
+      usb_phy_pkg::suspend_detect_ns = 1000.0;
+      wait_event(EVENT_DISCONNECT, 50us, "disconnect after the utmi reset at an IN packet");
+      wait_event(EVENT_CONNECT, 50us, "connect after the utmi reset at an IN packet");
+      usb_phy_pkg::suspend_detect_ns = suspend_ns;
+      reset_port();
+      wait_transfers(200us, $sformatf("utmi reset %0.1f ns after an IN packet", offset_ns));
+      usb_phy_pkg::allow_cut_packets = 1'b0;
+      note($sformatf("tag %0d ended with status %0d, %0d of %0d bytes up", item.tag, item.status, item.received,
+                     item.length));
+
+      // Forget the packets that the device still holds, and give the descriptors the toggle of the bus reset
+      device_endpoint[BULK_IN].in_packets.delete();
+      expected_in[BULK_IN].packets.delete();
+      standard_endpoints();
+      wait_down_acked(100us);
+    end
+  endtask
