@@ -188,7 +188,9 @@ behind it is in reset. The table gives what each reset alone does.
      - Stops the link at once. A packet being sent is cut (the device sees a bad packet) and SOFs stop.
        The microframe count restarts at 0.
      - core: the PHY ``RESET`` is high while the core sees the utmi reset. Every request that had a command
-       in the link, or one waiting to be pushed, ends with a COMPLETE, status ERROR. Other requests wait.
+       in the link, a command waiting to be pushed, or an IN packet not yet placed in an IN_DATA frame, ends
+       with a COMPLETE, status ERROR. That packet is dropped and left out of the COMPLETE's byte count.
+       Other requests wait.
        The port loses the bus state: it reports *disconnected* if a device was connected, re-initializes
        the link once utmi runs, and reports *connected* again when the line shows a device. You must then
        reset the port before new transfers. Upstream and downstream frames go on.

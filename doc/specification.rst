@@ -159,7 +159,11 @@ The pipeline has these stalls and no bypass:
   written. This costs one cycle per back-to-back pair of one channel: NOT_ISSUED returns behind a
   failure, or two good results that waited together in the result queue. It never falls on the latency
   path, whose result finds the pipeline empty.
-* C2 holds an IN result while the finish register towards the IN stream still holds the previous packet.
+* C2 holds an IN result while the finish register towards the IN stream still holds the previous packet,
+  and good IN data until the stream has taken its own finish. The second hold is taken from the finish
+  register a cycle after the stream takes the finish, so the stream's decision stays off the context write.
+  A utmi reset seen during that hold turns the result into a lost one, as for the commands that the reset
+  drains, because the stream commits no frame while it sees the reset.
 * The issue stage (I1 registered select, I2 build) drops a pick whose channel was written by C2 or issued
   in the cycle of its select, and a pick whose channel C2 writes in the cycle of the build. A dropped pick
   changes no state and is picked again.
@@ -380,8 +384,9 @@ finished the link re-initialization.
      - rx: frame in progress and waiting frames dropped uncounted. tx: frame in progress ends with
        ``net_tx_er`` on its last byte. Committed frames dropped.
    * - ``rst_utmi_n``
-     - PHY ``RESET`` high meanwhile. Requests with commands in the link end with ERROR. The port reports
-       a disconnect, re-initializes the link, finds the device again and must be reset by the remote.
+     - PHY ``RESET`` high meanwhile. Requests with commands in the link, or with an IN packet not yet in a
+       frame, end with ERROR. The port reports a disconnect, re-initializes the link, finds the device
+       again and must be reset by the remote.
      - Link stopped, packet cut, SOFs stop, microframe count restarts.
      - Unaffected.
    * - ``rst_rx_n``
