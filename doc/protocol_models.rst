@@ -219,11 +219,11 @@ Tables and stages
      - Per-channel failure flag, NOT_ISSUED for a chained command of a flagged channel, GUARD
 
 The pipeline has these stalls and no bypass. C0 holds a result while C1 holds one of the same channel. C2
-holds an IN result while the finish register still holds the previous packet. The issue stage drops a pick
-whose channel was written by C2 or issued in the cycle of its select, and a pick whose channel C2 writes in
-the cycle of the build. The scheduler picks from flags registered a cycle earlier, which leave out channels
-with a result in C0 or C2. The order tracker's offer is registered and leaves out the entry taken or
-released in that cycle.
+holds an IN result while the finish register still holds the previous packet, and good IN data until the
+stream has taken its own finish. The issue stage drops a pick whose channel was written by C2 or issued in
+the cycle of its select, and a pick whose channel C2 writes in the cycle of the build. The scheduler picks
+from flags registered a cycle earlier, which leave out channels with a result in C0 or C2. The order
+tracker's offer is registered and leaves out the entry taken or released in that cycle.
 
 Properties
 ~~~~~~~~~~
@@ -268,21 +268,21 @@ rule removed. Times are on two threads.
      - Seconds
    * - pipe_full
      - IN and OUT descriptors as above, NAK, one lost handshake or error, one zero-length packet
-     - 1,623,001
-     - 150
+     - 1,902,233
+     - 169
    * - pipe_in_pair
      - Both descriptors IN (three requests), a request table of two entries, so a REQUEST waits for room
-     - 746,733
-     - 66
+     - 962,265
+     - 74
    * - pipe_out_pair
      - Both descriptors OUT with one request each, two OUT slots per descriptor, so two OUT commands of a
        channel sit in the link
      - 188,771
-     - 21
+     - 17
    * - pipe_guard
      - IN and OUT as in pipe_full, GUARD and NAK, no errors, no short packet
-     - 258,538
-     - 22
+     - 279,397
+     - 20
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +298,7 @@ rule removed. Times are on two threads.
    * - pipe_no_chain
      - "data toggle out of step with the device": the second IN of a pair reaches the bus with DATA1
        after the first was NAKed
-     - 30
+     - 24
    * - pipe_no_finish_stall
      - "IN_DATA out of request order": the last packet of a request reaches C2 while the finish register
        still holds the packet before it, its IN_DATA is lost, and the next request's packet comes first

@@ -200,6 +200,7 @@ type
     c1_entry: LinkEntry;
     c1_ctx: Context;
     finish_valid: boolean;
+    finish_loaded: boolean;
     finish: Finish;
     slot_free_in_valid: boolean;
     slot_free_in_slot: Slot;
@@ -375,6 +376,7 @@ var found: boolean;
 var pick_valid: boolean;
 var pick: Channel;
 var above_any: boolean;
+var c1_keep: boolean;
 var c2_stall: boolean;
 var c2_write: boolean;
 var c2_channel: Channel;
@@ -408,6 +410,7 @@ var remaining_after: Count;
 var free_in_slot: boolean;
 var consume_out: boolean;
 var needs_finish: boolean;
+var finish_load: boolean;
 var new_finish: Finish;
 var in_issue: boolean;
 var in_results: boolean;
@@ -448,8 +451,9 @@ begin
     end;
   end;
 
-  -- Result pipeline: stalls
-  c2_stall := FINISH_STALL & p.c1_valid & p.c1_entry.token_in & p.finish_valid;
+  -- Result pipeline: stalls. Good IN data waits in C2 until the stream has taken its finish.
+  c1_keep := p.c1_valid & p.c1_entry.token_in & p.c1_result.code = R_DATA_OK & p.c1_ctx.state = CH_ACTIVE;
+  c2_stall := FINISH_STALL & p.c1_valid & p.c1_entry.token_in & (p.finish_valid | (c1_keep & !p.finish_loaded));
   c2_write := p.c1_valid & !c2_stall;
   c2_channel := 0;
   if p.c1_valid then c2_channel := p.c1_entry.channel; end;
@@ -543,7 +547,7 @@ begin
   consume_out := false;
   needs_finish := false;
   undefine new_finish;
-  if c2_write then
+  if p.c1_valid then
     code := p.c1_result.code;
     active := p.c1_ctx.state = CH_ACTIVE;
     free_in_slot := p.c1_entry.token_in;
@@ -608,6 +612,8 @@ begin
              "OUT packet acknowledged from a slot not held";
     end;
   end;
+
+  finish_load := needs_finish & !p.finish_valid & !p.finish_loaded;
 
   loader_apply := p.loader_busy & p.loader_granted & p.loader_wait = 2;
   writeback_done := p.writeback_busy;
@@ -893,9 +899,14 @@ begin
   if finish_ready then
     core.finish_valid := false;
     undefine core.finish;
-  elsif c2_write & needs_finish then
+  elsif finish_load then
     core.finish_valid := true;
     core.finish := new_finish;
+  end;
+  if c2_write then
+    core.finish_loaded := false;
+  elsif finish_load then
+    core.finish_loaded := true;
   end;
 
   -- Registered side effects of C2
@@ -1325,6 +1336,7 @@ begin
   empty.c0_valid := false;
   empty.c1_valid := false;
   empty.finish_valid := false;
+  empty.finish_loaded := false;
   empty.slot_free_in_valid := false;
   empty.consume_valid := false;
   empty.slot_free_out_valid := false;
