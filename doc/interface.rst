@@ -1047,7 +1047,9 @@ Line conditions count only once they have lasted 2.5 us.
 * Suspend, taken only while the port is enabled: the chip stops SOFs, then drives ``SUSPENDM`` low once the
   link is idle. From the suspend command until the port is enabled again, no command enters the link.
   Requests wait, and a transaction prepared in the meantime (an OUT packet being copied, for example) goes
-  out after the resume.
+  out after the resume if every transaction before it on its endpoint succeeded. Otherwise the endpoint
+  starts again from its first transaction that did not succeed, and its packets are neither lost nor
+  reordered.
 * Resume, taken only while suspended: the chip raises ``SUSPENDM``, waits for ``CLKOUT``, re-initializes
   the link, drives K (``OPMODE`` 10, ``DATAIN`` 0x0000, ``TXVALID`` high) for PORT_TIMING[31:16]
   microseconds, returns to high-speed idle and sends the first SOF at once. The K and the bus reset are

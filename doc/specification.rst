@@ -127,7 +127,10 @@ jump. The link issues an IN only when the ring has room for the maximum packet s
 The link suspends only once its queue and the command queue between the domains are empty and its last
 result is out, and it answers GUARD to every command while the port suspends. The core therefore stops
 pushing commands when the link stops being ready and re-queues guarded commands only after the next SOF or
-after the link is ready again, so no command is lost to the stopped clock.
+after the link is ready again, so no command is lost to the stopped clock. A command that the core held
+meanwhile is pushed after the resume. The link keeps its per-channel failure flags through the
+re-initialization, so a held chained command whose channel had a command guarded or failed is returned
+unissued like any other.
 
 Channel pipeline
 ~~~~~~~~~~~~~~~~
