@@ -122,10 +122,7 @@
     device_in_packet(CONTROL, counting_bytes(67, 23));
     sent = device_endpoint[CONTROL].in_sent;
     first = up_expected;
-    item = new_transfer(CONTROL, 87);
-    item.has_setup = 1'b1;
-    item.setup_in = 1'b1;
-    queue_message(make_message(MSG_REQUEST, 0, item.tag, CONTROL, 87, 1, setup));
+    request_control(CONTROL, setup, no_body, 87, item);
 
     // Let the first packet's IN_DATA go up whole, then cut net_tx from the IN token of the last packet
     loop_start = $realtime;
