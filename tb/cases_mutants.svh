@@ -135,3 +135,126 @@
     usb_phy_pkg::attached = 1'b1;
     wait_event(EVENT_CONNECT, 50us, "connect after a disconnect while the port is suspended");
   endtask
+
+  // Channel 8's endpoint fields must come from its own descriptor load only. A bulk IN of 512-byte packets
+  // NAKs on channel 8 while a request of a 64-byte endpoint is read from the mirror and loaded beside it,
+  // and its packets must then come in whole.
+  localparam int WIDE_IN = 50;
+  localparam int WIDE_IN_BYTES = 2048;
+
+  task automatic channel_eight_max_packet(ref int unsigned packet_number);
+    transfer held [6];
+    transfer busy;
+    transfer wide;
+    transfer narrow;
+    bytes_t out_data;
+    int unsigned naks = 0;
+
+    note("bulk IN of 512-byte packets on channel 8 while a 64-byte endpoint's request is loaded beside it");
+    add_endpoint(WIDE_IN, LOAD_DEVICE + 1, 9, 1'b1, EP_BULK, 512, 0);
+    wait_down_acked(100us);
+
+    // Hold channels 1 to 7 with OUT requests whose data waits and a NAKing IN request
+    for (int n = 0; n < 6; n++) begin
+      held[n] = new_transfer(LOAD_HOLD + n, 64);
+      queue_message(make_message(MSG_REQUEST, 0, held[n].tag, LOAD_HOLD + n, 64, 0, no_body));
+    end
+    device_endpoint[LOAD_BUSY].nak_always = 1'b1;
+    request_in(LOAD_BUSY, 64, busy);
+
+    // Let channel 8 NAK, then read and load the narrow endpoint's descriptor
+    device_endpoint[WIDE_IN].nak_always = 1'b1;
+    device_in_stream(WIDE_IN, WIDE_IN_BYTES, 1'b1, packet_number);
+    request_in(WIDE_IN, WIDE_IN_BYTES, wide);
+    loop_start = $realtime;
+    while (device_endpoint[WIDE_IN].naks_sent < 2 && $realtime - loop_start < 50us) begin
+      #100ns;
+    end
+    device_in_packet(LOAD_STEP, counting_bytes(60, 8));
+    request_in(LOAD_STEP, 8, narrow);
+    loop_start = $realtime;
+    while (!narrow.done && $realtime - loop_start < 50us) begin
+      #100ns;
+    end
+    naks = device_endpoint[WIDE_IN].naks_sent;
+    while (device_endpoint[WIDE_IN].naks_sent < naks + 2 && $realtime - loop_start < 50us) begin
+      #100ns;
+    end
+    if (device_endpoint[WIDE_IN].naks_sent < naks + 2) begin
+      fail("channel 8's endpoint saw fewer than two NAKed IN tokens after the request beside it");
+    end
+
+    // Give channel 8 its packets, then the others theirs
+    device_endpoint[WIDE_IN].nak_always = 1'b0;
+    loop_start = $realtime;
+    while (!wide.done && $realtime - loop_start < 60us) begin
+      #100ns;
+    end
+    if (!wide.done) begin
+      fail($sformatf("bulk IN on channel 8 still open 60 us after its NAKs, %0d of %0d bytes", wide.received,
+                     WIDE_IN_BYTES));
+    end else if (wide.received != WIDE_IN_BYTES || wide.status != ST_OK) begin
+      fail($sformatf("bulk IN on channel 8 ended with status %0d and %0d of %0d bytes", wide.status,
+                     wide.received, WIDE_IN_BYTES));
+    end
+    device_endpoint[LOAD_BUSY].nak_always = 1'b0;
+    device_in_packet(LOAD_BUSY, counting_bytes(61, 64));
+    foreach (held[n]) begin
+      out_data = counting_bytes(62 + n, 64);
+      foreach (out_data[k]) begin
+        expected_in[LOAD_HOLD + n].out_sent.push_back(out_data[k]);
+      end
+      send_out_packet(held[n], out_data, 1'b1);
+    end
+    wait_transfers(100us, "after the bulk IN on channel 8");
+    foreach (held[n]) begin
+      check_out_data(LOAD_HOLD + n);
+    end
+  endtask
+
+  // A start-split IN must keep its answer while it waits in the result stage. Net_tx reset holds a 64-byte
+  // packet's result behind the 512-byte packet's frame, and a bad packet's result and the start-split's
+  // answer queue behind it. The bad packet's finish then holds the start-split's answer for a cycle.
+  localparam int BAD_INTR_IN = 51;
+
+  task automatic split_behind_bad_packet();
+    transfer item;
+    int unsigned polled[$];
+    int unsigned first_row = 0;
+    int unsigned sofs = 0;
+
+    note("a start-split IN answered behind a bad packet while net_tx reset holds the frame builder");
+    add_endpoint(BAD_INTR_IN, DEVICE, 11, 1'b1, EP_INTERRUPT, 64, 1);
+    device_in_packet(15, usb_phy_pkg::random_packet(512));
+    device_in_packet(INTR_IN, usb_phy_pkg::random_packet(64));
+    device_in_packet(BAD_INTR_IN, usb_phy_pkg::random_packet(64));
+    device_in_packet(16, usb_phy_pkg::random_packet(8));
+    device_endpoint[BAD_INTR_IN].crc_error_count = 1;
+    request_in(15, 512, item);
+    request_in(INTR_IN, 64, item);
+    request_in(BAD_INTR_IN, 64, item);
+    request_in(16, 8, item);
+    wait_down_acked(100us);
+
+    // Poll the four in the next three rows after a SOF and hold net_tx in reset from the first row's SOF
+    sofs = usb_phy_pkg::sof_count;
+    while (usb_phy_pkg::sof_count == sofs) begin
+      #100ns;
+    end
+    first_row = (usb_phy_pkg::microframe_count + 1) % 64;
+    polled = '{15, INTR_IN, BAD_INTR_IN, 16};
+    for (int row = 0; row < 3; row++) begin
+      foreach (polled[i]) begin
+        add_slot((first_row + row) % 64, i, polled[i]);
+      end
+    end
+    wait_down_acked(20us);
+    loop_start = $realtime;
+    while (usb_phy_pkg::microframe_count != first_row && $realtime - loop_start < 1ms) begin
+      #100ns;
+    end
+    allow_cut_frames = 1'b1;
+    pulse_resets(1'b0, 1'b0, 1'b0, 1'b1, 40us);
+    wait_transfers(800us, "start-split behind a bad packet and a held IN packet");
+    allow_cut_frames = 1'b0;
+  endtask
