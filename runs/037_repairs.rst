@@ -72,3 +72,141 @@ Repairs
      - "COMPLETE tag 20 with status 2 reports 1536 bytes, 1024 went up", and the same for tag 21. In this
        testbench the request still had commands in the link, so the fault showed as a wrong count, not as
        the request that waits with its packet lost; that second form was not reproduced
+
+The testbench also changed in three ways that are not repairs of the RTL. The remote model's go-back after a
+DROPPED_NO_CREDIT report now waits for credit before each packet, and a new round takes over the unsent
+packets of the round before (the suspend case met the old model's fault: a packet was never sent again). A
+control read's REQUEST took its length from the wrong SETUP byte, so every control read under 256 bytes went
+down with length 0 and no run had an IN data stage; the reads in control, usb_errors and periodic now have
+their data stage, and its IN_DATA status, COMPLETE count and DATA1 status stage are checked. With the old
+length, control failed with "control read tag 20: 0 bytes went up and COMPLETE reports 0, expected 18". Two
+cases catch mutants 107 and 111 of the new draw (``tb/README.rst``).
+
+The run
+-------
+
+A fresh clone of cfd7338 (the six repairs, no later layout input) with an empty build folder ran ``make
+finish THREADS=8`` from 15:31 to 16:00: synthesis took under 2 minutes, placement and the tree stage 16, routing 2 and the
+taps stage 9. The clone was then brought to 88a461b, which changes only the testbench, documents and this
+record, and ``make signoff THREADS=8 SIGNOFF_ARGS="--record -j 12"`` found every stage up to date and ran
+sign-off from 16:03 to 16:53 and the project's checks to 17:00. Sign-off therefore judged the testbench of
+88a461b. The machine also ran the testbench runs of the repairs and CI's function step at low priority.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 620 s
+   PASS  lvs          30 of 30 items passed, 1275 s
+   PASS  gatesim      24 of 24 items passed, 1765 s
+   PASS  mutants      2 of 2 items passed, 2053 s
+   PASS  drc          3 of 3 items passed, 3003 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS uhp_chip: 30 passed; not applicable: frozen, levels, faults, record
+
+The project's checks after it passed 10 of 10: the sign-off verdict, the floorplan (62.38% with the spares),
+slack and router markers against the pending list, TopMetal2 spacing, the spares and revision cells (186
+groups, revision byte 0x03), the clock and lane skew at both corners, DC current density, the four-state run
+and the scan shift through chains of 11,418, 892, 296 and 444 flops.
+
+.. list-table:: Run 36 against run 37 (sign-off, or the project check named)
+   :header-rows: 1
+
+   * - Figure
+     - Run 36
+     - Run 37
+   * - Verdict
+     - SIGNOFF PASS, project checks 10 of 10
+     - SIGNOFF PASS, project checks 10 of 10
+   * - Die
+     - 2,853 um, 8.140e6 um2
+     - 2,854 um, 8.145e6 um2 (goal at most 8.15e6)
+   * - Power at the workload (clock network)
+     - 54.12 mW (17.6)
+     - 54.13 mW (17.9)
+   * - Setup, worst of modes and corners
+     - +0.194 ns
+     - +0.206 ns
+   * - Hold
+     - +0.096 ns
+     - +0.082 ns
+   * - Core insertion, skew (slow / fast, ``make clock_check``)
+     - 2.644 / 1.209 ns, 0.580 / 0.297 ns
+     - 2.558 / 1.160 ns, 0.576 / 0.280 ns
+   * - Memory clock leads at slow
+     - 0.311 to 0.384 ns
+     - 0.309 to 0.384 ns
+   * - Network clock skew (slow / fast); lane skew, receive / transmit, at slow and fast
+     - net_rx 0.066 / 0.051 ns, net_tx 0.061 / 0.042 ns; 0.060 / 0.119 ns, 0.031 / 0.041 ns
+     - net_rx 0.099 / 0.038 ns, net_tx 0.074 / 0.036 ns; 0.307 / 0.241 ns, 0.114 / 0.073 ns
+   * - IR drop on VDD
+     - 0.48%
+     - 0.40%
+   * - Global route overflow (gcell edges)
+     - 1,531
+     - 4,038
+   * - Clock gate copies
+     - 484
+     - 490
+   * - Cells synthesized, placed; cell area
+     - 71,223, 95,140; 1,642,233 um2
+     - 71,411, 96,409; 1,655,340 um2
+   * - Latency; bulk transactions per microframe
+     - 180.47 ns; 13
+     - 180.47 ns; 13
+   * - Mutants; coverage
+     - 28/30, 19/20; 98.2%, 96.4%
+     - 29/30, 17/20; 98.6%, 96.7%
+   * - Bench run time (sign-off's note)
+     - 52 s
+     - 41 s
+   * - SPI line released, driven (slow, ``make spi_timing`` with sign-off's parasitics)
+     - 33.2, 33.0 ns
+     - 32.2, 32.5 ns
+   * - Spares: groups, share of the cell area, farthest standard cell from a spare of each type
+     - 186, 1.03%, 106.8 um
+     - 186, 1.03%, 106.6 um
+
+The SPI figures follow the specification's sum: ``spi_cs_n`` and ``spi_sclk`` reach their synchronizers in
+1.87 and 2.19 ns, three core periods and 0.83 ns follow, and the enable flop reaches the line in 6.06 ns with
+1.75 ns of slack (5.33 ns at fast).
+
+The lane skew at slow rose to 0.307 ns on the receive lanes and 0.241 ns on the transmit lanes, against the
+limit of 0.6 ns; ``net_rxd[5]`` arrives 0.30 ns before ``net_rxd[4]``. The taps stage moved four memory pins
+back into the lead window (``u_frame_rx1``, ``u_replay_rec``, ``u_frame_tx0`` and ``u_utmi_tx_buf``, which
+had leads of 0.394 to 0.440 ns after the tree). Global route overflow rose from 1,531 to 4,038 edges with the
+larger netlist; the router ended with no marker, and design review finding 15 stays unmet.
+
+Sign-off's mutants check on the testbench of 88a461b caught 29 of 30 and 17 of 20. Its survivors were 29
+(the clock gate's test enable), 107, 108 (the parser's ``skid_in_flight`` term) and 111. The two later cases
+catch 107 and 111: CI's function step on 0e411c1 (``--only lock,design,bench,coverage,mutants``) caught 29
+of 30 and 19 of 20, with 29 and 108 left, whose reasons are in ``tb/README.rst``, and gave no note on the
+bench's time. make signoff was not run again on that commit, since it changes only the testbench.
+
+What stays open
+---------------
+
+These were found while making the repairs, by a case, a probe or by reading the RTL, and are not mended:
+
+* A split isochronous OUT sends its whole payload in one start-split (S and E both 1), so its endpoint's
+  maximum packet size must be at most 188 bytes; nothing refuses a larger descriptor.
+* The drops after a DROPPED_NO_CREDIT end when the dropped packet's transfer sends its COMPLETE. An OUT_DATA
+  of a request queued behind it that the remote sent before it saw the report but that arrives after that
+  COMPLETE is taken, so a remote that resends from the dropped one on sends it twice. No case covers this.
+  A RESEND refused with PROTOCOL while the dropped packet's transfer still runs leaves the drops on.
+* A report made in the few core cycles between an IN packet's result and the IN stream's request can go up
+  before that IN_DATA.
+* A channel offers its COMPLETE when the builder's count of sent reports equals the count it kept when its
+  transfer ended. A report sent past that mark while the COMPLETE waits would hold the COMPLETE back until the
+  3-bit count comes round. Reading the builder and the IN stream, no such report can be picked, since the
+  stream asks for the builder whenever a packet waits in the finish register; no case or proof covers it.
+* When the device leaves and at once comes back, the connect clears the departure before the link has
+  returned its commands, so the requests are not ended ("4 of 4 requests still open 40 us after the device
+  left", seen once with the suspend case placed earlier in the run). A command held in the push stage keeps
+  its channel counted as in flight, so a departure may not end that request either (by reading).
+* Results still in the link's result queue when the link is re-initialized at a resume are lost if the
+  core's result stage was stalled through the whole suspend (by reading). An IN packet whose frame is not
+  built by then ends its request with ERROR, as the interface document now says.
+* The utmi reset case hits its window through fixed offsets against the link's 88 ns result timing, and the
+  second form of the fault (the request that waits with its packet lost) was not reproduced. The mutant 111
+  case depends on a one-cycle wait in the result stage.
+* A control transfer's status-stage IN answered with data ends OK. No case ends a control IN data stage with
+  a zero-length packet or sends a read with wLength 0.

@@ -351,3 +351,13 @@ Each release, with its commit, run and table of targets against results, is in
      - 0
      - 1,642,233
      - `036_signoff.rst <036_signoff.rst>`_
+   * - 37
+     - cfd7338, six repairs (sign-off on the testbench of 88a461b)
+     - GDS, whole sign-off: SIGNOFF PASS, project checks 10 of 10
+     - +0.206 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 4,038
+     - 0
+     - 1,655,340
+     - `037_repairs.rst <037_repairs.rst>`_
