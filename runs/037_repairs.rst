@@ -179,7 +179,10 @@ Sign-off's mutants check on the testbench of 88a461b caught 29 of 30 and 17 of 2
 (the clock gate's test enable), 107, 108 (the parser's ``skid_in_flight`` term) and 111. The two later cases
 catch 107 and 111: CI's function step on 0e411c1 (``--only lock,design,bench,coverage,mutants``) caught 29
 of 30 and 19 of 20, with 29 and 108 left, whose reasons are in ``tb/README.rst``, and gave no note on the
-bench's time. make signoff was not run again on that commit, since it changes only the testbench.
+bench's time. make signoff was not run again on that commit, since it changes only the testbench. CI's
+script on e6fede8 (this record's commit), in a fresh clone with an empty HOME at low priority, passed 10 of 10
+steps in 1,697 s, caught 29 of 30 and 19 of 20 mutants, noted 40 s of bench runs, and wrote a placement and
+taps stage DEF byte for byte equal to run 37's.
 
 What stays open
 ---------------

@@ -39,7 +39,7 @@ Slow is 1.08 V and 125 C, fast 1.32 V and -40 C.
 - Global route overflow is 4,038 gcell edges (1,531 in run 36, 796 in run 31), with the 490 gate copies and the larger netlist of the repairs; design review finding 15 is unmet. The router ended with no marker.
 - The equivalence checker cannot pair the tree stage's clock gate copies with the RTL's gates, so CI proves the placement's netlist (before the copies) and not the taps stage's; sign-off's equiv and rtl checks proved run 37's final netlist (`tools/README.rst`).
 - Weaknesses found beside the repairs and not mended, with details in run 37's record: an interrupt IN complete-split that misses Y+3 loses the packet the hub took (run 33's record); a split isochronous OUT sends its whole payload in one start-split, so its maximum packet must be at most 188 bytes, and nothing refuses a larger one; an OUT_DATA of a queued request that was in flight when a drop's transfer ended is taken, so a remote that resends from the dropped one on sends it twice; a RESEND refused with PROTOCOL while the dropped packet's transfer runs leaves the drops on; a report made in the few cycles between an IN packet's result and the stream's request can go up before that IN_DATA; a COMPLETE's offer compares report counts for equality, safe by reading but not by a case or proof; requests of a device that leaves and at once comes back are not ended (seen once in a testbench variant), nor perhaps one whose command is held in the push stage; results in the link's result queue at a resume are lost if the core's result stage was stalled through the whole suspend (by reading); a control status-stage IN answered with data ends OK, and no case ends a data stage with a zero-length packet or reads with wLength 0.
-- Mutants 29 (all) and 108 (control) survive, with reasons in `tb/README.rst`. The cases that catch mutants 11 and 111 depend on the start-split's timing against the SOF and on a one-cycle wait in the result stage, and the utmi reset case on the link's result timing (`tb/README.rst`). The bench runs took 41 s in run 37's sign-off note (guideline 40 s); CI's script on 0e411c1 gave no note. The spi run fails from random start values with seed 1, a simulator effect on two counters of a gated clock (`tb/README.rst`).
+- Mutants 29 (all) and 108 (control) survive, with reasons in `tb/README.rst`. The cases that catch mutants 11 and 111 depend on the start-split's timing against the SOF and on a one-cycle wait in the result stage, and the utmi reset case on the link's result timing (`tb/README.rst`). The bench runs took 41 s in run 37's sign-off note and 40 s in CI's script on e6fede8 (guideline 40 s). The spi run fails from random start values with seed 1, a simulator effect on two counters of a gated clock (`tb/README.rst`).
 - Revision 3's metal-only ECO of release 2.1 was not made; its patch and targets stay in `eco/` and run at 77a30c7. The spare groups are unused.
 - The PHY views' 0 ns earliest output arc is an assumption stated in the integration notes (`runs/phy_output_hold.rst`).
 - Older items unchanged: release runs leave out the kit's extra DRC rules, which `make signoff` ran with no marker; 876 pad markers inside the pad cells are not counted; the hand-off SPEF's pad nets are a model; the route stage's extraction reads hold misses on the transmit lanes that sign-off's does not; the routed repair runs without its limit repair; no capture patterns exist for scan.
